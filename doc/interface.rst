@@ -1,0 +1,573 @@
+Cambrian-EQ interface
+=====================
+
+This document defines what is seen at the ports and in the registers of
+``eq_top`` and of its feedline partition ``eq_feedline``. A testbench can be
+written from it alone. Arithmetic of the datapath is given in the
+specification (section "Datapath arithmetic"); this document gives formats,
+timing at the ports, the register map and the outcome wherever two requests
+meet on one address or resource.
+
+Cycle numbering: a transfer on a stream is *accepted* at the rising edge of
+``clk_core`` at which both valid and ready are high. "Cycle t" is the clock
+period that ends with edge t.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``
+     - in
+     - Core clock, 140 MHz (7.142 ns). 25 MHz in scan shift and capture.
+   * - ``rst_core_n``
+     - in
+     - Core reset, active low. Asserted asynchronously, released
+       synchronously to ``clk_core``.
+   * - ``clk_rx``
+     - in
+     - Receive sample clock, 140 MHz, asynchronous to ``clk_core``.
+   * - ``rst_rx_n``
+     - in
+     - Receive reset, active low.
+   * - ``tck``
+     - in
+     - Test clock, 20 MHz at most.
+   * - ``trst_n``
+     - in
+     - TAP reset, active low, asynchronous.
+
+Minimum reset lengths, with the clocks running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+     - Everything in the ``clk_core`` domain, the core side of the receive
+       FIFO and both partitions' logic. SRAM contents are kept. The TAP is
+       not reset.
+   * - ``rst_rx_n``
+     - 16 cycles of ``clk_rx`` and 16 cycles of ``clk_core``
+     - The ADC input register and the FIFO write side. The core side of the
+       FIFO is emptied as well, and the calibration point that is
+       integrating is flagged.
+   * - ``trst_n``
+     - 4 ``tck`` cycles
+     - The TAP controller (Test-Logic-Reset), IR (IDCODE) and the MBIST
+       control register. The core side and a running MBIST are not affected.
+
+When ``rst_core_n`` falls, every functional SRAM enable is forced low at the
+next ``clk_core`` edge, and the internal core reset asserts 2 edges later, so
+that no SRAM write is disturbed by the asynchronous reset. The internal reset
+is released 3 edges after ``rst_core_n`` rises. No port accepts a transfer
+while the logic behind it is in reset: ``up_tready`` is low and
+``rsp_tvalid`` is low from the edge after ``rst_core_n`` falls until 4 edges
+after it rises, and ``adc_valid`` is ignored while ``rst_rx_n`` is low and
+for 3 ``clk_rx`` edges after.
+
+In ``test_mode`` the reset synchronizers are bypassed and ``rst_core_n``,
+``rst_rx_n`` act directly.
+
+Upstream stream (``up_``, west edge)
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``up_tdata``
+     - 80
+     - Envelope beat or configuration packet
+   * - ``up_tuser``
+     - 4
+     - bit 0: 1 = configuration packet. bits 2:1: feedline of an envelope
+       beat. bit 3: phase sync (envelope beats only)
+   * - ``up_tvalid``, ``up_tready``
+     - 1
+     - AXI4-Stream handshake
+   * - ``up_tlast``
+     - 1
+     - Not used. Every packet is one beat.
+
+Envelope beat (``up_tuser[0] = 0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - tone 0 I, signed
+   * - 31:16
+     - tone 0 Q, signed
+   * - 47:32
+     - tone 1 I, signed
+   * - 63:48
+     - tone 1 Q, signed
+   * - 70:64
+     - tone 0 profile (0 to 127)
+   * - 77:71
+     - tone 1 profile
+   * - 78
+     - tone 0 enable
+   * - 79
+     - tone 1 enable
+
+A beat for feedline ``f`` is accepted only in a cycle in which ``f`` can start
+a frame: at least 4 cycles after its previous frame start, no MBIST running and
+core reset released. The accepting edge is the frame start. A source that
+sends feedlines 0, 1, 2, 3 in turn every cycle is never stalled.
+
+Underrun frames: if feedline ``f`` has not started a frame for 8 cycles after
+a beat frame, or for 4 cycles after an underrun frame, the top starts an
+underrun frame for ``f`` in that cycle. An underrun frame carries a zero
+envelope with both tones disabled and keeps both profile numbers of the last
+accepted beat (profile 0 after reset). It counts in the feedline's underrun
+counter. It takes the same path and latency as a beat, so an accepted beat is
+never delayed after acceptance. After core reset the first underrun frame of
+each feedline starts 8 cycles after reset release.
+
+Phase sync: an envelope beat with ``up_tuser[3] = 1`` clears both tones'
+phase accumulators of its feedline so that the first DAC word that carries
+this beat (at delay ``D = 0``) has phase 0 in its earlier sample. See
+"Datapath arithmetic" in the specification.
+
+Configuration packet (``up_tuser[0] = 1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - opcode: 1 = write, 2 = read; 0 and 3 are invalid
+   * - 7:4
+     - target: 0 to 3 = feedline, 4 = top registers, 5 = calibration bank
+       0, 6 = calibration bank 1
+   * - 23:8
+     - address
+   * - 55:24
+     - write data
+   * - 63:56
+     - tag, returned with a read response
+   * - 79:64, 3:2
+     - reserved, write 0
+
+Configuration packets enter a 4-entry queue. ``up_tready`` is high for a
+configuration packet whenever the queue has room, so envelope beats behind a
+waiting configuration packet keep flowing only once it has been queued.
+Each accepted configuration packet takes one stream cycle, so each feedline's
+next frame starts one cycle later than it would on envelope-only traffic.
+Writes are posted and give no response. A read leaves the queue only when
+the response FIFO has room for its response, and packets leave the queue in
+order. No configuration access waits on the calibration engine.
+
+Response stream (``rsp_``, west edge)
+-------------------------------------
+
+Each read, and each invalid packet, gives one response of two beats in the
+order in which the packets were accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - ``rsp_tdata``
+     - ``rsp_tlast``
+   * - 0
+     - 31:24 tag, 23:16 status, 15:0 address
+     - 0
+   * - 1
+     - read data (0 on an error)
+     - 1
+
+Status: 0 = done, 1 = no such target or address, 2 = invalid opcode.
+A write to an address that does not exist, or to a read-only register, is
+ignored. The response FIFO holds 8 beats. While ``rsp_tready`` is low,
+responses wait, and reads behind them stay in the configuration queue; once
+the queue is full ``up_tready`` falls for configuration packets only.
+
+Feedline registers (targets 0 to 3)
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Description
+   * - 0x000 to 0x0FF
+     - coefficient word
+     - RW
+     - address = {profile[6:0], tone}. See "Coefficient word".
+   * - 0x100
+     - ``ftw0``
+     - RW
+     - tone 0 frequency tuning word, 32 bits, turns per sample times 2^32
+   * - 0x101
+     - ``ftw1``
+     - RW
+     - tone 1 frequency tuning word
+   * - 0x110 + 8s + k
+     - IIR section s, k = 0 to 4
+     - RW
+     - shadow coefficient b0, b1, a1, a2, a4 of section s (bits 15:0,
+       signed Q1.14, bits 31:16 read 0)
+   * - 0x130
+     - ``iir_enable``
+     - RW
+     - shadow enable, bit s for section s. A disabled section passes its
+       input at the same latency.
+   * - 0x131
+     - ``iir_commit``
+     - WO
+     - any write copies every shadow IIR register to the active set at
+       the next frame start of this feedline
+
+Sections s >= ``IIR_SECTIONS`` do not exist: their addresses give status 1.
+A new FTW takes effect in the NCO within 8 cycles of the write leaving the
+configuration queue; the accumulator is not cleared.
+
+Coefficient word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:20
+     - amplitude gain g, unsigned Q1.11 (0 to 4095/2048)
+   * - 19:10
+     - phase offset phi, turns times 1024
+   * - 9:4
+     - integer delay D, envelope updates (0 to 63)
+   * - 3:0
+     - fraction f, sixteenths of an update
+
+Top registers (target 4)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Description
+   * - 0x00
+     - ``id``
+     - RO
+     - 0x4551_0001
+   * - 0x01 to 0x04
+     - ``underrun0`` to ``underrun3``
+     - RW
+     - underrun frames of feedline 0 to 3, 16 bits, saturating. Any write
+       clears.
+   * - 0x10
+     - ``cal_control``
+     - RW
+     - bits 1:0 feedline, bit 2 tone, bit 8 start (writing 1 starts a
+       sweep, reads 1 while busy), bit 9 abort (write 1)
+   * - 0x11
+     - ``cal_status``
+     - RO
+     - bit 0 busy, bit 1 bank being filled (or last filled), bits 24:16
+       points done (0 to 256)
+   * - 0x12
+     - ``cal_start_ftw``
+     - RW
+     - FTW of point 0
+   * - 0x13
+     - ``cal_step_ftw``
+     - RW
+     - FTW added per point
+   * - 0x14
+     - ``cal_points``
+     - RW
+     - number of points minus 1 (bits 7:0)
+   * - 0x15
+     - ``cal_settle``
+     - RW
+     - settle cycles per point (bits 15:0)
+   * - 0x16
+     - ``cal_length``
+     - RW
+     - integration length in sample pairs (bits 14:0, 1 to 32767; 0 is
+       taken as 1)
+   * - 0x17
+     - ``cal_amplitude``
+     - RW
+     - tone amplitude (bits 15:0, signed)
+   * - 0x18, 0x19
+     - ``cal_flags0``, ``cal_flags1``
+     - RO
+     - bank 0 and bank 1: bits 8:0 number of flagged points, bits 23:16
+       first flagged point, bit 31 any point flagged
+
+Calibration banks (targets 5 and 6): address {point[7:0], half}, half 0 =
+I sum, half 1 = Q sum, read only. A read of the bank being filled returns at
+once with the stored word; ``points done`` tells which points are valid.
+When a host read and the engine's write of a point meet in one cycle, the
+read goes first and the write one cycle later. Sweeps alternate banks: the
+first sweep after reset fills bank 0.
+
+Feedline partition ports (``eq_feedline``)
+------------------------------------------
+
+All on the north edge except ``dac_data`` on the south edge. Every input
+except ``scan_en``, ``test_mode`` and ``rst_core_n`` is registered inside the
+partition, and every output leaves from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Description
+   * - ``clk_core``, ``rst_core_n``
+     - 1
+     - in
+     - clock and the top's synchronized reset
+   * - ``env_valid``
+     - 1
+     - in
+     - a frame starts (beat or underrun frame)
+   * - ``env_data``
+     - 80
+     - in
+     - envelope beat as on ``up_tdata``
+   * - ``env_sync``
+     - 1
+     - in
+     - phase sync of this frame
+   * - ``env_ready``
+     - 1
+     - out
+     - partition out of reset and not under MBIST
+   * - ``cfg_req``, ``cfg_write``
+     - 1
+     - in
+     - configuration access, write or read
+   * - ``cfg_addr``
+     - 10
+     - in
+     - feedline register address
+   * - ``cfg_wdata``
+     - 32
+     - in
+     - write data
+   * - ``cfg_ready``
+     - 1
+     - out
+     - access accepted
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     - 1, 32
+     - out
+     - read data, in request order
+   * - ``cal_en``, ``cal_tone``
+     - 1
+     - in
+     - calibration drive of one tone
+   * - ``cal_ftw``
+     - 32
+     - in
+     - FTW of the driven tone
+   * - ``cal_amp``
+     - 16
+     - in
+     - constant I envelope of the driven tone, Q = 0
+   * - ``cal_phase_clear``
+     - 1
+     - in
+     - clears the driven tone's phase accumulator
+   * - ``bist_*``
+     - see below
+     - in
+     - MBIST broadcast
+   * - ``bist_fail``, ``bist_fail_port``
+     - 2, 2
+     - out
+     - per SRAM (0 coefficient, 1 delay line): failed, port of the first
+       failure
+   * - ``bist_fail_addr``
+     - 16
+     - out
+     - first failing address, 8 bits per SRAM
+   * - ``scan_en``, ``test_mode``
+     - 1
+     - in
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - 6, 6
+     - in, out
+     - scan chains 0 to 5
+   * - ``dac_data``
+     - 32
+     - out
+     - bits 15:0 the earlier sample
+
+MBIST broadcast (``bist_`` from the top to every partition and collar):
+``bist_run`` (the MBIST window), ``bist_en`` (drives the SRAMs' ``BIST_EN``),
+``bist_port`` (0 = port A, 1 = port B), ``bist_wen``, ``bist_ren``,
+``bist_addr[7:0]``, ``bist_data`` (data background bit, replicated over the
+word), ``bist_check`` (compare the read data of the read issued 2 cycles
+earlier against ``bist_expect``), ``bist_expect``, ``bist_clear`` (clear the
+collars).
+
+Top ports (``eq_top``)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+   * - core clock, reset
+     - ``clk_core``, ``rst_core_n``
+     - north
+   * - upstream stream
+     - ``up_tdata[79:0]``, ``up_tuser[3:0]``, ``up_tvalid``, ``up_tready``,
+       ``up_tlast``
+     - west
+   * - response stream
+     - ``rsp_tdata[31:0]``, ``rsp_tvalid``, ``rsp_tready``, ``rsp_tlast``
+     - west
+   * - DAC
+     - ``dac0_data[31:0]`` to ``dac3_data[31:0]``
+     - south
+   * - receive
+     - ``clk_rx``, ``rst_rx_n``, ``adc_data[23:0]``, ``adc_valid``
+     - east
+   * - TAP
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - north
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in[27:0]``, ``scan_out[27:0]``
+     - north
+
+``adc_data`` carries two 12-bit signed samples per ``clk_rx`` cycle, bits 11:0
+the earlier. It is written into the receive FIFO when ``adc_valid`` is high.
+
+Scan chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 3 are
+the top's; chain ``4 + 6f + c`` is chain ``c`` of feedline ``f``. ``scan_en`` is
+sampled only when ``test_mode`` is 1. ``tdo`` is driven on the falling edge of
+``tck`` and is 0 outside Shift-IR and Shift-DR.
+
+DAC outputs
+-----------
+
+``dacN_data`` changes only on ``clk_core`` edges and is a registered output.
+It is zero during core reset, from one cycle before MBIST starts to one cycle
+after it ends, and whenever no tone is enabled and the IIR sections have
+settled.
+
+Latency: an envelope beat accepted at edge ``t`` on a tone with ``D = 0``
+first affects ``dacN_data`` at edge ``t + L``, with ``L = 21 + 4 S`` for
+``S = IIR_SECTIONS`` of 1 or 2 and ``L = 32`` for ``S = 3``. With the default
+``S = 2``, ``L = 29``. ``L`` does not depend on arrival phase, profile, tone
+enables, configuration traffic or which IIR sections are enabled. A delay
+``D`` adds ``D`` frames of that feedline.
+
+TAP
+---
+
+IEEE 1149.1 controller, 4-bit instruction register, captured value 0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IR
+     - Instruction
+     - Data register
+   * - 0000
+     - EXTEST
+     - BYPASS (the boundary register belongs to the pad ring)
+   * - 0001
+     - IDCODE (after reset)
+     - 32 bits, 0x1EC0_1001
+   * - 0010
+     - SAMPLE/PRELOAD
+     - BYPASS
+   * - 0100
+     - MBIST_CTRL
+     - 11 bits: bit 0 start, bits 10:1 SRAM enable mask
+   * - 0101
+     - MBIST_STATUS
+     - 102 bits, read only
+   * - others, 1111
+     - BYPASS
+     - 1 bit
+
+SRAM numbering: SRAM ``2f`` is feedline ``f``'s coefficient store, ``2f + 1``
+its delay line, 8 and 9 the calibration banks 0 and 1.
+
+MBIST_STATUS, bit 0 shifted out first: bit 0 done, bit 1 aborted, then for
+SRAM k: bit ``2 + 10k`` failed, bit ``3 + 10k`` port of the first failure
+(0 = A), bits ``11 + 10k`` to ``4 + 10k`` first failing address. Status is
+valid when done is 1. A disabled SRAM reads as passed.
+
+MBIST run: the tester shifts start = 1 into MBIST_CTRL. The start bit crosses
+to ``clk_core`` through a synchronizer. The core side starts a run on a rise
+of start that it sees after its own reset. The run takes March C-
+(up/down w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up/down r0) over
+port A and then port B of every enabled SRAM, all in parallel, and then
+sets done. Start clears itself in the TCK domain when the synchronized done
+returns, and done stays set until the next start. If ``rst_core_n`` is
+asserted during a run, or start is high when the core reset ends, the core
+side returns done with aborted = 1, which clears start; the next run needs
+start to be seen low first. From one cycle before the first ``BIST_EN``
+rise to one cycle after its last fall, ``up_tready`` is low, the calibration
+engine is stopped, the DAC outputs are zero and no functional SRAM access is
+made. At the end of a run the tone enable rings are cleared, so no SRAM
+content of the test is played. The coefficient store must be loaded again
+afterwards.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Configuration write and datapath read of one coefficient word in one
+       cycle
+     - The read returns the old word; the write is made one cycle later.
+   * - Delay-line write and read of one word
+     - Never in one cycle: the read of a frame comes one cycle after its
+       write, so ``D = 0`` returns the new sample.
+   * - Configuration packet and envelope beat on the stream
+     - In stream order. Each configuration packet takes one cycle of the
+       stream.
+   * - ``rsp_tready`` held low
+     - Responses wait. Writes continue until a read reaches the head of the
+       queue; envelope beats continue until the queue is full.
+   * - Read of the calibration bank being filled
+     - Returns at once; see ``points done``.
+   * - Host read and engine write on one calibration SRAM
+     - The read first, the write one cycle later.
+   * - MBIST against functional access
+     - MBIST wins: functional access is refused for the whole run.
+   * - TAP against core reset
+     - Independent. A core reset aborts a run; a TAP reset does not stop it.
+   * - Commit and IIR processing
+     - The new set acts from the next frame start on, for all sections at
+       once.
+   * - Change of ``D`` while a tone plays
+     - The read side uses the current frame's profile, so up to 63 updates
+       are repeated or skipped. The host changes a tone to a profile with
+       another delay only after it has been disabled for
+       ``max(D_old, D_new) + 1`` frames.

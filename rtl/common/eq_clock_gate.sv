@@ -1,0 +1,16 @@
+// Clock gate for idle tones and sections, with the scan enable forcing it open.
+module eq_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule

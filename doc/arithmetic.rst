@@ -85,8 +85,9 @@ Q1.14), computes:
 - ``y[n] = sat16(v[n] + ((a4 * y[n-4]) >>> 14))``
 
 Sample ``n - 1`` of lane 0 is lane 1 of the previous cycle. All state is 0
-after reset. A disabled section gives ``y[n] = x[n]`` and keeps its state at
-0. Sections run in order 0, 1, 2; the DAC word is the last section's output,
+after reset. A disabled section gives ``y[n] = x[n]``. A commit that disables a
+section clears its state, so it restarts from 0 when it is enabled again; a
+section that stays enabled keeps its state through a commit. Sections run in order 0, 1, 2; the DAC word is the last section's output,
 lane 0 in bits 15:0.
 
 Calibration correlator

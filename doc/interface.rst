@@ -64,9 +64,10 @@ Minimum reset lengths, with the clocks running:
      - The TAP controller (Test-Logic-Reset), IR (IDCODE) and the MBIST
        control register. The core side and a running MBIST are not affected.
 
-When ``rst_core_n`` falls, every functional SRAM enable is forced low at the
-next ``clk_core`` edge, and the internal core reset asserts 2 edges later, so
-that no SRAM write is disturbed by the asynchronous reset. The internal reset
+When ``rst_core_n`` falls, every functional SRAM enable is forced low within
+two ``clk_core`` edges, through registers that have no reset, and the internal
+core reset asserts 4 edges after ``rst_core_n`` falls, so that no SRAM write
+is disturbed by the asynchronous reset. The internal reset
 is released 3 edges after ``rst_core_n`` rises. No port accepts a transfer
 while the logic behind it is in reset: ``up_tready`` is low and
 ``rsp_tvalid`` is low from the edge after ``rst_core_n`` falls until 4 edges
@@ -418,8 +419,14 @@ partition, and every output leaves from a register.
      - out
      - bits 15:0 the earlier sample
 
+``sram_hold`` (1 bit, in) forces every functional SRAM enable of the
+partition low: the top raises it for the MBIST window and while a core reset
+is pending.
+
 MBIST broadcast (``bist_`` from the top to every partition and collar):
-``bist_run`` (the MBIST window), ``bist_en`` (drives the SRAMs' ``BIST_EN``),
+``bist_run`` (the MBIST window: ``env_ready`` low, DAC zero, enable rings
+cleared when it falls), ``bist_mask[1:0]`` (which of the partition's two
+SRAMs are tested), ``bist_en`` (drives the SRAMs' ``BIST_EN``),
 ``bist_port`` (0 = port A, 1 = port B), ``bist_wen``, ``bist_ren``,
 ``bist_addr[7:0]``, ``bist_data`` (data background bit, replicated over the
 word), ``bist_check`` (compare the read data of the read issued 2 cycles

@@ -103,6 +103,9 @@ advances by ``2 * FTW`` every cycle; sample ``z_0`` uses ``p`` and ``z_1`` uses
 - ``I += (z * cosine(p)) >>> 7``
 - ``Q += (z * sine(p)) >>> 7``
 
+The reference phase is 0 in the cycle of the phase clear, as seen at the
+DAC port, and the integration window starts ``cal_settle`` cycles later, so
+the first pair of the window uses ``p = 2 * FTW * cal_settle`` (modulo 2^32).
 Both sums start at 0 for each point and saturate at the 32-bit signed
 limits, which flags the point. The stored word of point ``k`` is ``{Q, I}``,
 with FTW ``start + k * step`` (modulo 2^32).

@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each
+finding below was shown with a failing case. The table gives the fix and the
+test or run that covers it. Testbench runs are named by their plusargs
+(``test=gaps`` is the run started with ``+test=gaps``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A clock-gated NCO accumulator falls behind a running one by an amount
+       that changes with every gap (FTW 0x1000_0000, 12-cycle gap: half a
+       turn).
+     - serious
+     - Accumulators are never gated. Only the envelope, sine table and
+       mixer registers of an idle tone are.
+     - ``test=gaps``: carrier phase after gaps of 1, 2, 3, 7 and 13 frames
+       equals the model's free-running phase, word for word.
+   * - R2
+     - Enable and profile acted at the write side while the samples left D
+       frames later. Stale words were replayed after a gap, a reset or
+       MBIST.
+     - serious
+     - Complex gain before the delay line, zeros written for a disabled
+       tone, a 64-entry enable ring per tone read at ``pointer - D``, rings
+       cleared by reset and after MBIST, delay-change rule for the host.
+     - ``test=delay`` (D = 8 pulses, profile change), ``test=resets``,
+       ``test=mbist`` (DAC silent after a run).
+   * - R3
+     - Every configuration beat takes an envelope slot, so reading a bank
+       of 512 words stretched every tone by 512 cycles.
+     - serious
+     - Stated in the interface document: the 4-cycle update holds on
+       envelope-only traffic and each configuration beat stretches each
+       feedline's next frame by one cycle.
+     - ``test=workload`` (``tone_update_interval_cycles``), ``test=config``
+       (one-cycle stretch per configuration beat).
+   * - R4
+     - One blocked configuration read froze every feedline with its tones
+       playing.
+     - serious
+     - 4-entry configuration queue, calibration reads never wait, underrun
+       frames after 8 cycles without a beat.
+     - ``test=config`` (``rsp_tready`` held low), ``test=calibration``
+       (read of the bank being filled), ``test=underrun`` vectors in
+       ``test=gaps``.
+   * - R5
+     - MBIST of one port ran while the datapath kept writing through the
+       other.
+     - serious
+     - All functional SRAM enables held low, stream refused and the
+       calibration engine stopped for the whole run.
+     - ``test=mbist``: MBIST started in mid-traffic passes.
+   * - R6
+     - A core reset alone reran MBIST from the TAP's held start bit and wiped
+       the reloaded coefficients.
+     - serious
+     - Self-clearing start, and the core starts only on a rise of start
+       seen after its own reset.
+     - ``test=mbist``: core reset after a run, coefficients written after it
+       are read back.
+   * - R7
+     - With ``clk_rx`` faster than ``clk_core`` the FIFO overflows and a
+       dropped pair misaligns the correlation without notice.
+     - serious
+     - ``clk_rx`` must be frequency-locked for a sweep. A drop or an empty
+       read inside an integration window flags the point.
+     - ``test=calibration``: locked clocks give exact sums, a ppm offset
+       gives flagged points.
+   * - R8
+     - The planned datapath needs about twice the estimated cells.
+     - serious
+     - Lean word widths, look-ahead FIR factored to four products per lane,
+       ``IIR_SECTIONS`` chosen from the first synthesis.
+     - First-synthesis cell counts in runs/.
+   * - R9
+     - The top's logic region cannot reach 54% inside a 2.5:1 outline.
+     - serious
+     - Strip height from the real area, at least keep-out plus 30 um, with
+       the measured utilization reported against the target if that binds.
+     - Floorplan derivation in runs/ and the floorplan check in CI.
+   * - R10
+     - The calibration SRAMs covered the north-edge middle planned for the
+       clock, TAP and scan pins.
+     - minor
+     - Those pins and the TAP and MBIST logic move west of the SRAMs.
+     - Top floorplan script and the floorplan check.
+   * - R11
+     - An early SRAM clock did not remove the SRAM input hold fixes.
+     - minor
+     - SRAM clocks on the ordinary tree, hold fixed with delay cells.
+     - Hold-buffer area check after the clock tree (open until routing).
+   * - R12
+     - The FIFO storage did not fit under the keep-out.
+     - minor
+     - ADC register and write pointer under the keep-out, storage west of
+       it.
+     - Top floorplan script.
+   * - R13
+     - IIR coefficients written one by one left a section running on a mix
+       of old and new values.
+     - minor
+     - Shadow registers and a commit at a frame boundary.
+     - ``test=config`` (commit), model scenario ``iir``.
+   * - R14
+     - A registered ``scan_en`` at the partition edge would shift on the
+       capture edge.
+     - minor
+     - ``scan_en``, ``test_mode`` and ``rst_core_n`` are not registered at
+       the partition boundary.
+     - Scan shift simulation (open until the chains are stitched).
+   * - R15
+     - A reset on the SRAM address, data and enable registers could corrupt
+       an unrelated word.
+     - minor
+     - Those registers have no reset.
+     - ``test=resets``.
+   * - R16
+     - 32-bit correlator sums overflow at ordinary integration lengths.
+     - minor
+     - Truncated products, saturating sums with a flag, length capped at
+       32767 pairs.
+     - ``test=calibration`` (full-scale DC points), model tests.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A partition-side underrun timer can start an underrun frame while an
+       accepted beat is still in the top's three stages, so that beat waits
+       3 cycles and the latency is no longer fixed.
+     - serious
+     - Pacing and underrun timers moved to the top at the acceptance point.
+       Underrun frames travel down the same stages as beats.
+     - ``test=gaps`` and ``test=workload``: ``latency_spread_cycles`` = 0
+       with the stream stopping and restarting.
+   * - S2
+     - Emptying the receive FIFO at every point lets the alignment change by
+       one pair between points of a sweep (180 degrees at 70 MHz).
+     - serious
+     - Align once after reset, overflow or an empty read, then pop every
+       cycle through all points. Empty reads flag the point.
+     - ``test=calibration``: sums of equal points agree across a sweep.
+   * - S3
+     - Gating on the newest sample's enable held the mixer's last product at
+       the end of a burst, and after reset with D = 1 a stale word entered
+       the interpolator.
+     - serious
+     - A read sample whose own enable bit is 0 is zero. Tone clocks stay on
+       while either interpolated sample is enabled.
+     - ``test=delay`` and ``test=resets`` (model vectors with f = 8, D = 1
+       after reset).
+   * - S4
+     - Underrun frames had no defined profile, so the delay could change as
+       the line drained.
+     - serious
+     - Underrun frames keep both profile numbers of the last accepted beat
+       (profile 0 after reset).
+     - ``test=gaps`` (model scenario ``underrun``: profile 5 with D = 20,
+       profile 0 with D = 0).
+   * - S5
+     - An asynchronous reset assertion can catch the SRAM registers (no
+       reset) while their drivers clear, and write a wrong coefficient word.
+     - serious
+     - Functional SRAM enables are held low through unreset registers
+       before the internal reset asserts.
+     - ``test=resets``: reset asserted during configuration writes, every
+       other coefficient word read back unchanged.
+   * - S6
+     - A core reset during MBIST left the TAP waiting for a done that never
+       came.
+     - serious
+     - If start is high when the core reset ends, the core returns done
+       with aborted set, which clears start. A new run needs start low
+       first.
+     - ``test=mbist``: core reset during a run, then a second run passes.

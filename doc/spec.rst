@@ -1,0 +1,334 @@
+Cambrian-EQ specification
+=========================
+
+Cambrian-EQ equalizes the readout tones of an 8-qubit controller. Each of its
+four feedlines carries two tones. For each tone the block applies a complex
+gain (amplitude and phase offset) and a group delay (an integer number of
+envelope updates plus an interpolated fraction), mixes the envelope onto the
+tone's NCO, sums the two tones and predistorts the sum against cable and
+filter droop. Every feedline sends two 16-bit samples per 140 MHz cycle to
+its DAC serializer (280 MS/s). The top level feeds the four feedlines from
+one 80-bit AXI4-Stream, runs a calibration sweep against the receive ADC and
+carries the production test logic: full scan, memory BIST over all ten SRAMs
+and an IEEE 1149.1 TAP.
+
+The process is IHP SG13G2 (slow corner 1.08 V, 125 C). The ports, registers,
+formats and the outcome of colliding requests are given in the interface
+document (Cambrian-EQ interface). The datapath arithmetic is given bit for
+bit in Datapath arithmetic.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Memories
+   * - partition
+     - ``eq_feedline``
+     - ``u_feedline0`` to ``u_feedline3``, one hardened layout
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (coefficients),
+       ``RM_IHPSG13_2P_256x16_c2_bm_bist`` (delay line)
+   * - top
+     - ``eq_top``
+     - one
+     - two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (calibration banks)
+
+``IIR_SECTIONS`` (1 to 3) sets the number of predistorter sections in
+``eq_feedline``. The top instantiates the partition without overrides, so the
+RTL default is the built value. The choice and the cell counts that decided
+it are recorded in runs/.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 7.142 ns (``func``, ``bist``), 40 ns (``shift``, ``capture``)
+     - all logic except below; the partitions have only this clock
+   * - ``clk_rx``
+     - 7.142 ns (``func``, ``bist``), 40 ns (``shift``, ``capture``)
+     - ADC input register and the write side of the receive FIFO
+   * - ``tck``
+     - 50 ns
+     - TAP controller and its registers
+
+``clk_rx`` and ``tck`` are asynchronous to ``clk_core`` in ``func`` and
+``bist``. In ``shift`` and ``capture`` the tester drives ``clk_core`` and
+``clk_rx`` at 25 MHz in phase and they are timed together. There are no
+divided or generated clocks. The 4-cycle envelope frame and the BIST steps
+use enables. Uncertainty is 0.21 ns for setup and 0.05 ns for hold on every
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Timed
+   * - ``func``
+     - 0
+     - 0
+     - functional paths at 140 MHz, TAP at 20 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - scan chains at 25 MHz
+   * - ``capture``
+     - 1
+     - 0
+     - functional paths at 25 MHz
+   * - ``bist``
+     - 0
+     - 0
+     - functional paths and the SRAM BIST ports at 140 MHz, TAP at 20 MHz
+
+Each domain has its own reset (``rst_core_n``, ``rst_rx_n``, ``trst_n``),
+asserted asynchronously and released through a synchronizer in its own
+domain. In ``test_mode`` the synchronizers are bypassed so that the tester
+controls reset. The partitions receive the top's synchronized core reset.
+
+Feedline pipeline
+-----------------
+
+A feedline works in frames of at least 4 cycles. A frame starts when the top
+accepts an envelope beat for the feedline, or when the top starts an underrun
+frame because no beat came (see the interface document, "Upstream stream").
+Frame pacing and the underrun timer sit in the top at the acceptance point,
+so an underrun frame can never delay a beat that has been accepted. Every
+stage has a fixed length, so the latency from acceptance to the DAC does not
+depend on arrival phase, profile, tone enables, configuration traffic or the
+enabled IIR sections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+     - Cycles
+   * - top input, demux, bus register
+     - acceptance, pacing, registered ``env_`` bus to the partition
+     - 3
+   * - partition input
+     - north-band register of every input
+     - 1
+   * - coefficient fetch
+     - port A of the coefficient SRAM reads ``{profile, tone}`` for both
+       tones, DOUT registered with no logic in front
+     - 3
+   * - complex gain
+     - ``g e^(j phi)`` of the beat's own profile, applied before the delay
+       line so that gain and phase travel with their samples
+     - 3
+   * - delay line
+     - port A writes the 4 words of a frame, port B reads ``pointer - D`` one
+       cycle after the matching write
+     - 5
+   * - interpolation
+     - ``(16 - f) x[j] + f x[j-1]``, the older read held in a register
+     - 2
+   * - NCO and mixer
+     - two lanes per tone, ``I cos - Q sin``
+     - 2
+   * - tone sum
+     - saturated to 16 bits
+     - 1
+   * - IIR predistorter
+     - ``IIR_SECTIONS`` sections in four-step look-ahead form
+     - 4 each
+   * - DAC register
+     - south edge
+     - 1
+
+The latency from the accepting edge to the DAC edge is ``L = 21 + 4 S`` for
+``S`` = 1 or 2 sections (25 or 29 cycles) and 32 for 3 sections, where one
+stage is saved inside the partition. The requirement is at most 32 cycles,
+fixed. The testbench measures it at the DAC port.
+
+Each IIR section computes ``y[n] = a^4 y[n-4] + v[n]``, with ``v`` the
+look-ahead FIR ``(b0 + b1 z^-1)(1 + a z^-1)(1 + a^2 z^-2)`` of its input.
+Lane 0 carries the even samples and lane 1 the odd ones, so ``y[n-4]`` is the
+same lane two cycles earlier, and each lane's loop holds exactly one
+multiply-add between two registers. The host writes ``a``, ``a^2`` and
+``a^4`` as separate coefficients, so no squaring is done in hardware. The
+coefficients are written into shadow registers and take effect together at
+the next frame start after a commit write.
+
+Word widths are 16 bits for envelopes, DAC samples and IIR coefficients
+(signed Q1.14), 12 bits for sine and cosine, 32 bits for phase accumulators
+and FTWs.
+
+Tone enable and delay line
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A disabled tone writes zeros into the delay line. Each tone keeps a 64-entry
+ring of enable bits in flops, written with the sample and read at
+``pointer - D``. A read sample whose own enable bit is 0 is taken as zero, so
+the interpolator never blends a stale word into the output and the first
+frame after a burst still plays its half of the last sample. The rings are
+cleared by the core reset and at the end of every MBIST run. The tone's
+interpolation, sine table and mixer registers are clock-gated while both
+interpolated samples are disabled and zeros have passed the mixer. The phase
+accumulators are never gated, so a tone keeps its carrier phase through any
+gap.
+
+``D`` and ``f`` act at the read side with the profile of the frame being
+read, so a change of delay repeats or skips up to 63 updates. The host
+changes a tone to a profile with another delay only after the tone has been
+disabled for ``max(D_old, D_new) + 1`` frames. An underrun frame keeps both
+profile numbers of the last accepted beat, so a stalled stream drains the
+delay line with the delay it was playing.
+
+Top level
+---------
+
+Stream input
+~~~~~~~~~~~~
+
+``up_tuser[0]`` separates configuration packets from envelope beats, and
+``up_tuser[2:1]`` selects the feedline of a beat. ``up_tready`` for a beat is
+the registered "can start a frame" flag of its feedline, so a source that
+sends feedlines 0, 1, 2 and 3 in turn sees no back-pressure and every tone is
+updated every 4 cycles. The path from ``up_tuser`` to ``up_tready`` is a
+single multiplexer of registered flags, because it must fit in the 1.1 ns
+left by the 2.9 ns input and output budgets.
+
+Configuration packets enter a 4-entry queue, so envelope beats keep flowing
+behind a configuration packet that waits for its target. Each configuration
+packet takes one cycle of the stream, so it stretches each feedline's next
+frame by one cycle. The 4-cycle update holds on envelope-only traffic.
+
+Calibration
+~~~~~~~~~~~
+
+The calibration engine sweeps one tone of one feedline over up to 256
+frequency points. At each point it sets the tone's FTW through the ``cal_``
+port, clears the tone's phase and its own reference NCO, waits the settle
+time and then correlates the ADC samples against the reference. The I and Q
+sums of point ``k`` go to address ``k`` of the active bank. Sweeps alternate
+between the two banks, so the host reads one bank while the other fills.
+
+The receive FIFO has 16 entries of one sample pair with 5-bit Gray-coded
+pointers (CS-860 Gray Code Report, section 2.2: adjacent codes differ in one
+bit, so a pointer sampled during a change is either its old or its new
+value). The core side aligns once after reset, an overflow or an empty read:
+it waits until 8 pairs have been written and then pops one pair every core
+cycle through all points of a sweep. A sweep needs ``clk_rx``
+frequency-locked to ``clk_core``. With a free-running ADC clock the FIFO
+overflows or runs empty, and a point whose integration window sees a
+dropped pair or an empty read is flagged. The crossing leaves an uncertainty
+of one sample pair between the swept tone and its reference, which is
+constant over a sweep because the FIFO is not emptied between points.
+
+Test
+----
+
+Scan
+~~~~
+
+All flops except those of the TAP are replaced by ``sg13g2_sdfrbpq_1`` after
+the floorplan and stitched by placement after a first global placement. Each
+partition has 6 chains and the top 4. Chain ``4 + 6f + c`` is chain ``c`` of
+feedline ``f``, and the top flops that do not fit in the top's own chains
+head the partition chains, so that all 28 chains are within 3% of each other
+in length. A lockup latch (``sg13g2_dllrq_1``, reset tied high) sits at every
+change between ``clk_rx`` and ``clk_core`` and at every crossing between a
+partition and the top. The ``tck`` flops stay off the chains so that the TAP
+keeps its state while the chains shift. Clock gates are ``sg13g2_slgcp_1``
+with ``SCE`` on ``scan_en``.
+
+Memory BIST
+~~~~~~~~~~~
+
+One controller runs March C- on all ten SRAMs in parallel through their BIST
+ports, port A and then port B of each two-port macro. A collar beside each
+SRAM compares the read data and keeps pass or fail, the failing port and the
+first failing address. The TAP starts a run and reads the result (interface
+document, "TAP"). While a run is active the stream is refused, the
+calibration engine stops, the DAC outputs are zero and no functional SRAM
+access is made. The coefficient store must be loaded again afterwards.
+
+Floorplan
+---------
+
+Both outlines are derived from 54% utilization of the synthesized cell area
+at RTL freeze. The derivation, with the cell counts it starts from, is kept
+in runs/ together with the run that produced it.
+
+Partition
+~~~~~~~~~
+
+A tall rectangle of about 1.25:1. The north edge carries every input pin,
+grouped by interface, with ``clk_core`` and ``rst_core_n`` at its middle,
+over a band of about 60 um that holds the input registers. Below the band
+the coefficient SRAM is placed flush west with its pins facing south, then a
+channel of at least 40 um, then the delay-line SRAM, also flush west with its
+pins facing south. The column east of the SRAMs joins the band to the
+datapath. Below the SRAMs, from north to south, lie the complex gain and
+interpolation, the NCOs and mixers (tone 0 west, tone 1 east), the tone sum,
+the IIR sections in order and the DAC register at the middle of the south
+edge, where ``dac_data`` leaves. Signals use Metal1 to Metal5.
+
+Top
+~~~
+
+The four partitions sit in a row flush with the south edge, west to east in
+feedline order, 20 um apart. The strip above them holds, from west to east,
+the stream interface, configuration queue, decoder and response FIFO at the
+west edge, the clock, reset, TAP, MBIST controller and scan pins on the north
+edge west of the calibration SRAMs, the calibration engine with its two
+SRAMs on the north edge (pins facing south) next to the keep-out, and the ADC
+register and FIFO write side at the east edge below the keep-out, with the
+FIFO storage west of it. The 250 x 250 um keep-out at the north-east corner
+holds no cells and blocks Metal1 to Metal4. The strip height gives the top's
+logic region (strip less keep-out) 54% utilization, but it is never less
+than the keep-out height plus 30 um, so that the keep-out clears the east
+partition.
+
+Power and clock
+---------------
+
+The partition grid has Metal1 rails, Metal5 horizontal straps (also across
+the SRAMs' Metal4 supply pins) and TopMetal1 vertical straps, which are the
+partition's supply pins. The top adds TopMetal2 horizontal straps with three
+taps per rail on each of the north and south edges, TopMetal1 feeders in the
+channels and at the die edges, and TopVia2 onto the partitions' TopMetal1
+pins. TopMetal2 lines wider than 5 um keep 5 um apart.
+
+The static IR-drop requirement is 2% per rail at 1.25 times the peak load of
+the sustained workload. At the workload's own power that is 2% / 1.25 =
+1.6%, shared as 0.5% in the partition and 1.1% in the top, since the drops
+of the two levels add. Current density stays under 70% of the technology
+LEF's DC limits.
+
+The partition's clock root is at the middle of its north edge. The SRAM
+clock pins sit on the ordinary tree. The SRAM read path (5.25 to 5.57 ns
+clock to DOUT at the slow corner) keeps its slack only because DOUT goes
+straight into registers placed under the pins. Hold into the SRAM inputs is
+fixed with delay cells, counted in the 8% hold-buffer budget. The two
+registers of each IIR loop share a leaf. The top's root sits at the middle of
+the strip, with a trunk to each partition's clock pin and the top's leaves,
+balanced against the insertion delay in the partition's timing views.
+``clk_rx`` and ``tck`` have local trees.
+
+Verification
+------------
+
+A bit-exact reference model of the feedline datapath and the correlator
+(model/) writes the expected DAC words of each test scenario into
+tests/cases/. The self-checking top-level testbench (tb/) drives the
+scenarios, compares every DAC word, and covers configuration, calibration,
+resets, back-pressure, MBIST through the TAP and the review cases. Its
+workload run (four feedlines, two full-scale tones each, a calibration sweep
+running) gives the activity for power and prints the tone update interval,
+the latency and the latency spread. The partition is tested where it stands
+in the top (``dut.u_feedline0``).

@@ -72,6 +72,24 @@ e_j`` of the latest frame that has reached the mixer:
 
 Tone sum: ``x = sat16(m_0 + m_1)`` for tones 0 and 1.
 
+Frame timing
+------------
+
+The DAC word that leaves at edge ``a + L`` is the first one computed with the
+envelope ``e_j`` of the frame that starts at edge ``a`` (``L`` is the latency
+given in the interface). That envelope holds until the next frame's envelope
+takes over at its own start plus ``L``. The IIR sections take their latency
+out of ``L``, so sample ``n`` in the equations below belongs to the DAC word
+in which it leaves. A delay ``D`` only changes which word the frame reads.
+
+When a beat arrives at the edge at which an underrun frame would start, the
+beat starts the frame and no underrun frame is counted. After an underrun
+frame these are the only edges at which a beat can be accepted.
+
+A phase sync takes effect at the first DAC word of the sync beat's frame.
+Earlier words continue the old phase, and from that word on the lane-0 phase
+is ``2 * FTW`` times the number of words since it.
+
 IIR section
 -----------
 
@@ -87,8 +105,17 @@ Q1.14), computes:
 Sample ``n - 1`` of lane 0 is lane 1 of the previous cycle. All state is 0
 after reset. A disabled section gives ``y[n] = x[n]``. A commit that disables a
 section clears its state, so it restarts from 0 when it is enabled again; a
-section that stays enabled keeps its state through a commit. Sections run in order 0, 1, 2; the DAC word is the last section's output,
+section that stays enabled keeps its state through a commit. The sample at
+which a commit takes over is not fixed to the cycle, so the testbench changes
+the active set only while the section's input and state are zero. Sections run in order 0, 1, 2; the DAC word is the last section's output,
 lane 0 in bits 15:0.
+
+Because ``>>>`` rounds toward minus infinity and ``a4`` is ``a^4``, never
+negative, a section whose output has gone negative does not return to 0 when
+its input stops. It settles at a negative value smaller in magnitude than
+``1 / (1 - a4 / 2^14)``, which the later sections pass on, so the DAC word is
+not zero after the tones stop while a section is enabled (the workload's
+droop sections end at -3).
 
 Calibration correlator
 ----------------------
@@ -107,5 +134,7 @@ The reference phase is 0 in the cycle of the phase clear, as seen at the
 DAC port, and the integration window starts ``cal_settle`` cycles later, so
 the first pair of the window uses ``p = 2 * FTW * cal_settle`` (modulo 2^32).
 Both sums start at 0 for each point and saturate at the 32-bit signed
-limits, which flags the point. The stored word of point ``k`` is ``{Q, I}``,
-with FTW ``start + k * step`` (modulo 2^32).
+limits, which flags the point. A term is at most 32752 in magnitude
+(``z = -2048`` against 2047), so the 65534 samples of the longest window sum
+to at most 2,146,369,568 and a valid length cannot saturate. The stored word
+of point ``k`` is ``{Q, I}``, with FTW ``start + k * step`` (modulo 2^32).

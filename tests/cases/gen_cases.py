@@ -17,6 +17,7 @@ CASES = ROOT / "tests" / "cases"
 TAIL_FRAMES = 64
 QUIET_MARGIN = 8
 MAX_CYCLES = 4000
+MAX_BYTES = 5_000_000
 CONFIG_SPACING = 4
 
 # The write to commit latency is not part of the interface, so every scenario
@@ -455,6 +456,10 @@ def main():
         generate(make(sections), args.outdir)
     if not args.only or "cal" in args.only:
         calibration(args.outdir)
+
+    size = sum(path.stat().st_size for path in args.outdir.glob("*.hex"))
+    if size > MAX_BYTES:
+        sys.exit(f"vector files take {size} bytes, more than {MAX_BYTES}")
 
 
 if __name__ == "__main__":

@@ -477,9 +477,11 @@ DAC outputs
 -----------
 
 ``dacN_data`` changes only on ``clk_core`` edges and is a registered output.
-It is zero during core reset, from one cycle before MBIST starts to one cycle
-after it ends, and whenever no tone is enabled and the IIR sections have
-settled.
+It is zero during core reset and from one cycle before MBIST starts to one
+cycle after it ends. With no tone enabled and every IIR section disabled it
+is zero. An enabled IIR section can rest a few LSB below zero after its input
+stops, because its loop rounds toward minus infinity (a DC offset of at most
+a few LSB, which the DAC path ignores).
 
 Latency: an envelope beat accepted at edge ``t`` on a tone with ``D = 0``
 first affects ``dacN_data`` at edge ``t + L``, with ``L = 21 + 4 S`` for

@@ -481,7 +481,7 @@ It is zero during core reset and from one cycle before MBIST starts to one
 cycle after it ends. With no tone enabled and every IIR section disabled it
 is zero. An enabled IIR section can rest a few LSB below zero after its input
 stops, because its loop rounds toward minus infinity (a DC offset of at most
-a few LSB, which the DAC path ignores).
+a few LSB).
 
 Latency: an envelope beat accepted at edge ``t`` on a tone with ``D = 0``
 first affects ``dacN_data`` at edge ``t + L``, with ``L = 21 + 4 S`` for

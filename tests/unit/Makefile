@@ -1,4 +1,3 @@
-
 REPOSITORY := $(abspath ../..)
 BUILD := $(REPOSITORY)/build/rtl_units
 THREADS ?= 2
@@ -14,9 +13,9 @@ RTL := $(REPOSITORY)/rtl/feedline/eq_sine_table.sv \
 
 UNITS := eq_sincos eq_mixer eq_complex_gain eq_iir_section
 
-.PHONY: all lint $(UNITS)
+.PHONY: all lint gates_open $(UNITS)
 
-all: lint $(UNITS)
+all: lint $(UNITS) gates_open
 
 lint:
 	for unit in $(UNITS); do \
@@ -29,3 +28,6 @@ $(UNITS):
 	  --top-module $@_tb -Mdir $(BUILD)/$@ -o $@_tb \
 	  common/eq_unit_reference.sv $(RTL) $@/$@_tb.sv
 	$(BUILD)/$@/$@_tb $(PLUSARGS)
+
+gates_open: eq_iir_section
+	$(BUILD)/eq_iir_section/eq_iir_section_tb +gates_open

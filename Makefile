@@ -1,0 +1,171 @@
+PROJECT_ROOT := $(CURDIR)
+include tools/tools.mk
+
+export TMPDIR = /tmp
+NUM_CORES ?= 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+BUILD = $(PROJECT_ROOT)/build
+STAGE = flow/scripts/stage.sh
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+.PHONY: all help
+all: ci-flow
+
+help:
+	@echo "synth-feedline floorplan-feedline place-feedline ci-flow eqcheck-feedline check-floorplan"
+	@echo "synth-top counts-feedline cts-feedline route-feedline finish-feedline signoff"
+
+# LIBRARIES
+SLOW_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+sram_slow_lib = $(SRAM_DIR)/lib/$(1)_slow_1p08V_125C.lib
+sram_lef = $(SRAM_DIR)/lef/$(1).lef
+
+# Barred in synthesis: the kit's own list, flops with Q_N or double drive
+# (the scan swap maps every flop to sg13g2_sdfrbpq_1), scan flops and latches,
+# which the flow adds, delay cells, which only hold repair may use, and
+# three-state drivers.
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 \
+  sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* \
+  sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+
+# SOURCES
+# The design's file list, or every RTL file with the package first while the
+# list is still empty.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+rtl_glob = rtl/common/eq_pkg.sv $(filter-out rtl/common/eq_pkg.sv,$(sort $(wildcard $(addsuffix /*.sv,$(1)))))
+
+# ==============================================================================
+# PARTITION eq_feedline
+# ==============================================================================
+FEEDLINE = $(BUILD)/eq_feedline
+FEEDLINE_SOURCES := $(or $(call design_files,eq_feedline),$(call rtl_glob,rtl/common rtl/test rtl/feedline))
+FEEDLINE_SDC = constraints/eq_feedline/func.sdc
+FEEDLINE_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+FEEDLINE_CONFIG = flow/eq_feedline/config.mk
+FEEDLINE_PARAMETERS ?=
+FEEDLINE_FLOW_WORK = $(FEEDLINE)/flow
+FEEDLINE_RESULTS = $(FEEDLINE_FLOW_WORK)/results/ihp-sg13g2/eq_feedline/base
+FEEDLINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/$(FEEDLINE_CONFIG) WORK_HOME=$(FEEDLINE_FLOW_WORK) \
+  PROJECT_ROOT=$(PROJECT_ROOT) FLOW_SDC=$(abspath $(FEEDLINE_SDC)) SCAN_CHAINS_FILE=$(FEEDLINE)/chains.txt NUM_CORES=$(NUM_CORES) \
+  $(FLOW_TOOL_SETTINGS)
+FEEDLINE_FLOW_SCRIPTS = $(wildcard flow/scripts/*.tcl) $(STAGE)
+
+.PHONY: synth-feedline floorplan-feedline place-feedline ci-flow
+.PHONY: do-synth-feedline do-floorplan-feedline do-place-feedline
+
+# SYNTHESIS
+synth-feedline:
+	@mkdir -p $(FEEDLINE)/synth
+	@printf '%s\n' $(FEEDLINE_SOURCES) > $(FEEDLINE)/synth/files.f.new
+	@cmp -s $(FEEDLINE)/synth/files.f.new $(FEEDLINE)/synth/files.f || mv $(FEEDLINE)/synth/files.f.new $(FEEDLINE)/synth/files.f
+	@rm -f $(FEEDLINE)/synth/files.f.new
+	@$(STAGE) $(FEEDLINE)/synth/stamp \
+	  "$(FEEDLINE_SOURCES) $(FEEDLINE)/synth/files.f $(FEEDLINE_SDC) tools/synth.tcl tools/tools.mk" \
+	  "$(FEEDLINE)/synth/eq_feedline.v $(FEEDLINE)/synth/eq_feedline.counts" \
+	  $(MAKE) --no-print-directory do-synth-feedline FEEDLINE_PARAMETERS="$(FEEDLINE_PARAMETERS)"
+
+do-synth-feedline:
+	SYNTH_TOP=eq_feedline SYNTH_OUT_DIR=$(FEEDLINE)/synth NUM_CORES=$(NUM_CORES) \
+	SYNTH_FILE_LIST=$(FEEDLINE)/synth/files.f SYNTH_SDC=$(FEEDLINE_SDC) \
+	SYNTH_PARAMETERS="$(FEEDLINE_PARAMETERS)" \
+	SYNTH_SLOW_LIBS="$(SLOW_STDCELL_LIB)" \
+	SYNTH_MACRO_LIBS="$(foreach m,$(FEEDLINE_MACROS),$(call sram_slow_lib,$(m)))" \
+	SYNTH_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(FEEDLINE_MACROS),$(call sram_lef,$(m)))" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTHESIS) > $(FEEDLINE)/synth/synth.log 2>&1 || { tail -n 30 $(FEEDLINE)/synth/synth.log; exit 1; }
+	@cat $(FEEDLINE)/synth/eq_feedline.counts
+
+# Cell counts at each accepted number of IIR sections, for sizing only; the
+# flow always builds the RTL default.
+.PHONY: counts-feedline
+counts-feedline:
+	@for sections in 1 2 3; do \
+	  $(MAKE) --no-print-directory do-synth-feedline FEEDLINE=$(FEEDLINE)/sections$$sections \
+	    FEEDLINE_PARAMETERS=IIR_SECTIONS=$$sections FEEDLINE_SOURCES="$(FEEDLINE_SOURCES)" > /dev/null || exit 1; \
+	done
+
+# FLOORPLAN
+# Synthesis output enters the flow as its first stage's results; the scan
+# swap runs at the end of the floorplan, before the power grid.
+floorplan-feedline: synth-feedline
+	@$(STAGE) $(FEEDLINE)/floorplan/stamp \
+	  "$(FEEDLINE)/synth/eq_feedline.v $(FEEDLINE_SDC) $(FEEDLINE_CONFIG) $(FEEDLINE_FLOW_SCRIPTS) tools/tools.mk" \
+	  "$(FEEDLINE)/floorplan/eq_feedline.odb $(FEEDLINE)/floorplan/eq_feedline.def $(FEEDLINE_RESULTS)/2_floorplan.odb" \
+	  $(MAKE) --no-print-directory do-floorplan-feedline
+
+do-floorplan-feedline:
+	rm -rf $(FEEDLINE_FLOW_WORK)
+	mkdir -p $(FEEDLINE_RESULTS) $(FEEDLINE)/floorplan
+	cp $(FEEDLINE)/synth/eq_feedline.v $(FEEDLINE_RESULTS)/1_2_yosys.v
+	cp $(FEEDLINE_SDC) $(FEEDLINE_RESULTS)/1_2_yosys.sdc
+	$(FEEDLINE_FLOW) do-1_synth do-floorplan
+	cp $(FEEDLINE_RESULTS)/2_floorplan.odb $(FEEDLINE)/floorplan/eq_feedline.odb
+	VIEW_ODB=$(FEEDLINE)/floorplan/eq_feedline.odb VIEW_DEF=$(FEEDLINE)/floorplan/eq_feedline.def \
+	VIEW_NETLIST=$(FEEDLINE)/floorplan/eq_feedline.v $(LAYOUT_BATCH) flow/scripts/write_views.tcl \
+	  > $(FEEDLINE)/floorplan/views.log 2>&1
+
+# PLACEMENT
+# A first global placement orders the scan chains; the timing-driven one
+# follows with the chains stitched.
+place-feedline: floorplan-feedline
+	@$(STAGE) $(FEEDLINE)/place/stamp \
+	  "$(FEEDLINE)/floorplan/stamp $(FEEDLINE_CONFIG) $(FEEDLINE_FLOW_SCRIPTS) tools/tools.mk" \
+	  "$(FEEDLINE)/place/eq_feedline.odb $(FEEDLINE)/place/eq_feedline.def $(FEEDLINE)/chains.txt" \
+	  $(MAKE) --no-print-directory do-place-feedline
+
+do-place-feedline:
+	mkdir -p $(FEEDLINE)/place
+	rm -f $(FEEDLINE_RESULTS)/3_* $(FEEDLINE)/chains.txt
+	$(FEEDLINE_FLOW) do-place
+	cp $(FEEDLINE_RESULTS)/3_place.odb $(FEEDLINE)/place/eq_feedline.odb
+	VIEW_ODB=$(FEEDLINE)/place/eq_feedline.odb VIEW_DEF=$(FEEDLINE)/place/eq_feedline.def \
+	VIEW_NETLIST=$(FEEDLINE)/place/eq_feedline.v $(LAYOUT_BATCH) flow/scripts/write_views.tcl \
+	  > $(FEEDLINE)/place/views.log 2>&1
+	$(FEEDLINE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/place_report.tcl \
+	  PLACE_REPORT=$(FEEDLINE)/place/timing.rpt RUN_LOG_NAME_STEM=place_report > /dev/null
+	@head -n 4 $(FEEDLINE)/place/timing.rpt
+
+# FLOW CHECKS
+# Unconstrained endpoints, constraints that match nothing, illegal macros and
+# unconnected supplies fail the placed partition.
+.PHONY: check-flow-feedline
+check-flow-feedline: place-feedline
+	rm -f $(FEEDLINE)/place/checks.txt
+	$(FEEDLINE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/flow_checks.tcl \
+	  FLOW_CHECKS_REPORT=$(FEEDLINE)/place/checks.txt RUN_LOG_NAME_STEM=flow_checks > /dev/null
+	@cat $(FEEDLINE)/place/checks.txt
+	@grep -qx 'result: pass' $(FEEDLINE)/place/checks.txt
+
+ci-flow: check-flow-feedline
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL, with scan_en held low.
+.PHONY: eqcheck-feedline
+eqcheck-feedline: place-feedline
+	$(EQUIVALENCE) --top eq_feedline --work $(FEEDLINE)/eqcheck \
+	  --netlist $(FEEDLINE)/place/eq_feedline.v --stages $(FEEDLINE)/synth/stages \
+	  --files $(FEEDLINE)/synth/files.f --clock clk_core --constant scan_en=0 \
+	  --remove-port scan_out \
+	  $(foreach p,$(FEEDLINE_PARAMETERS),--parameter $(p)) \
+	  --lib $(SLOW_STDCELL_LIB) $(foreach m,$(FEEDLINE_MACROS),--lib $(call sram_slow_lib,$(m))) \
+	  --budget 1200 --threads $(NUM_CORES)
+
+# FLOORPLAN AND SCAN TARGETS
+.PHONY: check-floorplan
+check-floorplan:
+	python3 scripts/check_floorplan.py --level eq_feedline --def $(FEEDLINE)/place/eq_feedline.def \
+	  --config $(FEEDLINE_CONFIG) --chains $(FEEDLINE)/chains.txt \
+	  --counts $(FEEDLINE)/synth/eq_feedline.counts
+
+# STAGES NOT YET WRITTEN
+.PHONY: cts-feedline route-feedline finish-feedline synth-top signoff
+cts-feedline route-feedline finish-feedline synth-top signoff:
+	@echo "$@: this stage is not written yet" >&2
+	@exit 1

@@ -6,6 +6,11 @@ package eq_pkg;
   localparam int FEEDLINES = 4;
   localparam int SRAM_COUNT = 10;
 
+  // FEEDLINE LATENCY
+  // Edges from the partition's input register to its DAC register, 18 + 4S for one or two IIR
+  // sections and 29 for three. A calibration phase clear has the same latency.
+  localparam int CAL_PHASE_LATENCY = IIR_SECTIONS_DEFAULT < 3 ? 18 + 4 * IIR_SECTIONS_DEFAULT : 29;
+
   // CONFIGURATION TARGETS
   localparam logic [3:0] TARGET_TOP = 4'd4;
   localparam logic [3:0] TARGET_BANK0 = 4'd5;

@@ -1,0 +1,116 @@
+{
+  "top": "eq_top",
+  "files": [
+    "rtl/common/eq_pkg.sv",
+    "rtl/common/eq_clock_gate.sv",
+    "rtl/common/eq_reset_sync.sv",
+    "rtl/common/eq_sync.sv",
+    "rtl/test/eq_mbist.sv",
+    "rtl/test/eq_sram_cal.sv",
+    "rtl/test/eq_sram_coef.sv",
+    "rtl/test/eq_sram_collar.sv",
+    "rtl/test/eq_sram_delay.sv",
+    "rtl/test/eq_tap.sv",
+    "rtl/test/eq_test_ctrl.sv",
+    "rtl/feedline/eq_coefficient_store.sv",
+    "rtl/feedline/eq_complex_gain.sv",
+    "rtl/feedline/eq_delay_line.sv",
+    "rtl/feedline/eq_enable_ring.sv",
+    "rtl/feedline/eq_feedline.sv",
+    "rtl/feedline/eq_feedline_config.sv",
+    "rtl/feedline/eq_iir_section.sv",
+    "rtl/feedline/eq_mixer.sv",
+    "rtl/feedline/eq_sincos.sv",
+    "rtl/feedline/eq_sine_table.sv",
+    "rtl/feedline/eq_tone.sv",
+    "rtl/top/eq_cal_access.sv",
+    "rtl/top/eq_cal_correlator.sv",
+    "rtl/top/eq_cal_engine.sv",
+    "rtl/top/eq_config_decoder.sv",
+    "rtl/top/eq_config_queue.sv",
+    "rtl/top/eq_core_reset.sv",
+    "rtl/top/eq_response_fifo.sv",
+    "rtl/top/eq_rx_fifo.sv",
+    "rtl/top/eq_stream_input.sv",
+    "rtl/top/eq_sync_bus.sv",
+    "rtl/top/eq_top.sv",
+    "rtl/top/eq_top_registers.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "clk_rx",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "tck",
+      "period_ns": 50,
+      "target_ns": 50
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "eq_tb",
+    "files": [
+      "tb/eq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=delay",
+      "+test=gaps",
+      "+test=underrun",
+      "+test=iir",
+      "+test=saturate"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/eq_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/eq_top/config.mk",
+    "sdc": [
+      "constraints/eq_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -41,6 +41,9 @@ foreach line [split [string trim [read [set list [open [setting SYNTH_FILE_LIST]
   }
 }
 close $list
+foreach module [setting SYNTH_BLACKBOXES] {
+  lappend parameters -blackbox $module
+}
 read_rtl -top $top -ignore_assertions {*}$parameters {*}$sources
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
 
@@ -61,14 +64,20 @@ set latches 0
 set area 0.0
 set macros 0
 set macro_area 0.0
+set boxes 0
 foreach cell [get_cells *] {
+  set cell_area [get_property $cell area]
+  if { $cell_area eq "" } {
+    incr boxes
+    continue
+  }
   if { [get_property $cell is_macro] || [get_property $cell is_memory] } {
     incr macros
-    set macro_area [expr { $macro_area + [get_property $cell area] }]
+    set macro_area [expr { $macro_area + $cell_area }]
     continue
   }
   incr cells
-  set area [expr { $area + [get_property $cell area] }]
+  set area [expr { $area + $cell_area }]
   set kind [get_property $cell ref_name]
   if { [string match sg13g2_*df* $kind] } {
     incr flops
@@ -92,6 +101,7 @@ puts $counts "latches $latches"
 puts $counts "cell_area_um2 [format %.1f $area]"
 puts $counts "macros $macros"
 puts $counts "macro_area_um2 [format %.1f $macro_area]"
+puts $counts "black_boxes $boxes"
 puts $counts "wns_ns [format %.3f [worst_slack -max]]"
 puts $counts "tns_ns [format %.3f [total_negative_slack -max]]"
 close $counts

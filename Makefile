@@ -85,10 +85,13 @@ do-synth-feedline:
 # Cell counts at each accepted number of IIR sections, for sizing only; the
 # flow always builds the RTL default.
 .PHONY: counts-feedline
-counts-feedline:
+counts-feedline: synth-feedline
 	@for sections in 1 2 3; do \
+	  mkdir -p $(FEEDLINE)/sections$$sections/synth; \
+	  cp $(FEEDLINE)/synth/files.f $(FEEDLINE)/sections$$sections/synth/files.f; \
 	  $(MAKE) --no-print-directory do-synth-feedline FEEDLINE=$(FEEDLINE)/sections$$sections \
-	    FEEDLINE_PARAMETERS=IIR_SECTIONS=$$sections FEEDLINE_SOURCES="$(FEEDLINE_SOURCES)" > /dev/null || exit 1; \
+	    FEEDLINE_PARAMETERS=IIR_SECTIONS=$$sections > /dev/null || exit 1; \
+	  echo "IIR_SECTIONS=$$sections" $$(tr '\n' ' ' < $(FEEDLINE)/sections$$sections/synth/eq_feedline.counts); \
 	done
 
 # FLOORPLAN
@@ -162,10 +165,40 @@ eqcheck-feedline: place-feedline
 check-floorplan:
 	python3 scripts/check_floorplan.py --level eq_feedline --def $(FEEDLINE)/place/eq_feedline.def \
 	  --config $(FEEDLINE_CONFIG) --chains $(FEEDLINE)/chains.txt \
-	  --counts $(FEEDLINE)/synth/eq_feedline.counts
+	  --floorplan-def $(FEEDLINE)/floorplan/eq_feedline.def
+
+# ==============================================================================
+# TOP eq_top
+# ==============================================================================
+# The partitions are hardened, so synthesis keeps them as black boxes.
+TOP = $(BUILD)/eq_top
+TOP_SOURCES := $(or $(call design_files,eq_top),$(call rtl_glob,rtl/common rtl/test rtl/feedline rtl/top))
+TOP_SDC = constraints/eq_top/func.sdc
+TOP_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+.PHONY: synth-top do-synth-top
+synth-top:
+	@mkdir -p $(TOP)/synth
+	@printf '%s\n' $(TOP_SOURCES) > $(TOP)/synth/files.f.new
+	@cmp -s $(TOP)/synth/files.f.new $(TOP)/synth/files.f || mv $(TOP)/synth/files.f.new $(TOP)/synth/files.f
+	@rm -f $(TOP)/synth/files.f.new
+	@$(STAGE) $(TOP)/synth/stamp \
+	  "$(TOP_SOURCES) $(TOP)/synth/files.f $(TOP_SDC) tools/synth.tcl tools/tools.mk" \
+	  "$(TOP)/synth/eq_top.v $(TOP)/synth/eq_top.counts" \
+	  $(MAKE) --no-print-directory do-synth-top
+
+do-synth-top:
+	SYNTH_TOP=eq_top SYNTH_OUT_DIR=$(TOP)/synth NUM_CORES=$(NUM_CORES) \
+	SYNTH_FILE_LIST=$(TOP)/synth/files.f SYNTH_SDC=$(TOP_SDC) SYNTH_BLACKBOXES=eq_feedline \
+	SYNTH_SLOW_LIBS="$(SLOW_STDCELL_LIB)" \
+	SYNTH_MACRO_LIBS="$(foreach m,$(TOP_MACROS),$(call sram_slow_lib,$(m)))" \
+	SYNTH_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(TOP_MACROS),$(call sram_lef,$(m)))" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTHESIS) > $(TOP)/synth/synth.log 2>&1 || { tail -n 30 $(TOP)/synth/synth.log; exit 1; }
+	@cat $(TOP)/synth/eq_top.counts
 
 # STAGES NOT YET WRITTEN
-.PHONY: cts-feedline route-feedline finish-feedline synth-top signoff
-cts-feedline route-feedline finish-feedline synth-top signoff:
+.PHONY: cts-feedline route-feedline finish-feedline floorplan-top place-top signoff
+cts-feedline route-feedline finish-feedline floorplan-top place-top signoff:
 	@echo "$@: this stage is not written yet" >&2
 	@exit 1

@@ -1,7 +1,8 @@
 # Checks on the placed partition: every endpoint constrained, every
 # constraint matching something, legal macros and connected supplies.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db [expr { [info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb" }]
 
 set failures {}
 set summary [open $::env(FLOW_CHECKS_REPORT) w]
@@ -14,8 +15,8 @@ proc record { name failed detail } {
 }
 
 # CONSTRAINTS AS WRITTEN
-# The flow's copy of the constraints drops what matched nothing, so the
-# original file is read again and its warnings are counted.
+# The flow's own copy of the constraints drops what matched nothing, so the
+# original file is read and its warnings are counted.
 sta::redirect_string_begin
 read_sdc $::env(FLOW_SDC)
 set text [sta::redirect_string_end]

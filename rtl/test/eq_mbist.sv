@@ -20,9 +20,10 @@ module eq_mbist (
 );
 
   // Margins in cycles. bist_run leads and trails bist_en by 4 cycles, one
-  // more than the register stages between here and the macros need. The tail
-  // lets the last failures return through the partition and top registers
-  // before done is set.
+  // more than the register stages between here and the macros need. Accesses
+  // start 2 cycles after bist_en rises and end 2 cycles before it falls. The
+  // tail lets the last failures return through the partition and top
+  // registers before done is set.
   localparam logic [3:0] LEAD_CYCLES = 4'd4;
   localparam logic [3:0] DRAIN_CYCLES = 4'd3;
   localparam logic [3:0] TRAIL_CYCLES = 4'd4;
@@ -40,13 +41,12 @@ module eq_mbist (
   } state_t;
 
   // START SYNCHRONIZER
-  // It resets to 1 so that a start held through the core reset is never taken
-  // for a rise. RESET_CHECK waits until the true level has arrived.
+  // After a core reset, RESET_CHECK waits for the synchronizer to fill. A start
+  // found high then is a held one, which is answered with an abort, never
+  // taken for a rise.
   logic start_sync;
 
-  eq_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_start_sync (
+  eq_sync u_start_sync (
     .clk   (clk_core),
     .rst_n (rst_core_n),
     .d     (start),
@@ -93,7 +93,6 @@ module eq_mbist (
       done       <= 1'b0;
       aborted    <= 1'b0;
       bist_run   <= 1'b0;
-      bist_en    <= 1'b0;
       bist_clear <= 1'b0;
       bist_mask  <= '0;
     end else begin
@@ -132,9 +131,6 @@ module eq_mbist (
 
         LEAD: begin
           wait_count <= wait_count + 4'd1;
-          if (wait_count == LEAD_CYCLES - 4'd1) begin
-            bist_en <= 1'b1;
-          end
           if (wait_count == LEAD_CYCLES) begin
             wait_count <= '0;
             state      <= MARCH;
@@ -162,7 +158,6 @@ module eq_mbist (
           wait_count <= wait_count + 4'd1;
           if (wait_count == DRAIN_CYCLES - 4'd1) begin
             wait_count <= '0;
-            bist_en    <= 1'b0;
             state      <= TRAIL;
           end
         end
@@ -194,12 +189,18 @@ module eq_mbist (
 
   // BROADCAST
   // Address, data and enables have no reset, as they reach the macros' pins.
-  // They load from the reset state while the clock runs.
+  // They load from the reset state while the clock runs. bist_en also stays
+  // high for one cycle after the last access, so that a core reset in a run
+  // still leaves the macros the idle cycle they need around a BIST_EN change.
   logic marching;
+  logic enabling;
 
   assign marching = (state == MARCH);
+  assign enabling = ((state == LEAD) && (wait_count >= LEAD_CYCLES - 4'd1)) || marching
+                    || ((state == DRAIN) && (wait_count < DRAIN_CYCLES - 4'd1));
 
   always_ff @(posedge clk_core) begin
+    bist_en   <= enabling || bist_wen || bist_ren;
     bist_wen  <= marching && op_write;
     bist_ren  <= marching && op_read;
     bist_addr <= descending ? ~count : count;

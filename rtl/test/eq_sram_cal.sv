@@ -28,7 +28,8 @@ module eq_sram_cal (
 
   // MACRO
   // The one port is tested in the port A phase. During the port B phase its
-  // BIST port stays idle and the collar ignores the checks.
+  // BIST port stays idle and the collar ignores the checks. BIST_EN follows
+  // bist_en also when this SRAM is masked, and the mask acts on BIST_MEN.
   RM_IHPSG13_1P_256x64_c2_bm_bist u_sram (
     .A_CLK       (clk),
     .A_MEN       (men && !sram_hold),
@@ -40,8 +41,8 @@ module eq_sram_cal (
     .A_DOUT      (dout),
     .A_BM        ({WIDTH{1'b1}}),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en && bist_enable),
-    .A_BIST_MEN  ((bist_wen || bist_ren) && !bist_port),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_enable && (bist_wen || bist_ren) && !bist_port),
     .A_BIST_WEN  (bist_wen),
     .A_BIST_REN  (bist_ren),
     .A_BIST_ADDR (bist_addr),

@@ -33,13 +33,12 @@ module eq_sram_delay (
   localparam int WIDTH = 16;
 
   // BIST PORT SELECT
-  // Both BIST_EN pins follow the run, so they change only at its ends, and the
-  // port under test is chosen by its BIST_MEN alone.
-  logic macro_bist_en;
+  // Both BIST_EN pins follow bist_en, also when this SRAM is masked, so they
+  // change only at the ends of a run. The port under test and the mask act
+  // on BIST_MEN alone, and a masked SRAM keeps its content.
   logic bist_access;
 
-  assign macro_bist_en = bist_en && bist_enable;
-  assign bist_access = bist_wen || bist_ren;
+  assign bist_access = bist_enable && (bist_wen || bist_ren);
 
   // MACRO
   RM_IHPSG13_2P_256x16_c2_bm_bist u_sram (
@@ -53,7 +52,7 @@ module eq_sram_delay (
     .A_DOUT      (a_dout),
     .A_BM        ({WIDTH{1'b1}}),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (macro_bist_en),
+    .A_BIST_EN   (bist_en),
     .A_BIST_MEN  (bist_access && !bist_port),
     .A_BIST_WEN  (bist_wen),
     .A_BIST_REN  (bist_ren),
@@ -70,7 +69,7 @@ module eq_sram_delay (
     .B_DOUT      (b_dout),
     .B_BM        ({WIDTH{1'b1}}),
     .B_BIST_CLK  (clk),
-    .B_BIST_EN   (macro_bist_en),
+    .B_BIST_EN   (bist_en),
     .B_BIST_MEN  (bist_access && bist_port),
     .B_BIST_WEN  (bist_wen),
     .B_BIST_REN  (bist_ren),

@@ -433,6 +433,20 @@ word), ``bist_check`` (compare the read data of the read issued 2 cycles
 earlier against ``bist_expect``), ``bist_expect``, ``bist_clear`` (clear the
 collars).
 
+The controller drives the broadcast from registers. ``bist_run`` rises 4
+cycles before ``bist_en`` and falls 4 cycles after it. The first access comes
+2 cycles after ``bist_en`` rises and the last 2 cycles before it falls,
+because the macros need an idle cycle on each side of a ``BIST_EN`` change.
+``bist_en`` reaches the ``BIST_EN`` pins of every macro whatever the mask, and
+the mask acts on the BIST accesses alone, so an untested SRAM keeps its
+content. ``bist_clear`` is a single cycle at the start of ``bist_run``. The
+partition registers ``bist_en``, ``bist_wen``, ``bist_ren``, ``bist_addr``
+and ``bist_data`` without reset, so that a core reset during a run stops the
+accesses before ``BIST_EN`` falls. ``done`` rises 17 cycles after the last
+``bist_check``, so the broadcast and the results may cross up to 16 register
+stages in all between the controller and a collar. A calibration SRAM has
+one port: it is tested in the port A phase and its port bit reads 0.
+
 Top ports (``eq_top``)
 ----------------------
 
@@ -512,7 +526,8 @@ IEEE 1149.1 controller, 4-bit instruction register, captured value 0001.
      - BYPASS
    * - 0100
      - MBIST_CTRL
-     - 11 bits: bit 0 start, bits 10:1 SRAM enable mask
+     - 11 bits: bit 0 start, bits 10:1 SRAM enable mask (all ones after
+       reset)
    * - 0101
      - MBIST_STATUS
      - 102 bits, read only
@@ -526,7 +541,13 @@ its delay line, 8 and 9 the calibration banks 0 and 1.
 MBIST_STATUS, bit 0 shifted out first: bit 0 done, bit 1 aborted, then for
 SRAM k: bit ``2 + 10k`` failed, bit ``3 + 10k`` port of the first failure
 (0 = A), bits ``11 + 10k`` to ``4 + 10k`` first failing address. Status is
-valid when done is 1. A disabled SRAM reads as passed.
+valid when done is 1, and every bit reads 0 while done is 0. A disabled SRAM
+reads as passed.
+
+Test-Logic-Reset, reached by ``trst_n`` or by ``tms``, selects IDCODE and
+sets MBIST_CTRL to start 0 with every SRAM enabled. Every scan of MBIST_CTRL
+ends in Update-DR and writes the register, so a read shifts in the value to
+keep.
 
 MBIST run: the tester shifts start = 1 into MBIST_CTRL. The start bit crosses
 to ``clk_core`` through a synchronizer. The core side starts a run on a rise
@@ -534,7 +555,8 @@ of start that it sees after its own reset. The run takes March C-
 (up/down w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up/down r0) over
 port A and then port B of every enabled SRAM, all in parallel, and then
 sets done. Start clears itself in the TCK domain when the synchronized done
-returns, and done stays set until the next start. If ``rst_core_n`` is
+returns, and done stays set until the next start or core reset. A core
+reset clears done and the results. If ``rst_core_n`` is
 asserted during a run, or start is high when the core reset ends, the core
 side returns done with aborted = 1, which clears start; the next run needs
 start to be seen low first. From one cycle before the first ``BIST_EN``

@@ -213,14 +213,23 @@ module tb_sram_collar;
   logic run_before = 1'b0;
   logic en_before = 1'b0;
 
+  int last_check = 0;
+  int clear_cycle = 0;
+  int done_rise = 0;
+  logic done_before = 1'b0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     run_before <= bist_run;
     en_before <= bist_en;
+    done_before <= done;
     if (bist_run && !run_before) run_rise <= cycle;
     if (!bist_run && run_before) run_fall <= cycle;
     if (bist_en && !en_before) en_rise <= cycle;
     if (!bist_en && en_before) en_fall <= cycle;
+    if (bist_check) last_check <= cycle;
+    if (bist_clear) clear_cycle <= cycle;
+    if (done && !done_before) done_rise <= cycle;
   end
 
   // SEQUENCE WATCH
@@ -291,6 +300,8 @@ module tb_sram_collar;
     repeat (4) @(negedge clk);
     check(run_rise + 3 <= en_rise, {name, ": bist_run leads bist_en by 3 cycles or more"});
     check(en_fall + 3 <= run_fall, {name, ": bist_run trails bist_en by 3 cycles or more"});
+    check(clear_cycle == run_rise, {name, ": bist_clear with the rise of bist_run"});
+    check(done_rise == last_check + 17, {name, ": done 17 cycles after the last check"});
     if (mask[1]) begin
       check(u_delay.u_sram.a_bist_reads - reads_a == 1280, {name, ": 1280 reads on port A"});
       check(u_delay.u_sram.a_bist_writes - writes_a == 1280, {name, ": 1280 writes on port A"});

@@ -87,15 +87,21 @@ module eq_delay_line (
     end
   end
 
-  // FRAME POINTER
+  // FRAME POINTER AND READ CONTROL
   // The pointer steps as word 3 enters the write stage. The read stage uses the pointer that
-  // came with its word, because the next frame's word 0 may follow word 3 directly.
+  // came with its word, because the next frame's word 0 may follow word 3 directly. A word's
+  // control is in the read stage while its address is, and in the access stage while the macro
+  // reads it.
   logic [5:0] line_pointer;
   logic [5:0] writing_pointer;
   logic       read_valid;
   logic [1:0] read_word;
   logic [3:0] read_fraction;
   logic       read_word_enable;
+  logic       access_valid;
+  logic [1:0] access_word;
+  logic [3:0] access_fraction;
+  logic       access_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,6 +111,10 @@ module eq_delay_line (
       read_word <= '0;
       read_fraction <= '0;
       read_word_enable <= 1'b0;
+      access_valid <= 1'b0;
+      access_word <= '0;
+      access_fraction <= '0;
+      access_enable <= 1'b0;
     end else begin
       if (writing_next.valid && writing_next.word == 2'd3) begin
         line_pointer <= line_pointer + 6'd1;
@@ -114,6 +124,10 @@ module eq_delay_line (
       read_word <= writing_word;
       read_fraction <= writing_fraction;
       read_word_enable <= writing_read_enable;
+      access_valid <= read_valid;
+      access_word <= read_word;
+      access_fraction <= read_fraction;
+      access_enable <= read_word_enable;
     end
   end
 
@@ -189,11 +203,11 @@ module eq_delay_line (
       older_product <= '0;
     end else begin
       sample <= read_data;
-      sample_valid <= read_valid;
-      sample_word <= read_word;
-      sample_enable <= read_word_enable;
-      sample_weight <= 5'd16 - {1'b0, read_fraction};
-      older_product <= signed'({1'b0, read_fraction}) * 21'(signed'(previous[read_word]));
+      sample_valid <= access_valid;
+      sample_word <= access_word;
+      sample_enable <= access_enable;
+      sample_weight <= 5'd16 - {1'b0, access_fraction};
+      older_product <= signed'({1'b0, access_fraction}) * 21'(signed'(previous[access_word]));
     end
   end
 

@@ -247,7 +247,7 @@ module eq_feedline_config #(
     end
   end
 
-  assign commit_busy = |commit_line;
+  assign commit_busy = commit_fire || (|commit_line);
 
   for (genvar s = 0; s < IIR_SECTIONS; s++) begin : g_commit
     assign iir_commit[s] = commit_line[COMMIT_DELAY - 2 + 4 * s];

@@ -59,15 +59,19 @@ module eq_tone #(
   );
 
   // LANE PHASES
-  logic [31:0] phase [2];
+  // The sine table reads phase bits 31:20 only, so only those are registered.
+  logic [11:0] lane1_phase;
+  logic [11:0] phase [2];
+
+  assign lane1_phase = 12'((accumulator + ftw) >> 20);
 
   always_ff @(posedge tone_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase[0] <= '0;
       phase[1] <= '0;
     end else begin
-      phase[0] <= accumulator;
-      phase[1] <= accumulator + ftw;
+      phase[0] <= accumulator[31:20];
+      phase[1] <= lane1_phase;
     end
   end
 
@@ -103,7 +107,7 @@ module eq_tone #(
     eq_sincos u_sincos (
       .clk    (tone_clk),
       .rst_n  (rst_n),
-      .phase  (phase[lane]),
+      .phase  ({phase[lane], 20'd0}),
       .sine   (sine),
       .cosine (cosine)
     );

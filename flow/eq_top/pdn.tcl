@@ -1,0 +1,52 @@
+# Top grid. TopMetal2 straps run east to west over the whole block and join
+# the partitions' TopMetal1 supply pins through TopVia2. TopMetal1 feeders
+# run north to south in the strip and in every channel, and reach the strip's
+# Metal1 rails in via stacks. The calibration banks get Metal5 straps across
+# their Metal4 supply pins, as in the partition.
+source $::env(TOP_PLAN)
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STRIP AND CHANNELS
+# The feeder pitch is a sixteenth of the partition pitch, rounded to the
+# manufacturing grid, so that one VDD and VSS pair lands in the middle of
+# every channel and the feeders cover 11% of the strip per rail.
+lassign [top_plan::master_size $top_plan::partition_master] partition_width partition_height
+set feeder_width 6.0
+set feeder_spacing 4.0
+set partition_pitch [expr { $partition_width + $top_plan::channel }]
+set feeder_pitch [expr { round($partition_pitch / 16.0 / 0.005) * 0.005 }]
+set feeder_offset [expr { fmod($partition_width + ($top_plan::channel - $feeder_width - $feeder_spacing) / 2.0, $feeder_pitch) }]
+set feeder_offset [expr { round($feeder_offset / 0.005) * 0.005 }]
+
+# TopMetal2 straps keep 5 um apart, since they are wider than 5 um (TM2.bR).
+set strap_width 10.0
+set strap_pitch 60.0
+
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid top -layer TopMetal1 -width $feeder_width -spacing $feeder_spacing \
+  -pitch $feeder_pitch -offset $feeder_offset
+add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing [expr { $strap_pitch / 2.0 - $strap_width }] \
+  -pitch $strap_pitch -offset 5.0
+add_pdn_connect -grid top -layers { Metal1 TopMetal1 }
+add_pdn_connect -grid top -layers { TopMetal1 TopMetal2 }
+
+# CALIBRATION BANKS
+define_pdn_grid -name banks -macro -cells $top_plan::bank_master -voltage_domains CORE \
+  -halo { 2.0 6.0 }
+add_pdn_stripe -grid banks -layer Metal5 -width 2.4 -pitch 16.8 -offset 4.2
+add_pdn_connect -grid banks -layers { Metal4 Metal5 }
+add_pdn_connect -grid banks -layers { Metal5 TopMetal1 }
+
+# PARTITIONS
+define_pdn_grid -name partitions -macro -cells $top_plan::partition_master -voltage_domains CORE
+add_pdn_connect -grid partitions -layers { TopMetal1 TopMetal2 }
+

@@ -1,0 +1,117 @@
+source $::env(TOP_PLAN)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set feeder_layer [$tech findLayer TopMetal1]
+set top_layer [$tech findLayer TopMetal2]
+
+# PARTITION AREAS
+# The strip's TopMetal1 feeders are drawn over the partitions too, where they
+# would short the partitions' own TopMetal1 supply pins. Each one is cut back
+# to start 2 um above the partitions, and a TopVia2 left over a partition
+# stays only where it lands on that partition's pin of its own net.
+set clearance [ord::microns_to_dbu 2.0]
+set partition_boxes {}
+set pin_boxes [dict create VDD {} VSS {}]
+foreach inst [top_plan::instances_of $block $top_plan::partition_master] {
+  set box [$inst getBBox]
+  lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lassign [$inst getLocation] x y
+  foreach net_name { VDD VSS } {
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        dict lappend pin_boxes $net_name [list [expr { [$shape xMin] + $x }] [expr { [$shape yMin] + $y }] \
+          [expr { [$shape xMax] + $x }] [expr { [$shape yMax] + $y }]]
+      }
+    }
+  }
+}
+
+proc top_plan::inside { x y boxes } {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if { $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set trimmed 0
+set dropped 0
+foreach net_name { VDD VSS } {
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  foreach box [$swire getWires] {
+    if { [$box isVia] } {
+      set via [$box getBlockVia]
+      if { $via eq "NULL" || [$via getTopLayer] ne $top_layer } {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      if { [top_plan::inside $x $y $partition_boxes] && ![top_plan::inside $x $y [dict get $pin_boxes $net_name]] } {
+        odb::dbSBox_destroy $box
+        incr dropped
+      }
+      continue
+    }
+    if { [$box getTechLayer] ne $feeder_layer } {
+      continue
+    }
+    foreach partition $partition_boxes {
+      lassign $partition x1 y1 x2 y2
+      if { [$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMin] >= $y2 } {
+        continue
+      }
+      set left [$box xMin]
+      set right [$box xMax]
+      set top [$box yMax]
+      odb::dbSBox_destroy $box
+      if { $top > $y2 + $clearance } {
+        odb::dbSBox_create $swire $feeder_layer $left [expr { $y2 + $clearance }] $right $top STRIPE
+      }
+      incr trimmed
+      break
+    }
+  }
+}
+utl::info FLW 110 "Partition areas: $trimmed TopMetal1 feeders cut back to the strip, $dropped TopVia2 cuts removed."
+
+# SUPPLY TAPS
+# The chip grid feeds each rail at three points on the north edge and three
+# on the south edge, on the outermost TopMetal2 strap of that rail. Only these
+# are supply pins, so that the drop is measured from where the current enters.
+lassign [top_plan::die $block] die_width die_height
+set tap_size 10.0
+foreach net_name { VDD VSS } sig_type { POWER GROUND } {
+  set net [$block findNet $net_name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box getTechLayer] eq $top_layer && [$box getDX] > [$box getDY] } {
+        lappend straps [list [top_plan::um [$box yMin]] [top_plan::um [$box yMax]]]
+      }
+    }
+  }
+  set straps [lsort -real -index 0 $straps]
+  set bterm [$block findBTerm $net_name]
+  if { $bterm eq "NULL" } {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  $bterm setSigType $sig_type
+  $bterm setIoType INOUT
+  foreach strap [list [lindex $straps 0] [lindex $straps end]] {
+    lassign $strap bottom top
+    foreach share { 0.1667 0.5 0.8333 } {
+      set x [expr { $share * $die_width }]
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $top_layer {*}[lmap value [list [expr { $x - $tap_size / 2 }] $bottom \
+        [expr { $x + $tap_size / 2 }] $top] { ord::microns_to_dbu $value }]
+      $pin setPlacementStatus FIRM
+    }
+  }
+  utl::info FLW 108 [format "%s taps on the TopMetal2 straps at y = %.1f and %.1f um." $net_name \
+    [lindex $straps 0 0] [lindex $straps end 0]]
+}

@@ -19,11 +19,11 @@ module eq_mbist (
   output logic [9:0] bist_mask
 );
 
-  // Margins in cycles. bist_run leads and trails bist_en by 4 cycles, one
-  // more than the register stages between here and the macros need. Accesses
-  // start 2 cycles after bist_en rises and end 2 cycles before it falls. The
-  // tail lets the last failures return through the partition and top
-  // registers before done is set.
+  // MARGINS (CYCLES)
+  // bist_run leads and trails bist_en by 4 cycles, one more than the register
+  // stages between here and the macros need. Accesses start 2 cycles after
+  // bist_en rises and end 2 cycles before it falls. The tail lets the last
+  // failures return through the partition and top registers before done.
   localparam logic [3:0] LEAD_CYCLES = 4'd4;
   localparam logic [3:0] DRAIN_CYCLES = 4'd3;
   localparam logic [3:0] TRAIL_CYCLES = 4'd4;
@@ -180,9 +180,6 @@ module eq_mbist (
           end
         end
 
-        default: begin
-          state <= RESET_CHECK;
-        end
       endcase
     end
   end

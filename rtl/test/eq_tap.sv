@@ -15,9 +15,8 @@ module eq_tap (
 );
 
   // INSTRUCTIONS
-  localparam logic [3:0] EXTEST = 4'b0000;
+  // EXTEST (0000), SAMPLE/PRELOAD (0010) and every unused code select BYPASS.
   localparam logic [3:0] INSTR_IDCODE = 4'b0001;
-  localparam logic [3:0] SAMPLE_PRELOAD = 4'b0010;
   localparam logic [3:0] MBIST_CTRL = 4'b0100;
   localparam logic [3:0] MBIST_STATUS = 4'b0101;
 
@@ -66,7 +65,6 @@ module eq_tap (
       PAUSE_IR:         state_next = tms ? EXIT2_IR : PAUSE_IR;
       EXIT2_IR:         state_next = tms ? UPDATE_IR : SHIFT_IR;
       UPDATE_IR:        state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
-      default:          state_next = TEST_LOGIC_RESET;
     endcase
   end
 
@@ -163,9 +161,6 @@ module eq_tap (
       end
       MBIST_STATUS: begin
         dr_capture = status;
-      end
-      EXTEST, SAMPLE_PRELOAD: begin
-        dr_shifted[0] = tdi;
       end
       default: begin
         dr_shifted[0] = tdi;

@@ -148,8 +148,12 @@ module eq_feedline #(
     end
   end
 
-  // Frames start at least 4 cycles apart, which the top guarantees.
-  frame_spacing : assert property (@(posedge clk_core) frame_start |-> fetch_stage[2:0] == 3'b000);
+  // Frames start at least 4 cycles apart, which the top guarantees. The check is off during
+  // reset, which is its only synchronous use of the reset.
+  /* verilator lint_off SYNCASYNCNET */
+  frame_spacing : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+                                   frame_start |-> fetch_stage[2:0] == 3'b000);
+  /* verilator lint_on SYNCASYNCNET */
 
   assign fetch_valid = frame_start || fetch_stage[0];
   assign fetch_addr = frame_start ? {env_data_q[70:64], 1'b0} : {env_data_q[77:71], 1'b1};

@@ -40,6 +40,16 @@ module eq_feedline_tb #(
   logic        cal_phase_clear = 1'b0;
   logic        sram_hold = 1'b0;
   logic        bist_run = 1'b0;
+  logic [1:0]  bist_mask = 2'b00;
+  logic        bist_en = 1'b0;
+  logic        bist_port = 1'b0;
+  logic        bist_wen = 1'b0;
+  logic        bist_ren = 1'b0;
+  logic [7:0]  bist_addr = '0;
+  logic        bist_data = 1'b0;
+  logic        bist_check = 1'b0;
+  logic        bist_expect = 1'b0;
+  logic        bist_clear = 1'b0;
   logic [1:0]  bist_fail;
   logic [1:0]  bist_fail_port;
   logic [15:0] bist_fail_addr;
@@ -69,16 +79,16 @@ module eq_feedline_tb #(
     .cal_phase_clear (cal_phase_clear),
     .sram_hold       (sram_hold),
     .bist_run        (bist_run),
-    .bist_mask       (2'b00),
-    .bist_en         (1'b0),
-    .bist_port       (1'b0),
-    .bist_wen        (1'b0),
-    .bist_ren        (1'b0),
-    .bist_addr       (8'd0),
-    .bist_data       (1'b0),
-    .bist_check      (1'b0),
-    .bist_expect     (1'b0),
-    .bist_clear      (1'b0),
+    .bist_mask       (bist_mask),
+    .bist_en         (bist_en),
+    .bist_port       (bist_port),
+    .bist_wen        (bist_wen),
+    .bist_ren        (bist_ren),
+    .bist_addr       (bist_addr),
+    .bist_data       (bist_data),
+    .bist_check      (bist_check),
+    .bist_expect     (bist_expect),
+    .bist_clear      (bist_clear),
     .bist_fail       (bist_fail),
     .bist_fail_port  (bist_fail_port),
     .bist_fail_addr  (bist_fail_addr),
@@ -560,6 +570,55 @@ module eq_feedline_tb #(
     check(loud == 0, "mbist: no word from before the window is played");
   endtask
 
+  // MBIST PATH
+  // One write and two checked reads through the registered broadcast, on both SRAMs at once.
+  task automatic bist_access(input bit port, input bit write, input bit read, input logic [7:0] addr,
+                             input bit data, input bit compare, input bit expect_value);
+    bist_port = port;
+    bist_wen = write;
+    bist_ren = read;
+    bist_addr = addr;
+    bist_data = data;
+    bist_check = compare;
+    bist_expect = expect_value;
+    next_cycle();
+    bist_wen = 1'b0;
+    bist_ren = 1'b0;
+    bist_check = 1'b0;
+  endtask
+
+  task automatic bist_path_check();
+    sram_hold = 1'b1;
+    bist_run = 1'b1;
+    bist_mask = 2'b11;
+    wait_cycles(2);
+    bist_en = 1'b1;
+    bist_clear = 1'b1;
+    next_cycle();
+    bist_clear = 1'b0;
+    bist_access(1'b0, 1'b1, 1'b0, 8'd5, 1'b0, 1'b0, 1'b0);
+    bist_access(1'b1, 1'b1, 1'b0, 8'd6, 1'b1, 1'b0, 1'b0);
+    bist_access(1'b0, 1'b0, 1'b1, 8'd5, 1'b0, 1'b0, 1'b0);
+    bist_access(1'b1, 1'b0, 1'b1, 8'd6, 1'b0, 1'b0, 1'b0);
+    bist_access(1'b0, 1'b0, 1'b0, 8'd0, 1'b0, 1'b1, 1'b0);
+    bist_access(1'b0, 1'b0, 1'b0, 8'd0, 1'b0, 1'b1, 1'b1);
+    wait_cycles(4);
+    check(bist_fail == 2'b00, "mbist path: correct words pass");
+    bist_access(1'b0, 1'b0, 1'b1, 8'd5, 1'b0, 1'b0, 1'b0);
+    bist_access(1'b0, 1'b0, 1'b0, 8'd0, 1'b0, 1'b0, 1'b0);
+    bist_access(1'b0, 1'b0, 1'b0, 8'd0, 1'b0, 1'b1, 1'b1);
+    wait_cycles(4);
+    check(bist_fail == 2'b11 && bist_fail_port == 2'b00 && bist_fail_addr == 16'h0505,
+          $sformatf("mbist path: a wrong word fails on both SRAMs at address 5 (%b %b %04x)",
+                    bist_fail, bist_fail_port, bist_fail_addr));
+    bist_en = 1'b0;
+    wait_cycles(2);
+    bist_run = 1'b0;
+    sram_hold = 1'b0;
+    bist_mask = 2'b00;
+    wait_cycles(2);
+  endtask
+
   // SEQUENCE
   initial begin
     string directory;
@@ -590,6 +649,7 @@ module eq_feedline_tb #(
     reset_dut();
     calibration_check();
     mbist_check();
+    bist_path_check();
 
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin

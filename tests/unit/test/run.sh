@@ -37,7 +37,7 @@ for model in RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_256x16_c2_bm_bist.v
 done
 
 # LINT
-# The kit's SRAM models are read for their ports only. The shared package
+# The kit's SRAM models are read for their ports only. The common package
 # holds constants for the other units.
 cat > "$OUT/lint.vlt" << VLT
 \`verilator_config

@@ -220,7 +220,7 @@ module tb_tap;
     step(1'b0, 1'b0, unused);
   endtask
 
-  // MBIST HELPERS
+  // MBIST TASKS
   localparam logic [3:0] IR_EXTEST = 4'b0000;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_SAMPLE = 4'b0010;

@@ -1,0 +1,5 @@
+run,level,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,DRC count,area (um2),record
+feedline-synth-1,eq_feedline,synthesis,,,,,,700561,feedline_first_synthesis.rst
+top-synth-1,eq_top,synthesis,,,,,,436366,
+feedline-place-1,eq_feedline,placement,-0.481,-25.374,-0.602,,,761328,feedline_place.rst
+feedline-place-2,eq_feedline,placement,-0.001,-0.001,-0.543,,,760533,feedline_place.rst

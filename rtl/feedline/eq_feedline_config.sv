@@ -109,7 +109,8 @@ module eq_feedline_config #(
   assign shadow_offset = head_addr - eq_pkg::ADDR_IIR_BASE;
   assign shadow_section = shadow_offset[4:3];
   assign shadow_index = shadow_offset[2:0];
-  assign select_shadow = (head_addr >= eq_pkg::ADDR_IIR_BASE) && (int'(shadow_offset) < 8 * IIR_SECTIONS) && (shadow_index < 3'd5);
+  assign select_shadow = (head_addr >= eq_pkg::ADDR_IIR_BASE) && (int'(shadow_offset) < 8 * IIR_SECTIONS)
+                         && (shadow_index < 3'd5);
 
   // ISSUE
   // Store accesses wait while the SRAMs are held. Shadow writes wait while a commit is loading the

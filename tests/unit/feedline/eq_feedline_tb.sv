@@ -627,6 +627,10 @@ module eq_feedline_tb #(
       $finish;
     end
 
+    check(dut.u_gain.LATENCY == dut.GAIN_LATENCY && dut.g_tone[0].u_tone.g_lane[0].u_sincos.LATENCY == dut.SINCOS_LATENCY
+          && dut.g_tone[0].u_tone.g_lane[0].u_mixer.LATENCY == dut.MIXER_LATENCY
+          && dut.g_section[0].u_section.LATENCY == 4, "the partition balances the units' own latencies");
+
     reset_dut();
     model_scenario(directory);
     if ($test$plusargs("gates_open")) begin

@@ -2,7 +2,7 @@
 package eq_pkg;
 
   // SIZES
-  localparam int IIR_SECTIONS_DEFAULT = 2;
+  localparam int IIR_SECTIONS_DEFAULT = 1;
   localparam int FEEDLINES = 4;
   localparam int SRAM_COUNT = 10;
 

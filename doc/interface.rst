@@ -596,7 +596,10 @@ Requests that meet
      - Independent. A core reset aborts a run; a TAP reset does not stop it.
    * - Commit and IIR processing
      - The new set acts from the next frame start on, for all sections at
-       once.
+       once: the first DAC word of that frame is the first computed with it.
+       Shadow writes that arrive from that frame start until the last
+       section has loaded (about ``L + 2`` cycles) wait, so ``cfg_ready`` of
+       the partition can be low for that time.
    * - Change of ``D`` while a tone plays
      - The read side uses the current frame's profile, so up to 63 updates
        are repeated or skipped. The host changes a tone to a profile with

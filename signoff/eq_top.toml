@@ -61,3 +61,57 @@ reason = "lockup latches where a chain passes between clk_rx and clk_core or bet
 what = "unread_input"
 names = ["up_tlast"]
 reason = "every packet is one beat, so the stream's last flag carries nothing"
+
+# CROSSINGS
+# In the test modes the reset synchronizers are bypassed, so the tester drives
+# every register's reset straight from the pins.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_rx_n", "trst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers and the tester changes the resets only between patterns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray", "u_rx_fifo.overflow_gray", "u_rx_fifo.read_gray", "u_test_ctrl.u_tap.mbist_start", "u_test_ctrl.u_mbist.done"]
+reason = "Gray-coded FIFO pointers and the overflow count, MBIST start and MBIST done, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.u_sample.meta"]
+reason = "the core reset pin is sampled by a two-flop synchronizer that announces the reset before it acts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx_n"]
+to = ["u_rx_fifo.u_rx_reset.meta", "u_rx_fifo.u_rx_reset.sync"]
+reason = "receive reset synchronizer, asserted asynchronously and released on clk_rx"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.u_release.sync", "u_rx_fifo.u_rx_reset.sync"]
+reason = "each side's reset state reaches the other side of the receive FIFO through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.storage"]
+to = ["u_rx_fifo.pair_data"]
+reason = "a FIFO word is read only once the synchronized write pointer has passed it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_test_ctrl.u_tap.mbist_mask"]
+to = ["u_test_ctrl.u_mbist.bist_mask"]
+reason = "the SRAM mask is held while start rises and is taken on the synchronized start"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cal_bank0.u_collar.fail", "u_cal_bank0.u_collar.fail_addr", "u_cal_bank0.u_collar.fail_port", "u_cal_bank1.u_collar.fail", "u_cal_bank1.u_collar.fail_addr", "u_cal_bank1.u_collar.fail_port", "u_feedline*.bist_fail", "u_feedline*.bist_fail_addr", "u_feedline*.bist_fail_port", "u_test_ctrl.u_mbist.aborted"]
+to = ["u_test_ctrl.u_tap.dr_shift"]
+reason = "MBIST results hold still while done is set and the TAP captures them only after the synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP asynchronously from TRST, and the tester holds TMS high while it releases it, so the controller stays in Test-Logic-Reset"

@@ -109,50 +109,66 @@ stage has a fixed length, so the latency from acceptance to the DAC does not
 depend on arrival phase, profile, tone enables, configuration traffic or the
 enabled IIR sections.
 
+The table counts edges from the edge ``e`` at which the partition's input
+register captures a frame (``e = t + 3`` for a beat accepted at edge ``t``).
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Work
-     - Cycles
+     - Result registered at
    * - top input, demux, bus register
      - acceptance, pacing, registered ``env_`` bus to the partition
-     - 3
+     - ``t``, ``t + 1``, ``t + 2``
    * - partition input
      - north-band register of every input
-     - 1
+     - ``e``
    * - coefficient fetch
-     - port A of the coefficient SRAM reads ``{profile, tone}`` for both
-       tones, DOUT registered with no logic in front
-     - 3
+     - port A of the coefficient SRAM reads ``{profile, tone}``, tone 0 then
+       tone 1, DOUT registered with no logic in front
+     - ``e + 3`` (tone 0), ``e + 4`` (tone 1)
    * - complex gain
-     - ``g e^(j phi)`` of the beat's own profile, applied before the delay
-       line so that gain and phase travel with their samples
-     - 3
+     - one unit serves both tones in turn, ``g e^(j phi)`` of the beat's own
+       profile, applied before the delay line so that gain and phase travel
+       with their samples
+     - ``e + 6`` (tone 0)
    * - delay line
      - port A writes the 4 words of a frame, port B reads ``pointer - D`` one
-       cycle after the matching write
-     - 5
+       cycle after each write
+     - writes ``e + 8`` to ``e + 11``, reads ``e + 9`` to ``e + 12``
    * - interpolation
-     - ``(16 - f) x[j] + f x[j-1]``, the older read held in a register
-     - 2
+     - ``(16 - f) x[j] + f x[j-1]``, the older read held in a register and
+       its product formed while the new word is read
+     - ``e + 14``, both tones together
+   * - mixer input
+     - calibration select (dropped with three sections)
+     - ``e + 15``
    * - NCO and mixer
      - two lanes per tone, ``I cos - Q sin``
-     - 2
+     - ``e + 16``
    * - tone sum
      - saturated to 16 bits
-     - 1
+     - ``e + 17``
    * - IIR predistorter
-     - ``IIR_SECTIONS`` sections in four-step look-ahead form
-     - 4 each
+     - ``IIR_SECTIONS`` sections in four-step look-ahead form, 4 cycles each
+     - ``e + 17 + 4 S``
    * - DAC register
      - south edge
-     - 1
+     - ``e + 18 + 4 S``
 
 The latency from the accepting edge to the DAC edge is ``L = 21 + 4 S`` for
-``S`` = 1 or 2 sections (25 or 29 cycles) and 32 for 3 sections, where one
-stage is saved inside the partition. The requirement is at most 32 cycles,
+``S`` = 1 or 2 sections (25 or 29 cycles) and 32 for 3 sections, where the
+mixer input register is dropped. The requirement is at most 32 cycles,
 fixed. The testbench measures it at the DAC port.
+
+The first synthesis gave 33,494 cells at one section, 46,145 at two and
+58,845 at three, against the 19,000 cells estimated for the partition. Each
+section costs about 12,700 cells, because the library has no adder cells and
+a section holds ten 16-bit products, and the complex gain about 5,100. The
+design is built with one section (``IIR_SECTIONS`` = 1, ``L`` = 25), which
+comes nearest the estimate. It still exceeds it by the cost of the
+multipliers, which no word width left in the specification removes.
 
 Each IIR section computes ``y[n] = a^4 y[n-4] + v[n]``, with ``v`` the
 look-ahead FIR ``(b0 + b1 z^-1)(1 + a z^-1)(1 + a^2 z^-2)`` of its input.

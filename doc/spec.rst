@@ -167,8 +167,8 @@ The first synthesis gave 33,494 cells at one section, 46,145 at two and
 section costs about 12,700 cells, because the library has no adder cells and
 a section holds ten 16-bit products, and the complex gain about 5,100. The
 design is built with one section (``IIR_SECTIONS`` = 1, ``L`` = 25), which
-comes nearest the estimate. It still exceeds it by the cost of the
-multipliers, which no word width left in the specification removes.
+comes nearest the estimate. The excess is the cost of the multipliers at
+the word widths given above.
 
 Each IIR section computes ``y[n] = a^4 y[n-4] + v[n]``, with ``v`` the
 look-ahead FIR ``(b0 + b1 z^-1)(1 + a z^-1)(1 + a^2 z^-2)`` of its input.

@@ -28,8 +28,8 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_2
 # FLOORPLAN
 # Outline: 54% utilization of the synthesized cells after the scan swap plus
 # both SRAMs, 1.25 times as tall as wide (derived in runs/).
-export DIE_AREA = 0 0 1054.08 1319.22
-export CORE_AREA = 2.88 3.78 1051.20 1315.44
+export DIE_AREA = 0 0 943.68 1183.14
+export CORE_AREA = 2.88 3.78 940.80 1179.36
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_post.tcl

@@ -48,22 +48,25 @@ Outline
 -------
 
 The outline is set at 54% utilization of the standard cells after the scan
-swap plus both SRAMs, and 1.25 times as tall as wide. At the default of two
-sections:
+swap plus both SRAMs, and 1.25 times as tall as wide. The RTL default became
+one section after these counts. Its build (33,619 cells, 2,292 flops,
+406,383 um2) gives:
 
-- cells after the swap: 546,774 + 2,812 x (63.504 - 48.989) = 587,590 um2
+- cells after the swap: 406,383 + 2,292 x (63.504 - 48.989) = 439,651 um2
   (``sg13g2_sdfrbpq_1`` against ``sg13g2_dfrbpq_1``)
-- with the SRAMs: 587,590 + 153,787 = 741,377 um2
-- core: 741,377 / 0.54 = 1,372,921 um2, so 1,048.0 x 1,310.0 um
-- on the site grid (0.48 um) and row grid (3.78 um): 1,048.32 x 1,311.66 um,
-  2,184 sites by 347 rows
-- die, with 2.88 um and 3.78 um of margin on each side: 1,054.08 x
-  1,319.22 um (height over width 1.2515), 53.9% utilization
+- with the SRAMs: 439,651 + 153,787 = 593,438 um2
+- core: 593,438 / 0.54 = 1,098,960 um2, so 937.6 x 1,172.0 um
+- on the site grid (0.48 um) and row grid (3.78 um): 937.92 x 1,175.58 um,
+  1,954 sites by 311 rows
+- die, with 2.88 um and 3.78 um of margin on each side: 943.68 x 1,183.14 um
+  (height over width 1.254), 53.8% utilization
 
 The coefficient SRAM (702.83 x 136.97 um) lies flush west with its top
 63.4 um below the north edge, and the delay line (419.95 x 136.97 um) under
 it across a channel of 40.7 um. Both are placed on the row grid, which adds
 the fractions of a row to the band and the channel.
 
-If the RTL default or the count moves by more than a percent, the outline is
-derived again the same way before RTL freeze.
+The first outline, 1,054.08 x 1,319.22 um, was derived the same way from the
+two-section build. Placed with the one-section RTL it gave 43.3%, which the
+floorplan check failed. If the count moves by more than a percent again, the
+outline is derived anew before RTL freeze.

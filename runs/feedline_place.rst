@@ -69,9 +69,44 @@ worst paths (IIR section ``u1_lane0`` and the complex gain output) keep
 Hold misses are the SRAM data inputs (B_DIN of the coefficient SRAM,
 -0.54 ns), which the plan mends with delay cells after the clock tree.
 
-The placed netlist was proved equal to the RTL with ``scan_en`` held low
-(``make eqcheck-feedline``). The floorplan and scan check passed: 6 chains
-of 470, floorplan utilization 53.8%, placed 55.5%.
+The placed netlist of each run was proved equal to the RTL with ``scan_en`` held low
+(``make eqcheck-feedline``). The floorplan and scan check passed.
+
+One section
+-----------
+
+With the RTL at one IIR section and the outline derived again
+(943.68 x 1,183.14 um), the placement met setup with margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Two sections, with setup repair
+     - One section, new outline
+   * - setup WNS (ns)
+     - -0.001
+     - 0.207
+   * - setup TNS (ns)
+     - -0.001
+     - 0.000
+   * - hold WNS (ns)
+     - -0.543
+     - -0.599
+   * - chains
+     - 6 x 470
+     - 6 x 382
+   * - utilization, floorplan and placed
+     - 53.8%, 55.5%
+     - 54.0%, 56.0%
+   * - area (um2)
+     - 760,533
+     - 614,955
+
+The collar paths are still the worst (``b_all_ones`` 0.21 ns), ahead of the
+phase accumulator and the mixer products (0.33 ns). From a clean build
+folder, synthesis to the flow checks took 1 min 30 s on 4 threads, and the
+equivalence proof under 2 min.
 
 Not checked here: routing, congestion, the shift and capture modes, and any
 corner but the slow one.

@@ -3,3 +3,5 @@ feedline-synth-1,eq_feedline,synthesis,,,,,,700561,feedline_first_synthesis.rst
 top-synth-1,eq_top,synthesis,,,,,,436366,
 feedline-place-1,eq_feedline,placement,-0.481,-25.374,-0.602,,,761328,feedline_place.rst
 feedline-place-2,eq_feedline,placement,-0.001,-0.001,-0.543,,,760533,feedline_place.rst
+feedline-synth-2,eq_feedline,synthesis,,,,,,560170,feedline_first_synthesis.rst
+feedline-place-3,eq_feedline,placement,0.207,0.000,-0.599,,,614955,feedline_place.rst

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Prove a gate netlist equal to its RTL with gatesyn's reference and eqcheck."""
 import argparse
 import os
 import pathlib
@@ -35,7 +34,7 @@ def remove_ports(text, top, ports):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Prove a gate netlist equal to its RTL.")
     parser.add_argument("--top", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--netlist", required=True)

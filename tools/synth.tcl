@@ -1,6 +1,5 @@
-# gatesyn script: gatesyn tools/synth.tcl
-# Settings come from the environment that tools/tools.mk exports.
-
+# SETTINGS
+# They come from the SYNTH_* variables that the Makefile sets.
 proc setting { name { default "" } } {
   if { [info exists ::env($name)] && [string trim $::env($name)] ne "" } {
     return [string trim $::env($name)]

@@ -1,6 +1,3 @@
-# Tool commands, included by the root Makefile. Nothing outside tools/ names
-# a tool; the Makefile speaks of synthesis, layout, equivalence and simulation.
-
 # SYNTHESIS
 # Settings reach the script through the SYNTH_* variables of the environment.
 SYNTHESIS = TMPDIR=/tmp gatesyn $(PROJECT_ROOT)/tools/synth.tcl

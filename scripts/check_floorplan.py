@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed level and its flow settings to the floorplan and scan targets."""
 import argparse
 import os
 import re
@@ -143,7 +142,7 @@ class Report:
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Hold a placed level to the floorplan and scan targets.")
     parser.add_argument("--level", required=True, choices=sorted(CHAINS))
     parser.add_argument("--def", dest="def_file", required=True, help="the placed level")
     parser.add_argument("--floorplan-def", help="the level after the floorplan, before placement")

@@ -1,5 +1,3 @@
-# Checks on the placed partition: every endpoint constrained, every
-# constraint matching something, legal macros and connected supplies.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db [expr { [info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb" }]

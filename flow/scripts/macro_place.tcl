@@ -1,8 +1,3 @@
-# SRAM placement. Both macros sit flush with the west edge of the core, their
-# pins on the south edge facing the logic below them. The coefficient store
-# is under the north band of input registers, and the delay line under it,
-# across a channel that holds the coefficient read registers.
-
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
@@ -31,6 +26,8 @@ set coefficient [macro_of_master $block $::env(COEFFICIENT_SRAM)]
 set delay_line [macro_of_master $block $::env(DELAY_SRAM)]
 
 # COEFFICIENT STORE
+# Flush west under the north band, pins facing south to the channel that
+# holds its read registers.
 set height [ord::dbu_to_microns [[$coefficient getMaster] getHeight]]
 set top [expr { $die_top - $::env(NORTH_BAND) }]
 set coefficient_y [row_floor [expr { $top - $height }] $core_bottom $row_height]
@@ -38,6 +35,7 @@ place_macro -macro_name [$coefficient getName] -location [list $core_left $coeff
   -orientation R0 -exact
 
 # DELAY LINE
+# Flush west across the channel, pins facing the datapath below.
 set height [ord::dbu_to_microns [[$delay_line getMaster] getHeight]]
 set delay_y [row_floor [expr { $coefficient_y - $::env(SRAM_CHANNEL) - $height }] \
   $core_bottom $row_height]

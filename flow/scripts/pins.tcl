@@ -1,7 +1,3 @@
-# Pin regions by interface. The inputs enter on the north edge beside their
-# band of registers, and the DAC word leaves at the middle of the south edge
-# towards the serializer.
-
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_left [ord::dbu_to_microns [$die xMin]]
@@ -60,6 +56,7 @@ share_edge [list cal $members(cal) bist $members(bist) test $members(test)] \
   [expr { $middle + $clock_half_width + 4.0 }] [expr { $die_right - $edge_margin }]
 
 # SOUTH EDGE
+# The DAC word leaves at the middle, towards the serializer.
 set dac_half_width 60.0
 set_io_pin_constraint -pin_names [lsort -dictionary $members(dac)] \
   -region [format "bottom:%.2f-%.2f" [expr { $middle - $dac_half_width }] \

@@ -1,8 +1,3 @@
-# Scan chains by placement. A first global placement gives every flop a
-# place; the flops are then cut into SCAN_CHAIN_COUNT chains of equal length,
-# one per vertical slice of the core, each running down the west half of its
-# slice and back up the east half so that it starts and ends near the north
-# edge. A lockup latch goes wherever a chain passes from one clock to another.
 source $::env(FLOW_SCRIPTS)/scan_util.tcl
 
 set block [ord::get_db_block]
@@ -64,7 +59,9 @@ foreach record $records {
 }
 
 # ORDER
-# Slices of equal flop count from west to east, one per chain.
+# One chain per vertical slice of equal flop count. A chain runs down the
+# west half of its slice and back up the east half, so that it starts and
+# ends near the scan pins on the north edge.
 proc scan::snake { records descending } {
   variable band_height
   set bands {}
@@ -126,6 +123,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 
 # STITCH
+# A lockup latch goes wherever a chain passes from one clock to another.
 set tie_high_master [$db findMaster $scan::tie_high_master]
 set lockup_master [$db findMaster $scan::lockup_master]
 set buffer_master [$db findMaster sg13g2_buf_1]

@@ -1,6 +1,3 @@
-# Every flop becomes a scan flop of the same name, with SCE on scan_en and
-# SCD on its own Q until the chains are stitched. Flops clocked from a port
-# in SCAN_EXCLUDED_CLOCKS stay as they are.
 source $::env(FLOW_SCRIPTS)/scan_util.tcl
 
 set block [ord::get_db_block]
@@ -9,6 +6,9 @@ set scan_master [$db findMaster $scan::scan_master]
 set scan_enable [scan::port_net $block scan_en]
 set excluded_clocks [expr { [info exists ::env(SCAN_EXCLUDED_CLOCKS)] ? $::env(SCAN_EXCLUDED_CLOCKS) : "" }]
 
+# SWAP
+# Each flop keeps its name. SCD takes its own Q until the chains are
+# stitched, and flops clocked from SCAN_EXCLUDED_CLOCKS stay as they are.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

@@ -1,5 +1,3 @@
-# Procedures shared by the scan swap and the scan stitch.
-
 namespace eval scan {
   variable flop_masters { sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dfrbp_1 sg13g2_dfrbp_2 }
   variable scan_master sg13g2_sdfrbpq_1

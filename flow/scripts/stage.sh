@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
-# stage.sh STAMP "INPUTS" "OUTPUTS" COMMAND...
-# Runs COMMAND unless the stamp holds the hash of the inputs' content and of
-# the command itself and every output exists. A missing input is an error.
 set -euo pipefail
 
 stamp=$1
 inputs=$2
 outputs=$3
 shift 3
+
+# The command runs unless the stamp holds the hash of the inputs' content and
+# of the command itself, and every output exists. A missing input fails.
 
 hash=$(
   {

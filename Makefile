@@ -202,3 +202,6 @@ do-synth-top:
 cts-feedline route-feedline finish-feedline floorplan-top place-top signoff:
 	@echo "$@: this stage is not written yet" >&2
 	@exit 1
+
+# CHECKS OUTSIDE THE FLOW
+include $(sort $(wildcard mk/*.mk))

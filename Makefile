@@ -160,6 +160,38 @@ eqcheck-feedline: place-feedline
 	  --lib $(SLOW_STDCELL_LIB) $(foreach m,$(FEEDLINE_MACROS),--lib $(call sram_slow_lib,$(m))) \
 	  --budget 1200 --threads $(NUM_CORES)
 
+# PARTITION VIEWS
+# Abstract and timing views of the placed partition, for the top. Each corner
+# is written in a session of its own. The constraints lose their port drivers,
+# which the model would count into every arc, and the scan enable's case, so
+# that the shift paths keep their arcs.
+FEEDLINE_VIEWS = $(FEEDLINE)/views
+VIEW_CORNERS = slow typ fast
+stdcell_lib = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib
+sram_lib = $(SRAM_DIR)/lib/$(1)_$(2).lib
+slow_condition = slow_1p08V_125C
+typ_condition = typ_1p20V_25C
+fast_condition = fast_1p32V_m40C
+fast_sram_condition = fast_1p32V_m55C
+corner_libs = $(call stdcell_lib,$($(1)_condition)) \
+  $(foreach m,$(FEEDLINE_MACROS),$(call sram_lib,$(m),$(or $($(1)_sram_condition),$($(1)_condition))))
+
+.PHONY: views-feedline do-views-feedline
+views-feedline: place-feedline
+	@$(STAGE) $(FEEDLINE_VIEWS)/stamp \
+	  "$(FEEDLINE)/place/stamp $(FEEDLINE_SDC) flow/scripts/partition_views.tcl tools/tools.mk" \
+	  "$(FEEDLINE_VIEWS)/eq_feedline.lef $(foreach c,$(VIEW_CORNERS),$(FEEDLINE_VIEWS)/eq_feedline_$(c).lib)" \
+	  $(MAKE) --no-print-directory do-views-feedline
+
+do-views-feedline:
+	mkdir -p $(FEEDLINE_VIEWS)
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis .*scan_en' $(FEEDLINE_SDC) > $(FEEDLINE_VIEWS)/views.sdc
+	$(foreach c,$(VIEW_CORNERS),VIEW_ODB=$(FEEDLINE)/place/eq_feedline.odb VIEW_CORNER=$(c) \
+	  VIEW_LIBS="$(call corner_libs,$(c))" VIEW_SDC=$(FEEDLINE_VIEWS)/views.sdc VIEW_DIR=$(FEEDLINE_VIEWS) \
+	  $(if $(filter slow,$(c)),VIEW_LEF=$(FEEDLINE_VIEWS)/eq_feedline.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_BATCH) flow/scripts/partition_views.tcl > $(FEEDLINE_VIEWS)/views_$(c).log 2>&1 || exit 1;)
+	@grep -h 'nom_voltage\|nom_temperature' $(foreach c,$(VIEW_CORNERS),$(FEEDLINE_VIEWS)/eq_feedline_$(c).lib)
+
 # FLOORPLAN AND SCAN TARGETS
 .PHONY: check-floorplan
 check-floorplan:

@@ -202,20 +202,21 @@ check-floorplan:
 # ==============================================================================
 # TOP eq_top
 # ==============================================================================
-# The partitions are hardened, so synthesis keeps them as black boxes.
+# The partitions are hardened, so synthesis keeps them as black boxes and
+# times them by the partition's slow view.
 TOP = $(BUILD)/eq_top
 TOP_SOURCES := $(or $(call design_files,eq_top),$(call rtl_glob,rtl/common rtl/test rtl/feedline rtl/top))
 TOP_SDC = constraints/eq_top/func.sdc
 TOP_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
 
 .PHONY: synth-top do-synth-top
-synth-top:
+synth-top: views-feedline
 	@mkdir -p $(TOP)/synth
 	@printf '%s\n' $(TOP_SOURCES) > $(TOP)/synth/files.f.new
 	@cmp -s $(TOP)/synth/files.f.new $(TOP)/synth/files.f || mv $(TOP)/synth/files.f.new $(TOP)/synth/files.f
 	@rm -f $(TOP)/synth/files.f.new
 	@$(STAGE) $(TOP)/synth/stamp \
-	  "$(TOP_SOURCES) $(TOP)/synth/files.f $(TOP_SDC) tools/synth.tcl tools/tools.mk" \
+	  "$(TOP_SOURCES) $(TOP)/synth/files.f $(TOP_SDC) $(FEEDLINE_VIEWS)/eq_feedline_slow.lib tools/synth.tcl tools/tools.mk" \
 	  "$(TOP)/synth/eq_top.v $(TOP)/synth/eq_top.counts" \
 	  $(MAKE) --no-print-directory do-synth-top
 
@@ -223,8 +224,8 @@ do-synth-top:
 	SYNTH_TOP=eq_top SYNTH_OUT_DIR=$(TOP)/synth NUM_CORES=$(NUM_CORES) \
 	SYNTH_FILE_LIST=$(TOP)/synth/files.f SYNTH_SDC=$(TOP_SDC) SYNTH_BLACKBOXES=eq_feedline \
 	SYNTH_SLOW_LIBS="$(SLOW_STDCELL_LIB)" \
-	SYNTH_MACRO_LIBS="$(foreach m,$(TOP_MACROS),$(call sram_slow_lib,$(m)))" \
-	SYNTH_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(TOP_MACROS),$(call sram_lef,$(m)))" \
+	SYNTH_MACRO_LIBS="$(foreach m,$(TOP_MACROS),$(call sram_slow_lib,$(m))) $(FEEDLINE_VIEWS)/eq_feedline_slow.lib" \
+	SYNTH_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(TOP_MACROS),$(call sram_lef,$(m))) $(FEEDLINE_VIEWS)/eq_feedline.lef" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTHESIS) > $(TOP)/synth/synth.log 2>&1 || { tail -n 30 $(TOP)/synth/synth.log; exit 1; }
 	@cat $(TOP)/synth/eq_top.counts

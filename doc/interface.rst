@@ -393,6 +393,10 @@ partition, and every output leaves from a register.
      - 1
      - in
      - clears the driven tone's phase accumulator
+   * - ``sram_hold``
+     - 1
+     - in
+     - forces every functional SRAM enable low
    * - ``bist_*``
      - see below
      - in

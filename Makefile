@@ -18,6 +18,7 @@ all: ci-flow
 help:
 	@echo "synth-feedline floorplan-feedline place-feedline ci-flow eqcheck-feedline check-floorplan"
 	@echo "synth-top counts-feedline cts-feedline route-feedline finish-feedline signoff"
+	@echo "views-feedline floorplan-top place-top check-flow-top check-floorplan-top check-floorplan-cases"
 
 # LIBRARIES
 SLOW_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -199,6 +200,19 @@ check-floorplan:
 	  --config $(FEEDLINE_CONFIG) --chains $(FEEDLINE)/chains.txt \
 	  --floorplan-def $(FEEDLINE)/floorplan/eq_feedline.def
 
+# The check must fail every target that each bad case breaks.
+FLOORPLAN_CASES = tests/cases/floorplan
+.PHONY: check-floorplan-cases
+check-floorplan-cases:
+	! python3 scripts/check_floorplan.py --level eq_feedline --def $(FLOORPLAN_CASES)/bad.def \
+	  --config $(FLOORPLAN_CASES)/bad_config.mk --chains $(FLOORPLAN_CASES)/bad_chains.txt \
+	  > $(BUILD)/floorplan_case_feedline.txt
+	! python3 scripts/check_floorplan.py --level eq_top --def $(FLOORPLAN_CASES)/bad_top.def \
+	  --config $(FLOORPLAN_CASES)/bad_top_config.mk --chains $(FLOORPLAN_CASES)/bad_top_chains.txt \
+	  --partition-lef $(FLOORPLAN_CASES)/bad_top_partition.lef > $(BUILD)/floorplan_case_top.txt
+	grep -q '^11 failed' $(BUILD)/floorplan_case_feedline.txt
+	grep -q '^13 failed' $(BUILD)/floorplan_case_top.txt
+
 # ==============================================================================
 # TOP eq_top
 # ==============================================================================
@@ -230,9 +244,78 @@ do-synth-top:
 	$(SYNTHESIS) > $(TOP)/synth/synth.log 2>&1 || { tail -n 30 $(TOP)/synth/synth.log; exit 1; }
 	@cat $(TOP)/synth/eq_top.counts
 
+# FLOORPLAN
+# The outline follows from the partition abstract and the top's own cells,
+# derived in the floorplan's first hook. The views enter through the flow's
+# settings, so a new partition reruns the top.
+TOP_CONFIG = flow/eq_top/config.mk
+TOP_FLOW_WORK = $(TOP)/flow
+TOP_RESULTS = $(TOP_FLOW_WORK)/results/ihp-sg13g2/eq_top/base
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/$(TOP_CONFIG) WORK_HOME=$(TOP_FLOW_WORK) \
+  PROJECT_ROOT=$(PROJECT_ROOT) FLOW_SDC=$(abspath $(TOP_SDC)) PARTITION_VIEWS=$(FEEDLINE_VIEWS) \
+  SCAN_CHAINS_FILE=$(TOP)/chains.txt PARTITION_CHAINS_FILE=$(FEEDLINE)/chains.txt NUM_CORES=$(NUM_CORES) \
+  $(FLOW_TOOL_SETTINGS)
+TOP_FLOW_SCRIPTS = $(wildcard flow/eq_top/*.tcl) $(FEEDLINE_FLOW_SCRIPTS)
+TOP_VIEWS = $(FEEDLINE_VIEWS)/eq_feedline.lef $(foreach c,$(VIEW_CORNERS),$(FEEDLINE_VIEWS)/eq_feedline_$(c).lib)
+
+.PHONY: floorplan-top place-top do-floorplan-top do-place-top
+floorplan-top: synth-top
+	@$(STAGE) $(TOP)/floorplan/stamp \
+	  "$(TOP)/synth/eq_top.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_FLOW_SCRIPTS) $(TOP_VIEWS) tools/tools.mk" \
+	  "$(TOP)/floorplan/eq_top.odb $(TOP)/floorplan/eq_top.def $(TOP_RESULTS)/2_floorplan.odb" \
+	  $(MAKE) --no-print-directory do-floorplan-top
+
+do-floorplan-top:
+	rm -rf $(TOP_FLOW_WORK)
+	mkdir -p $(TOP_RESULTS) $(TOP)/floorplan
+	cp $(TOP)/synth/eq_top.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan
+	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP)/floorplan/eq_top.odb
+	VIEW_ODB=$(TOP)/floorplan/eq_top.odb VIEW_DEF=$(TOP)/floorplan/eq_top.def \
+	VIEW_NETLIST=$(TOP)/floorplan/eq_top.v $(LAYOUT_BATCH) flow/scripts/write_views.tcl \
+	  > $(TOP)/floorplan/views.log 2>&1
+	@grep -h 'FLW-010[23]' $(TOP_FLOW_WORK)/logs/ihp-sg13g2/eq_top/base/2_1_floorplan.log
+
+# PLACEMENT
+# The top's flops head the partition chains where the partitions' own flops
+# fall short of an even share, so the partition's chain file is an input.
+place-top: floorplan-top
+	@$(STAGE) $(TOP)/place/stamp \
+	  "$(TOP)/floorplan/stamp $(FEEDLINE)/chains.txt $(TOP_CONFIG) $(TOP_FLOW_SCRIPTS) tools/tools.mk" \
+	  "$(TOP)/place/eq_top.odb $(TOP)/place/eq_top.def $(TOP)/chains.txt" \
+	  $(MAKE) --no-print-directory do-place-top
+
+do-place-top:
+	mkdir -p $(TOP)/place
+	rm -f $(TOP_RESULTS)/3_* $(TOP)/chains.txt
+	$(TOP_FLOW) do-place
+	cp $(TOP_RESULTS)/3_place.odb $(TOP)/place/eq_top.odb
+	VIEW_ODB=$(TOP)/place/eq_top.odb VIEW_DEF=$(TOP)/place/eq_top.def \
+	VIEW_NETLIST=$(TOP)/place/eq_top.v $(LAYOUT_BATCH) flow/scripts/write_views.tcl \
+	  > $(TOP)/place/views.log 2>&1
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/place_report.tcl \
+	  PLACE_REPORT=$(TOP)/place/timing.rpt RUN_LOG_NAME_STEM=place_report > /dev/null
+	@head -n 4 $(TOP)/place/timing.rpt
+
+.PHONY: check-flow-top
+check-flow-top: place-top
+	rm -f $(TOP)/place/checks.txt
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/flow_checks.tcl \
+	  FLOW_CHECKS_REPORT=$(TOP)/place/checks.txt RUN_LOG_NAME_STEM=flow_checks > /dev/null
+	@cat $(TOP)/place/checks.txt
+	@grep -qx 'result: pass' $(TOP)/place/checks.txt
+
+.PHONY: check-floorplan-top
+check-floorplan-top:
+	python3 scripts/check_floorplan.py --level eq_top --def $(TOP)/place/eq_top.def \
+	  --config $(TOP_CONFIG) --chains $(TOP)/chains.txt --floorplan-def $(TOP)/floorplan/eq_top.def \
+	  --partition-lef $(FEEDLINE_VIEWS)/eq_feedline.lef
+
 # STAGES NOT YET WRITTEN
-.PHONY: cts-feedline route-feedline finish-feedline floorplan-top place-top signoff
-cts-feedline route-feedline finish-feedline floorplan-top place-top signoff:
+.PHONY: cts-feedline route-feedline finish-feedline signoff
+cts-feedline route-feedline finish-feedline signoff:
 	@echo "$@: this stage is not written yet" >&2
 	@exit 1
 

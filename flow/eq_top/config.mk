@@ -40,6 +40,10 @@ export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/floorplan_post.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_PINS)
+
+# The DAC ports lie on the partitions' own pins, where no row is, so a port
+# buffer would stand in the strip over a millimetre away.
+export DONT_BUFFER_PORTS = 1
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
@@ -59,10 +63,17 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # SCAN
-# The TAP keeps its state while the chains shift.
+# The TAP keeps its state while the chains shift. Four chains are the top's
+# own, and its other flops head the partitions' chains.
 export SCAN_EXCLUDED_CLOCKS = tck
+export SCAN_CHAIN_COUNT = 4
+export SCAN_CHAINS_FILE ?= $(PROJECT_ROOT)/build/eq_top/chains.txt
+export PARTITION_CHAINS_FILE ?= $(PROJECT_ROOT)/build/eq_feedline/chains.txt
+export SCAN_SYNCHRONIZER_FIRST_STAGES = *.meta*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl

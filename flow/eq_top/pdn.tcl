@@ -17,10 +17,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # STRIP AND CHANNELS
 # The feeder pitch is a sixteenth of the partition pitch, rounded to the
 # manufacturing grid, so that one VDD and VSS pair lands in the middle of
-# every channel and the feeders cover 11% of the strip per rail.
+# every channel. The grid leaves out a channel feeder that comes nearer than
+# about 3 um to the partitions' TopMetal1 blockage, so the pair is 13 um wide
+# in the 20 um channel and the feeders cover 8% of the strip per rail.
 lassign [top_plan::master_size $top_plan::partition_master] partition_width partition_height
-set feeder_width 6.0
-set feeder_spacing 4.0
+set feeder_width 5.0
+set feeder_spacing 3.0
 set partition_pitch [expr { $partition_width + $top_plan::channel }]
 set feeder_pitch [expr { round($partition_pitch / 16.0 / 0.005) * 0.005 }]
 set feeder_offset [expr { fmod($partition_width + ($top_plan::channel - $feeder_width - $feeder_spacing) / 2.0, $feeder_pitch) }]

@@ -32,10 +32,17 @@ set_io_pin_constraint -pin_names [lsort -dictionary $members(stream)] \
 
 # SOUTH EDGE
 # Each DAC port sits right under the partition pin that drives it, since the
-# partitions cover the south edge.
+# partitions cover the south edge. They are fixed in the floorplan, because
+# once the partitions are placed their blockages leave the pin placer no
+# track there.
 set partition_master [[ord::get_db] findMaster $top_plan::partition_master]
 foreach index { 0 1 2 3 } origin [top_plan::partition_origins] {
   foreach name $members(dac$index) {
+    set bterm [$block findBTerm $name]
+    set pins [$bterm getBPins]
+    if { [llength $pins] && [[lindex $pins 0] getPlacementStatus] eq "FIRM" } {
+      continue
+    }
     regsub {^dac[0-3]_data} $name dac_data pin_name
     set mterm [$partition_master findMTerm $pin_name]
     if { $mterm eq "NULL" } {
@@ -44,6 +51,9 @@ foreach index { 0 1 2 3 } origin [top_plan::partition_origins] {
     set box [$mterm getBBox]
     set x [expr { [lindex $origin 0] + [top_plan::um [expr { ([$box xMin] + [$box xMax]) / 2 }]] }]
     place_pin -pin_name $name -layer Metal2 -location [list $x 0.0] -pin_size {0.3 0.6} -force_to_die_boundary
+    foreach pin [$bterm getBPins] {
+      $pin setPlacementStatus FIRM
+    }
   }
 }
 

@@ -1,10 +1,13 @@
 # Rows are cut under the partitions and the banks, and end at the keep-out.
-# A row left narrower than 30 um beside a bank is dropped, since no grid
-# feeder reaches it.
+# The rows of the channels between partitions stay, because the grid draws
+# its feeders only over rows and the channels carry the feeders that join the
+# strip to the partitions. The slivers between and beside the banks are
+# dropped, since no feeder reaches them.
 source $::env(TOP_PLAN)
 
 set minimum_row 30.0
-cut_rows -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO_Y) -row_min_width $minimum_row
+set minimum_channel_row 10.0
+cut_rows -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO_Y) -row_min_width $minimum_channel_row
 
 # KEEP-OUT
 set block [ord::get_db_block]

@@ -18,6 +18,16 @@ SIGNAL_LAYERS = ("Metal2", "Metal5")
 SUPPLY_PIN_LAYER = {"eq_feedline": "TopMetal1", "eq_top": "TopMetal2"}
 CLOCK_PIN_WINDOW = 20.0
 DAC_PIN_WINDOW = 80.0
+PARTITION = "eq_feedline"
+PARTITION_COUNT = 4
+PARTITION_CHAINS = 6
+BANK = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+CHANNEL_LIMIT = 25.0
+KEEPOUT = 250.0
+KEEPOUT_CLEARANCE = 30.0
+KEEPOUT_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")
+TOP_ASPECT_RANGE = (2.0, 3.0)
+ROW_HEIGHT = 3.78
 NORTH_GROUPS = [
     ("configuration", r"cfg_"),
     ("envelope", r"env_"),
@@ -41,7 +51,7 @@ def read_settings(path):
     return settings
 
 
-def read_lef_sizes(paths):
+def read_lef_sizes(paths, dimensions=None):
     sizes = {}
     for path in paths:
         macro = None
@@ -51,6 +61,8 @@ def read_lef_sizes(paths):
                 macro = words[1]
             elif words[:1] == ["SIZE"] and macro:
                 sizes[macro] = float(words[1]) * float(words[3])
+                if dimensions is not None:
+                    dimensions[macro] = (float(words[1]), float(words[3]))
     return sizes
 
 
@@ -104,8 +116,20 @@ def read_def(path):
     for item in statements(text, "NETS"):
         net = plain(item.split()[1])
         for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item):
-            connections[(plain(component), pin)] = net
+            connections[(plain(component), plain(pin))] = net
     design["connections"] = connections
+
+    blockages = []
+    for item in statements(text, "BLOCKAGES"):
+        kind = re.match(r"-\s+(LAYER\s+\w+|PLACEMENT)", item)
+        box = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        if kind and box:
+            blockages.append({
+                "layer": kind.group(1).split()[1] if kind.group(1).startswith("LAYER") else None,
+                "soft": "+ SOFT" in item,
+                "box": [float(v) / scale for v in box.groups()],
+            })
+    design["blockages"] = blockages
     return design
 
 
@@ -126,9 +150,20 @@ def read_chains(path):
             continue
         if words[0] == "chain":
             chains.append({"input": plain(words[2]), "output": plain(words[3]), "elements": []})
+        elif words[0] == "partition":
+            chains[-1]["elements"].append((words[0], plain(words[1]), words[2], words[3], words[4], int(words[5])))
         else:
             chains[-1]["elements"].append((words[0], plain(words[1]), words[2]))
     return chains
+
+
+def covers(outer, inner):
+    return (outer[0] <= inner[0] + 0.001 and outer[1] <= inner[1] + 0.001 and
+            outer[2] >= inner[2] - 0.001 and outer[3] >= inner[3] - 0.001)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
 class Report:
@@ -141,6 +176,86 @@ class Report:
             self.failures += 1
 
 
+def check_top_floorplan(report, design, dimensions, signal_pins):
+    die_left, die_bottom, die_right, die_top = design["die"]
+    components = design["components"]
+    partition_width, partition_height = dimensions[PARTITION]
+
+    # PARTITIONS
+    partitions = sorted((c["x"], name, c) for name, c in components.items() if c["master"] == PARTITION)
+    names = [name for _, name, _ in partitions]
+    report.check("partitions", names == ["u_feedline%d" % k for k in range(PARTITION_COUNT)] and
+                 all(c["status"] == "FIXED" and c["orient"] == "N" for _, _, c in partitions),
+                 "west to east: %s" % ", ".join(names))
+    report.check("partitions flush south", all(abs(c["y"] - die_bottom) < 0.01 for _, _, c in partitions),
+                 "at y %s" % ", ".join("%.2f" % c["y"] for _, _, c in partitions))
+    channels = [partitions[k + 1][0] - partitions[k][0] - partition_width for k in range(len(partitions) - 1)]
+    edges = [partitions[0][0] - die_left, die_right - partitions[-1][0] - partition_width] if partitions else []
+    report.check("channels", bool(channels) and all(0 < c <= CHANNEL_LIMIT for c in channels) and
+                 all(abs(e) < 0.01 for e in edges),
+                 "%s um between partitions (at most %.0f), the outer ones flush with the west and east edges" % (
+                     ", ".join("%.2f" % c for c in channels), CHANNEL_LIMIT))
+
+    # CALIBRATION BANKS
+    keepout = [die_right - KEEPOUT, die_top - KEEPOUT, die_right, die_top]
+    bank_width, bank_height = dimensions[BANK]
+    banks = [c for c in components.values() if c["master"] == BANK]
+    report.check("calibration banks", len(banks) == 2 and all(
+        abs(c["y"] + bank_height - die_top) < 0.01 and c["x"] + bank_width <= keepout[0] for c in banks),
+        "%d banks flush north, west of the keep-out" % len(banks))
+
+    # KEEP-OUT
+    blocked = {b["layer"] for b in design["blockages"] if b["layer"] and covers(b["box"], keepout)}
+    missing = [layer for layer in KEEPOUT_LAYERS if layer not in blocked]
+    report.check("keep-out layers", not missing, "Metal1 to Metal4 blocked; missing %s" % ", ".join(missing))
+    hard = any(b["layer"] is None and not b["soft"] and covers(b["box"], keepout) for b in design["blockages"])
+    units = design["units"]
+    rows = [row for row in design["rows"] if overlaps(
+        [row[0] / units, row[1] / units, (row[0] + row[2] * row[4]) / units, row[1] / units + ROW_HEIGHT], keepout)]
+    report.check("keep-out placement", hard and not rows,
+                 "%s placement blockage, %d rows inside" % ("hard" if hard else "no", len(rows)))
+    inside = []
+    for name, c in components.items():
+        if c["x"] is None or c["master"] == PARTITION:
+            continue
+        width, height = dimensions.get(c["master"], (0.0, 0.0))
+        if overlaps([c["x"], c["y"], c["x"] + width, c["y"] + height], keepout):
+            inside.append(name)
+    report.check("keep-out empty", not inside, "cells inside: %s" % ", ".join(inside[:5]))
+
+    # PIN SIDES
+    def side(pin):
+        if abs(pin["x"] - die_left) < 1.0:
+            return "west"
+        if abs(pin["x"] - die_right) < 1.0:
+            return "east"
+        if abs(pin["y"] - die_bottom) < 1.0:
+            return "south"
+        return "north" if abs(pin["y"] - die_top) < 1.0 else "inside"
+
+    bank_west = min((c["x"] for c in banks), default=die_right)
+    wrong = []
+    for name, pin in sorted(signal_pins.items()):
+        if pin["x"] is None:
+            continue
+        where = side(pin)
+        dac = re.match(r"dac([0-3])_data", name)
+        if re.match(r"(up_|rsp_)", name):
+            good = where == "west" and pin["y"] > partition_height
+        elif dac:
+            left = partitions[int(dac.group(1))][0] if len(partitions) == PARTITION_COUNT else -1.0
+            good = where == "south" and left <= pin["x"] <= left + partition_width
+        elif re.match(r"(clk_rx|rst_rx_n|adc_)", name):
+            good = where == "east" and partition_height < pin["y"] < keepout[1]
+        else:
+            good = where == "north" and pin["x"] < bank_west
+        if not good:
+            wrong.append("%s (%s)" % (name, where))
+    report.check("pin sides", not wrong,
+                 "streams west, DAC words under their partitions, receive east below the keep-out, "
+                 "clock, TAP and scan north west of the banks; wrong: %s" % ", ".join(wrong[:5]))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed level to the floorplan and scan targets.")
     parser.add_argument("--level", required=True, choices=sorted(CHAINS))
@@ -148,13 +263,18 @@ def main():
     parser.add_argument("--floorplan-def", help="the level after the floorplan, before placement")
     parser.add_argument("--config", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--partition-lef", help="the partition abstract, for the top")
     args = parser.parse_args()
+    top = args.level == "eq_top"
 
     settings = read_settings(args.config)
     design = read_def(args.def_file)
     lefs = [os.path.join(PLATFORM_DIR, "lef/sg13g2_stdcell.lef")]
     lefs += [os.path.join(SRAM_LEF_DIR, name) for name in sorted(os.listdir(SRAM_LEF_DIR))]
-    areas = read_lef_sizes(lefs)
+    if args.partition_lef:
+        lefs.append(args.partition_lef)
+    dimensions = {}
+    areas = read_lef_sizes(lefs, dimensions)
     report = Report()
 
     # OUTLINE AND UTILIZATION
@@ -162,27 +282,54 @@ def main():
     width = die_right - die_left
     height = die_top - die_bottom
     aspect = height / width
-    report.check("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
-                 "%.1f x %.1f um, height/width %.3f (target %.2f)" % (width, height, aspect, ASPECT))
+    if top:
+        low, high = TOP_ASPECT_RANGE
+        report.check("aspect", low <= width / height <= high,
+                     "%.1f x %.1f um, width/height %.2f (about 2.5)" % (width, height, width / height))
+        if PARTITION not in dimensions:
+            report.check("partition abstract", False, "no LEF of %s given" % PARTITION)
+            print("%d failed" % report.failures)
+            return 1
+    else:
+        report.check("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
+                     "%.1f x %.1f um, height/width %.3f (target %.2f)" % (width, height, aspect, ASPECT))
 
     core_left, core_bottom, core_right, core_top = core_box(design)
     core_area = (core_right - core_left) * (core_top - core_bottom)
     unknown = sorted({c["master"] for c in design["components"].values() if c["master"] not in areas})
     report.check("cell masters", not unknown, ", ".join(unknown[:5]))
 
+    # The top's logic region is the strip above the partitions less the
+    # keep-out, and its cells include the calibration banks.
+    if top:
+        partition_width, partition_height = dimensions[PARTITION]
+        strip = die_top - partition_height
+        core_area = width * strip - KEEPOUT * KEEPOUT
+
     def utilization(def_design):
         used = sum(areas.get(c["master"], 0.0) for c in def_design["components"].values()
-                   if not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
+                   if not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")) and c["master"] != PARTITION)
         return used / core_area
 
-    if args.floorplan_def:
+    if top and args.floorplan_def:
+        floorplan_utilization = utilization(read_def(args.floorplan_def))
+        least = KEEPOUT + KEEPOUT_CLEARANCE
+        bound = least <= strip < least + ROW_HEIGHT + 0.01 and floorplan_utilization < UTILIZATION
+        report.check("floorplan utilization",
+                     abs(floorplan_utilization - UTILIZATION) <= UTILIZATION_TOLERANCE or bound,
+                     "%.1f%% of the logic region (%.0f um2) after the scan swap (target %.0f%%)%s" % (
+                         100 * floorplan_utilization, core_area, 100 * UTILIZATION,
+                         ", strip %.2f um held at its least, keep-out plus %.0f um" % (strip, KEEPOUT_CLEARANCE)
+                         if bound else ", strip %.2f um" % strip))
+    elif args.floorplan_def:
         floorplan_utilization = utilization(read_def(args.floorplan_def))
         report.check("floorplan utilization", abs(floorplan_utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                      "%.1f%% of the core after the scan swap (target %.0f%%)" % (
                          100 * floorplan_utilization, 100 * UTILIZATION))
     placed_utilization = utilization(design)
     report.check("placed utilization", placed_utilization < 0.75,
-                 "%.1f%% of the core after placement and repair" % (100 * placed_utilization))
+                 "%.1f%% of the %s after placement and repair" % (
+                     100 * placed_utilization, "logic region" if top else "core"))
 
     # MACROS
     band = float(settings.get("NORTH_BAND", 0))
@@ -244,23 +391,36 @@ def main():
         dac_far = [n for n in south if abs(signal_pins[n]["x"] - middle) > DAC_PIN_WINDOW]
         report.check("DAC pins", not dac_far, "%d within %.0f um of the middle" % (len(south), DAC_PIN_WINDOW))
 
+    if top:
+        check_top_floorplan(report, design, dimensions, signal_pins)
+
     # ROUTING LAYERS
     report.check("routing layers", (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")) ==
                  SIGNAL_LAYERS, "%s to %s" % (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")))
 
     # SCAN CHAINS
+    # At the top, chains beyond its own run through one partition chain each.
     chains = read_chains(args.chains)
-    lengths = [sum(1 for kind, _, _ in chain["elements"] if kind == "flop") for chain in chains]
-    report.check("chain count", len(chains) == CHAINS[args.level] == int(settings.get("SCAN_CHAIN_COUNT", 0)),
-                 "%d chains (target %d)" % (len(chains), CHAINS[args.level]))
+    lengths = [sum(1 if element[0] == "flop" else element[5] if element[0] == "partition" else 0
+                   for element in chain["elements"]) for chain in chains]
+    own = int(settings.get("SCAN_CHAIN_COUNT", 0))
+    expected = CHAINS[args.level] + (PARTITION_COUNT * PARTITION_CHAINS if top else 0)
+    through = [chain["input"] for chain in chains if any(e[0] == "partition" for e in chain["elements"])]
+    report.check("chain count", len(chains) == expected and own == CHAINS[args.level] and
+                 len(through) == len(chains) - own,
+                 "%d chains, %d through partitions (target %d, %d of them own)" % (
+                     len(chains), len(through), expected, CHAINS[args.level]))
     if lengths:
         spread = (max(lengths) - min(lengths)) / max(lengths)
         report.check("chain balance", spread <= CHAIN_BALANCE,
-                     "lengths %s, spread %.1f%% (at most %.0f%%)" % (lengths, 100 * spread, 100 * CHAIN_BALANCE))
+                     "lengths %d to %d, spread %.1f%% (at most %.0f%%)" % (
+                         min(lengths), max(lengths), 100 * spread, 100 * CHAIN_BALANCE))
     scan_flops = {n for n, c in design["components"].items() if c["master"].startswith("sg13g2_sdf")}
-    chained = [name for chain in chains for kind, name, _ in chain["elements"] if kind == "flop"]
+    chained = [element[1] for chain in chains for element in chain["elements"] if element[0] == "flop"]
     report.check("every scan flop chained", set(chained) == scan_flops and len(chained) == len(set(chained)),
                  "%d scan flops, %d chained" % (len(scan_flops), len(chained)))
+    test_clock = [element[1] for chain in chains for element in chain["elements"] if element[2] == "tck"]
+    report.check("no tck flop chained", not test_clock, ", ".join(test_clock[:5]))
 
     # Each link is traced back through the buffers and inverter pairs that
     # placement added, and must not invert.
@@ -268,7 +428,8 @@ def main():
     components = design["components"]
     drivers = {}
     for (component, pin), net in connections.items():
-        if pin in ("Q", "X", "Y") or component == "PIN":
+        partition_output = components.get(component, {}).get("master") == PARTITION and pin.startswith("scan_out")
+        if pin in ("Q", "X", "Y") or component == "PIN" or partition_output:
             if component == "PIN" and design["pins"].get(pin, {}).get("direction") != "INPUT":
                 continue
             drivers[net] = (component, pin)
@@ -297,13 +458,16 @@ def main():
         previous = ("PIN", chain["input"])
         previous_clock = None
         previous_kind = None
-        for kind, name, clock in chain["elements"]:
-            data_pin = "SCD" if kind == "flop" else "D"
+        for element in chain["elements"]:
+            kind, name, clock = element[:3]
+            data_pin = {"flop": "SCD", "lockup": "D", "partition": element[3] if kind == "partition" else ""}[kind]
             if source(connections.get((name, data_pin))) != previous:
                 breaks.append("%s/%s" % (name, data_pin))
             if kind == "flop" and previous_clock is not None and clock != previous_clock and previous_kind != "lockup":
                 missing_lockups.append(name)
-            previous = (name, "Q")
+            if kind == "partition" and previous_kind not in (None, "lockup"):
+                missing_lockups.append("%s/%s" % (name, element[3]))
+            previous = (name, element[4] if kind == "partition" else "Q")
             previous_clock = clock
             previous_kind = kind
         output_net = connections.get(("PIN", chain["output"]))
@@ -311,7 +475,7 @@ def main():
             breaks.append(chain["output"])
     report.check("chain connections", not breaks, "breaks at %s" % ", ".join(breaks[:5]))
     report.check("lockup latches", not missing_lockups,
-                 "clock changes without a latch before %s" % ", ".join(missing_lockups[:5]))
+                 "clock changes or partition inputs without a latch before %s" % ", ".join(missing_lockups[:5]))
 
     print("%d failed" % report.failures)
     return 1 if report.failures else 0

@@ -310,6 +310,43 @@ logic region (strip less keep-out) 54% utilization, but it is never less
 than the keep-out height plus 30 um, so that the keep-out clears the east
 partition.
 
+We derive the outline from the partition abstract and the top's own cells
+after the scan swap:
+
+- width: four partitions of 943.68 um and three channels of 20.16 um (42
+  sites), 3,835.20 um
+- cells: 292,623 um2 of the top's own logic with every flop counted as a scan
+  flop, plus 186,361 um2 for the two 784.48 x 118.78 um calibration SRAMs
+- strip for 54%: (292,623 + 186,361) / 0.54 + 250 x 250 = 949,507 um2, so
+  247.58 um over the full width
+- least strip: 250 + 30 = 280 um, which binds
+- height: 1,183.14 + 280 rounded up to 388 rows of 3.78 um, 1,466.64 um, so
+  the strip is 283.50 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die and core
+     - 3,835.20 x 1,466.64 um (2.61:1), 5,624,826 um2
+   * - strip height
+     - 283.50 um
+   * - logic region (strip less keep-out)
+     - 1,024,779 um2
+   * - utilization of the logic region
+     - 46.7% at the floorplan, 48.7% after placement
+   * - channels
+     - 20.16 um, three
+
+The utilization stays under 54% because the least strip binds. The top's
+own logic and the two SRAMs fill only 479,000 um2, which would need a strip
+of 248 um, and the keep-out with its clearance asks for 280 um. The DAC
+ports are placed on the die edge right under the partitions' own
+``dac_data`` pins, since the partitions cover the south edge. The rows of
+the channels are kept for the grid feeders and for repair buffers, and soft
+blockages keep the placer's logic out of them.
+
 Power and clock
 ---------------
 

@@ -313,6 +313,18 @@ check-floorplan-top:
 	  --config $(TOP_CONFIG) --chains $(TOP)/chains.txt --floorplan-def $(TOP)/floorplan/eq_top.def \
 	  --partition-lef $(FEEDLINE_VIEWS)/eq_feedline.lef
 
+# PICTURES
+# Placed layouts for runs/, drawn by OpenROAD's viewer without a display.
+PICTURE_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(FEEDLINE_MACROS) $(TOP_MACROS),$(call sram_lef,$(m)))
+.PHONY: pictures
+pictures:
+	cd $(BUILD) && QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  PICTURE_DEF=$(FEEDLINE)/place/eq_feedline.def PICTURE_WIDTH=340 PICTURE_PNG=$(PROJECT_ROOT)/runs/eq_feedline.png \
+	  openroad -exit -no_splash $(PROJECT_ROOT)/flow/scripts/picture.tcl > $(BUILD)/picture_feedline.log 2>&1
+	cd $(BUILD) && QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(FEEDLINE_VIEWS)/eq_feedline.lef" \
+	  PICTURE_DEF=$(TOP)/place/eq_top.def PICTURE_WIDTH=1200 PICTURE_PNG=$(PROJECT_ROOT)/runs/eq_top.png \
+	  openroad -exit -no_splash $(PROJECT_ROOT)/flow/scripts/picture.tcl > $(BUILD)/picture_top.log 2>&1
+
 # STAGES NOT YET WRITTEN
 .PHONY: cts-feedline route-feedline finish-feedline signoff
 cts-feedline route-feedline finish-feedline signoff:

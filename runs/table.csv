@@ -5,3 +5,7 @@ feedline-place-1,eq_feedline,placement,-0.481,-25.374,-0.602,,,761328,feedline_p
 feedline-place-2,eq_feedline,placement,-0.001,-0.001,-0.543,,,760533,feedline_place.rst
 feedline-synth-2,eq_feedline,synthesis,,,,,,560170,feedline_first_synthesis.rst
 feedline-place-3,eq_feedline,placement,0.207,0.000,-0.599,,,614955,feedline_place.rst
+feedline-place-4,eq_feedline,placement,0.207,0.000,-0.599,,,614955,top_place.rst
+top-synth-2,eq_top,synthesis,,,,,,437924,top_place.rst
+top-place-1,eq_top,placement,0.229,0.000,-0.629,,,,top_place.rst
+top-place-2,eq_top,placement,0.212,0.000,-0.631,,,499067,top_place.rst

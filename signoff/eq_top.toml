@@ -38,6 +38,14 @@ output_pct = [0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The resets are asynchronous. Their zero input delay only starts the timer at
+# the pin, and a maximum delay bounds them.
+[[timing.port]]
+name = ["rst_core_n", "rst_rx_n", "trst_n"]
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # PARTITION
 [[macro]]
 name = "eq_feedline"

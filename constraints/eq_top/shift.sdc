@@ -67,6 +67,11 @@ set crossing_limit 7.142
 # In test mode the core and receive reset synchronizers are bypassed, so the
 # tester drives those resets directly. All three resets keep the functional
 # bound of one 140 MHz period and have no hold check.
+# Each reset gets a zero input delay on its own clock, so that the timer starts
+# its paths at the pin and the bound below applies to them.
+set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0.0 -clock clk_rx [get_ports rst_rx_n]
+set_input_delay 0.0 -clock tck [get_ports trst_n]
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n trst_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n trst_n}]
 

@@ -64,14 +64,19 @@ Minimum reset lengths, with the clocks running:
      - The TAP controller (Test-Logic-Reset), IR (IDCODE) and the MBIST
        control register. The core side and a running MBIST are not affected.
 
-When ``rst_core_n`` falls, every functional SRAM enable is forced low within
-two ``clk_core`` edges, through registers that have no reset, and the internal
-core reset asserts 4 edges after ``rst_core_n`` falls, so that no SRAM write
-is disturbed by the asynchronous reset. The internal reset
+When ``rst_core_n`` falls, every functional SRAM enable is forced low from
+the fourth ``clk_core`` edge, through registers that have no reset (two to
+sample the port, one for ``sram_hold`` at the top and one in the partition),
+and the internal core reset asserts 4 edges after ``rst_core_n`` falls,
+from a register, so that it is synchronous to ``clk_core`` and timed by
+recovery and removal checks: no SRAM input register can see some reset bits
+cleared and others not. The internal reset
 is released 3 edges after ``rst_core_n`` rises. No port accepts a transfer
 while the logic behind it is in reset: ``up_tready`` is low and
-``rsp_tvalid`` is low from the edge after ``rst_core_n`` falls until 4 edges
-after it rises, and ``adc_valid`` is ignored while ``rst_rx_n`` is low and
+``rsp_tvalid`` is low from the second edge after ``rst_core_n`` falls (the
+port is sampled through two registers) until 4 edges after it rises, so the
+last transfer that can be taken is at the second edge, two edges before the
+internal reset asserts, and ``adc_valid`` is ignored while ``rst_rx_n`` is low and
 for 3 ``clk_rx`` edges after.
 
 In ``test_mode`` the reset synchronizers are bypassed and ``rst_core_n``,

@@ -1,4 +1,5 @@
-// Core reset control: SRAM hold first, internal reset four edges after the fall.
+// Core reset control: SRAM hold first, internal reset four edges after the fall
+// and released three edges after the rise.
 module eq_core_reset (
   input  logic clk_core,
   input  logic rst_core_n,
@@ -11,8 +12,7 @@ module eq_core_reset (
 
   logic sampled_n;    // low from the second edge after the fall
   logic delayed_n;
-  logic request_n;    // low from the fourth edge
-  logic release_in_n;
+  logic request_n;    // low from the fourth edge after the fall, high from the third after the rise
 
   // SAMPLE THE PORT
   // The sampler is never reset, so that it can announce the reset before it acts.
@@ -31,17 +31,12 @@ module eq_core_reset (
   always_ff @(posedge clk_core) begin
     sram_hold <= bist_run || !sampled_n;
     delayed_n <= sampled_n;
-    request_n <= delayed_n;
+    request_n <= sampled_n || delayed_n;
   end
 
   // INTERNAL RESET
-  assign release_in_n = test_mode ? rst_core_n : request_n;
-
-  eq_reset_sync u_release (
-    .clk       (clk_core),
-    .rst_in_n  (release_in_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_reset_n)
-  );
+  // request_n is already synchronous to clk_core, so it drives the core's reset
+  // tree directly. In test mode the tester drives the reset from the pin.
+  assign core_reset_n = test_mode ? rst_core_n : request_n;
 
 endmodule

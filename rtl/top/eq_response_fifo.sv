@@ -2,6 +2,7 @@
 module eq_response_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        hold,         // a core reset is on its way: show nothing
   input  logic        write,
   input  logic [57:0] response,     // {tag, status, address, data}
   output logic        room,
@@ -22,7 +23,7 @@ module eq_response_fifo (
   logic [DEPTH-1:0]       free_slot;   // one-hot, first empty entry after the pop
 
   // STREAM
-  assign rsp_tvalid = valid[0];
+  assign rsp_tvalid = valid[0] && !hold;
   assign rsp_tlast = beat;
   assign rsp_tdata = beat ? entries[0][31:0] : {entries[0][57:50], 6'd0, entries[0][49:48], entries[0][47:32]};
   assign pop = rsp_tvalid && rsp_tready && beat;

@@ -28,7 +28,9 @@ module eq_stream_input (
 
   // HANDSHAKE
   // Only a multiplexer of registered flags sits between up_tuser and up_tready.
-  assign up_tready = up_tuser[0] ? config_room : can_start[up_tuser[2:1]];
+  // active falls on the second edge after rst_core_n falls, two edges before the
+  // internal reset, so that no beat is taken that the reset would lose.
+  assign up_tready = active && (up_tuser[0] ? config_room : can_start[up_tuser[2:1]]);
   assign accept = up_tvalid && up_tready;
   assign config_push = accept && up_tuser[0];
 

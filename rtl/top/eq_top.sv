@@ -185,6 +185,7 @@ module eq_top
   eq_response_fifo u_response_fifo (
     .clk        (clk_core),
     .rst_n      (core_reset_n),
+    .hold       (reset_pending),
     .write      (response_write),
     .response   (response),
     .room       (response_room),

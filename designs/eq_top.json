@@ -88,7 +88,11 @@
       "+test=gaps",
       "+test=underrun",
       "+test=iir",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=config",
+      "+test=calibration",
+      "+test=resets",
+      "+test=mbist"
     ]
   },
   "spec": "doc/spec.rst",

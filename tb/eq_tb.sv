@@ -294,7 +294,7 @@ module eq_tb;
     // phase sync
     if (beat && sync) begin
       phase_edge[f] = e + LATENCY;
-      model_on[f] = iir_off[f] && !calibration_drive[f] && ftw_known[f][0] && ftw_known[f][1];
+      model_on[f] = iir_off[f] && !calibration_drive[f] && !model_block[f] && ftw_known[f][0] && ftw_known[f][1];
       model_ftw[f][0] = ftw_written[f][0];
       model_ftw[f][1] = ftw_written[f][1];
       compare_from[f] = e + LATENCY;
@@ -351,6 +351,7 @@ module eq_tb;
   bit     current_filler = 1'b0;
   bit     current_queued = 1'b0;
   bit     filler_on = 1'b0;
+  bit     withdraw_filler = 1'b0;
   int     filler_next = 0;
   bit     item_in_round = 1'b0;
   longint round_first = 0;
@@ -405,6 +406,14 @@ module eq_tb;
   longint interval_last [LINES];
   int     interval_max = 0;
 
+  // history of the last LOG_LENGTH edges
+  localparam int LOG_LENGTH = 16384;
+  logic [31:0] dac_log [LINES][LOG_LENGTH];
+  bit     refused_log [LOG_LENGTH];    // a beat was presented and not taken
+  longint beat_log [LINES][$];
+  longint first_accept_after = 0;      // first acceptance after the last core reset
+  longint config_refused_at = -1;
+
   // responses
   typedef struct {
     logic [7:0]  tag;
@@ -415,11 +424,14 @@ module eq_tb;
   } response_t;
 
   logic [7:0] response_order [$];
+  bit         response_optional [256];   // a response to this tag may come or not
   response_t  responses [$];
   bit         response_half = 1'b0;
   response_t  response_building;
   longint     request_edge [256];
   int         next_tag = 1;
+
+  bit model_block [LINES];
 
   function automatic bit refusal_expected(longint e);
     return core_in_reset || (e <= core_rise + 4) || mbist_window;
@@ -481,8 +493,14 @@ module eq_tb;
         fail("response beat 1 without tlast");
       response_building.data = pre_rsp_data;
       response_half = 1'b0;
+      if (response_optional[response_building.tag]) begin
+        response_optional[response_building.tag] = 1'b0;
+        responses.push_back(response_building);
+        return;
+      end
       if (response_order.size() == 0)
-        fail($sformatf("response with tag %0d that no request asked for", response_building.tag));
+        fail($sformatf("response with tag %0d status %0d address %04h that no request asked for",
+                       response_building.tag, response_building.status, response_building.address));
       else begin
         logic [7:0] expected;
         expected = response_order.pop_front();
@@ -501,6 +519,18 @@ module eq_tb;
       accepted_line = int'(pre_user[2:1]);
 
     // a presented beat that could have started a frame
+    refused_log[e % LOG_LENGTH] = pre_valid && !up_accepted;
+    if (pre_valid && pre_user[0] && !up_accepted && config_refused_at < 0 && !refusal_expected(e))
+      config_refused_at = e;
+    if (up_accepted && first_accept_after == 0 && e > core_rise)
+      first_accept_after = e;
+
+    // Underrun frames during MBIST are not defined, and the enable rings are
+    // cleared at its end, so the frame model restarts at the next beat.
+    if (mbist_window && pre_valid && !up_accepted)
+      for (int f = 0; f < LINES; f++)
+        model_reset(f);
+
     if (pre_valid && !pre_user[0] && !up_accepted) begin
       int f;
       f = int'(pre_user[2:1]);
@@ -512,8 +542,8 @@ module eq_tb;
     for (int f = 0; f < LINES; f++) begin
       if (f == accepted_line) begin
         if (predict_on[f] && e - last_start[f] < 4)
-          fail($sformatf("feedline %0d accepted a beat %0d cycles after its last frame start",
-                         f, e - last_start[f]));
+          fail($sformatf("feedline %0d accepted a beat %0d cycles after its last frame start (%s)",
+                         f, e - last_start[f], last_was_beat[f] ? "a beat" : "an underrun frame"));
         if (interval_on) begin
           if (interval_last[f] >= 0 && int'(e - interval_last[f]) > interval_max)
             interval_max = int'(e - interval_last[f]);
@@ -522,6 +552,9 @@ module eq_tb;
         last_start[f] = e;
         last_was_beat[f] = 1'b1;
         predict_on[f] = 1'b1;
+        beat_log[f].push_back(e);
+        if (beat_log[f].size() > 256)
+          void'(beat_log[f].pop_front());
         model_frame(f, e, 1'b1, pre_data, pre_user[3]);
       end else if (predict_on[f] && e - last_start[f] == (last_was_beat[f] ? 8 : 4)) begin
         last_start[f] = e;
@@ -535,6 +568,7 @@ module eq_tb;
   function automatic void observe_dac(longint e);
     for (int f = 0; f < LINES; f++) begin
       logic [31:0] expected;
+      dac_log[f][e % LOG_LENGTH] = dac_now[f];
       if (dac_now[f] != 0)
         dac_zero_since[f] = e + 1;
 
@@ -642,9 +676,21 @@ module eq_tb;
           items_done++;
         end
       end else if (current.strict) begin
-        fail($sformatf("schedule entry %0d not accepted at its edge", e - t0));
+        if (current_queued)
+          fail($sformatf("stream item with user %h stalled", current.user));
+        else
+          fail($sformatf("schedule entry %0d not accepted at its edge", e - t0));
         presenting = 1'b0;
+        if (current_queued)
+          items_done++;
       end
+    end
+
+    // A zero beat may be withdrawn while the core is in reset, where no
+    // handshake exists, so that another item waits in its place.
+    if (withdraw_filler && presenting && current_filler && core_in_reset) begin
+      presenting = 1'b0;
+      withdraw_filler = 1'b0;
     end
 
     // next item
@@ -709,10 +755,13 @@ module eq_tb;
       underruns_known[f] = 1'b0;
       dac_zero_since[f] = 0;
       vector_skip[f] = 1'b0;
+      model_block[f] = 1'b0;
       interval_last[f] = -1;
       for (int a = 0; a < 256; a++)
         coefficient_known[f][a] = 1'b0;
     end
+    for (int k = 0; k < 256; k++)
+      response_optional[k] = 1'b0;
     forever begin
       @(negedge clk_core);
       edge_index++;
@@ -733,6 +782,9 @@ module eq_tb;
       -> tick;
 
       #(period_ns / 4.0);
+      if (checks_on && !core_in_reset && edge_index > core_rise + 4 && pre_rsp_valid && !pre_rsp_ready
+          && (!rsp_tvalid || rsp_tdata != pre_rsp_data || rsp_tlast != pre_rsp_last))
+        fail("response beat changed or withdrawn before it was taken");
       pre_valid = up_tvalid;
       pre_ready = up_tready;
       pre_user = up_tuser;
@@ -743,11 +795,11 @@ module eq_tb;
       pre_rsp_data = rsp_tdata;
 
       // nothing is accepted while the logic behind a port is in reset
-      if (checks_on && edge_index + 1 >= core_fall + 2 && (core_in_reset || edge_index + 1 <= core_rise + 4)) begin
+      if (checks_on && edge_index + 1 >= core_fall + 3 && (core_in_reset || edge_index + 1 <= core_rise + 4)) begin
         if (up_tready)
-          fail("up_tready high during core reset");
+          fail($sformatf("up_tready high before edge %0d, rst_core_n fell after edge %0d", edge_index + 1, core_fall));
         if (rsp_tvalid)
-          fail("rsp_tvalid high during core reset");
+          fail($sformatf("rsp_tvalid high before edge %0d, rst_core_n fell after edge %0d", edge_index + 1, core_fall));
       end
     end
   end
@@ -807,18 +859,18 @@ module eq_tb;
     return {enable1, enable0, 7'(profile1), 7'(profile0), 16'(q1), 16'(i1), 16'(q0), 16'(i0)};
   endfunction
 
-  task automatic push_item(logic [3:0] user, logic [79:0] data);
+  task automatic push_item(logic [3:0] user, logic [79:0] data, bit strict = 1'b0);
     item_t item;
     item.valid = 1'b1;
-    item.strict = 1'b0;
+    item.strict = strict;
     item.user = user;
     item.data = data;
     stream_queue.push_back(item);
     items_pushed++;
   endtask
 
-  task automatic push_beat(int f, logic [79:0] data, bit sync = 1'b0);
-    push_item({sync, 2'(f), 1'b0}, data);
+  task automatic push_beat(int f, logic [79:0] data, bit sync = 1'b0, bit strict = 1'b0);
+    push_item({sync, 2'(f), 1'b0}, data, strict);
   endtask
 
   task automatic push_idle();
@@ -941,7 +993,16 @@ module eq_tb;
     rst_core_n = 1'b1;
     core_rise = edge_index;
     core_in_reset = 1'b0;
+    first_accept_after = 0;
     dac_zero_to = edge_index + 4 + LATENCY;
+
+    // the internal reset ends 3 edges after rst_core_n rises, and the first
+    // underrun frame follows 8 cycles later
+    for (int f = 0; f < LINES; f++) begin
+      predict_on[f] = 1'b1;
+      last_was_beat[f] = 1'b1;
+      last_start[f] = edge_index + 3;
+    end
     cal_bank_next = 0;
   endtask
 
@@ -1311,6 +1372,770 @@ module eq_tb;
     print_latency();
   endtask
 
+  // COMMON TRAFFIC
+  localparam logic [31:0] LINE_FTW [LINES] = '{32'h0C00_0000, 32'h1400_0000, 32'h0A00_0000, 32'h2000_0000};
+
+  // Profile 0 of both tones at unity, profile 2 of tone 0 with D = 5, no IIR.
+  task automatic traffic_setup();
+    for (int f = 0; f < LINES; f++) begin
+      write(f, 0, UNITY);
+      write(f, 1, UNITY);
+      write(f, 4, coefficient_word(1800, 100, 5, 8));
+      line_setup(f, LINE_FTW[f], 32'h0500_0000 + 32'(f) * 32'h0110_0000);
+    end
+    drain();
+    cycles(16);
+  endtask
+
+  // Bright beats with a sync on every feedline, checked by the frame model.
+  task automatic traffic_burst(int frames, int profile0 = 0);
+    filler_on = 1'b0;
+    for (int k = 0; k < frames; k++)
+      for (int f = 0; f < LINES; f++)
+        push_beat(f, beat_data(9000 + 40 * k, -3000 + 25 * k * f, 7000 - 30 * k, 2000, profile0, 0, 1'b1, k % 7 != 3),
+                  k == 0);
+    drain();
+    start_rounds();
+  endtask
+
+  task automatic expect_model(int minimum, string what);
+    if (model_compared < minimum)
+      fail($sformatf("%s: only %0d DAC words checked by the frame model", what, model_compared));
+  endtask
+
+  // CONFIGURATION RUN
+  function automatic logic [31:0] pattern(int f, int address);
+    return 32'h9E37_79B9 * 32'(f * 1024 + address + 1) ^ 32'h5A5A_0F0F;
+  endfunction
+
+  task automatic read_batch(int target, int first, int count, logic [31:0] expected [], logic [31:0] mask,
+                            string what);
+    int tags [];
+    response_t response;
+    tags = new[count];
+    for (int k = 0; k < count; k++) begin
+      tags[k] = new_tag();
+      push_item(4'b0001, config_packet(2, target, first + k, '0, tags[k]));
+    end
+    for (int k = 0; k < count; k++) begin
+      wait_response(tags[k], response);
+      if (response.status != 0)
+        fail($sformatf("%s %0d/%03h: status %0d", what, target, first + k, response.status));
+      else if ((response.data & mask) != (expected[first + k] & mask))
+        fail($sformatf("%s %0d/%03h: read %08h, expected %08h", what, target, first + k, response.data,
+                       expected[first + k] & mask));
+    end
+  endtask
+
+  // DC level of tone 0 at phase 0 with IIR off, for a coefficient word.
+  function automatic int dc_level(int i, logic [31:0] word);
+    int out_i;
+    int out_q;
+    complex_gain(i, 0, word, out_i, out_q);
+    return sat16((longint'(out_i) * cosine(0)) >>> 11);
+  endfunction
+
+  task automatic run_config();
+    logic [31:0] expected [];
+    logic [31:0] value;
+    int status;
+    power_on();
+    start_rounds();
+
+    // identity and a write to a read-only register
+    expect_read(TARGET_TOP, 0, TOP_ID, '1, "id");
+    write(TARGET_TOP, 0, 32'h1234_5678);
+    expect_read(TARGET_TOP, 0, TOP_ID, '1, "id after a write");
+
+    // every coefficient word and feedline register
+    filler_on = 1'b0;
+    for (int f = 0; f < LINES; f++) begin
+      for (int a = 0; a < 256; a++)
+        write(f, a, pattern(f, a));
+      write(f, 32'h100, pattern(f, 300));
+      write(f, 32'h101, pattern(f, 301));
+      for (int s = 0; s < SECTIONS; s++)
+        for (int k = 0; k < 5; k++)
+          write(f, 32'h110 + 8 * s + k, pattern(f, 400 + 8 * s + k));
+      write(f, 32'h130, 32'hFFFF_FFFF);
+    end
+    drain();
+    expected = new[256];
+    for (int f = 0; f < LINES; f++) begin
+      for (int a = 0; a < 256; a++)
+        expected[a] = pattern(f, a);
+      for (int block = 0; block < 256; block += 64)
+        read_batch(f, block, 64, expected, '1, "coefficient");
+      expect_read(f, 32'h100, pattern(f, 300), '1, "ftw0");
+      expect_read(f, 32'h101, pattern(f, 301), '1, "ftw1");
+      for (int s = 0; s < SECTIONS; s++)
+        for (int k = 0; k < 5; k++)
+          expect_read(f, 32'h110 + 8 * s + k, pattern(f, 400 + 8 * s + k) & 32'h0000_FFFF, '1,
+                      $sformatf("IIR section %0d coefficient %0d", s, k));
+      expect_read(f, 32'h130, 32'hFFFF_FFFF, (32'd1 << SECTIONS) - 1, "iir_enable");
+    end
+
+    // top registers
+    write(TARGET_TOP, 32'h12, 32'hDEAD_BEEF);
+    write(TARGET_TOP, 32'h13, 32'h0123_4567);
+    write(TARGET_TOP, 32'h14, 32'h0000_00A5);
+    write(TARGET_TOP, 32'h15, 32'h0000_BEEF);
+    write(TARGET_TOP, 32'h16, 32'h0000_7ABC);
+    write(TARGET_TOP, 32'h17, 32'h0000_8001);
+    write(TARGET_TOP, 32'h10, 32'h0000_0006);
+    expect_read(TARGET_TOP, 32'h12, 32'hDEAD_BEEF, '1, "cal_start_ftw");
+    expect_read(TARGET_TOP, 32'h13, 32'h0123_4567, '1, "cal_step_ftw");
+    expect_read(TARGET_TOP, 32'h14, 32'h0000_00A5, 32'hFF, "cal_points");
+    expect_read(TARGET_TOP, 32'h15, 32'h0000_BEEF, 32'hFFFF, "cal_settle");
+    expect_read(TARGET_TOP, 32'h16, 32'h0000_7ABC, 32'h7FFF, "cal_length");
+    expect_read(TARGET_TOP, 32'h17, 32'h0000_8001, 32'hFFFF, "cal_amplitude");
+    expect_read(TARGET_TOP, 32'h10, 32'h0000_0006, 32'h107, "cal_control");
+    expect_read(TARGET_TOP, 32'h11, 32'h0, 32'h1, "cal_status idle");
+
+    // underrun counters count while the stream is idle, and a write clears them
+    cycles(120);
+    read(TARGET_TOP, 1, value, status);
+    if (status != 0 || value[15:0] == 0)
+      fail($sformatf("underrun0 reads %0d with status %0d after an idle stream", value[15:0], status));
+    start_rounds();
+    cycles(20);
+    for (int f = 0; f < LINES; f++)
+      write(TARGET_TOP, 1 + f, 32'h0);
+    drain();
+    for (int f = 0; f < LINES; f++)
+      expect_read(TARGET_TOP, 1 + f, 0, 32'hFFFF, $sformatf("underrun%0d after a clearing write", f));
+
+    // addresses and targets that do not exist, invalid opcodes
+    expect_status(2, 0, 32'h102, 1, "read of feedline address 0x102");
+    expect_status(2, 1, 32'h115, 1, "read of IIR coefficient k = 5");
+    expect_status(2, 2, 32'h132, 1, "read of feedline address 0x132");
+    expect_status(2, 3, 32'h3FF, 1, "read of feedline address 0x3ff");
+    expect_status(2, 0, 32'h400, 1, "read of feedline address 0x400");
+    if (SECTIONS < 3)
+      expect_status(2, 0, 32'h110 + 8 * SECTIONS, 1, "read of a section that does not exist");
+    expect_status(2, TARGET_TOP, 32'h05, 1, "read of top address 0x05");
+    expect_status(2, TARGET_TOP, 32'h1A, 1, "read of top address 0x1a");
+    expect_status(2, 7, 0, 1, "read of target 7");
+    expect_status(2, 15, 0, 1, "read of target 15");
+    expect_status(2, 5, 32'h200, 1, "read of bank address 0x200");
+    expect_status(0, 0, 0, 2, "opcode 0");
+    expect_status(3, TARGET_TOP, 0, 2, "opcode 3");
+    begin
+      int tag;
+      tag = new_tag();
+      response_optional[tag] = 1'b1;
+      push_item(4'b0001, config_packet(1, 0, 32'h102, 32'hFFFF_FFFF, tag));
+      expect_read(0, 32'h100, pattern(0, 300), '1, "ftw0 after a write to 0x102");
+      expect_read(0, 32'h101, pattern(0, 301), '1, "ftw1 after a write to 0x102");
+    end
+
+    // one extra cycle per configuration packet on the frame pacing
+    traffic_setup();
+    filler_on = 1'b0;
+    drain();
+    for (int f = 0; f < LINES; f++)
+      push_beat(f, '0);
+    for (int k = 0; k < 12; k++) begin
+      for (int f = 0; f < LINES; f++)
+        push_beat(f, '0, 1'b0, 1'b1);
+      for (int c = 0; c <= k % 3; c++)
+        push_item(4'b0001, config_packet(1, TARGET_TOP, 32'h17, 32'(k), 0), 1'b1);
+    end
+    drain();
+    start_rounds();
+
+    // a configuration write meeting the coefficient fetch of the same word
+    collision_test();
+
+    // responses held back while envelope beats keep flowing
+    held_responses_test();
+  endtask
+
+  // Profile 3 of feedline 0 alternates between two gains while beats that use
+  // it arrive; the write lands at every offset against the fetch.
+  task automatic collision_test();
+    logic [31:0] words [2];
+    int levels [2];
+    int current_word;
+    longint window_start;     // frames accepted before this edge belong to earlier tests
+    model_block[0] = 1'b1;
+    model_on[0] = 1'b0;
+    words[0] = coefficient_word(2048, 0, 0, 0);
+    words[1] = coefficient_word(1024, 0, 0, 0);
+    levels[0] = dc_level(16000, words[0]);
+    levels[1] = dc_level(16000, words[1]);
+    write(0, 6, words[0]);
+    write(0, 32'h100, 32'h0);
+    write(0, 32'h101, 32'h0);
+    drain();
+    cycles(20);
+    filler_on = 1'b0;
+    drain();
+    cycles(8);                // a filler beat still on the stream is taken first
+    window_start = edge_index;
+    push_beat(0, beat_data(16000, 0, 0, 0, 3, 0, 1'b1, 1'b0), 1'b1);
+    current_word = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      int new_word;
+      new_word = 1 - current_word;
+      for (int k = 0; k < 3; k++)
+        for (int f = 0; f < LINES; f++)
+          push_beat(f, beat_data(f == 0 ? 16000 : 0, 0, 0, 0, f == 0 ? 3 : 0, 0, f == 0, 1'b0));
+      for (int k = 0; k < offset % 4; k++)
+        push_beat(1 + k % 3, '0);
+      for (int k = 0; k < offset / 4; k++)
+        push_idle();
+      push_item(4'b0001, config_packet(1, 0, 6, words[new_word], 0));
+      for (int k = 0; k < 4; k++)
+        for (int f = 0; f < LINES; f++)
+          push_beat(f, beat_data(f == 0 ? 16000 : 0, 0, 0, 0, f == 0 ? 3 : 0, 0, f == 0, 1'b0));
+      drain();
+      cycles(LATENCY + 8);
+      collision_check(window_start, levels[current_word], levels[new_word], offset);
+      current_word = new_word;
+      window_start = edge_index;
+    end
+    start_rounds();
+    expect_read(0, 6, words[current_word], '1, "coefficient word after the collisions");
+    model_block[0] = 1'b0;
+  endtask
+
+  // Every frame of feedline 0 plays the old or the new level, never a third
+  // value, and the new level once it has appeared.
+  task automatic collision_check(longint from, int old_level, int new_level, int offset);
+    bit seen_new;
+    int last_level;
+    seen_new = 1'b0;
+    last_level = old_level;
+    foreach (beat_log[0][k]) begin
+      longint a;
+      logic [31:0] word;
+      int level;
+      a = beat_log[0][k];
+      if (a < from || a + LATENCY > edge_index)
+        continue;
+      word = dac_log[0][(a + LATENCY) % LOG_LENGTH];
+      level = int'($signed(word[15:0]));
+      if (level != old_level && level != new_level)
+        fail($sformatf("collision offset %0d: frame of edge %0d plays %0d, neither %0d nor %0d", offset, a,
+                       level, old_level, new_level));
+      else if (seen_new && level == old_level && old_level != new_level)
+        fail($sformatf("collision offset %0d: frame of edge %0d went back to the old word", offset, a));
+      if (level == new_level)
+        seen_new = 1'b1;
+      last_level = level;
+    end
+    if (last_level != new_level)
+      fail($sformatf("collision offset %0d: the new word never played", offset));
+  endtask
+
+  task automatic held_responses_test();
+    int tags [16];
+    int accepted;
+    response_t response;
+    config_refused_at = -1;
+    rsp_hold = 1'b1;
+    filler_on = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      tags[k] = new_tag();
+      push_item(4'b0001, config_packet(2, TARGET_TOP, 0, '0, tags[k]));
+    end
+    cycles(12 * 5 + 40);
+    accepted = 12 - (stream_queue.size() + (presenting && current_queued ? 1 : 0));
+    if (config_refused_at < 0)
+      fail("configuration packets never refused while responses were held");
+    else if (accepted < 8 || accepted > 9)
+      fail($sformatf("%0d reads taken while responses were held, expected 8 (4 queued, 8 response beats)",
+                     accepted));
+    rsp_hold = 1'b0;
+    drain();
+    for (int k = 0; k < 12; k++) begin
+      wait_response(tags[k], response);
+      if (response.status != 0 || response.data != TOP_ID)
+        fail($sformatf("held read %0d: status %0d data %08h", k, response.status, response.data));
+    end
+
+    // random back-pressure
+    rsp_random = 1'b1;
+    for (int k = 0; k < 6; k++)
+      expect_read(TARGET_TOP, 0, TOP_ID, '1, "id under random back-pressure");
+    rsp_random = 1'b0;
+  endtask
+
+  // CALIBRATION RUN
+  logic [127:0] cal_file [256];
+  logic [63:0]  cal_expect_file [256];
+
+  task automatic cal_sweep(int f, int tone, logic [31:0] start_ftw, logic [31:0] step_ftw, int points,
+                           int settle, int length, int amplitude, output int bank);
+    int pairs;
+    pairs = (length == 0) ? 1 : length;
+    cal_setup(f, tone, start_ftw, step_ftw, points, settle, length, amplitude);
+    cal_start(f, tone);
+    drain();
+    cal_wait(points, points * (settle + pairs + 200) + 2000, bank);
+  endtask
+
+  task automatic run_calibration();
+    int bank;
+    int points;
+    logic [31:0] sum_i;
+    logic [31:0] sum_q;
+    logic [63:0] reference [8];
+    logic [31:0] value;
+    int status;
+    power_on();
+    start_rounds();
+    traffic_setup();
+
+    // DC points against the reference model
+    cal_file[0] = '1;
+    $readmemh("tests/cases/cal.hex", cal_file);
+    $readmemh("tests/cases/cal_expect.hex", cal_expect_file);
+    if (cal_file[0] == '1) begin
+      fail("calibration vectors missing in tests/cases");
+      points = 0;
+    end else begin
+      points = int'(cal_file[0]);
+    end
+    adc_mode = 1;
+    for (int p = 0; p < points; p++) begin
+      logic [127:0] entry;
+      entry = cal_file[p + 1];
+      adc_constant = int'($signed(entry[11:0]));
+      cal_sweep(p % LINES, p % 2, entry[127:96], 32'h0, 1, int'(entry[95:64]), int'(entry[63:32]), 16000, bank);
+      cal_point(bank, 0, sum_i, sum_q);
+      if ({sum_q, sum_i} != cal_expect_file[p])
+        fail($sformatf("calibration point %0d: {Q, I} = %016h, expected %016h", p, {sum_q, sum_i},
+                       cal_expect_file[p]));
+    end
+
+    // loop-back sweep at one frequency: every point gives the same sums
+    adc_mode = 2;
+    adc_line = 1;
+    cal_setup(1, 0, 32'h0800_0000, 32'h0, 8, 64, 128, 12000);
+    cal_start(1, 0);
+    drain();
+    bank = cal_bank_next;
+    cycles(64 + 128 + 40);
+    begin
+      response_t response;
+      int tag;
+      tag = new_tag();
+      push_item(4'b0001, config_packet(2, TARGET_BANK0 + bank, 0, '0, tag));
+      wait_response(tag, response);
+      if (response.at - request_edge[tag] > 16)
+        fail($sformatf("read of the bank being filled took %0d cycles", response.at - request_edge[tag]));
+    end
+    cal_wait(8, 20000, bank);
+    for (int p = 0; p < 8; p++) begin
+      cal_point(bank, p, sum_i, sum_q);
+      reference[p] = {sum_q, sum_i};
+      if (p > 0 && reference[p] != reference[0])
+        fail($sformatf("loop-back point %0d gives %016h, point 0 gave %016h", p, reference[p], reference[0]));
+    end
+    if (reference[0] == 0)
+      fail("loop-back sweep gave zero sums");
+    read(TARGET_TOP, 32'h18 + bank, value, status);
+    if (value[31])
+      fail("loop-back sweep flagged with locked clocks");
+
+    // the same sweep fills the other bank; the first stays readable meanwhile
+    cal_setup(1, 0, 32'h0800_0000, 32'h0, 8, 64, 128, 12000);
+    cal_start(1, 0);
+    drain();
+    cycles(300);
+    cal_point(bank, 3, sum_i, sum_q);
+    if ({sum_q, sum_i} != reference[3])
+      fail("bank of the last sweep changed while the other bank filled");
+    begin
+      int second;
+      cal_wait(8, 20000, second);
+      if (second == bank)
+        fail("two sweeps filled the same bank");
+      for (int p = 0; p < 8; p++) begin
+        cal_point(second, p, sum_i, sum_q);
+        if ({sum_q, sum_i} != reference[p])
+          fail($sformatf("second sweep point %0d: %016h, first sweep %016h", p, {sum_q, sum_i}, reference[p]));
+      end
+    end
+
+    // points done tells which words are valid while a sweep runs
+    cal_setup(1, 0, 32'h0300_0000, 32'h0100_0000, 6, 40, 200, 12000);
+    cal_start(1, 0);
+    drain();
+    bank = cal_bank_next;
+    begin
+      logic [63:0] early [6];
+      bit early_valid [6];
+      int done_count;
+      for (int p = 0; p < 6; p++)
+        early_valid[p] = 1'b0;
+      for (int poll = 0; poll < 60; poll++) begin
+        read(TARGET_TOP, 32'h11, value, status);
+        done_count = int'(value[24:16]);
+        for (int p = 0; p < done_count && p < 6; p++)
+          if (!early_valid[p]) begin
+            cal_point(bank, p, sum_i, sum_q);
+            early[p] = {sum_q, sum_i};
+            early_valid[p] = 1'b1;
+          end
+        if (!value[0])
+          break;
+        cycles(60);
+      end
+      cal_wait(6, 10000, bank);
+      for (int p = 0; p < 6; p++) begin
+        cal_point(bank, p, sum_i, sum_q);
+        if (early_valid[p] && early[p] != {sum_q, sum_i})
+          fail($sformatf("point %0d read as valid during the sweep changed afterwards", p));
+      end
+    end
+
+    // a free-running ADC clock 3% fast overflows the FIFO and flags points
+    rx_period_ns = period_ns * 0.97;
+    cal_sweep(1, 0, 32'h0800_0000, 32'h0, 4, 64, 600, 12000, bank);
+    read(TARGET_TOP, 32'h18 + bank, value, status);
+    if (!value[31] || value[8:0] == 0)
+      fail($sformatf("no point flagged with a 3%% fast ADC clock (cal_flags %08h)", value));
+
+    // locked again: no flags and the points agree with each other
+    rx_period_ns = period_ns;
+    cycles(100);
+    cal_sweep(1, 0, 32'h0800_0000, 32'h0, 4, 64, 128, 12000, bank);
+    read(TARGET_TOP, 32'h18 + bank, value, status);
+    if (value[31])
+      fail("points flagged after the ADC clock was locked again");
+    cal_point(bank, 0, sum_i, sum_q);
+    reference[0] = {sum_q, sum_i};
+    for (int p = 1; p < 4; p++) begin
+      cal_point(bank, p, sum_i, sum_q);
+      if ({sum_q, sum_i} != reference[0])
+        fail($sformatf("point %0d differs from point 0 after the clock was locked again", p));
+    end
+  endtask
+
+  // RESET RUN
+  task automatic short_sweep_check(string what);
+    int bank;
+    logic [31:0] sum_i;
+    logic [31:0] sum_q;
+    logic [63:0] first;
+    logic [31:0] value;
+    int status;
+    cal_sweep(2, 1, 32'h0600_0000, 32'h0, 3, 32, 64, 12000, bank);
+    read(TARGET_TOP, 32'h18 + bank, value, status);
+    if (value[31])
+      fail($sformatf("%s: sweep flagged", what));
+    for (int p = 0; p < 3; p++) begin
+      cal_point(bank, p, sum_i, sum_q);
+      if (p == 0)
+        first = {sum_q, sum_i};
+      else if ({sum_q, sum_i} != first)
+        fail($sformatf("%s: point %0d differs from point 0", what, p));
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [127:0] captured;
+    logic [31:0] value;
+    int status;
+    int checked;
+    int bank;
+    power_on();
+    start_rounds();
+    traffic_setup();
+    adc_mode = 2;
+    adc_line = 2;
+    short_sweep_check("after power-on");
+
+    // core reset alone in mid-traffic, with a read waiting in the first cycle after it
+    note("core reset in mid-traffic");
+    traffic_burst(20);
+    cal_setup(2, 1, 32'h0600_0000, 32'h0, 4, 32, 64, 12000);
+    cal_start(2, 1);
+    cycles(60);
+    checked = model_compared;
+    core_reset_begin();
+    cycles(8);
+    filler_on = 1'b0;
+    withdraw_filler = 1'b1;
+    cycles(2);
+    begin
+      int tag;
+      response_t response;
+      tag = new_tag();
+      push_item(4'b0001, config_packet(2, TARGET_TOP, 0, '0, tag));
+      cycles(8);
+      core_reset_end();
+      wait_response(tag, response);
+      if (request_edge[tag] != core_rise + 5)
+        fail($sformatf("read waiting through the core reset taken at edge %0d, expected %0d",
+                       request_edge[tag], core_rise + 5));
+      if (response.data != TOP_ID)
+        fail("first read after the core reset returned the wrong data");
+    end
+    start_rounds();
+    traffic_setup();
+    traffic_burst(16);
+    cycles(LATENCY + 20);
+    if (model_compared - checked < 40)
+      fail("frame model checked too little traffic around the core reset");
+    short_sweep_check("after a core reset");
+
+    // receive reset alone, during a sweep and in each cycle of a pointer crossing
+    note("receive resets");
+    for (int phase = 0; phase < 8; phase++) begin
+      traffic_burst(4);
+      cal_setup(2, 1, 32'h0600_0000, 32'h0, 3, 32, 64, 12000);
+      cal_start(2, 1);
+      drain();
+      cycles(20);
+      repeat (phase) @(negedge clk_rx);
+      rx_reset(16);
+      cal_wait(3, 5000, bank);
+      short_sweep_check($sformatf("after a receive reset at phase %0d", phase));
+    end
+
+    // core reset in each cycle of the FIFO read side
+    note("core resets against the receive FIFO");
+    for (int phase = 0; phase < 4; phase++) begin
+      cal_setup(2, 1, 32'h0600_0000, 32'h0, 3, 32, 64, 12000);
+      cal_start(2, 1);
+      drain();
+      cycles(40 + phase);
+      core_reset(16);
+      start_rounds();
+      traffic_setup();
+      short_sweep_check($sformatf("after a core reset at phase %0d", phase));
+    end
+
+    // TAP reset alone: traffic goes on, and IDCODE reads in the first cycles after it
+    note("TAP reset");
+    traffic_burst(30);
+    checked = model_compared;
+    fork
+      tap_reset_pin(4);
+      cycles(40);
+    join
+    tap_state = 0;
+    tap_shift_from_reset(32, captured);
+    if (captured[31:0] != IDCODE)
+      fail($sformatf("IDCODE %08h right after the TAP reset", captured[31:0]));
+    cycles(LATENCY);
+    if (model_compared - checked < 100)
+      fail("traffic not checked across the TAP reset");
+
+    // all resets together at their minimum lengths
+    note("all resets");
+    fork
+      core_reset(16);
+      rx_reset(16);
+      tap_reset_pin(4);
+    join
+    start_rounds();
+    traffic_setup();
+    traffic_burst(8);
+    short_sweep_check("after all resets");
+    tap_idle();
+    tap_instruction(4'b0001);
+    tap_shift(1'b0, 32, '0, captured);
+    if (captured[31:0] != IDCODE)
+      fail($sformatf("IDCODE %08h after all resets", captured[31:0]));
+
+    // core reset in the middle of coefficient writes
+    note("core resets during coefficient writes");
+    reset_during_writes();
+  endtask
+
+  // From Test-Logic-Reset, DR holds IDCODE without an instruction load.
+  task automatic tap_shift_from_reset(int length, output logic [127:0] data_out);
+    bit unused;
+    tap_step(1'b0, 1'b0, unused);
+    tap_state = 1;
+    tap_shift(1'b0, length, '0, data_out);
+  endtask
+
+  task automatic reset_during_writes();
+    logic [31:0] initial_word [128];
+    logic [31:0] new_word [128];
+    bit touched [128];
+    response_t response;
+    filler_on = 1'b0;
+    drain();
+    for (int a = 0; a < 128; a++) begin
+      initial_word[a] = pattern(0, a);
+      new_word[a] = ~pattern(0, a);
+      touched[a] = 1'b0;
+      write(0, a, initial_word[a]);
+    end
+    drain();
+    for (int offset = 0; offset < 8; offset++) begin
+      longint first;
+      for (int k = 0; k < 8; k++) begin
+        write(0, 64 + 8 * offset + k, new_word[64 + 8 * offset + k]);
+        touched[64 + 8 * offset + k] = 1'b1;
+      end
+      first = edge_index;
+      cycles(2 + offset);
+      core_reset(16);
+      stream_queue.delete();
+      items_done = items_pushed;
+      wait (!presenting);
+      cycles(8);
+    end
+    for (int a = 0; a < 128; a++)
+      coefficient_known[0][a] = 1'b0;
+    for (int block = 0; block < 128; block += 32) begin
+      int tags [32];
+      for (int k = 0; k < 32; k++) begin
+        tags[k] = new_tag();
+        push_item(4'b0001, config_packet(2, 0, block + k, '0, tags[k]));
+      end
+      for (int k = 0; k < 32; k++) begin
+        int a;
+        a = block + k;
+        wait_response(tags[k], response);
+        if (response.data != initial_word[a] && !(touched[a] && response.data == new_word[a]))
+          fail($sformatf("coefficient %03h reads %08h after resets during writes (old %08h, new %08h)", a,
+                         response.data, initial_word[a], new_word[a]));
+      end
+    end
+  endtask
+
+  // MBIST RUN
+  // Longest run of refused edges since from, with the DAC checked zero inside it.
+  task automatic refusal_run(longint from, output int longest);
+    int run_length;
+    longest = 0;
+    run_length = 0;
+    for (longint e = from; e <= edge_index; e++) begin
+      if (refused_log[e % LOG_LENGTH]) begin
+        run_length++;
+        if (run_length > 2)
+          for (int f = 0; f < LINES; f++)
+            if (dac_log[f][(e - 1) % LOG_LENGTH] != 0)
+              fail($sformatf("feedline %0d DAC %08h during MBIST", f, dac_log[f][(e - 1) % LOG_LENGTH]));
+      end else begin
+        run_length = 0;
+      end
+      if (run_length > longest)
+        longest = run_length;
+    end
+  endtask
+
+  task automatic mbist_begin();
+    mbist_window = 1'b1;
+    for (int f = 0; f < LINES; f++) begin
+      model_reset(f);
+      for (int a = 0; a < 256; a++)
+        coefficient_known[f][a] = 1'b0;
+    end
+  endtask
+
+  task automatic mbist_check(logic [127:0] status, bit aborted, string what);
+    if (!status[0])
+      fail($sformatf("%s: MBIST not done", what));
+    if (status[1] != aborted)
+      fail($sformatf("%s: aborted = %0d, expected %0d", what, status[1], aborted));
+    if (!aborted)
+      for (int k = 0; k < SRAM_COUNT; k++)
+        if (status[2 + 10 * k])
+          fail($sformatf("%s: SRAM %0d failed at port %0d address %0d", what, k, status[3 + 10 * k],
+                         status[4 + 10 * k +: 8]));
+  endtask
+
+  task automatic run_mbist();
+    logic [127:0] captured;
+    logic [127:0] status;
+    longint from;
+    int longest;
+    power_on();
+    start_rounds();
+    traffic_setup();
+    adc_mode = 2;
+    adc_line = 0;
+
+    // IDCODE after reset, then through the instruction
+    tap_state = 0;
+    tap_shift_from_reset(32, captured);
+    if (captured[31:0] != IDCODE)
+      fail($sformatf("IDCODE %08h after TAP reset", captured[31:0]));
+    tap_instruction(4'b0001);
+    tap_shift(1'b0, 32, '0, captured);
+    if (captured[31:0] != IDCODE)
+      fail($sformatf("IDCODE %08h", captured[31:0]));
+
+    // BYPASS for the boundary instructions and unused codes
+    foreach (bypass_codes[k]) begin
+      tap_instruction(bypass_codes[k]);
+      tap_shift(1'b0, 17, {111'd0, 17'h0B5A7}, captured);
+      if (captured[0] != 1'b0 || captured[16:1] != 16'hB5A7)
+        fail($sformatf("IR %04b: %05h shifted out, expected BYPASS", bypass_codes[k], captured[16:0]));
+    end
+
+    // MBIST started in mid-traffic
+    traffic_burst(12);
+    filler_on = 1'b1;
+    mbist_begin();
+    from = edge_index;
+    mbist_start(10'h3FF);
+    mbist_wait(status);
+    mbist_check(status, 1'b0, "MBIST in mid-traffic");
+    cycles(20);
+    refusal_run(from, longest);
+    if (longest < MARCH_CYCLES)
+      fail($sformatf("stream refused for %0d cycles, a March C- run takes at least %0d", longest, MARCH_CYCLES));
+    mbist_window = 1'b0;
+
+    // the coefficients are reloaded; nothing of the test is played
+    traffic_setup();
+    traffic_burst(10, 2);
+    traffic_burst(10);
+    cycles(LATENCY + 10);
+    expect_model(80, "after MBIST");
+
+    // a core reset after the run does not start it again
+    from = edge_index;
+    core_reset(16);
+    start_rounds();
+    cycles(200);
+    refusal_run(from + 30, longest);
+    if (longest > 8)
+      fail($sformatf("stream refused for %0d cycles after a core reset: MBIST ran again", longest));
+    traffic_setup();
+    traffic_burst(10);
+    cycles(LATENCY + 10);
+
+    // a core reset during a run aborts it, and the next run works
+    mbist_begin();
+    mbist_start(10'h3FF);
+    cycles(1500);
+    core_reset(16);
+    start_rounds();
+    mbist_wait(status);
+    mbist_check(status, 1'b1, "MBIST with a core reset");
+    mbist_begin();
+    mbist_start(10'h3FF);
+    mbist_wait(status);
+    mbist_check(status, 1'b0, "MBIST after an aborted run");
+
+    // a TAP reset does not stop a run
+    mbist_begin();
+    mbist_start(10'h0F0);
+    cycles(800);
+    tap_reset_pin(4);
+    tap_idle();
+    mbist_wait(status);
+    mbist_check(status, 1'b0, "MBIST across a TAP reset");
+    mbist_window = 1'b0;
+    traffic_setup();
+    traffic_burst(10);
+    cycles(LATENCY + 10);
+  endtask
+
+  localparam logic [3:0] bypass_codes [4] = '{4'b0000, 4'b0010, 4'b1111, 4'b0111};
+
   // FINISH
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1320,9 +2145,15 @@ module eq_tb;
     trst_n = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
+    if (test_name == "calibration")
+      watchdog_edges = 700000;
     case (test_name)
       "workload": run_workload();
       "delay", "gaps", "underrun", "iir", "saturate": run_scenario(test_name);
+      "config": run_config();
+      "calibration": run_calibration();
+      "resets": run_resets();
+      "mbist": run_mbist();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(4);

@@ -1,0 +1,34 @@
+module eq_feedline (clk_core, rst_core_n, data_in, data_out);
+ input clk_core;
+ input rst_core_n;
+ input data_in;
+ output data_out;
+
+ wire launch_q;
+ sg13g2_dfrbpq_1 launch (.Q(launch_q), .CLK(clk_core), .RESET_B(rst_core_n), .D(data_in));
+ wire stage0_y;
+ sg13g2_inv_1 stage0 (.A(launch_q), .Y(stage0_y));
+ wire stage1_y;
+ sg13g2_inv_1 stage1 (.A(stage0_y), .Y(stage1_y));
+ wire stage2_y;
+ sg13g2_inv_1 stage2 (.A(stage1_y), .Y(stage2_y));
+ wire stage3_y;
+ sg13g2_inv_1 stage3 (.A(stage2_y), .Y(stage3_y));
+ wire stage4_y;
+ sg13g2_inv_1 stage4 (.A(stage3_y), .Y(stage4_y));
+ wire stage5_y;
+ sg13g2_inv_1 stage5 (.A(stage4_y), .Y(stage5_y));
+ wire stage6_y;
+ sg13g2_inv_1 stage6 (.A(stage5_y), .Y(stage6_y));
+ wire stage7_y;
+ sg13g2_inv_1 stage7 (.A(stage6_y), .Y(stage7_y));
+ wire stage8_y;
+ sg13g2_inv_1 stage8 (.A(stage7_y), .Y(stage8_y));
+ wire stage9_y;
+ sg13g2_inv_1 stage9 (.A(stage8_y), .Y(stage9_y));
+ wire stage10_y;
+ sg13g2_inv_1 stage10 (.A(stage9_y), .Y(stage10_y));
+ wire stage11_y;
+ sg13g2_inv_1 stage11 (.A(stage10_y), .Y(stage11_y));
+ sg13g2_dfrbpq_1 capture (.Q(data_out), .CLK(clk_core), .RESET_B(rst_core_n), .D(stage11_y));
+endmodule

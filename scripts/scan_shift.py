@@ -17,6 +17,8 @@ def main():
     parser.add_argument("--top", required=True, help="its module")
     parser.add_argument("--chains", required=True, help="chain file of the netlist")
     parser.add_argument("--partition", action="append", default=[], help="netlist of a partition that the level instantiates")
+    parser.add_argument("--count", type=int, help="number of chains that the level must have")
+    parser.add_argument("--balance", type=float, help="largest spread of the measured lengths, as a share of the longest")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -28,6 +30,8 @@ def main():
     chains = read_chain_list(args.chains, tally)
     if not chains:
         return tally.close()
+    if args.count is not None:
+        tally.check(len(chains) == args.count, f"{len(chains)} chains in {args.chains}, expected {args.count}")
     longest = max(chain["length"] for chain in chains)
 
     work = pathlib.Path(args.work)
@@ -58,6 +62,13 @@ def main():
         else:
             tally.check(length == chain["length"], f"chain {chain['index']} ({chain['input']} to {chain['output']}) "
                                                    f"length {length}, expected {chain['length']}")
+    lengths = [length for length in measured.values() if length is not None]
+    if args.count is not None:
+        tally.check(len(lengths) == args.count, f"{len(lengths)} chains shift through, expected {args.count}")
+    if args.balance is not None and lengths:
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        tally.check(spread <= args.balance, f"measured lengths {min(lengths)} to {max(lengths)}, spread {100 * spread:.1f}% "
+                                            f"(at most {100 * args.balance:.0f}%)")
     return tally.close()
 
 

@@ -327,7 +327,7 @@ pictures:
 
 # STAGES NOT YET WRITTEN
 .PHONY: cts-feedline route-feedline finish-feedline signoff
-cts-feedline route-feedline finish-feedline signoff:
+cts-feedline route-feedline finish-feedline:
 	@echo "$@: this stage is not written yet" >&2
 	@exit 1
 

@@ -1,0 +1,145 @@
+# ==============================================================================
+# SIGN-OFF
+# ==============================================================================
+# The sign-off command judges each level first. The own checks below then take
+# the final layouts and what the command left in its run folders.
+SIGNOFF_RUNS = $(BUILD)/signoff
+comma := ,
+SIGNOFF_OWN = $(SIGNOFF_RUNS)/own
+PARTITION_INSTANCES = u_feedline0 u_feedline1 u_feedline2 u_feedline3
+MODES = func shift capture bist
+TIMING_CORNERS = slow typ fast
+
+# FINAL LAYOUTS
+FINAL_FEEDLINE_DEF ?= $(FEEDLINE)/final/eq_feedline.def
+FINAL_FEEDLINE_NETLIST ?= $(FEEDLINE)/final/eq_feedline.v
+FINAL_FEEDLINE_CHAINS ?= $(FEEDLINE)/chains.txt
+FINAL_FEEDLINE_SPEF ?= $(SIGNOFF_RUNS)/eq_feedline/parasitics/{corner}.spef
+FINAL_FEEDLINE_IR ?= $(SIGNOFF_RUNS)/eq_feedline/ir
+FINAL_TOP_DEF ?= $(TOP)/final/eq_top.def
+FINAL_TOP_NETLIST ?= $(TOP)/final/eq_top.v
+FINAL_TOP_CHAINS ?= $(TOP)/chains.txt
+FINAL_TOP_SPEF ?= $(SIGNOFF_RUNS)/eq_top/parasitics/{corner}.spef
+FINAL_TOP_IR ?= $(SIGNOFF_RUNS)/eq_top/ir
+FINAL_PARTITION_LEF ?= $(FEEDLINE_VIEWS)/eq_feedline.lef
+
+.PHONY: signoff signoff-feedline signoff-top check-signoff-cases
+.PHONY: signoff-flat-timing signoff-scan signoff-floorplan signoff-xprop signoff-mbist
+.PHONY: signoff-layout signoff-current-density signoff-topmetal2
+
+# Each step's output goes to its log; the line printed is its last line.
+signoff_step = status=0; $(MAKE) --no-print-directory $(1) > $(SIGNOFF_OWN)/$(1).log 2>&1 || status=$$?; \
+  last=$$(grep -v '^make\(\[[0-9]*\]\)\?: ' $(SIGNOFF_OWN)/$(1).log | grep . | tail -n 1); \
+  if [ $$status -eq 0 ]; then printf '%-26s pass  %s\n' $(1) "$$last"; \
+  else printf '%-26s FAIL  %s\n' $(1) "$$last"; echo $(1) >> $(SIGNOFF_OWN)/failed; fi
+
+signoff:
+	@mkdir -p $(SIGNOFF_OWN)
+	@rm -f $(SIGNOFF_OWN)/failed
+	@$(call signoff_step,signoff-feedline)
+	@$(call signoff_step,signoff-top)
+	@$(call signoff_step,signoff-flat-timing)
+	@$(call signoff_step,signoff-scan)
+	@$(call signoff_step,signoff-floorplan)
+	@$(call signoff_step,signoff-xprop)
+	@$(call signoff_step,signoff-mbist)
+	@$(call signoff_step,signoff-layout)
+	@$(call signoff_step,signoff-current-density)
+	@$(call signoff_step,signoff-topmetal2)
+	@if [ -s $(SIGNOFF_OWN)/failed ]; then echo "sign-off failed: $$(tr '\n' ' ' < $(SIGNOFF_OWN)/failed)"; exit 1; fi
+	@echo "sign-off passed, logs in $(SIGNOFF_OWN)"
+
+# SIGN-OFF COMMAND
+signoff-feedline:
+	signoff run signoff/eq_feedline.toml
+
+signoff-top:
+	signoff run signoff/eq_top.toml
+
+# FLAT TIMING
+# Every copy of the partition reads the partition's own parasitics.
+signoff-flat-timing:
+	LAYOUT_BATCH="$(LAYOUT_BATCH)" python3 scripts/flat_timing.py \
+	  --top-netlist $(FINAL_TOP_NETLIST) --partition-netlist $(FINAL_FEEDLINE_NETLIST) \
+	  --top-spef '$(FINAL_TOP_SPEF)' --partition-spef '$(FINAL_FEEDLINE_SPEF)' \
+	  $(foreach i,$(PARTITION_INSTANCES),--instance $(i)) --sdc-dir constraints/eq_top \
+	  $(foreach m,$(MODES),--mode $(m)) $(foreach c,$(TIMING_CORNERS),--corner $(c)) \
+	  --unread up_tlast --jobs $(NUM_CORES) --work $(SIGNOFF_OWN)/flat_timing \
+	  --figures $(SIGNOFF_OWN)/flat_timing/clocks.json
+
+# SCAN
+# Shift through the partition alone and through the top with its copies.
+signoff-scan:
+	python3 scripts/scan_shift.py --top eq_feedline --netlist $(FINAL_FEEDLINE_NETLIST) \
+	  --chains $(FINAL_FEEDLINE_CHAINS) --count 6 --balance 0.03 --work $(SIGNOFF_OWN)/scan_feedline
+	python3 scripts/scan_shift.py --top eq_top --netlist $(FINAL_TOP_NETLIST) --partition $(FINAL_FEEDLINE_NETLIST) \
+	  --chains $(FINAL_TOP_CHAINS) --count 28 --balance 0.03 --work $(SIGNOFF_OWN)/scan_top
+
+# Utilization, keep-out, pins, chain links and lockup latches of the final layouts
+signoff-floorplan:
+	python3 scripts/check_floorplan.py --level eq_feedline --def $(FINAL_FEEDLINE_DEF) \
+	  --config $(FEEDLINE_CONFIG) --chains $(FINAL_FEEDLINE_CHAINS) \
+	  --floorplan-def $(FEEDLINE)/floorplan/eq_feedline.def
+	python3 scripts/check_floorplan.py --level eq_top --def $(FINAL_TOP_DEF) \
+	  --config $(TOP_CONFIG) --chains $(FINAL_TOP_CHAINS) --floorplan-def $(TOP)/floorplan/eq_top.def \
+	  --partition-lef $(FINAL_PARTITION_LEF)
+
+# FOUR-STATE RESET AND MBIST
+signoff-xprop:
+	python3 scripts/xprop.py --netlist $(FINAL_TOP_NETLIST) --partition $(FINAL_FEEDLINE_NETLIST) \
+	  --work $(SIGNOFF_OWN)/xprop
+
+signoff-mbist:
+	python3 scripts/mbist.py --level eq_top --netlist $(FINAL_TOP_NETLIST) --partition $(FINAL_FEEDLINE_NETLIST) \
+	  --work $(SIGNOFF_OWN)/mbist
+
+# HOLD BUFFERS AND CLOCKS
+# The clock figures come from the flat timing run.
+signoff-layout:
+	python3 scripts/layout_checks.py --def eq_feedline=$(FINAL_FEEDLINE_DEF) --def eq_top=$(FINAL_TOP_DEF) \
+	  --partition-lef $(FINAL_PARTITION_LEF) --figures $(SIGNOFF_OWN)/flat_timing/clocks.json \
+	  --sdc-dir constraints/eq_top
+
+# SUPPLY
+# The IR-drop run writes one current file for each supply net.
+signoff-current-density:
+	python3 scripts/current_density.py --lef $(TECH_LEF) --def $(FINAL_FEEDLINE_DEF) \
+	  --current $(FINAL_FEEDLINE_IR)/VDD.current.csv --current $(FINAL_FEEDLINE_IR)/VSS.current.csv
+	python3 scripts/current_density.py --lef $(TECH_LEF) --def $(FINAL_TOP_DEF) \
+	  --current $(FINAL_TOP_IR)/VDD.current.csv --current $(FINAL_TOP_IR)/VSS.current.csv
+
+signoff-topmetal2:
+	python3 scripts/topmetal2_spacing.py --def $(FINAL_TOP_DEF)
+
+# BAD INPUTS
+# Each check must fail on its own bad input, and for the expected reason. The
+# reset and MBIST cases are faults written into copies of the final netlists.
+SIGNOFF_CASES = tests/cases/signoff
+SIGNOFF_CASE_WORK = $(SIGNOFF_OWN)/cases
+expect_failure = status=0; $(1) > $(SIGNOFF_CASE_WORK)/$(2).txt 2>&1 || status=$$?; cat $(SIGNOFF_CASE_WORK)/$(2).txt; \
+  [ $$status -ne 0 ] && grep -q '$(3)' $(SIGNOFF_CASE_WORK)/$(2).txt
+
+check-signoff-cases:
+	@mkdir -p $(SIGNOFF_CASE_WORK)
+	@$(call expect_failure,LAYOUT_BATCH="$(LAYOUT_BATCH)" python3 scripts/flat_timing.py \
+	  --top-netlist $(SIGNOFF_CASES)/timing/eq_top.v --partition-netlist $(SIGNOFF_CASES)/timing/eq_feedline.v \
+	  --top-spef $(SIGNOFF_CASES)/timing/eq_top.spef --partition-spef $(SIGNOFF_CASES)/timing/eq_feedline.spef \
+	  --instance u_feedline0 --instance u_feedline1 --sdc-dir $(SIGNOFF_CASES)/timing --mode func --corner slow \
+	  --work $(SIGNOFF_CASE_WORK)/timing,timing,^FAIL: func/slow: setup WNS -)
+	@$(call expect_failure,python3 scripts/scan_shift.py --top eq_feedline \
+	  --netlist $(SIGNOFF_CASES)/scan/eq_feedline.v --chains $(SIGNOFF_CASES)/scan/chains.txt \
+	  --count 6 --balance 0.03 --work $(SIGNOFF_CASE_WORK)/scan,scan,^FAIL: measured lengths 2 to 4)
+	@$(call expect_failure,python3 tests/cases/netlist_faults.py drop-reset --netlist $(FINAL_TOP_NETLIST) \
+	  --port rsp_tlast --out $(SIGNOFF_CASE_WORK)/no_reset/eq_top.v && \
+	  python3 scripts/xprop.py --netlist $(SIGNOFF_CASE_WORK)/no_reset/eq_top.v --partition $(FINAL_FEEDLINE_NETLIST) \
+	  --work $(SIGNOFF_CASE_WORK)/no_reset/run,xprop,^FAIL: rsp_tlast unknown)
+	@$(call expect_failure,python3 tests/cases/netlist_faults.py tie-output --netlist $(FINAL_FEEDLINE_NETLIST) \
+	  --port 'bist_fail_addr[10]' --out $(SIGNOFF_CASE_WORK)/address_tied/eq_feedline.v && \
+	  python3 scripts/mbist.py --level eq_top --netlist $(FINAL_TOP_NETLIST) \
+	  --partition $(SIGNOFF_CASE_WORK)/address_tied/eq_feedline.v --work $(SIGNOFF_CASE_WORK)/address_tied/run,mbist,^FAIL: SRAM 5: fail 1$(comma) port 1$(comma) first failing address a1)
+	@$(call expect_failure,python3 scripts/layout_checks.py --def eq_top=$(SIGNOFF_CASES)/layout/eq_top.def \
+	  --figures $(SIGNOFF_CASES)/layout/clocks.json --sdc-dir constraints/eq_top,layout,^FAIL: eq_top: hold buffers)
+	@$(call expect_failure,python3 scripts/current_density.py --lef $(TECH_LEF) \
+	  --def $(SIGNOFF_CASES)/current/eq_feedline.def --current $(SIGNOFF_CASES)/current/VDD.current.csv,current,^FAIL: VDD Metal1: 113.6%)
+	@$(call expect_failure,python3 scripts/topmetal2_spacing.py --def $(SIGNOFF_CASES)/topmetal2.def,topmetal2,^FAIL: 4 wide TopMetal2 lines$(comma) 1 pairs)
+	@echo "every sign-off check failed on its bad input"

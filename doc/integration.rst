@@ -73,3 +73,77 @@ The 28 chains are balanced to within 3% of each other. Chains 0 to 3 belong
 to the top and chain ``4 + 6f + c`` runs through partition ``f``. Shift with
 ``test_mode`` = 1 and ``scan_en`` = 1 at 25 MHz. The TAP is not on the chains
 and keeps its state during shift.
+
+Sign-off checks
+---------------
+
+``make signoff`` runs the sign-off command on ``eq_feedline`` and then on
+``eq_top``, and then the project's own checks below on the final layouts and
+netlists of both levels. It prints one line for each step and fails if any
+step fails. A step that cannot run, for a missing tool, file or report, a
+time-out or an output it cannot read, counts as failed. The own checks read
+the parasitics and the current files of the IR-drop analysis that the sign-off
+command leaves in its run folders, so they are only meaningful after both
+runs of the command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - How measured
+   * - flat timing
+     - setup and hold slack not negative
+     - the top netlist with the partition netlist linked into all four
+       instances, the top's parasitics and the partition's read once for each
+       instance, every mode's constraints at the slow, typical and fast
+       corners, one session each with propagated clocks; every driven net
+       except tie cells must carry parasitics
+   * - scan shift
+     - 6 chains in the partition and 28 at the top, measured lengths within
+       3% of each other and equal to the chain file
+     - a pattern shifted through every chain of the partition netlist alone
+       and of the top netlist with its partitions, at zero delay
+   * - floorplan and scan structure
+     - as for the placed levels: 54% utilization at the floorplan (the top's
+       logic region held at its least strip), at most 75% after layout, the
+       keep-out empty and blocked on Metal1 to Metal4, every scan link
+       unbroken and a lockup latch at each change between ``clk_rx`` and
+       ``clk_core`` and at each entry into a partition
+     - the final DEF of each level against its floorplan DEF and chain file
+   * - four-state reset
+     - no control or DAC output unknown after reset
+     - a short run of the top netlist with its partitions from an unknown
+       state
+   * - MBIST
+     - every SRAM passes with the kit's models, and a faulty delay line in
+       ``u_feedline2`` reports fail, port B and its first failing address
+     - March C- started and read through the TAP on the top netlist
+   * - hold buffers
+     - under 8% of the standard-cell area of each level
+     - cells named by hold repair and every delay cell, against all
+       standard cells except fill, decap and antenna cells
+   * - clock skew
+     - at most 5% of the clock's period in each mode
+     - the flat timing's skew between connected registers, uncertainty left
+       out, with the insertion delay and the worst clock-pin slew reported
+       beside it and held to the SDC's ``set_max_transition`` where one is
+       set
+   * - current density
+     - at most 70% of the technology LEF's ``DCCURRENTDENSITY``
+     - every segment of the IR-drop analysis, a wire's current over the width
+       of its wire in the DEF and a via's current shared over the cuts of its
+       array; a segment on no wire of the DEF (inside an SRAM pin) is taken at
+       the layer's least width
+   * - TopMetal2 spacing
+     - 5 um between lines wider than 5 um that run side by side for more
+       than 50 um
+     - the supply wires and pins of the top's DEF, merged, with the parts
+       wider than 5 um checked edge to edge along their run
+
+``make check-signoff-cases`` runs every own check on a bad input of its own
+in ``tests/cases/signoff`` and expects it to fail for the listed reason. The
+four-state and MBIST cases are faults written into copies of the final
+netlists: a response register without reset behind ``rsp_tlast``, and one
+bit of the partition's first failing address tied low, which reports 0xA1 in
+place of 0xA5.

@@ -75,14 +75,16 @@ signoff-scan:
 	python3 scripts/scan_shift.py --top eq_top --netlist $(FINAL_TOP_NETLIST) --partition $(FINAL_FEEDLINE_NETLIST) \
 	  --chains $(FINAL_TOP_CHAINS) --count 28 --balance 0.03 --work $(SIGNOFF_OWN)/scan_top
 
-# Utilization, keep-out, pins, chain links and lockup latches of the final layouts
+# Utilization, keep-out, pins, chain links and lockup latches of the final
+# layouts. Each element's clock is traced in the layout, so a chain file that
+# names the wrong clock cannot hide a missing latch.
 signoff-floorplan:
 	python3 scripts/check_floorplan.py --level eq_feedline --def $(FINAL_FEEDLINE_DEF) \
 	  --config $(FEEDLINE_CONFIG) --chains $(FINAL_FEEDLINE_CHAINS) \
-	  --floorplan-def $(FEEDLINE)/floorplan/eq_feedline.def
+	  --floorplan-def $(FEEDLINE)/floorplan/eq_feedline.def --trace-clocks
 	python3 scripts/check_floorplan.py --level eq_top --def $(FINAL_TOP_DEF) \
 	  --config $(TOP_CONFIG) --chains $(FINAL_TOP_CHAINS) --floorplan-def $(TOP)/floorplan/eq_top.def \
-	  --partition-lef $(FINAL_PARTITION_LEF)
+	  --partition-lef $(FINAL_PARTITION_LEF) --trace-clocks
 
 # FOUR-STATE RESET AND MBIST
 signoff-xprop:
@@ -129,6 +131,9 @@ check-signoff-cases:
 	@$(call expect_failure,python3 scripts/scan_shift.py --top eq_feedline \
 	  --netlist $(SIGNOFF_CASES)/scan/eq_feedline.v --chains $(SIGNOFF_CASES)/scan/chains.txt \
 	  --count 6 --balance 0.03 --work $(SIGNOFF_CASE_WORK)/scan,scan,^FAIL: measured lengths 2 to 4)
+	@$(call expect_failure,python3 scripts/check_floorplan.py --level eq_feedline \
+	  --def $(SIGNOFF_CASES)/lockup/eq_feedline.def --config $(SIGNOFF_CASES)/lockup/config.mk \
+	  --chains $(SIGNOFF_CASES)/lockup/chains.txt --trace-clocks,lockup,^lockup latches *FAIL .* flop1$(comma) flop2)
 	@$(call expect_failure,python3 tests/cases/netlist_faults.py drop-reset --netlist $(FINAL_TOP_NETLIST) \
 	  --port rsp_tlast --out $(SIGNOFF_CASE_WORK)/no_reset/eq_top.v && \
 	  python3 scripts/xprop.py --netlist $(SIGNOFF_CASE_WORK)/no_reset/eq_top.v --partition $(FINAL_FEEDLINE_NETLIST) \

@@ -264,6 +264,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--partition-lef", help="the partition abstract, for the top")
+    parser.add_argument("--trace-clocks", action="store_true",
+                        help="take each chain element's clock from the layout's clock nets, not from the chain file")
     args = parser.parse_args()
     top = args.level == "eq_top"
 
@@ -452,6 +454,36 @@ def main():
             return None if inverted else driver
         return None
 
+    # CLOCK SOURCES
+    # A clock pin is traced back through buffers, inverters and clock gates to
+    # the port that drives it.
+    clock_drivers = {}
+    for (component, pin), net in connections.items():
+        if pin in ("X", "Y", "GCLK") or (component == "PIN" and design["pins"].get(pin, {}).get("direction") == "INPUT"):
+            clock_drivers[net] = (component, pin)
+
+    def clock_source(component, pin):
+        net = connections.get((component, pin))
+        for _ in range(64):
+            driver = clock_drivers.get(net)
+            if driver is None:
+                return None
+            name, output = driver
+            if name == "PIN":
+                return output
+            master = components.get(name, {}).get("master", "")
+            if re.match(r"sg13g2_(buf|inv|clkbuf|clkinv|dlygate)", master):
+                net = connections.get((name, "A"))
+            elif re.match(r"sg13g2_s?lgcp", master):
+                net = connections.get((name, "CLK"))
+            else:
+                return None
+        return None
+
+    clock_pins = {"flop": "CLK", "lockup": "GATE_N", "partition": "clk_core"}
+    wrong_clocks = []
+    untraced = []
+
     breaks = []
     missing_lockups = []
     for chain in chains:
@@ -460,6 +492,13 @@ def main():
         previous_kind = None
         for element in chain["elements"]:
             kind, name, clock = element[:3]
+            if args.trace_clocks:
+                traced = clock_source(name, clock_pins[kind])
+                if traced is None:
+                    untraced.append(name)
+                elif traced != clock:
+                    wrong_clocks.append("%s (%s, listed %s)" % (name, traced, clock))
+                    clock = traced
             data_pin = {"flop": "SCD", "lockup": "D", "partition": element[3] if kind == "partition" else ""}[kind]
             if source(connections.get((name, data_pin))) != previous:
                 breaks.append("%s/%s" % (name, data_pin))
@@ -474,6 +513,10 @@ def main():
         if output_net is None or source(output_net) != previous:
             breaks.append(chain["output"])
     report.check("chain connections", not breaks, "breaks at %s" % ", ".join(breaks[:5]))
+    if args.trace_clocks:
+        report.check("chain clocks", not wrong_clocks and not untraced,
+                     "%d elements on another clock than listed: %s; %d untraced: %s" % (
+                         len(wrong_clocks), ", ".join(wrong_clocks[:3]), len(untraced), ", ".join(untraced[:3])))
     report.check("lockup latches", not missing_lockups,
                  "clock changes or partition inputs without a latch before %s" % ", ".join(missing_lockups[:5]))
 

@@ -1,0 +1,3 @@
+export SCAN_CHAIN_COUNT = 6
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -75,7 +75,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/eq_model.py",
+  "model": "model/feedline.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x16_c2_bm_bist"

@@ -96,11 +96,12 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/eq_model.py",
+  "model": "model/top.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x16_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "eq_feedline"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

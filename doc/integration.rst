@@ -110,7 +110,9 @@ runs of the command.
        keep-out empty and blocked on Metal1 to Metal4, every scan link
        unbroken and a lockup latch at each change between ``clk_rx`` and
        ``clk_core`` and at each entry into a partition
-     - the final DEF of each level against its floorplan DEF and chain file
+     - the final DEF of each level against its floorplan DEF and chain file,
+       with the clock of every chain element traced through the clock tree
+       to its port
    * - four-state reset
      - no control or DAC output unknown after reset
      - a short run of the top netlist with its partitions from an unknown

@@ -95,6 +95,8 @@ def run_session(args, mode, corner, work):
         log, code = result.stdout, result.returncode
     except subprocess.TimeoutExpired as expired:
         log, code = (expired.stdout or b"").decode(errors="replace") + f"\ntime-out after {args.timeout} s\n", 124
+    except OSError as error:
+        log, code = f"{command[0]}: {error}\n", 127
     (folder / "session.log").write_text(log)
     text = report.read_text() if report.exists() else ""
     unannotated = (folder / "unannotated.txt").read_text() if (folder / "unannotated.txt").exists() else None

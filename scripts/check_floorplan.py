@@ -504,6 +504,8 @@ def main():
                 breaks.append("%s/%s" % (name, data_pin))
             if kind == "flop" and previous_clock is not None and clock != previous_clock and previous_kind != "lockup":
                 missing_lockups.append(name)
+            elif kind == "flop" and previous_kind == "partition":
+                missing_lockups.append(name)
             if kind == "partition" and previous_kind not in (None, "lockup"):
                 missing_lockups.append("%s/%s" % (name, element[3]))
             previous = (name, element[4] if kind == "partition" else "Q")
@@ -518,7 +520,7 @@ def main():
                      "%d elements on another clock than listed: %s; %d untraced: %s" % (
                          len(wrong_clocks), ", ".join(wrong_clocks[:3]), len(untraced), ", ".join(untraced[:3])))
     report.check("lockup latches", not missing_lockups,
-                 "clock changes or partition inputs without a latch before %s" % ", ".join(missing_lockups[:5]))
+                 "clock changes or partition crossings without a latch before %s" % ", ".join(missing_lockups[:5]))
 
     print("%d failed" % report.failures)
     return 1 if report.failures else 0

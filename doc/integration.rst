@@ -125,6 +125,9 @@ runs of the command.
      - under 8% of the standard-cell area of each level
      - cells named by hold repair and every delay cell, against all
        standard cells except fill, decap and antenna cells
+   * - keep-out wiring
+     - no Metal1 to Metal4 wire or via in the 250 x 250 um corner
+     - every segment of the signal and supply wiring in the top's final DEF
    * - clock skew
      - at most 5% of the clock's period in each mode
      - the flat timing's skew between connected registers, uncertainty left

@@ -95,11 +95,11 @@ signoff-mbist:
 	python3 scripts/mbist.py --level eq_top --netlist $(FINAL_TOP_NETLIST) --partition $(FINAL_FEEDLINE_NETLIST) \
 	  --work $(SIGNOFF_OWN)/mbist
 
-# HOLD BUFFERS AND CLOCKS
+# HOLD BUFFERS, KEEP-OUT WIRING AND CLOCKS
 # The clock figures come from the flat timing run.
 signoff-layout:
 	python3 scripts/layout_checks.py --def eq_feedline=$(FINAL_FEEDLINE_DEF) --def eq_top=$(FINAL_TOP_DEF) \
-	  --partition-lef $(FINAL_PARTITION_LEF) --figures $(SIGNOFF_OWN)/flat_timing/clocks.json \
+	  --keepout-def $(FINAL_TOP_DEF) --partition-lef $(FINAL_PARTITION_LEF) --figures $(SIGNOFF_OWN)/flat_timing/clocks.json \
 	  --sdc-dir constraints/eq_top
 
 # SUPPLY
@@ -143,7 +143,10 @@ check-signoff-cases:
 	  python3 scripts/mbist.py --level eq_top --netlist $(FINAL_TOP_NETLIST) \
 	  --partition $(SIGNOFF_CASE_WORK)/address_tied/eq_feedline.v --work $(SIGNOFF_CASE_WORK)/address_tied/run,mbist,^FAIL: SRAM 5: fail 1$(comma) port 1$(comma) first failing address a1)
 	@$(call expect_failure,python3 scripts/layout_checks.py --def eq_top=$(SIGNOFF_CASES)/layout/eq_top.def \
-	  --figures $(SIGNOFF_CASES)/layout/clocks.json --sdc-dir constraints/eq_top,layout,^FAIL: eq_top: hold buffers)
+	  --keepout-def $(SIGNOFF_CASES)/layout/eq_top.def --figures $(SIGNOFF_CASES)/layout/clocks.json \
+	  --sdc-dir constraints/eq_top,layout,^FAIL: eq_top: hold buffers)
+	@grep -q '^FAIL: keep-out free of Metal1 to Metal4 wiring (2 found' $(SIGNOFF_CASE_WORK)/layout.txt
+	@grep -q '^FAIL: func/slow clk_core: skew 0.500' $(SIGNOFF_CASE_WORK)/layout.txt
 	@$(call expect_failure,python3 scripts/current_density.py --lef $(TECH_LEF) \
 	  --def $(SIGNOFF_CASES)/current/eq_feedline.def --current $(SIGNOFF_CASES)/current/VDD.current.csv,current,^FAIL: VDD Metal1: 113.6%)
 	@$(call expect_failure,python3 scripts/topmetal2_spacing.py --def $(SIGNOFF_CASES)/topmetal2.def,topmetal2,^FAIL: 4 wide TopMetal2 lines$(comma) 1 pairs)

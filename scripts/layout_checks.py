@@ -6,6 +6,7 @@ import re
 import sys
 
 import check_floorplan
+import special_nets
 
 HOLD_SHARE = 0.08
 SKEW_SHARE = 0.05
@@ -30,10 +31,39 @@ def clock_periods(sdc):
     return periods
 
 
+def keepout_wiring(path, layers):
+    """Wire segments and vias of the given layers that enter the keep-out at the die's north-east corner."""
+    text = pathlib.Path(path).read_text()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = check_floorplan.read_def(path)["die"]
+    left, bottom = die[2] - check_floorplan.KEEPOUT, die[3] - check_floorplan.KEEPOUT
+    found = []
+    for name in ("SPECIALNETS", "NETS"):
+        for item in re.split(r";\s*\n", special_nets.section(text, name)):
+            if not item.strip().startswith("-"):
+                continue
+            net = item.split()[1]
+            for part in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\s+|\bNEW\s+", item)[1:]:
+                layer = part.split()[0] if part.split() else ""
+                if layer not in layers:
+                    continue
+                points = []
+                x = y = None
+                for match in special_nets.POINT.finditer(part):
+                    x = x if match.group(1) == "*" else int(match.group(1)) / scale
+                    y = y if match.group(2) == "*" else int(match.group(2)) / scale
+                    points.append((x, y))
+                for (x0, y0), (x1, y1) in zip(points, points[1:] or points):
+                    if max(x0, x1) > left and max(y0, y1) > bottom:
+                        found.append(f"{net} on {layer} at ({x0:.2f}, {y0:.2f})")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold-buffer area of each level, and clock skew, insertion and slew of the flat timing.")
     parser.add_argument("--def", dest="defs", action="append", required=True, help="LEVEL=final DEF")
     parser.add_argument("--partition-lef", help="abstract of the partition, for the top's masters")
+    parser.add_argument("--keepout-def", help="final DEF of the top, whose keep-out holds no Metal1 to Metal4 wiring")
     parser.add_argument("--figures", required=True, help="clock figures of the flat timing")
     parser.add_argument("--sdc-dir", required=True)
     args = parser.parse_args()
@@ -71,6 +101,12 @@ def main():
         share = sum(areas[master] for master in hold.values()) / total
         check(share < HOLD_SHARE, f"{level}: hold buffers and delay cells {len(hold)}, "
                                   f"{100 * share:.2f}% of {total:,.0f} um2 of standard cells (under {100 * HOLD_SHARE:.0f}%)")
+
+    # KEEP-OUT WIRING
+    if args.keepout_def:
+        if check(pathlib.Path(args.keepout_def).is_file(), f"layout {args.keepout_def} exists"):
+            wiring = keepout_wiring(args.keepout_def, check_floorplan.KEEPOUT_LAYERS)
+            check(not wiring, f"keep-out free of Metal1 to Metal4 wiring ({len(wiring)} found: {'; '.join(wiring[:3])})")
 
     # CLOCKS
     figures_path = pathlib.Path(args.figures)

@@ -34,4 +34,9 @@ COMPONENTS 28 ;
     - fill6 sg13g2_fill_2 + PLACED ( 16000 11340 ) N ;
     - fill7 sg13g2_fill_2 + PLACED ( 17000 11340 ) N ;
 END COMPONENTS
+NETS 1 ;
+    - keepout_crossing ( logic0 Y ) ( logic1 A ) + USE SIGNAL
+      + ROUTED Metal3 ( 12000 7560 ) ( 12000 60000 ) via3_4
+      NEW Metal4 ( 12000 60000 ) ( 40000 * ) ;
+END NETS
 END DESIGN

@@ -39,6 +39,7 @@ module eq_rx_fifo (
   logic [DEPTH-1:0][23:0]  storage;
   logic [4:0]              write_pointer;
   logic [4:0]              write_gray;
+  logic [4:0]              read_gray;        // core side, synchronized below
   logic [4:0]              read_gray_rx;
   logic                    full;
   logic [1:0]              overflow_gray;    // counts dropped pairs
@@ -115,7 +116,6 @@ module eq_rx_fifo (
   logic [1:0] overflow_seen;
   logic       overflow;
   logic [4:0] read_pointer;
-  logic [4:0] read_gray;
   logic [4:0] read_pointer_next;
   logic [4:0] level;
   logic       running;             // aligned and popping one pair per cycle

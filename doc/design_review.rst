@@ -183,7 +183,9 @@ Second review
        reset) while their drivers clear, and write a wrong coefficient word.
      - serious
      - Functional SRAM enables are held low through unreset registers
-       before the internal reset asserts.
+       before the internal reset asserts, and the internal reset itself
+       comes from a register on ``clk_core``, so its assertion is timed by
+       recovery and removal checks like any other path.
      - ``test=resets``: reset asserted during configuration writes, every
        other coefficient word read back unchanged.
    * - S6

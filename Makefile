@@ -56,7 +56,11 @@ FEEDLINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/$(FEEDLINE_CONFIG) WORK_HOME=$(FEEDLINE_FLOW_WORK) \
   PROJECT_ROOT=$(PROJECT_ROOT) FLOW_SDC=$(abspath $(FEEDLINE_SDC)) SCAN_CHAINS_FILE=$(FEEDLINE)/chains.txt NUM_CORES=$(NUM_CORES) \
   $(FLOW_TOOL_SETTINGS)
-FEEDLINE_FLOW_SCRIPTS = $(wildcard flow/scripts/*.tcl) $(STAGE)
+# The scripts of the stages after placement, and those that only read a
+# layout, are inputs of their own stages alone.
+LATE_SCRIPTS = $(wildcard $(addprefix flow/scripts/,cts_*.tcl route_*.tcl) $(addprefix flow/eq_top/,cts_*.tcl route_*.tcl)) \
+  flow/scripts/stage_report.tcl flow/scripts/partition_views.tcl flow/scripts/picture.tcl
+FEEDLINE_FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(wildcard flow/scripts/*.tcl)) $(STAGE)
 
 .PHONY: synth-feedline floorplan-feedline place-feedline ci-flow
 .PHONY: do-synth-feedline do-floorplan-feedline do-place-feedline
@@ -136,6 +140,119 @@ do-place-feedline:
 	  PLACE_REPORT=$(FEEDLINE)/place/timing.rpt RUN_LOG_NAME_STEM=place_report > /dev/null
 	@head -n 4 $(FEEDLINE)/place/timing.rpt
 
+# CLOCK TREE
+# Each stage below starts from the database that the one before saved, so a
+# stage can run again alone. The reports that close each stage read the
+# database and are not inputs of the stamp.
+FEEDLINE_CTS_SETTINGS = flow/eq_feedline/cts.mk flow/scripts/cts_repair.tcl
+FEEDLINE_ROUTE_SETTINGS = flow/eq_feedline/route.mk flow/scripts/route_layers.tcl
+FEEDLINE_REPORT = $(FEEDLINE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/stage_report.tcl
+
+.PHONY: cts-feedline grt-feedline route-feedline finish-feedline
+.PHONY: eco-feedline do-cts-feedline do-grt-feedline do-route-feedline do-eco-feedline do-finish-feedline
+cts-feedline: place-feedline
+	@$(STAGE) $(FEEDLINE)/cts/stamp \
+	  "$(FEEDLINE)/place/stamp $(FEEDLINE_SDC) $(FEEDLINE_CTS_SETTINGS) tools/tools.mk" \
+	  "$(FEEDLINE)/cts/eq_feedline.odb $(FEEDLINE)/cts/eq_feedline.def" \
+	  $(MAKE) --no-print-directory do-cts-feedline
+
+do-cts-feedline:
+	mkdir -p $(FEEDLINE)/cts
+	rm -f $(FEEDLINE_RESULTS)/4_* $(FEEDLINE_RESULTS)/5_* $(FEEDLINE_RESULTS)/6_*
+	cp $(FEEDLINE)/place/eq_feedline.odb $(FEEDLINE_RESULTS)/3_place.odb
+	$(FEEDLINE_FLOW) do-cts
+	cp $(FEEDLINE_RESULTS)/4_cts.odb $(FEEDLINE_RESULTS)/4_cts.sdc $(FEEDLINE)/cts/
+	mv $(FEEDLINE)/cts/4_cts.odb $(FEEDLINE)/cts/eq_feedline.odb
+	VIEW_ODB=$(FEEDLINE)/cts/eq_feedline.odb VIEW_DEF=$(FEEDLINE)/cts/eq_feedline.def \
+	VIEW_NETLIST=$(FEEDLINE)/cts/eq_feedline.v $(LAYOUT_BATCH) flow/scripts/write_views.tcl \
+	  > $(FEEDLINE)/cts/views.log 2>&1
+	$(FEEDLINE_REPORT) REPORT_ODB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_PARASITICS=placement \
+	  STAGE_REPORT=$(FEEDLINE)/cts/timing.rpt RUN_LOG_NAME_STEM=cts_report > /dev/null
+	@head -n 2 $(FEEDLINE)/cts/timing.rpt
+
+# GLOBAL ROUTE
+# Detailed routing starts only from a global route without overflow, so the
+# two are separate stages.
+grt-feedline: cts-feedline
+	@$(STAGE) $(FEEDLINE)/grt/stamp \
+	  "$(FEEDLINE)/cts/stamp $(FEEDLINE_ROUTE_SETTINGS) tools/tools.mk" \
+	  "$(FEEDLINE)/grt/eq_feedline.odb" \
+	  $(MAKE) --no-print-directory do-grt-feedline
+
+do-grt-feedline:
+	mkdir -p $(FEEDLINE)/grt
+	rm -f $(FEEDLINE_RESULTS)/5_* $(FEEDLINE_RESULTS)/6_*
+	cp $(FEEDLINE)/cts/eq_feedline.odb $(FEEDLINE_RESULTS)/4_cts.odb
+	cp $(FEEDLINE)/cts/4_cts.sdc $(FEEDLINE_RESULTS)/4_cts.sdc
+	$(FEEDLINE_FLOW) do-grt
+	cp $(FEEDLINE_RESULTS)/5_1_grt.odb $(FEEDLINE)/grt/eq_feedline.odb
+	cp $(FEEDLINE_RESULTS)/5_1_grt.sdc $(FEEDLINE_RESULTS)/route.guide $(FEEDLINE)/grt/
+	$(FEEDLINE_REPORT) REPORT_ODB=5_1_grt.odb REPORT_SDC=5_1_grt.sdc REPORT_PARASITICS=global_routing \
+	  STAGE_REPORT=$(FEEDLINE)/grt/timing.rpt RUN_LOG_NAME_STEM=grt_report > /dev/null
+	@grep -h 'GRT-0096\|Total.*Overflow\|^Total ' $(FEEDLINE_FLOW_WORK)/logs/ihp-sg13g2/eq_feedline/base/5_1_grt.log | tail -n 3
+	@head -n 2 $(FEEDLINE)/grt/timing.rpt
+
+# DETAILED ROUTE
+route-feedline: grt-feedline
+	@$(STAGE) $(FEEDLINE)/route/stamp \
+	  "$(FEEDLINE)/grt/stamp $(FEEDLINE_ROUTE_SETTINGS) tools/tools.mk" \
+	  "$(FEEDLINE)/route/eq_feedline.odb" \
+	  $(MAKE) --no-print-directory do-route-feedline
+
+do-route-feedline:
+	mkdir -p $(FEEDLINE)/route
+	rm -f $(FEEDLINE_RESULTS)/5_2_* $(FEEDLINE_RESULTS)/5_3_* $(FEEDLINE_RESULTS)/5_route.* $(FEEDLINE_RESULTS)/6_*
+	cp $(FEEDLINE)/grt/eq_feedline.odb $(FEEDLINE_RESULTS)/5_1_grt.odb
+	cp $(FEEDLINE)/grt/5_1_grt.sdc $(FEEDLINE)/grt/route.guide $(FEEDLINE_RESULTS)/
+	$(FEEDLINE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FEEDLINE_RESULTS)/5_route.odb $(FEEDLINE)/route/eq_feedline.odb
+	cp $(FEEDLINE_RESULTS)/5_route.sdc $(FEEDLINE)/route/
+	@grep -h 'Number of violations\|Total wire length' $(FEEDLINE_FLOW_WORK)/logs/ihp-sg13g2/eq_feedline/base/5_2_route.log | tail -n 2
+
+# ECO
+# Setup and hold repair on the extracted wires of the routed layout, and
+# routing of the nets that it touched.
+eco-feedline: route-feedline
+	@$(STAGE) $(FEEDLINE)/eco/stamp \
+	  "$(FEEDLINE)/route/stamp $(FEEDLINE_ROUTE_SETTINGS) flow/scripts/route_eco.tcl flow/scripts/route_parasitics.tcl tools/tools.mk" \
+	  "$(FEEDLINE)/eco/eq_feedline.odb" \
+	  $(MAKE) --no-print-directory do-eco-feedline
+
+do-eco-feedline:
+	mkdir -p $(FEEDLINE)/eco
+	rm -f $(FEEDLINE_RESULTS)/5_eco* $(FEEDLINE_RESULTS)/6_*
+	cp $(FEEDLINE)/route/eq_feedline.odb $(FEEDLINE_RESULTS)/5_route.odb
+	cp $(FEEDLINE)/route/5_route.sdc $(FEEDLINE_RESULTS)/5_route.sdc
+	$(FEEDLINE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	cp $(FEEDLINE_RESULTS)/5_eco.odb $(FEEDLINE)/eco/eq_feedline.odb
+	cp $(FEEDLINE_RESULTS)/5_eco.sdc $(FEEDLINE)/eco/
+	@grep -h 'FLW-0130\|Number of violations' $(FEEDLINE_FLOW_WORK)/logs/ihp-sg13g2/eq_feedline/base/5_4_eco.log | tail -n 2
+
+# FINISH
+# The final database, its DEF, netlist and parasitics, and the GDS with the
+# SRAMs merged in.
+finish-feedline: eco-feedline
+	@$(STAGE) $(FEEDLINE)/final/stamp \
+	  "$(FEEDLINE)/eco/stamp tools/tools.mk" \
+	  "$(FEEDLINE)/final/eq_feedline.odb $(FEEDLINE)/final/eq_feedline.def $(FEEDLINE)/final/eq_feedline.v $(FEEDLINE)/final/eq_feedline.spef $(FEEDLINE)/final/eq_feedline.gds" \
+	  $(MAKE) --no-print-directory do-finish-feedline
+
+do-finish-feedline:
+	mkdir -p $(FEEDLINE)/final
+	rm -f $(FEEDLINE_RESULTS)/6_*
+	cp $(FEEDLINE)/eco/eq_feedline.odb $(FEEDLINE_RESULTS)/5_route.odb
+	cp $(FEEDLINE)/eco/5_eco.sdc $(FEEDLINE_RESULTS)/5_route.sdc
+	$(FEEDLINE_FLOW) do-finish do-gds
+	cp $(FEEDLINE_RESULTS)/6_final.odb $(FEEDLINE)/final/eq_feedline.odb
+	cp $(FEEDLINE_RESULTS)/6_final.def $(FEEDLINE)/final/eq_feedline.def
+	cp $(FEEDLINE_RESULTS)/6_final.v $(FEEDLINE)/final/eq_feedline.v
+	cp $(FEEDLINE_RESULTS)/6_final.spef $(FEEDLINE)/final/eq_feedline.spef
+	cp $(FEEDLINE_RESULTS)/6_final.sdc $(FEEDLINE)/final/eq_feedline.sdc
+	cp $(FEEDLINE_RESULTS)/6_final.gds $(FEEDLINE)/final/eq_feedline.gds
+	$(FEEDLINE_REPORT) REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_PARASITICS=spef \
+	  STAGE_REPORT=$(FEEDLINE)/final/timing.rpt RUN_LOG_NAME_STEM=final_report > /dev/null
+	@head -n 2 $(FEEDLINE)/final/timing.rpt
+
 # FLOW CHECKS
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # unconnected supplies fail the placed partition.
@@ -162,10 +279,11 @@ eqcheck-feedline: place-feedline
 	  --budget 1200 --threads $(NUM_CORES)
 
 # PARTITION VIEWS
-# Abstract and timing views of the placed partition, for the top. Each corner
-# is written in a session of its own. The constraints lose their port drivers,
-# which the model would count into every arc, and the scan enable's case, so
-# that the shift paths keep their arcs.
+# Abstract and timing views of the routed partition, for the top. Each corner
+# is written in a session of its own, with the final parasitics scaled to
+# the corner's wiring (slow 1.12, fast 0.88 of the extracted capacitance). The
+# constraints lose their port drivers, which the model would count into every
+# arc, and the scan enable's case, so that the shift paths keep their arcs.
 FEEDLINE_VIEWS = $(FEEDLINE)/views
 VIEW_CORNERS = slow typ fast
 stdcell_lib = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib
@@ -174,20 +292,25 @@ slow_condition = slow_1p08V_125C
 typ_condition = typ_1p20V_25C
 fast_condition = fast_1p32V_m40C
 fast_sram_condition = fast_1p32V_m55C
+slow_capacitance = 1.12
+typ_capacitance = 1
+fast_capacitance = 0.88
 corner_libs = $(call stdcell_lib,$($(1)_condition)) \
   $(foreach m,$(FEEDLINE_MACROS),$(call sram_lib,$(m),$(or $($(1)_sram_condition),$($(1)_condition))))
 
 .PHONY: views-feedline do-views-feedline
-views-feedline: place-feedline
+views-feedline: finish-feedline
 	@$(STAGE) $(FEEDLINE_VIEWS)/stamp \
-	  "$(FEEDLINE)/place/stamp $(FEEDLINE_SDC) flow/scripts/partition_views.tcl tools/tools.mk" \
+	  "$(FEEDLINE)/final/stamp $(FEEDLINE_SDC) flow/scripts/partition_views.tcl tools/tools.mk" \
 	  "$(FEEDLINE_VIEWS)/eq_feedline.lef $(foreach c,$(VIEW_CORNERS),$(FEEDLINE_VIEWS)/eq_feedline_$(c).lib)" \
 	  $(MAKE) --no-print-directory do-views-feedline
 
 do-views-feedline:
 	mkdir -p $(FEEDLINE_VIEWS)
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis .*scan_en' $(FEEDLINE_SDC) > $(FEEDLINE_VIEWS)/views.sdc
-	$(foreach c,$(VIEW_CORNERS),VIEW_ODB=$(FEEDLINE)/place/eq_feedline.odb VIEW_CORNER=$(c) \
+	$(foreach c,$(VIEW_CORNERS),sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $($(c)_capacitance) PF/' \
+	  $(FEEDLINE)/final/eq_feedline.spef > $(FEEDLINE_VIEWS)/eq_feedline_$(c).spef && \
+	  VIEW_ODB=$(FEEDLINE)/final/eq_feedline.odb VIEW_CORNER=$(c) VIEW_SPEF=$(FEEDLINE_VIEWS)/eq_feedline_$(c).spef \
 	  VIEW_LIBS="$(call corner_libs,$(c))" VIEW_SDC=$(FEEDLINE_VIEWS)/views.sdc VIEW_DIR=$(FEEDLINE_VIEWS) \
 	  $(if $(filter slow,$(c)),VIEW_LEF=$(FEEDLINE_VIEWS)/eq_feedline.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYOUT_BATCH) flow/scripts/partition_views.tcl > $(FEEDLINE_VIEWS)/views_$(c).log 2>&1 || exit 1;)
@@ -256,7 +379,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PROJECT_ROOT=$(PROJECT_ROOT) FLOW_SDC=$(abspath $(TOP_SDC)) PARTITION_VIEWS=$(FEEDLINE_VIEWS) \
   SCAN_CHAINS_FILE=$(TOP)/chains.txt PARTITION_CHAINS_FILE=$(FEEDLINE)/chains.txt NUM_CORES=$(NUM_CORES) \
   $(FLOW_TOOL_SETTINGS)
-TOP_FLOW_SCRIPTS = $(wildcard flow/eq_top/*.tcl) $(FEEDLINE_FLOW_SCRIPTS)
+TOP_FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(wildcard flow/eq_top/*.tcl)) $(FEEDLINE_FLOW_SCRIPTS)
 TOP_VIEWS = $(FEEDLINE_VIEWS)/eq_feedline.lef $(foreach c,$(VIEW_CORNERS),$(FEEDLINE_VIEWS)/eq_feedline_$(c).lib)
 
 .PHONY: floorplan-top place-top do-floorplan-top do-place-top
@@ -299,6 +422,111 @@ do-place-top:
 	  PLACE_REPORT=$(TOP)/place/timing.rpt RUN_LOG_NAME_STEM=place_report > /dev/null
 	@head -n 4 $(TOP)/place/timing.rpt
 
+# CLOCK TREE
+TOP_CTS_SETTINGS = flow/eq_top/cts.mk flow/scripts/cts_repair.tcl
+TOP_ROUTE_SETTINGS = flow/eq_top/route.mk flow/eq_top/route_antennas.tcl
+TOP_REPORT = $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/stage_report.tcl
+
+.PHONY: cts-top grt-top route-top eco-top finish-top
+.PHONY: do-cts-top do-grt-top do-route-top do-eco-top do-finish-top
+cts-top: place-top
+	@$(STAGE) $(TOP)/cts/stamp \
+	  "$(TOP)/place/stamp $(TOP_SDC) $(TOP_CTS_SETTINGS) tools/tools.mk" \
+	  "$(TOP)/cts/eq_top.odb $(TOP)/cts/eq_top.def" \
+	  $(MAKE) --no-print-directory do-cts-top
+
+do-cts-top:
+	mkdir -p $(TOP)/cts
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	cp $(TOP)/place/eq_top.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP)/cts/eq_top.odb
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP)/cts/
+	VIEW_ODB=$(TOP)/cts/eq_top.odb VIEW_DEF=$(TOP)/cts/eq_top.def \
+	VIEW_NETLIST=$(TOP)/cts/eq_top.v $(LAYOUT_BATCH) flow/scripts/write_views.tcl \
+	  > $(TOP)/cts/views.log 2>&1
+	$(TOP_REPORT) REPORT_ODB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_PARASITICS=placement \
+	  STAGE_REPORT=$(TOP)/cts/timing.rpt RUN_LOG_NAME_STEM=cts_report > /dev/null
+	@head -n 2 $(TOP)/cts/timing.rpt
+
+# GLOBAL ROUTE
+grt-top: cts-top
+	@$(STAGE) $(TOP)/grt/stamp \
+	  "$(TOP)/cts/stamp $(TOP_ROUTE_SETTINGS) tools/tools.mk" \
+	  "$(TOP)/grt/eq_top.odb" \
+	  $(MAKE) --no-print-directory do-grt-top
+
+do-grt-top:
+	mkdir -p $(TOP)/grt
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	cp $(TOP)/cts/eq_top.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP)/cts/4_cts.sdc $(TOP_RESULTS)/4_cts.sdc
+	$(TOP_FLOW) do-grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP)/grt/eq_top.odb
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/route.guide $(TOP)/grt/
+	$(TOP_REPORT) REPORT_ODB=5_1_grt.odb REPORT_SDC=5_1_grt.sdc REPORT_PARASITICS=global_routing \
+	  STAGE_REPORT=$(TOP)/grt/timing.rpt RUN_LOG_NAME_STEM=grt_report > /dev/null
+	@grep -h 'GRT-9010\|^Total ' $(TOP_FLOW_WORK)/logs/ihp-sg13g2/eq_top/base/5_1_grt.log | tail -n 2
+	@head -n 2 $(TOP)/grt/timing.rpt
+
+# DETAILED ROUTE
+route-top: grt-top
+	@$(STAGE) $(TOP)/route/stamp \
+	  "$(TOP)/grt/stamp $(TOP_ROUTE_SETTINGS) tools/tools.mk" \
+	  "$(TOP)/route/eq_top.odb" \
+	  $(MAKE) --no-print-directory do-route-top
+
+do-route-top:
+	mkdir -p $(TOP)/route
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	cp $(TOP)/grt/eq_top.odb $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP)/grt/5_1_grt.sdc $(TOP)/grt/route.guide $(TOP_RESULTS)/
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $(TOP)/route/eq_top.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP)/route/
+	@grep -h 'Number of violations' $(TOP_FLOW_WORK)/logs/ihp-sg13g2/eq_top/base/5_2_route.log | tail -n 1
+
+# ECO
+eco-top: route-top
+	@$(STAGE) $(TOP)/eco/stamp \
+	  "$(TOP)/route/stamp $(TOP_ROUTE_SETTINGS) flow/scripts/route_eco.tcl flow/scripts/route_parasitics.tcl tools/tools.mk" \
+	  "$(TOP)/eco/eq_top.odb" \
+	  $(MAKE) --no-print-directory do-eco-top
+
+do-eco-top:
+	mkdir -p $(TOP)/eco
+	rm -f $(TOP_RESULTS)/5_eco* $(TOP_RESULTS)/6_*
+	cp $(TOP)/route/eq_top.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP)/route/5_route.sdc $(TOP_RESULTS)/5_route.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	cp $(TOP_RESULTS)/5_eco.odb $(TOP)/eco/eq_top.odb
+	cp $(TOP_RESULTS)/5_eco.sdc $(TOP)/eco/
+	@grep -h 'FLW-0130\|Number of violations' $(TOP_FLOW_WORK)/logs/ihp-sg13g2/eq_top/base/5_4_eco.log | tail -n 2
+
+# FINISH
+# The GDS takes in the partition's own GDS and the SRAMs'.
+finish-top: eco-top
+	@$(STAGE) $(TOP)/final/stamp \
+	  "$(TOP)/eco/stamp $(FEEDLINE)/final/eq_feedline.gds tools/tools.mk" \
+	  "$(TOP)/final/eq_top.odb $(TOP)/final/eq_top.def $(TOP)/final/eq_top.v $(TOP)/final/eq_top.spef $(TOP)/final/eq_top.gds" \
+	  $(MAKE) --no-print-directory do-finish-top
+
+do-finish-top:
+	mkdir -p $(TOP)/final
+	rm -f $(TOP_RESULTS)/6_*
+	cp $(TOP)/eco/eq_top.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP)/eco/5_eco.sdc $(TOP_RESULTS)/5_route.sdc
+	$(TOP_FLOW) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final/eq_top.odb
+	cp $(TOP_RESULTS)/6_final.def $(TOP)/final/eq_top.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP)/final/eq_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final/eq_top.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP)/final/eq_top.sdc
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final/eq_top.gds
+	$(TOP_REPORT) REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_PARASITICS=spef \
+	  STAGE_REPORT=$(TOP)/final/timing.rpt RUN_LOG_NAME_STEM=final_report > /dev/null
+	@head -n 2 $(TOP)/final/timing.rpt
+
 .PHONY: check-flow-top
 check-flow-top: place-top
 	rm -f $(TOP)/place/checks.txt
@@ -325,11 +553,6 @@ pictures:
 	  PICTURE_DEF=$(TOP)/place/eq_top.def PICTURE_WIDTH=1200 PICTURE_PNG=$(PROJECT_ROOT)/runs/eq_top.png \
 	  openroad -exit -no_splash $(PROJECT_ROOT)/flow/scripts/picture.tcl > $(BUILD)/picture_top.log 2>&1
 
-# STAGES NOT YET WRITTEN
-.PHONY: cts-feedline route-feedline finish-feedline signoff
-cts-feedline route-feedline finish-feedline:
-	@echo "$@: this stage is not written yet" >&2
-	@exit 1
 
 # CHECKS OUTSIDE THE FLOW
 include $(sort $(wildcard mk/*.mk))

@@ -63,3 +63,9 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# LATER STAGES
+# Settings of the clock tree and routing stand in files of their own, so
+# that a change there reruns the layout from that stage on.
+include $(PROJECT_ROOT)/flow/eq_feedline/cts.mk
+include $(PROJECT_ROOT)/flow/eq_feedline/route.mk

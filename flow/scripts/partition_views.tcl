@@ -9,9 +9,13 @@ foreach library $::env(VIEW_LIBS) {
 }
 
 # CONSTRAINTS AND WIRES
+# The tree is built, so the port delays count from the registers' mean
+# clock arrival. The parasitics are the routed layout's own, scaled to the
+# corner.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
 
 # The model carries the clock's arrival inside the block, not its source.
 set_clock_latency -source 0 [all_clocks]

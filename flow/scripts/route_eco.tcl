@@ -1,0 +1,62 @@
+# Setup and hold repair on the extracted wires of the routed layout. The
+# estimates of the global routes leave the worst paths a few tens of
+# picoseconds off, which the margins of the earlier repairs do not cover.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+source $::env(FLOW_SCRIPTS)/route_parasitics.tcl
+read_corner_parasitics $::env(RESULTS_DIR)/5_eco.spef
+report_worst_slack -min
+report_worst_slack -max
+
+# NETS BEFORE
+set block [ord::get_db_block]
+proc net_pins { block } {
+  set pins {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in { POWER GROUND } } {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# REPAIR
+remove_fillers
+set before [net_pins $block]
+global_route -start_incremental
+repair_timing -setup_margin 0.02 -hold_margin 0.05 -verbose
+detailed_placement
+set after [net_pins $block]
+
+# Every net whose pins changed or moved is routed again.
+set changed 0
+dict for { name pins } $after {
+  if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+utl::info FLW 130 "Repair on extracted wires: $changed nets to route again."
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc

@@ -1,0 +1,21 @@
+# Extracts the routed layout and reads the parasitics into every corner,
+# scaled as sign-off scales them (capacitance 1.12 at the slow corner, 0.88
+# at the fast one). Extraction alone leaves the timer without wires, so the
+# SPEF is written and read back.
+proc read_corner_parasitics { spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  set source [open $spef]
+  set text [read $source]
+  close $source
+  foreach corner $::env(CORNERS) {
+    set scale [dict get { slow 1.12 typ 1 fast 0.88 } $corner]
+    regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled
+    set name [file rootname $spef]_$corner.spef
+    set target [open $name w]
+    puts -nonewline $target $scaled
+    close $target
+    read_spef -corner $corner $name
+  }
+}

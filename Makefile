@@ -423,8 +423,8 @@ do-place-top:
 	@head -n 4 $(TOP)/place/timing.rpt
 
 # CLOCK TREE
-TOP_CTS_SETTINGS = flow/eq_top/cts.mk flow/scripts/cts_repair.tcl
-TOP_ROUTE_SETTINGS = flow/eq_top/route.mk flow/eq_top/route_antennas.tcl
+TOP_CTS_SETTINGS = flow/eq_top/cts.mk flow/eq_top/cts_repair.tcl flow/scripts/cts_repair.tcl
+TOP_ROUTE_SETTINGS = flow/eq_top/route.mk flow/eq_top/route_prepare.tcl flow/scripts/route_layers.tcl
 TOP_REPORT = $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/stage_report.tcl
 
 .PHONY: cts-top grt-top route-top eco-top finish-top

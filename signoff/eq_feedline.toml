@@ -85,3 +85,8 @@ reason = "flops are swapped to scan flops after the floorplan and stitched after
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the reset bypass sits in the top, and the partition keeps the port for the chip's pin map"

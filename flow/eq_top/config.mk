@@ -77,3 +77,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# LATER STAGES
+include $(PROJECT_ROOT)/flow/eq_top/cts.mk
+include $(PROJECT_ROOT)/flow/eq_top/route.mk

@@ -1,0 +1,13 @@
+# CLOCK TREE
+# As in the partition, no clock net drives more than eight pins. The
+# partitions' timing views carry their insertion delay, which the tree
+# balances the top's own registers against.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 160
+
+# TIMING REPAIR
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05

@@ -1,0 +1,73 @@
+source $::env(TOP_PLAN)
+source $::env(FLOW_SCRIPTS)/route_layers.tcl
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# DAC PORTS
+# Each DAC port takes the shape of the partition pin that drives it, and its
+# net becomes special, since the partition's blockage leaves the router no
+# way to the die edge there. The two shapes join by overlap.
+set joined 0
+foreach bterm [$block getBTerms] {
+  if { ![string match dac* [$bterm getName]] } {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if { [llength $iterms] != 1 || [[[lindex $iterms 0] getInst] getMaster] ne [[ord::get_db] findMaster $top_plan::partition_master] } {
+    utl::error FLW 112 "[$bterm getName] must connect straight to a partition pin."
+  }
+  set box [[lindex $iterms 0] getBBox]
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [$tech findLayer Metal2] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $pin setPlacementStatus FIRM
+  $net setSpecial
+  incr joined
+}
+utl::info FLW 113 "DAC ports: $joined joined to their partition pins."
+
+# PARTITION ANTENNAS
+# The partition abstract carries no antenna areas, so the top's own check
+# cannot see the gates behind a partition input or the long wires into a
+# gate that a partition drives. Each gets a diode beside it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+lassign [top_plan::master_size $top_plan::partition_master] partition_width partition_height
+set ::diode_count 0
+
+proc top_plan::add_diode { block master net x y } {
+  set inst [odb::dbInst_create $block $master "partition_antenna_$::diode_count"]
+  incr ::diode_count
+  [$inst findITerm A] connect $net
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# PARTITION PINS
+foreach partition [top_plan::instances_of $block $top_plan::partition_master] {
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in { POWER GROUND } || [$net isSpecial] } {
+      continue
+    }
+    if { [$iterm isInputSignal] } {
+      set box [$iterm getBBox]
+      set x [top_plan::um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+      top_plan::add_diode $block $diode_master $net $x [expr { $partition_height + 1.0 }]
+    } elseif { [$iterm isOutputSignal] } {
+      foreach sink [$net getITerms] {
+        if { [$sink getInst] ne $partition && [$sink isInputSignal] } {
+          lassign [[$sink getInst] getLocation] x y
+          top_plan::add_diode $block $diode_master $net [top_plan::um $x] [top_plan::um $y]
+        }
+      }
+    }
+  }
+}
+utl::info FLW 111 "Partition antennas: $::diode_count diodes."
+
+global_connect
+detailed_placement

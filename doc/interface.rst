@@ -132,16 +132,28 @@ Envelope beat (``up_tuser[0] = 0``):
 A beat for feedline ``f`` is accepted only in a cycle in which ``f`` can start
 a frame: at least 4 cycles after its previous frame start, no MBIST running and
 core reset released. The accepting edge is the frame start. A source that
-sends feedlines 0, 1, 2, 3 in turn every cycle is never stalled.
+sends feedlines 0, 1, 2, 3 in turn every cycle is stalled for at most 8 cycles
+when it starts or resumes, and never after that.
 
-Underrun frames: if feedline ``f`` has not started a frame for 8 cycles after
-a beat frame, or for 4 cycles after an underrun frame, the top starts an
-underrun frame for ``f`` in that cycle. An underrun frame carries a zero
-envelope with both tones disabled and keeps both profile numbers of the last
-accepted beat (profile 0 after reset). It counts in the feedline's underrun
-counter. It takes the same path and latency as a beat, so an accepted beat is
-never delayed after acceptance. After core reset the first underrun frame of
-each feedline starts 8 cycles after reset release.
+Underrun frames: an underrun frame of feedline ``f`` is due once ``f`` has not
+started a frame for 8 cycles after a beat frame, or for 4 cycles after an
+underrun frame. The top starts it in the first cycle, from then on, in which
+the stream shows no beat for another feedline (``up_tvalid`` high with
+``up_tuser[0]`` low and ``up_tuser[2:1]`` not ``f``, whether accepted or
+not), and at the latest 4 cycles after it became due. A beat for ``f``
+accepted in such a cycle starts a beat frame instead. An underrun frame
+carries a zero envelope with both tones disabled and keeps both profile
+numbers of the last accepted beat (profile 0 after reset). It counts in the
+feedline's underrun counter. It takes the same path and latency as a beat,
+so an accepted beat is never delayed after acceptance. Core reset and MBIST
+count as a beat frame of every feedline at the edge on which they end, so
+the first underrun frame of each feedline is due 8 cycles later.
+
+The wait for another feedline's beat keeps a resuming source from being
+held at a quarter of its rate. Without it, an underrun frame that starts one
+cycle before the source reaches its feedline stalls the stream for 3 cycles,
+which delays the next feedlines into their own underrun frames, and the
+pattern repeats for as long as the source keeps sending.
 
 Phase sync: an envelope beat with ``up_tuser[3] = 1`` clears both tones'
 phase accumulators of its feedline so that the first DAC word that carries

@@ -7,6 +7,7 @@ ADDRESS_UNDERRUN0 = 0x01
 FRAME_CYCLES = 4
 UNDERRUN_AFTER_BEAT = 8
 UNDERRUN_AFTER_UNDERRUN = 4
+UNDERRUN_WAIT = 4
 CONFIG_SPACING = 4
 
 
@@ -52,6 +53,7 @@ class Top:
         """Advance one edge with schedule entry (85 bits, 0 = idle); return the DAC word."""
         edge = self.edge
         beats = [None] * FEEDLINES
+        shown = None
         if (entry >> 84) & 1:
             user = (entry >> 80) & 0xF
             data = entry & ((1 << 80) - 1)
@@ -62,6 +64,7 @@ class Top:
                 self.configure(data, edge)
             else:
                 feedline = (user >> 1) & 3
+                shown = feedline
                 if not self.can_accept(feedline, edge):
                     raise ScheduleError(f"beat for feedline {feedline} would stall at edge {edge}")
                 beats[feedline] = (data, bool(user & 8))
@@ -73,7 +76,9 @@ class Top:
                 line.start_frame(edge, beats[f][0], beats[f][1])
                 self.last_start[f] = edge
                 self.last_was_beat[f] = True
-            elif waited >= limit:
+            elif waited >= limit and (waited >= limit + UNDERRUN_WAIT or shown is None):
+                # A due underrun frame waits up to 4 cycles while another
+                # feedline's beat is on the stream.
                 line.start_frame(edge)
                 self.last_start[f] = edge
                 self.last_was_beat[f] = False

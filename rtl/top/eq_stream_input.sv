@@ -18,13 +18,16 @@ module eq_stream_input (
   localparam int FRAME_CYCLES = 4;
   localparam int UNDERRUN_AFTER_BEAT = 8;
   localparam int UNDERRUN_AFTER_UNDERRUN = 4;
+  localparam int UNDERRUN_WAIT = 4;        // longest wait for another feedline's beat
 
   logic [3:0]      can_start;       // registered flags read by up_tready
   logic [3:0]      underrun_due;
-  logic [3:0][3:0] waited;          // cycles since the last frame start, up to 8
+  logic [3:0]      underrun_overdue;
+  logic [3:0][3:0] waited;          // cycles since the last frame start, up to 12
   logic [3:0]      last_underrun;
   logic            accept;
   logic [3:0]      beat_start;
+  logic [3:0]      other_beat;      // the stream shows a beat for another feedline
 
   // HANDSHAKE
   // Only a multiplexer of registered flags sits between up_tuser and up_tready.
@@ -39,14 +42,19 @@ module eq_stream_input (
     logic       last_underrun_next;
 
     assign beat_start[f] = accept && !up_tuser[0] && (up_tuser[2:1] == 2'(f));
-    assign underrun_start[f] = underrun_due[f] && !beat_start[f];
+    assign other_beat[f] = up_tvalid && !up_tuser[0] && (up_tuser[2:1] != 2'(f));
+
+    // A due underrun frame waits while the stream shows another feedline's
+    // beat, so that a resuming round-robin source is not stalled into the
+    // next feedline's underrun frame again and again.
+    assign underrun_start[f] = underrun_due[f] && !beat_start[f] && (underrun_overdue[f] || !other_beat[f]);
 
     // Outside the active window every feedline restarts as if a beat had just
     // started a frame, so pacing after reset and after MBIST is the same.
     always_comb begin
       if (!active || beat_start[f] || underrun_start[f]) begin
         waited_next = 4'd1;
-      end else if (waited[f] == 4'(UNDERRUN_AFTER_BEAT)) begin
+      end else if (waited[f] == 4'(UNDERRUN_AFTER_BEAT + UNDERRUN_WAIT)) begin
         waited_next = waited[f];
       end else begin
         waited_next = waited[f] + 4'd1;
@@ -65,18 +73,21 @@ module eq_stream_input (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        waited[f]        <= 4'd1;
-        last_underrun[f] <= 1'b0;
-        can_start[f]     <= 1'b0;
-        underrun_due[f]  <= 1'b0;
+        waited[f]           <= 4'd1;
+        last_underrun[f]    <= 1'b0;
+        can_start[f]        <= 1'b0;
+        underrun_due[f]     <= 1'b0;
+        underrun_overdue[f] <= 1'b0;
       end else begin
         waited[f]        <= waited_next;
         last_underrun[f] <= last_underrun_next;
         can_start[f]     <= active && (waited_next >= 4'(FRAME_CYCLES));
         if (last_underrun_next) begin
-          underrun_due[f] <= active && (waited_next == 4'(UNDERRUN_AFTER_UNDERRUN));
+          underrun_due[f]     <= active && (waited_next >= 4'(UNDERRUN_AFTER_UNDERRUN));
+          underrun_overdue[f] <= active && (waited_next >= 4'(UNDERRUN_AFTER_UNDERRUN + UNDERRUN_WAIT));
         end else begin
-          underrun_due[f] <= active && (waited_next == 4'(UNDERRUN_AFTER_BEAT));
+          underrun_due[f]     <= active && (waited_next >= 4'(UNDERRUN_AFTER_BEAT));
+          underrun_overdue[f] <= active && (waited_next >= 4'(UNDERRUN_AFTER_BEAT + UNDERRUN_WAIT));
         end
       end
     end

@@ -13,9 +13,9 @@ RTL := $(REPOSITORY)/rtl/feedline/eq_sine_table.sv \
 
 UNITS := eq_sincos eq_mixer eq_complex_gain eq_iir_section
 
-.PHONY: all lint gates_open $(UNITS)
+.PHONY: all lint gates_open stream_pacing $(UNITS)
 
-all: lint $(UNITS) gates_open
+all: lint $(UNITS) gates_open stream_pacing
 
 lint:
 	for unit in $(UNITS); do \
@@ -31,3 +31,12 @@ $(UNITS):
 
 gates_open: eq_iir_section
 	$(BUILD)/eq_iir_section/eq_iir_section_tb +gates_open
+
+# Frame pacing and underrun frames of the top's stream input, against a cycle
+# model of the interface's rules.
+stream_pacing:
+	mkdir -p $(BUILD)/$@
+	cd $(REPOSITORY) && $(VERILATOR) --binary --timing -j $(THREADS) --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style --top-module tb_stream_pacing -Mdir $(BUILD)/$@ \
+	  -f tests/unit/top/stream_pacing.f
+	$(BUILD)/$@/Vtb_stream_pacing $(PLUSARGS)

@@ -196,3 +196,31 @@ Second review
        with aborted set, which clears start. A new run needs start low
        first.
      - ``test=mbist``: core reset during a run, then a second run passes.
+
+Found during design
+-------------------
+
+These came from our own runs rather than from a review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With underrun frames every 4 cycles, a round-robin source that
+       resumes one cycle after a feedline's underrun frame stalls 3 cycles,
+       which pushes the next feedlines into their own underrun frames. The
+       stream then runs at a quarter of its rate for as long as the source
+       keeps sending (1,200 stalls in 400 beats after reset).
+     - serious
+     - A due underrun frame waits, for at most 4 cycles, while the stream
+       shows a beat for another feedline.
+     - Unit bench of the stream input (``make -C tests/unit
+       stream_pacing``): no stall in 400 round-robin beats after reset,
+       and the pacing model agrees over 20,000 random transfers. It fails
+       on the previous stream input.

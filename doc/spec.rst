@@ -276,9 +276,11 @@ access is made. The coefficient store must be loaded again afterwards.
 Floorplan
 ---------
 
-Both outlines are derived from 54% utilization of the synthesized cell area
-at RTL freeze. The derivation, with the cell counts it starts from, is kept
-in runs/ together with the run that produced it.
+Both outlines are derived from 54% utilization of the cell area of the
+routed layouts, so that they hold the clock tree, the repair buffers and the
+antenna diodes as built. Fill cells are not counted. The derivation below
+starts from the first routed run of each level on the earlier outlines
+(partition 943.68 x 1,183.14 um, top 3,835.20 x 1,466.64 um).
 
 Partition
 ~~~~~~~~~
@@ -293,6 +295,28 @@ datapath. Below the SRAMs, from north to south, lie the complex gain and
 interpolation, the NCOs and mixers (tone 0 west, tone 1 east), the tone sum,
 the IIR sections in order and the DAC register at the middle of the south
 edge, where ``dac_data`` leaves. Signals use Metal1 to Metal5.
+
+We derive the partition outline from its routed cells:
+
+- cells: 470,138 um2 of standard cells (37,185 cells without fill), plus
+  153,787 um2 for the two SRAMs, 623,925 um2 in all
+- core for 54%: 623,925 / 0.54 = 1,155,417 um2, so 961.4 x 1,201.8 um at
+  1.25:1
+- on the site grid (0.48 um) and row grid (3.78 um): 961.44 x 1,202.04 um,
+  2,003 sites by 318 rows
+- die, with 2.88 um and 3.78 um of margin on each side: 967.20 x 1,209.60 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 967.20 x 1,209.60 um (1.25:1), 1,169,925 um2
+   * - core
+     - 961.44 x 1,202.04 um, 1,155,689 um2
+   * - utilization of the core
+     - 54.0% by the derivation, 53.8% when routed on this outline
 
 Top
 ~~~
@@ -310,17 +334,17 @@ logic region (strip less keep-out) 54% utilization, but it is never less
 than the keep-out height plus 30 um, so that the keep-out clears the east
 partition.
 
-We derive the outline from the partition abstract and the top's own cells
-after the scan swap:
+We derive the top outline from the partition outline and the top's own
+routed cells:
 
-- width: four partitions of 943.68 um and three channels of 20.16 um (42
-  sites), 3,835.20 um
-- cells: 292,623 um2 of the top's own logic with every flop counted as a scan
-  flop, plus 186,361 um2 for the two 784.48 x 118.78 um calibration SRAMs
-- strip for 54%: (292,623 + 186,361) / 0.54 + 250 x 250 = 949,507 um2, so
-  247.58 um over the full width
+- width: four partitions of 967.20 um and three channels of 20.16 um (42
+  sites), 3,929.28 um
+- cells: 337,397 um2 of the top's own standard cells (21,047 cells without
+  fill), plus 186,361 um2 for the two 784.48 x 118.78 um calibration SRAMs
+- strip for 54%: (337,397 + 186,361) / 0.54 + 250 x 250 = 1,032,422 um2,
+  so 262.75 um over the full width
 - least strip: 250 + 30 = 280 um, which binds
-- height: 1,183.14 + 280 rounded up to 388 rows of 3.78 um, 1,466.64 um, so
+- height: 1,209.60 + 280 rounded up to 395 rows of 3.78 um, 1,493.10 um, so
   the strip is 283.50 um
 
 .. list-table::
@@ -329,21 +353,23 @@ after the scan swap:
    * - Figure
      - Value
    * - die and core
-     - 3,835.20 x 1,466.64 um (2.61:1), 5,624,826 um2
+     - 3,929.28 x 1,493.10 um (2.63:1), 5,866,808 um2
    * - strip height
      - 283.50 um
    * - logic region (strip less keep-out)
-     - 1,024,779 um2
+     - 1,051,451 um2
    * - utilization of the logic region
-     - 46.7% at the floorplan, 48.7% after placement
+     - 49.8% by the derivation
    * - channels
      - 20.16 um, three
 
 The utilization stays under 54% because the least strip binds. The top's
-own logic and the two SRAMs fill only 479,000 um2, which would need a strip
-of 248 um, and the keep-out with its clearance asks for 280 um. The DAC
-ports are placed on the die edge right under the partitions' own
-``dac_data`` pins, since the partitions cover the south edge. The rows of
+own cells and the two SRAMs fill 523,758 um2, which would need a strip of
+263 um, and the keep-out with its clearance asks for 280 um. The
+floorplan's first hook applies the same rule to the netlist's cells, and
+with the least strip binding it gives the same outline. The DAC ports lie
+on the die edge exactly over the partitions' own ``dac_data`` pins, since
+the partitions cover the south edge, and join them by overlap. The rows of
 the channels are kept for the grid feeders and for repair buffers, and soft
 blockages keep the placer's logic out of them.
 

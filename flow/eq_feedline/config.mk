@@ -26,10 +26,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_2
 
 # FLOORPLAN
-# Outline: 54% utilization of the synthesized cells after the scan swap plus
-# both SRAMs, 1.25 times as tall as wide (derived in runs/).
-export DIE_AREA = 0 0 943.68 1183.14
-export CORE_AREA = 2.88 3.78 940.80 1179.36
+# Outline: 54% utilization of the routed cells plus both SRAMs, 1.25 times
+# as tall as wide.
+export DIE_AREA = 0 0 967.20 1209.60
+export CORE_AREA = 2.88 3.78 964.32 1205.82
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_post.tcl

@@ -17,8 +17,9 @@ all: ci-flow
 
 help:
 	@echo "synth-feedline floorplan-feedline place-feedline ci-flow eqcheck-feedline check-floorplan"
-	@echo "synth-top counts-feedline cts-feedline route-feedline finish-feedline signoff"
-	@echo "views-feedline floorplan-top place-top check-flow-top check-floorplan-top check-floorplan-cases"
+	@echo "counts-feedline cts-feedline grt-feedline route-feedline eco-feedline finish-feedline views-feedline"
+	@echo "synth-top floorplan-top place-top cts-top grt-top route-top eco-top finish-top layout pictures"
+	@echo "check-flow-top check-floorplan-top check-floorplan-cases"
 
 # LIBRARIES
 SLOW_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -541,16 +542,22 @@ check-floorplan-top:
 	  --config $(TOP_CONFIG) --chains $(TOP)/chains.txt --floorplan-def $(TOP)/floorplan/eq_top.def \
 	  --partition-lef $(FEEDLINE_VIEWS)/eq_feedline.lef
 
+# WHOLE LAYOUT
+# Both levels from the committed files to the final GDS, then the pictures.
+.PHONY: layout
+layout: finish-top
+	$(MAKE) --no-print-directory pictures
+
 # PICTURES
-# Placed layouts for runs/, drawn by OpenROAD's viewer without a display.
+# Routed layouts for runs/, drawn by OpenROAD's viewer without a display.
 PICTURE_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(FEEDLINE_MACROS) $(TOP_MACROS),$(call sram_lef,$(m)))
 .PHONY: pictures
 pictures:
 	cd $(BUILD) && QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" \
-	  PICTURE_DEF=$(FEEDLINE)/place/eq_feedline.def PICTURE_WIDTH=340 PICTURE_PNG=$(PROJECT_ROOT)/runs/eq_feedline.png \
+	  PICTURE_DEF=$(FEEDLINE)/final/eq_feedline.def PICTURE_WIDTH=340 PICTURE_PNG=$(PROJECT_ROOT)/runs/eq_feedline.png \
 	  openroad -exit -no_splash $(PROJECT_ROOT)/flow/scripts/picture.tcl > $(BUILD)/picture_feedline.log 2>&1
 	cd $(BUILD) && QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(FEEDLINE_VIEWS)/eq_feedline.lef" \
-	  PICTURE_DEF=$(TOP)/place/eq_top.def PICTURE_WIDTH=1200 PICTURE_PNG=$(PROJECT_ROOT)/runs/eq_top.png \
+	  PICTURE_DEF=$(TOP)/final/eq_top.def PICTURE_WIDTH=1200 PICTURE_PNG=$(PROJECT_ROOT)/runs/eq_top.png \
 	  openroad -exit -no_splash $(PROJECT_ROOT)/flow/scripts/picture.tcl > $(BUILD)/picture_top.log 2>&1
 
 

@@ -9,3 +9,9 @@ feedline-place-4,eq_feedline,placement,0.207,0.000,-0.599,,,614955,top_place.rst
 top-synth-2,eq_top,synthesis,,,,,,437924,top_place.rst
 top-place-1,eq_top,placement,0.229,0.000,-0.629,,,,top_place.rst
 top-place-2,eq_top,placement,0.212,0.000,-0.631,,,499067,top_place.rst
+feedline-route-1,eq_feedline,detailed route,,,,223,0,623978,feedline_route.rst
+feedline-route-2,eq_feedline,final,0.054,0.000,0.091,43,0,623925,feedline_route.rst
+feedline-route-3,eq_feedline,final,0.116,0.000,0.096,36,0,621521,feedline_route.rst
+top-route-1,eq_top,global route,,,,,,,top_route.rst
+top-route-2,eq_top,final,-0.058,-0.058,-0.118,4758,0,523758,top_route.rst
+top-route-3,eq_top,final,0.022,0.000,-0.094,1598,0,525390,top_route.rst

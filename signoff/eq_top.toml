@@ -123,3 +123,22 @@ reason = "MBIST results hold still while done is set and the TAP captures them o
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 resets the TAP asynchronously from TRST, and the tester holds TMS high while it releases it, so the controller stays in Test-Logic-Reset"
+
+# The scan chains pass between clk_rx and clk_core at a lockup latch ahead of
+# a partition's scan input and at the chain that ends on a receive FIFO word.
+# Data moves there only while scan_en is high, when the tester drives both
+# clocks in phase.
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*_*"]
+to = ["u_feedline2.scan_in", "u_feedline3.scan_in"]
+modes = ["func", "bist"]
+reason = "scan shift path only, closed while scan_en is held low in func and bist"
+
+[[crossing]]
+scheme = "other"
+from = ["u_rx_fifo.storage[29]"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "the last flop of a scan chain, read at scan_out only in shift"
+

@@ -104,6 +104,33 @@ What is left
 - Four repair buffers in the strip drive a slew of up to 0.35 ns against
   the 0.30 ns limit.
 
+Sign-off
+--------
+
+A run of the layout checks alone (``signoff run signoff/eq_top.toml --only
+placement,grid,antenna,macros,electrical,slack,corners,clocks,routing,...``)
+passed placement, grid, antenna, routing, macros and corners, and failed
+these, which now stand on the pending list:
+
+.. code-block:: text
+
+   fail hold/shift/slow_1p08V_125C: -1.6633 ns, u_rx_fifo.overflow_gray[0]$_DFFE_PP0P_/Q
+        to u_rx_fifo.u_overflow_sync.g_bit[0].u_sync.meta$_DFF_PP0_/D; 21 of 6653 endpoints miss
+   fail output_hold/shift/slow_1p08V_125C: -0.90292 ns, u_rx_fifo.storage[29]$_DFFE_PP0P_/Q to scan_out[3]
+   fail capacitance/func/slow_1p08V_125C: 3 pins over; worst rebuffer1703/X 341.2 fF (at most 300)
+   fail port_buffers: 184 ports meet logic with no buffer or pad between
+
+The hold misses come in shift and capture only, where ``clk_rx`` and
+``clk_core`` are timed together. The flow repairs the functional mode, in
+which these paths are crossings without a hold check, and the ``clk_rx``
+tree (0.8 ns) was never balanced against the top's ``clk_core`` registers
+(up to 3.1 ns). The DAC output hold that the flow's own report shows does
+not fail at sign-off, which takes the mean arrival at each corner. The
+crossings check also named the scan paths between the two clocks, now
+listed as closed while ``scan_en`` is low, and the core reset's new request
+register, which has no entry yet. The whole sign-off run of the top was not
+made.
+
 The clock of ``clk_core`` spans 0.99 to 2.76 ns at the slow corner before
 extraction, ``clk_rx`` 0.79 to 0.81 ns and ``tck`` 1.50 to 1.52 ns.
 

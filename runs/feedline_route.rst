@@ -109,5 +109,23 @@ and seven for lane 1, each holding both registers of the loop. The views
 carry 0.96 to 1.63 ns of insertion delay at the slow corner, 0.39 to 0.65 ns
 at the fast one.
 
-Not checked here: equivalence of the routed netlist, and the shift, capture
-and BIST modes, which the sign-off run covers.
+Sign-off
+--------
+
+The whole run (``signoff run signoff/eq_feedline.toml``) on the final
+layout passed placement, grid, antenna, routing, parasitics, macros,
+corners, crossings, equivalence, structure and slack at every mode and
+corner. It failed on one pin over its capacitance limit, now on the pending
+list:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst output1001/X 302.8 fF (at most 300)
+
+The bench checks failed on the testbench's own runs (``test=resets`` and
+the workload's underrun count), which the layout does not change. The run
+had not reached drc, lvs and power when this record was written, so those
+are unchecked here. An earlier whole run, on the earlier outline, passed
+routing, lvs and rtl before it was stopped.
+
+Not checked here: equivalence of the routed netlist with eqcheck.

@@ -98,7 +98,7 @@ reason = "receive reset synchronizer, asserted asynchronously and released on cl
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.u_release.sync", "u_rx_fifo.u_rx_reset.sync"]
+from = ["u_core_reset.request_n", "u_rx_fifo.u_rx_reset.sync"]
 reason = "each side's reset state reaches the other side of the receive FIFO through a two-flop synchronizer"
 
 [[crossing]]

@@ -48,6 +48,7 @@ rtl_glob = rtl/common/eq_pkg.sv $(filter-out rtl/common/eq_pkg.sv,$(sort $(wildc
 FEEDLINE = $(BUILD)/eq_feedline
 FEEDLINE_SOURCES := $(or $(call design_files,eq_feedline),$(call rtl_glob,rtl/common rtl/test rtl/feedline))
 FEEDLINE_SDC = constraints/eq_feedline/func.sdc
+FEEDLINE_MODE_SDCS = $(wildcard constraints/eq_feedline/*.sdc)
 FEEDLINE_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 FEEDLINE_CONFIG = flow/eq_feedline/config.mk
 FEEDLINE_PARAMETERS ?=
@@ -60,7 +61,7 @@ FEEDLINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The scripts of the stages after placement, and those that only read a
 # layout, are inputs of their own stages alone.
 LATE_SCRIPTS = $(wildcard $(addprefix flow/scripts/,cts_*.tcl route_*.tcl) $(addprefix flow/eq_top/,cts_*.tcl route_*.tcl)) \
-  flow/scripts/stage_report.tcl flow/scripts/partition_views.tcl flow/scripts/picture.tcl
+  flow/scripts/stage_report.tcl flow/scripts/partition_views.tcl flow/scripts/picture.tcl flow/scripts/timing_modes.tcl
 FEEDLINE_FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(wildcard flow/scripts/*.tcl)) $(STAGE)
 
 .PHONY: synth-feedline floorplan-feedline place-feedline ci-flow
@@ -215,7 +216,7 @@ do-route-feedline:
 # routing of the nets that it touched.
 eco-feedline: route-feedline
 	@$(STAGE) $(FEEDLINE)/eco/stamp \
-	  "$(FEEDLINE)/route/stamp $(FEEDLINE_ROUTE_SETTINGS) flow/scripts/route_eco.tcl flow/scripts/route_parasitics.tcl tools/tools.mk" \
+	  "$(FEEDLINE)/route/stamp $(FEEDLINE_ROUTE_SETTINGS) $(FEEDLINE_MODE_SDCS) flow/scripts/route_eco.tcl flow/scripts/route_parasitics.tcl flow/scripts/timing_modes.tcl tools/tools.mk" \
 	  "$(FEEDLINE)/eco/eq_feedline.odb" \
 	  $(MAKE) --no-print-directory do-eco-feedline
 
@@ -303,7 +304,7 @@ corner_libs = $(call stdcell_lib,$($(1)_condition)) \
 views-feedline: finish-feedline
 	@$(STAGE) $(FEEDLINE_VIEWS)/stamp \
 	  "$(FEEDLINE)/final/stamp $(FEEDLINE_SDC) flow/scripts/partition_views.tcl tools/tools.mk" \
-	  "$(FEEDLINE_VIEWS)/eq_feedline.lef $(foreach c,$(VIEW_CORNERS),$(FEEDLINE_VIEWS)/eq_feedline_$(c).lib)" \
+	  "$(FEEDLINE_VIEWS)/eq_feedline.lef $(foreach c,$(VIEW_CORNERS),$(FEEDLINE_VIEWS)/eq_feedline_$(c).lib $(FEEDLINE_VIEWS)/eq_feedline_$(c).insertion)" \
 	  $(MAKE) --no-print-directory do-views-feedline
 
 do-views-feedline:
@@ -345,6 +346,7 @@ check-floorplan-cases:
 TOP = $(BUILD)/eq_top
 TOP_SOURCES := $(or $(call design_files,eq_top),$(call rtl_glob,rtl/common rtl/test rtl/feedline rtl/top))
 TOP_SDC = constraints/eq_top/func.sdc
+TOP_MODE_SDCS = $(wildcard constraints/eq_top/*.sdc)
 TOP_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
 
 .PHONY: synth-top do-synth-top
@@ -381,7 +383,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SCAN_CHAINS_FILE=$(TOP)/chains.txt PARTITION_CHAINS_FILE=$(FEEDLINE)/chains.txt NUM_CORES=$(NUM_CORES) \
   $(FLOW_TOOL_SETTINGS)
 TOP_FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(wildcard flow/eq_top/*.tcl)) $(FEEDLINE_FLOW_SCRIPTS)
-TOP_VIEWS = $(FEEDLINE_VIEWS)/eq_feedline.lef $(foreach c,$(VIEW_CORNERS),$(FEEDLINE_VIEWS)/eq_feedline_$(c).lib)
+TOP_VIEWS = $(FEEDLINE_VIEWS)/eq_feedline.lef $(foreach c,$(VIEW_CORNERS),$(FEEDLINE_VIEWS)/eq_feedline_$(c).lib $(FEEDLINE_VIEWS)/eq_feedline_$(c).insertion)
 
 .PHONY: floorplan-top place-top do-floorplan-top do-place-top
 floorplan-top: synth-top
@@ -424,7 +426,7 @@ do-place-top:
 	@head -n 4 $(TOP)/place/timing.rpt
 
 # CLOCK TREE
-TOP_CTS_SETTINGS = flow/eq_top/cts.mk flow/eq_top/cts_repair.tcl flow/scripts/cts_repair.tcl
+TOP_CTS_SETTINGS = flow/eq_top/cts.mk flow/eq_top/cts_repair.tcl flow/scripts/cts_repair.tcl flow/scripts/timing_modes.tcl
 TOP_ROUTE_SETTINGS = flow/eq_top/route.mk flow/eq_top/route_prepare.tcl flow/scripts/route_layers.tcl
 TOP_REPORT = $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/stage_report.tcl
 
@@ -432,7 +434,7 @@ TOP_REPORT = $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/stage_repor
 .PHONY: do-cts-top do-grt-top do-route-top do-eco-top do-finish-top
 cts-top: place-top
 	@$(STAGE) $(TOP)/cts/stamp \
-	  "$(TOP)/place/stamp $(TOP_SDC) $(TOP_CTS_SETTINGS) tools/tools.mk" \
+	  "$(TOP)/place/stamp $(TOP_MODE_SDCS) $(TOP_CTS_SETTINGS) tools/tools.mk" \
 	  "$(TOP)/cts/eq_top.odb $(TOP)/cts/eq_top.def" \
 	  $(MAKE) --no-print-directory do-cts-top
 
@@ -490,7 +492,7 @@ do-route-top:
 # ECO
 eco-top: route-top
 	@$(STAGE) $(TOP)/eco/stamp \
-	  "$(TOP)/route/stamp $(TOP_ROUTE_SETTINGS) flow/scripts/route_eco.tcl flow/scripts/route_parasitics.tcl tools/tools.mk" \
+	  "$(TOP)/route/stamp $(TOP_ROUTE_SETTINGS) $(TOP_MODE_SDCS) flow/scripts/route_eco.tcl flow/scripts/route_parasitics.tcl flow/scripts/timing_modes.tcl tools/tools.mk" \
 	  "$(TOP)/eco/eq_top.odb" \
 	  $(MAKE) --no-print-directory do-eco-top
 

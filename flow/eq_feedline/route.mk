@@ -9,3 +9,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # FILL
 # Decap cells break rule M1.b next to the rails, so only fill cells are used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ECO
+# The ECO repairs every mode, not only the flow's functional one.
+export TIMING_MODES = shift capture bist

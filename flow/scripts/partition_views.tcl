@@ -17,11 +17,21 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
+# MEAN INSERTION DELAY
+# The model gives only the earliest and the latest register. The port budgets
+# count from the mean, so the top balances its own registers against that,
+# which is written beside the model.
+set design [[ord::get_db_block] getName]
+set insertion [open $::env(VIEW_DIR)/${design}_$corner.insertion w]
+foreach clock [all_clocks] {
+  puts $insertion [format "%s %.4f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
+close $insertion
+
 # The model carries the clock's arrival inside the block, not its source.
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
-set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(VIEW_DIR)/${design}_$corner.lib
 if { [info exists ::env(VIEW_LEF)] } {

@@ -1,15 +1,17 @@
-# Setup and hold repair on the extracted wires of the routed layout. The
+# Repair on the extracted wires of the routed layout, in every mode. The
 # estimates of the global routes leave the worst paths a few tens of
-# picoseconds off, which the margins of the earlier repairs do not cover.
+# picoseconds off, which the margins of the earlier repairs do not cover, and
+# a long wire can pass its capacitance limit only once extracted.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/timing_modes.tcl
+read_timing_modes
 
 # PARASITICS
 source $::env(FLOW_SCRIPTS)/route_parasitics.tcl
 read_corner_parasitics $::env(RESULTS_DIR)/5_eco.spef
-report_worst_slack -min
-report_worst_slack -max
+report_mode_slack
+report_check_types -max_slew -max_capacitance -violators
 
 # NETS BEFORE
 set block [ord::get_db_block]
@@ -30,9 +32,12 @@ proc net_pins { block } {
 }
 
 # REPAIR
+# Limits first, with a margin for the difference between this extraction and
+# sign-off's, then timing.
 remove_fillers
 set before [net_pins $block]
 global_route -start_incremental
+repair_design -cap_margin 5 -slew_margin 5 -verbose
 repair_timing -setup_margin 0.02 -hold_margin 0.05 -verbose
 detailed_placement
 set after [net_pins $block]

@@ -1,7 +1,8 @@
-# Extracts the routed layout and reads the parasitics into every corner,
+# Extracts the routed layout and reads the parasitics into every scene,
 # scaled as sign-off scales them (capacitance 1.12 at the slow corner, 0.88
-# at the fast one). Extraction alone leaves the timer without wires, so the
-# SPEF is written and read back.
+# at the fast one). A scene is named after its corner, or MODE_CORNER.
+# Extraction alone leaves the timer without wires, so the SPEF is written and
+# read back.
 proc read_corner_parasitics { spef } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -16,6 +17,11 @@ proc read_corner_parasitics { spef } {
     set target [open $name w]
     puts -nonewline $target $scaled
     close $target
-    read_spef -corner $corner $name
+    foreach scene [get_scenes] {
+      set scene_name [get_name $scene]
+      if { $scene_name eq $corner || [string match *_$corner $scene_name] } {
+        read_spef -corner $scene_name $name
+      }
+    }
   }
 }

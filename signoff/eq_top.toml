@@ -137,8 +137,8 @@ reason = "scan shift path only, closed while scan_en is held low in func and bis
 
 [[crossing]]
 scheme = "other"
-from = ["u_rx_fifo.storage[29]"]
+from = ["u_rx_fifo.storage"]
 to = ["scan_out"]
 modes = ["func", "bist"]
-reason = "the last flop of a scan chain, read at scan_out only in shift"
+reason = "the last flop of a scan chain is a receive FIFO word, which the placement picks, read at scan_out only in shift"
 

@@ -14,8 +14,9 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export SDC_FILE = $(FLOW_SDC)
 
 # LIBRARIES
-# The partition enters as its abstract and its timing views.
-PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/eq_feedline/views
+# The partition enters as its abstract, its timing views and its mean
+# insertion delay.
+export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/eq_feedline/views
 PARTITION_GDS ?= $(PROJECT_ROOT)/build/eq_feedline/final/eq_feedline.gds
 BANK_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 PARTITION_SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
@@ -40,10 +41,6 @@ export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/floorplan_post.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_PINS)
-
-# The DAC ports lie on the partitions' own pins, where no row is, so a port
-# buffer would stand in the strip over a millimetre away.
-export DONT_BUFFER_PORTS = 1
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 

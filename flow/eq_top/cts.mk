@@ -1,12 +1,15 @@
 # CLOCK TREE
 # As in the partition, no clock net drives more than eight pins. The
 # partitions' timing views carry their insertion delay, which the tree
-# balances the top's own registers against.
+# balances the top's own registers against. The hook then evens out clk_core
+# against the partitions' mean and brings clk_rx to it.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 160
 
 # TIMING REPAIR
+# The repairs after the tree and in the ECO see every mode.
+export TIMING_MODES = shift capture bist
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1

@@ -1,4 +1,108 @@
-# The DAC ports lie on the partitions' own pins, where no cell can stand, so
-# the repairs leave their nets alone.
-set_dont_touch [get_nets dac*]
-source $::env(FLOW_SCRIPTS)/cts_repair.tcl
+source $::env(TOP_PLAN)
+source $::env(FLOW_SCRIPTS)/timing_modes.tcl
+
+# The constraints are read again with the tree built, so that the port delays
+# count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set partitions [top_plan::instances_of $block $top_plan::partition_master]
+set slow [lindex $::env(CORNERS) 0]
+
+# CLOCK ARRIVAL
+# Midway between the early and the late arrival, as the port budgets take it
+proc top_plan::pin_arrival { pin clock corner } {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 [get_pins $pin] }
+  if { ![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late] } {
+    utl::error FLW 141 "No arrival of $clock at $pin."
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+# Where the partitions' registers see clk_core on average: at the partition
+# pin, plus the mean insertion delay that the views give
+proc top_plan::partition_arrival { partitions corner } {
+  set file [open $::env(PARTITION_VIEWS)/${top_plan::partition_master}_$corner.insertion]
+  set insertion [dict get [read $file] clk_core]
+  close $file
+  set total 0.0
+  foreach partition $partitions {
+    set total [expr { $total + [top_plan::pin_arrival [$partition getName]/clk_core clk_core $corner] }]
+  }
+  return [expr { $total / [llength $partitions] + $insertion }]
+}
+
+proc top_plan::report_balance { partitions } {
+  foreach corner $::env(CORNERS) {
+    utl::info FLW 142 [format "%s: partition registers %.3f ns, top clk_core %.3f ns, clk_rx %.3f ns." $corner \
+      [top_plan::partition_arrival $partitions $corner] [mean_clock_arrival clk_core $corner] \
+      [mean_clock_arrival clk_rx $corner]]
+  }
+}
+top_plan::report_balance $partitions
+
+# CLK_CORE
+# The tree balances the top's registers against the latest register of the
+# partitions, which the views give as their insertion delay. The port
+# budgets of both levels count from the mean, so where the top's registers
+# come later than the partitions' mean, each partition pin gets a clock
+# buffer in front of it.
+set tolerance 0.04
+set buffer_cell sg13g2_buf_8
+for { set round 0 } { $round < 4 } { incr round } {
+  set late [expr { [mean_clock_arrival clk_core $slow] - [top_plan::partition_arrival $partitions $slow] }]
+  if { $late < $tolerance } {
+    break
+  }
+  foreach partition $partitions {
+    set box [[$partition findITerm clk_core] getBBox]
+    set x [top_plan::um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set y [expr { [top_plan::partition_top] + 4.0 }]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [$partition getName]/clk_core] \
+      -location [list $x $y] -buffer_name clk_core_partition_delay -net_name clk_core_partition_delay
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# CLK_RX
+# In shift and capture the tester drives clk_rx in phase with clk_core, and
+# both are timed together. A chain of buffers ahead of the clk_rx tree brings
+# its registers to the mean arrival of the top's clk_core registers, so that
+# hold between the two trees closes by construction and not by delay cells
+# on every crossing.
+set port [$block findBTerm clk_rx]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+lassign [top_plan::die $block] die_width die_height
+set chain_x [expr { $die_width - 20.0 }]
+set chain_y [top_plan::um [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]]
+set chain_cell sg13g2_buf_1
+set chain 0
+set stage_delay 0.0
+set gap [expr { [mean_clock_arrival clk_core $slow] - [mean_clock_arrival clk_rx $slow] }]
+while { $chain < 60 && $gap > $stage_delay / 2.0 } {
+  insert_buffer -buffer_cell $chain_cell -net [$port getNet] -location [list $chain_x $chain_y] \
+    -buffer_name clk_rx_delay -net_name clk_rx_delay
+  incr chain
+  estimate_parasitics -placement
+  set next [expr { [mean_clock_arrival clk_core $slow] - [mean_clock_arrival clk_rx $slow] }]
+  set stage_delay [expr { $gap - $next }]
+  set gap $next
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 143 "clk_rx: $chain buffers ahead of the tree."
+top_plan::report_balance $partitions
+
+# REPAIR
+# Setup and hold in every mode, the functional mode last
+read_timing_modes
+estimate_parasitics -placement
+report_mode_slack
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_mode_slack

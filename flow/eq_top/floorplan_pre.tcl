@@ -1,7 +1,8 @@
 # Outline of the top. The width is four partitions and three channels. The
 # strip above them is sized so that the top's own cells, counted as scan
 # flops, and the two calibration banks fill 54% of the strip less the
-# keep-out. It is never lower than the keep-out plus its clearance.
+# keep-out. It is never lower than the keep-out plus its clearance. The DAC
+# strip under the partitions comes on top.
 source $::env(TOP_PLAN)
 
 set block [ord::get_db_block]
@@ -35,14 +36,15 @@ set keepout_area [expr { $top_plan::keepout * $top_plan::keepout }]
 set strip_needed [expr { (($cell_area + $bank_area) / $top_plan::utilization + $keepout_area) / $width }]
 set strip_least [expr { $top_plan::keepout + $top_plan::keepout_clearance }]
 set strip [expr { max($strip_needed, $strip_least) }]
-set height [expr { ceil(($partition_height + $strip) / $row_height - 1e-6) * $row_height }]
-set strip [expr { $height - $partition_height }]
+set partition_top [top_plan::partition_top]
+set height [expr { ceil(($partition_top + $strip) / $row_height - 1e-6) * $row_height }]
+set strip [expr { $height - $partition_top }]
 set logic_region [expr { $width * $strip - $keepout_area }]
 
 utl::info FLW 102 [format "Top outline: cells %.0f um2 after the scan swap, banks %.0f um2, partition %.2f x %.2f um." \
   $cell_area $bank_area $partition_width $partition_height]
-utl::info FLW 103 [format "Top outline: strip %.2f um (%.2f for 54%%, at least %.2f), die %.2f x %.2f um, logic region %.0f um2 at %.1f%%." \
-  $strip $strip_needed $strip_least $width $height $logic_region [expr { 100.0 * ($cell_area + $bank_area) / $logic_region }]]
+utl::info FLW 103 [format "Top outline: strip %.2f um (%.2f for 54%%, at least %.2f), DAC strip %.2f um, die %.2f x %.2f um, logic region %.0f um2 at %.1f%%." \
+  $strip $strip_needed $strip_least $top_plan::dac_strip $width $height $logic_region [expr { 100.0 * ($cell_area + $bank_area) / $logic_region }]]
 
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $width $height]
 set ::env(CORE_AREA) $::env(DIE_AREA)

@@ -1,5 +1,5 @@
-# Partitions in a row on the south edge, calibration banks on the north edge
-# beside the keep-out, and the keep-out itself.
+# Partitions in a row above the DAC strip, calibration banks on the north
+# edge beside the keep-out, and the keep-out itself.
 source $::env(TOP_PLAN)
 
 set block [ord::get_db_block]
@@ -40,7 +40,8 @@ foreach layer { Metal1 Metal2 Metal3 Metal4 } {
 # partitions and leave them to the grid feeders and repair buffers.
 lassign [top_plan::master_size $top_plan::partition_master] partition_width partition_height
 foreach origin [lrange [top_plan::partition_origins] 0 2] {
-  set left [expr { [lindex $origin 0] + $partition_width }]
-  set box [lmap value [list $left 0.0 [expr { $left + $top_plan::channel }] $partition_height] { ord::microns_to_dbu $value }]
+  lassign $origin x y
+  set left [expr { $x + $partition_width }]
+  set box [lmap value [list $left $y [expr { $left + $top_plan::channel }] [expr { $y + $partition_height }]] { ord::microns_to_dbu $value }]
   [odb::dbBlockage_create $block {*}$box] setSoft
 }

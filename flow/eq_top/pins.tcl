@@ -3,7 +3,7 @@ source $::env(TOP_PLAN)
 
 set block [ord::get_db_block]
 lassign [top_plan::die $block] die_width die_height
-lassign [top_plan::master_size $top_plan::partition_master] partition_width partition_height
+set partition_top [top_plan::partition_top]
 
 foreach group { stream dac0 dac1 dac2 dac3 receive clock tap scan } {
   set members($group) {}
@@ -28,13 +28,12 @@ foreach bterm [$block getBTerms] {
 # The streams enter the strip above feedline 0.
 set margin 5.0
 set_io_pin_constraint -pin_names [lsort -dictionary $members(stream)] \
-  -region [format "left:%.2f-%.2f" [expr { $partition_height + $margin }] [expr { $die_height - $margin }]]
+  -region [format "left:%.2f-%.2f" [expr { $partition_top + $margin }] [expr { $die_height - $margin }]]
 
 # SOUTH EDGE
-# Each DAC port sits right under the partition pin that drives it, since the
-# partitions cover the south edge. They are fixed in the floorplan, because
-# once the partitions are placed their blockages leave the pin placer no
-# track there.
+# Each DAC port sits right under the partition pin that drives it, across
+# the DAC strip, which holds the port buffers. The ports are fixed here,
+# before the partitions are placed, so that each wire runs straight down.
 set partition_master [[ord::get_db] findMaster $top_plan::partition_master]
 foreach index { 0 1 2 3 } origin [top_plan::partition_origins] {
   foreach name $members(dac$index) {
@@ -60,7 +59,7 @@ foreach index { 0 1 2 3 } origin [top_plan::partition_origins] {
 # EAST EDGE
 # The receive pins fit in the clearance between the east partition and the keep-out.
 set_io_pin_constraint -pin_names [lsort -dictionary $members(receive)] \
-  -region [format "right:%.2f-%.2f" [expr { $partition_height + 1.0 }] \
+  -region [format "right:%.2f-%.2f" [expr { $partition_top + 1.0 }] \
     [expr { $die_height - $top_plan::keepout - 1.0 }]]
 
 # NORTH EDGE

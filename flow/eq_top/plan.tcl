@@ -7,6 +7,7 @@ namespace eval top_plan {
   variable bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
   variable scan_flop_master sg13g2_sdfrbpq_1
   variable channel 20.16         ;# between partitions, 20 um on the 0.48 um site grid
+  variable dac_strip 18.90       ;# under the partitions, five rows
   variable keepout 250.0         ;# north-east corner, square
   variable keepout_clearance 30.0
   variable utilization 0.54
@@ -36,15 +37,23 @@ proc top_plan::master_size { master_name } {
   return [list [um [$master getWidth]] [um [$master getHeight]]]
 }
 
-# Lower-left corners of the partitions, west to east, flush with the south edge
+# Lower-left corners of the partitions, west to east, above the strip that
+# holds the DAC port buffers
 proc top_plan::partition_origins {} {
   variable channel
+  variable dac_strip
   lassign [master_size $top_plan::partition_master] width height
   set origins {}
   for { set index 0 } { $index < 4 } { incr index } {
-    lappend origins [list [expr { $index * ($width + $channel) }] 0.0]
+    lappend origins [list [expr { $index * ($width + $channel) }] $dac_strip]
   }
   return $origins
+}
+
+# Top edge of the partitions
+proc top_plan::partition_top {} {
+  lassign [master_size $top_plan::partition_master] width height
+  return [expr { $top_plan::dac_strip + $height }]
 }
 
 # Lower-left corners of the two calibration banks, flush with the north edge

@@ -1,6 +1,6 @@
 # GLOBAL ROUTE
-# Before global routing the DAC ports are joined to the partition pins and
-# diodes are put beside the partition pins (route_prepare.tcl).
+# Before global routing diodes are put beside the partition pins
+# (route_prepare.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/route_prepare.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

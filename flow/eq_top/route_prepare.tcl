@@ -2,40 +2,13 @@ source $::env(TOP_PLAN)
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-
-# DAC PORTS
-# Each DAC port takes the shape of the partition pin that drives it, and its
-# net becomes special, since the partition's blockage leaves the router no
-# way to the die edge there. The two shapes join by overlap.
-set joined 0
-foreach bterm [$block getBTerms] {
-  if { ![string match dac* [$bterm getName]] } {
-    continue
-  }
-  set net [$bterm getNet]
-  set iterms [$net getITerms]
-  if { [llength $iterms] != 1 || [[[lindex $iterms 0] getInst] getMaster] ne [[ord::get_db] findMaster $top_plan::partition_master] } {
-    utl::error FLW 112 "[$bterm getName] must connect straight to a partition pin."
-  }
-  set box [[lindex $iterms 0] getBBox]
-  foreach pin [$bterm getBPins] {
-    odb::dbBPin_destroy $pin
-  }
-  set pin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $pin [$tech findLayer Metal2] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  $pin setPlacementStatus FIRM
-  $net setSpecial
-  incr joined
-}
-utl::info FLW 113 "DAC ports: $joined joined to their partition pins."
 
 # PARTITION ANTENNAS
 # The partition abstract carries no antenna areas, so the top's own check
 # cannot see the gates behind a partition input or the long wires into a
 # gate that a partition drives. Each gets a diode beside it.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-lassign [top_plan::master_size $top_plan::partition_master] partition_width partition_height
+set partition_top [top_plan::partition_top]
 set ::diode_count 0
 
 proc top_plan::add_diode { block master net x y } {
@@ -56,7 +29,7 @@ foreach partition [top_plan::instances_of $block $top_plan::partition_master] {
     if { [$iterm isInputSignal] } {
       set box [$iterm getBBox]
       set x [top_plan::um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
-      top_plan::add_diode $block $diode_master $net $x [expr { $partition_height + 1.0 }]
+      top_plan::add_diode $block $diode_master $net $x [expr { $partition_top + 1.0 }]
     } elseif { [$iterm isOutputSignal] } {
       foreach sink [$net getITerms] {
         if { [$sink getInst] ne $partition && [$sink isInputSignal] } {

@@ -321,8 +321,8 @@ We derive the partition outline from its routed cells:
 Top
 ~~~
 
-The four partitions sit in a row flush with the south edge, west to east in
-feedline order, 20 um apart. The strip above them holds, from west to east,
+The four partitions sit in a row above a thin DAC strip along the south
+edge, west to east in feedline order, 20 um apart. The strip above them holds, from west to east,
 the stream interface, configuration queue, decoder and response FIFO at the
 west edge, the clock, reset, TAP, MBIST controller and scan pins on the north
 edge west of the calibration SRAMs, the calibration engine with its two
@@ -344,8 +344,9 @@ routed cells:
 - strip for 54%: (337,397 + 186,361) / 0.54 + 250 x 250 = 1,032,422 um2,
   so 262.75 um over the full width
 - least strip: 250 + 30 = 280 um, which binds
-- height: 1,209.60 + 280 rounded up to 395 rows of 3.78 um, 1,493.10 um, so
-  the strip is 283.50 um
+- DAC strip: 18.90 um, derived below
+- height: 18.90 + 1,209.60 + 280 rounded up to 400 rows of 3.78 um,
+  1,512.00 um, so the strip above the partitions is 283.50 um
 
 .. list-table::
    :header-rows: 1
@@ -353,9 +354,11 @@ routed cells:
    * - Figure
      - Value
    * - die and core
-     - 3,929.28 x 1,493.10 um (2.63:1), 5,866,808 um2
+     - 3,929.28 x 1,512.00 um (2.60:1), 5,941,071 um2
    * - strip height
      - 283.50 um
+   * - DAC strip under the partitions
+     - 18.90 um (five rows)
    * - logic region (strip less keep-out)
      - 1,051,451 um2
    * - utilization of the logic region
@@ -367,11 +370,35 @@ The utilization stays under 54% because the least strip binds. The top's
 own cells and the two SRAMs fill 523,758 um2, which would need a strip of
 263 um, and the keep-out with its clearance asks for 280 um. The
 floorplan's first hook applies the same rule to the netlist's cells, and
-with the least strip binding it gives the same outline. The DAC ports lie
-on the die edge exactly over the partitions' own ``dac_data`` pins, since
-the partitions cover the south edge, and join them by overlap. The rows of
-the channels are kept for the grid feeders and for repair buffers, and soft
+with the least strip binding it gives the same outline. The rows of the
+channels are kept for the grid feeders and for repair buffers, and soft
 blockages keep the placer's logic out of them.
+
+DAC strip
+~~~~~~~~~
+
+Every port of the top has a buffer next to it. The 128 DAC ports sit on the
+south edge, each right under the partition's ``dac_data`` pin that drives
+it, so the partitions stand on a strip that holds one buffer per port. We
+move them up by the least height that fits:
+
+- cells: each partition drives 32 ports from Metal2 pins within the middle
+  120 um of its south edge. A port buffer (1.92 um), the antenna diode at
+  its input (1.44 um) and a hold delay cell (4.32 um) take 7.68 um of row
+  for each port, 246 um for a partition, so three rows (11.34 um) leave the
+  placer ample room under each partition's 967 um.
+- wires: a DAC net runs down Metal2 from the partition pin to its buffer and
+  on to the port. The 6 um macro halo between the rows and the partitions
+  holds no cells and gives 14 Metal3 tracks for the jogs.
+- supply: the lowest TopMetal2 strap (VDD, 5 to 15 um) crosses the strip.
+  The TopMetal1 feeders over the partitions are cut back 2 um short of them
+  on both sides, so the stubs left in the strip must cover that strap and
+  the via stacks to the rails, which needs at least 17 um.
+- height: 11.34 + 6 = 17.34 um, rounded up to five rows, 18.90 um.
+
+The strip adds 74,264 um2 to the die (1.3%). Global routing showed no edge
+over capacity there. VSS reaches the strip's rails only through the channel
+and edge feeders, and VDD also through the stubs under the partitions.
 
 Power and clock
 ---------------

@@ -99,12 +99,29 @@ module eq_tb;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
+  // rx_shift_ns moves the next clk_rx edge once, and then returns to 0.
+  real rx_shift_ns = 0.0;
+  realtime core_edge_time = 0;
+  realtime rx_edge_time = 0;
+
   initial begin
     clk_rx = 1'b0;
     #(0.001);
     #(rx_phase_ns);
-    forever #(rx_period_ns / 2.0) clk_rx = ~clk_rx;
+    forever begin
+      real half;
+      half = rx_period_ns / 2.0 + rx_shift_ns;
+      rx_shift_ns = 0.0;
+      #(half);
+      clk_rx = ~clk_rx;
+    end
   end
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
+
+  always @(posedge clk_rx)
+    rx_edge_time = $realtime;
 
   initial begin
     tck = 1'b0;
@@ -350,8 +367,10 @@ module eq_tb;
   bit     presenting = 1'b0;
   bit     current_filler = 1'b0;
   bit     current_queued = 1'b0;
+  bit     current_refused = 1'b0;
   bit     filler_on = 1'b0;
   bit     withdraw_filler = 1'b0;
+  bit     withdraw_item = 1'b0;
   int     filler_next = 0;
   bit     item_in_round = 1'b0;
   longint round_first = 0;
@@ -360,6 +379,7 @@ module eq_tb;
   longint items_pushed = 0;
 
   logic [84:0] schedule [MAX_WORDS];   // {valid, user, data}
+  bit     schedule_refused [MAX_WORDS];  // the entry must be refused
   int     schedule_length = 0;
   bit     schedule_armed = 1'b0;
   bit     schedule_running = 1'b0;
@@ -511,6 +531,19 @@ module eq_tb;
     end
   endfunction
 
+  // An underrun frame is due 8 cycles after a beat frame or 4 after an
+  // underrun frame. It waits while the stream shows a beat for another
+  // feedline, accepted or not, for at most 4 cycles.
+  function automatic bit underrun_starts(int f, longint e);
+    longint waited;
+    longint limit;
+    bit other;
+    waited = e - last_start[f];
+    limit = last_was_beat[f] ? 8 : 4;
+    other = pre_valid && !pre_user[0] && int'(pre_user[2:1]) != f;
+    return waited >= limit && (waited >= limit + 4 || !other);
+  endfunction
+
   // Frame starts at edge e: the accepted beat, else the underrun frames due.
   function automatic void observe_frames(longint e);
     int accepted_line;
@@ -556,7 +589,7 @@ module eq_tb;
         if (beat_log[f].size() > 256)
           void'(beat_log[f].pop_front());
         model_frame(f, e, 1'b1, pre_data, pre_user[3]);
-      end else if (predict_on[f] && e - last_start[f] == (last_was_beat[f] ? 8 : 4)) begin
+      end else if (predict_on[f] && underrun_starts(f, e)) begin
         last_start[f] = e;
         last_was_beat[f] = 1'b0;
         underruns_predicted[f]++;
@@ -650,6 +683,8 @@ module eq_tb;
           items_done++;
       end else if (up_accepted) begin
         presenting = 1'b0;
+        if (current_refused)
+          fail($sformatf("schedule entry %0d accepted, where it must be refused", e - t0));
         if (current_filler) begin
           if (filler_next == 0) begin
             round_first = e;
@@ -675,6 +710,8 @@ module eq_tb;
         end else if (current_queued) begin
           items_done++;
         end
+      end else if (current_refused) begin
+        presenting = 1'b0;
       end else if (current.strict) begin
         if (current_queued)
           fail($sformatf("stream item with user %h stalled", current.user));
@@ -692,6 +729,12 @@ module eq_tb;
       presenting = 1'b0;
       withdraw_filler = 1'b0;
     end
+    if (withdraw_item && presenting && core_in_reset) begin
+      presenting = 1'b0;
+      withdraw_item = 1'b0;
+      if (current_queued)
+        items_done++;
+    end
 
     // next item
     if (!presenting) begin
@@ -700,7 +743,8 @@ module eq_tb;
           logic [84:0] entry;
           entry = schedule[schedule_index];
           current.valid = entry[84];
-          current.strict = 1'b1;
+          current_refused = schedule_refused[schedule_index];
+          current.strict = !current_refused;
           current.user = entry[83:80];
           current.data = entry[79:0];
           current_filler = 1'b0;
@@ -714,12 +758,14 @@ module eq_tb;
         current = stream_queue.pop_front();
         current_filler = 1'b0;
         current_queued = 1'b1;
+        current_refused = 1'b0;
         presenting = 1'b1;
         item_in_round = filler_on;
       end else if (filler_on) begin
         current = filler_item(filler_next);
         current_filler = 1'b1;
         current_queued = 1'b0;
+        current_refused = 1'b0;
         presenting = 1'b1;
       end
     end
@@ -818,25 +864,53 @@ module eq_tb;
   // RECEIVE SIDE
   // The ADC is fed with a constant, or with the DAC words of one feedline
   // truncated to 12 bits, as a loop-back cable would.
-  int  adc_mode = 0;       // 0 zero, 1 constant, 2 loop-back
+  int  adc_mode = 0;       // 0 zero, 1 constant, 2 loop-back, 3 loop-back through a cable
   int  adc_constant = 0;
   int  adc_line = 0;
   logic [31:0] loop_word;
+
+  // The cable gives the ADC the DAC word of CABLE_CYCLES core cycles earlier,
+  // taken from the middle of that word's cycle, so that a clk_rx edge close to
+  // a clk_core edge still samples a settled word.
+  localparam int CABLE_CYCLES = 3;
+
+  function automatic logic [31:0] cable_word(int f);
+    longint source;
+    source = longint'($floor($realtime / period_ns + 0.5)) - CABLE_CYCLES;
+    return dac_log[f][source % LOG_LENGTH];
+  endfunction
 
   initial begin
     adc_data = '0;
     adc_valid = 1'b0;
     forever begin
       @(negedge clk_rx);
-      loop_word = dac_now[adc_line];
+      loop_word = (adc_mode == 3) ? cable_word(adc_line) : dac_now[adc_line];
       adc_valid = 1'b1;
       case (adc_mode)
         1: adc_data = {12'(adc_constant), 12'(adc_constant)};
-        2: adc_data = {loop_word[31:20], loop_word[15:4]};
+        2, 3: adc_data = {loop_word[31:20], loop_word[15:4]};
         default: adc_data = '0;
       endcase
     end
   end
+
+  // Place the next clk_rx rising edge offset_ns after a clk_core rising edge.
+  task automatic rx_align(real offset_ns);
+    real now;
+    real shift;
+    @(posedge clk_rx);
+    #(0.001);
+    now = rx_edge_time - core_edge_time;
+    while (now < 0.0)
+      now += period_ns;
+    shift = offset_ns - now;
+    while (shift > period_ns / 2.0)
+      shift -= period_ns;
+    while (shift <= -period_ns / 2.0)
+      shift += period_ns;
+    rx_shift_ns = shift;
+  endtask
 
   // STREAM AND CONFIGURATION TASKS
   task automatic cycles(int count);
@@ -966,8 +1040,10 @@ module eq_tb;
   endtask
 
   // RESETS
-  task automatic core_reset_begin();
-    @(tick);
+  // The pin falls after the next edge, or after the current one when at_once is set.
+  task automatic core_reset_begin(bit at_once = 1'b0);
+    if (!at_once)
+      @(tick);
     rst_core_n = 1'b0;
     core_fall = edge_index;
     core_in_reset = 1'b1;
@@ -1214,8 +1290,10 @@ module eq_tb;
       return;
     end
     schedule_length = int'(beats_file[0]);
-    for (int k = 0; k < schedule_length; k++)
+    for (int k = 0; k < schedule_length; k++) begin
       schedule[k] = beats_file[k + 1];
+      schedule_refused[k] = 1'b0;
+    end
     dac_length = int'(dac_file[0]);
     for (int k = 0; k < dac_length; k++)
       dac_expected[k] = dac_file[k + 1];
@@ -1369,7 +1447,322 @@ module eq_tb;
     start_rounds();
     play_vectors(name);
     latency_probe(0, 1'b0);
+    if (name == "underrun") begin
+      underrun_timing_test();
+      underrun_profile_test();
+    end else if (name == "delay") begin
+      burst_end_test();
+    end
     print_latency();
+  endtask
+
+  // DIRECTED SCHEDULES
+  // schedule[] is filled by the test, with entry k accepted at edge t0 + k.
+  task automatic play_schedule();
+    start_rounds();
+    settle_rounds(8);
+    vector_armed = 1'b0;
+    schedule_armed = 1'b1;
+    wait (schedule_running);
+    wait (!schedule_running);
+  endtask
+
+  function automatic void clear_schedule(int length);
+    for (int k = 0; k < length; k++) begin
+      schedule[k] = '0;
+      schedule_refused[k] = 1'b0;
+    end
+  endfunction
+
+  function automatic logic [84:0] schedule_beat(int f, logic [79:0] data, bit sync = 1'b0);
+    return {1'b1, sync, 2'(f), 1'b0, data};
+  endfunction
+
+  // Gained I of a tone with Q = 0, and the DAC word of DC envelopes at phase 0.
+  function automatic int gained(int i, logic [31:0] word);
+    int out_i;
+    int out_q;
+    complex_gain(i, 0, word, out_i, out_q);
+    return out_i;
+  endfunction
+
+  function automatic logic [31:0] dc_word(int envelope0, int envelope1 = 0);
+    int lane;
+    lane = sat16(((longint'(envelope0) * cosine(0)) >>> 11) + ((longint'(envelope1) * cosine(0)) >>> 11));
+    return {16'(lane), 16'(lane)};
+  endfunction
+
+  task automatic expect_dac(int f, longint e, logic [31:0] expected, string what);
+    logic [31:0] word;
+    word = dac_log[f][e % LOG_LENGTH];
+    if (word != expected)
+      fail($sformatf("%s: feedline %0d DAC %08h at edge %0d, expected %08h", what, f, word, e, expected));
+  endtask
+
+  // UNDERRUN TIMING
+  // Feedline 0 takes a beat at every edge that the frame rules allow after a
+  // beat frame (4 to 12 cycles) and after an underrun frame (4 to 8 cycles).
+  // While its underrun frame is due and waits, feedlines 1 to 3 show beats,
+  // accepted where they can start a frame and refused where not. The underrun
+  // frames before the second group start at the due edge or at the last edge
+  // of the wait. Each beat of feedline 0 carries its own DC level, which must
+  // first reach the DAC exactly LATENCY edges after the beat was accepted.
+  localparam int AFTER_BEAT_GAPS [9] = '{4, 5, 6, 7, 8, 9, 10, 11, 12};
+  localparam int AFTER_UNDERRUN_GAPS [5] = '{4, 5, 6, 7, 8};
+
+  longint plan_last [LINES];
+  bit     plan_after_beat [LINES];
+  int     plan_edge;
+  int     plan_holder;
+
+  // One schedule entry, with a beat for feedline shown (-1 for none) that is
+  // accepted where the feedline can start a frame.
+  function automatic void plan_step(int shown, logic [79:0] data, bit sync);
+    bit accepted;
+    accepted = shown >= 0 && plan_edge - plan_last[shown] >= 4;
+    schedule[plan_edge] = (shown >= 0) ? schedule_beat(shown, data, sync) : '0;
+    schedule_refused[plan_edge] = shown >= 0 && !accepted;
+    for (int f = 0; f < LINES; f++) begin
+      longint waited;
+      longint limit;
+      waited = plan_edge - plan_last[f];
+      limit = plan_after_beat[f] ? 8 : 4;
+      if (accepted && f == shown) begin
+        plan_last[f] = plan_edge;
+        plan_after_beat[f] = 1'b1;
+      end else if (waited >= limit && (waited >= limit + 4 || shown < 0 || shown == f)) begin
+        plan_last[f] = plan_edge;
+        plan_after_beat[f] = 1'b0;
+      end
+    end
+    plan_edge++;
+  endfunction
+
+  // The next of feedlines 1 to 3 that can start a frame, else the next one.
+  function automatic int plan_holder_pick();
+    for (int k = 1; k <= 3; k++) begin
+      int g;
+      g = 1 + (plan_holder - 1 + k) % 3;
+      if (plan_edge - plan_last[g] >= 4) begin
+        plan_holder = g;
+        return g;
+      end
+    end
+    plan_holder = 1 + plan_holder % 3;
+    return plan_holder;
+  endfunction
+
+  // Feedline 0's next beat gap cycles after its last frame start.
+  function automatic int plan_beat_after(int gap, logic [79:0] data);
+    longint start;
+    longint limit;
+    int placed;
+    start = plan_last[0];
+    limit = plan_after_beat[0] ? 8 : 4;
+    while (plan_edge < start + gap)
+      plan_step(plan_edge >= start + limit ? plan_holder_pick() : -1, '0, 1'b0);
+    placed = plan_edge;
+    plan_step(0, data, 1'b0);
+    return placed;
+  endfunction
+
+  // Feedline 0 runs into count underrun frames, at the due edge or held to the end of the wait.
+  function automatic void plan_underruns(int count, bit held);
+    for (int n = 0; n < count; n++) begin
+      longint start;
+      longint limit;
+      start = plan_last[0];
+      limit = plan_after_beat[0] ? 8 : 4;
+      while (plan_last[0] == start)
+        plan_step((held && plan_edge >= start + limit) ? plan_holder_pick() : -1, '0, 1'b0);
+    end
+  endfunction
+
+  task automatic underrun_timing_test();
+    localparam int BEATS = 1 + 9 + 2 * 5;
+    int placed [BEATS];
+    int level [BEATS];
+    int n;
+    int measured_min;
+    int measured_max;
+
+    filler_on = 1'b0;
+    drain();
+    for (int f = 0; f < LINES; f++) begin
+      write(f, 0, UNITY);
+      write(f, 1, UNITY);
+      line_setup(f, 32'h0, 32'h0);
+    end
+    drain();
+
+    // the round before the schedule starts feedline f at edge f - 4
+    for (int f = 0; f < LINES; f++) begin
+      plan_last[f] = f - 4;
+      plan_after_beat[f] = 1'b1;
+    end
+    plan_edge = 0;
+    plan_holder = 1;
+    for (int k = 0; k < BEATS; k++)
+      level[k] = 1000 + 173 * k;
+    placed[0] = 0;
+    plan_step(0, beat_data(level[0], 0, 0, 0, 0, 0, 1'b1, 1'b0), 1'b1);
+    n = 1;
+    foreach (AFTER_BEAT_GAPS[k]) begin
+      placed[n] = plan_beat_after(AFTER_BEAT_GAPS[k], beat_data(level[n], 0, 0, 0, 0, 0, 1'b1, 1'b0));
+      n++;
+    end
+    foreach (AFTER_UNDERRUN_GAPS[k]) begin
+      for (int held = 0; held < 2; held++) begin
+        plan_underruns(1 + (2 * k + held) % 3, held);
+        placed[n] = plan_beat_after(AFTER_UNDERRUN_GAPS[k], beat_data(level[n], 0, 0, 0, 0, 0, 1'b1, 1'b0));
+        n++;
+      end
+    end
+    schedule_length = plan_edge;
+    play_schedule();
+    cycles(2 * LATENCY + 8);
+
+    // latency of every beat
+    measured_min = 1 << 30;
+    measured_max = -1;
+    for (int k = 0; k < BEATS; k++) begin
+      longint accepted;
+      logic [31:0] word;
+      int measured;
+      accepted = t0 + placed[k];
+      word = dc_word(gained(level[k], UNITY));
+      measured = -1;
+      for (int x = 1; x <= 2 * LATENCY && measured < 0; x++)
+        if (dac_log[0][(accepted + x) % LOG_LENGTH] == word)
+          measured = x;
+      if (measured < 0) begin
+        fail($sformatf("underrun timing: beat %0d (edge %0d) never reached the DAC", k, accepted));
+        continue;
+      end
+      if (measured != LATENCY)
+        fail($sformatf("underrun timing: beat %0d (edge %0d) reached the DAC after %0d edges", k, accepted,
+                       measured));
+      latency_count++;
+      if (measured > latency_max)
+        latency_max = measured;
+      if (measured < latency_min)
+        latency_min = measured;
+      if (measured > measured_max)
+        measured_max = measured;
+      if (measured < measured_min)
+        measured_min = measured;
+    end
+    $display("underrun timing: %0d beats in %0d cycles, latency %0d to %0d", BEATS, schedule_length, measured_min,
+             measured_max);
+    start_rounds();
+    cycles(20);
+  endtask
+
+  // UNDERRUN PROFILES
+  // Profile 5 has D = 20 and profile 0 has D = 0 on feedlines 0 and 1.
+  // Feedline 0 plays on profile 5 and feedline 1 on profile 0 until the
+  // stream stops. Underrun frames keep those profiles, so feedline 0 plays
+  // out its last 20 beats and feedline 1 replays nothing.
+  task automatic underrun_profile_test();
+    localparam int BEATS = 40;
+    localparam int DRAIN_FRAMES = 24;
+    logic [31:0] delayed;
+    int level [2][BEATS];
+    delayed = coefficient_word(2048, 0, 20, 0);
+    filler_on = 1'b0;
+    drain();
+    for (int f = 0; f < 2; f++) begin
+      write(f, 0, UNITY);
+      write(f, 1, UNITY);
+      write(f, 10, delayed);
+      write(f, 11, delayed);
+      line_setup(f, 32'h0, 32'h0);
+    end
+    drain();
+
+    clear_schedule(4 * BEATS);
+    for (int n = 0; n < BEATS; n++) begin
+      level[0][n] = 2000 + 150 * n;
+      level[1][n] = -2000 - 150 * n;
+      schedule[4 * n] = schedule_beat(0, beat_data(level[0][n], 0, 0, 0, 5, 5, 1'b1, 1'b0), n == 0);
+      schedule[4 * n + 1] = schedule_beat(1, beat_data(level[1][n], 0, 0, 0, 0, 0, 1'b1, 1'b0), n == 0);
+      schedule[4 * n + 2] = schedule_beat(2, '0);
+      schedule[4 * n + 3] = schedule_beat(3, '0);
+    end
+    schedule_length = 4 * BEATS;
+    play_schedule();
+    cycles(8 + 4 * DRAIN_FRAMES + LATENCY);
+
+    // underrun frame m after the last beat starts 4 + 4m edges after it
+    for (int m = 1; m <= DRAIN_FRAMES; m++) begin
+      longint start;
+      for (int f = 0; f < 2; f++) begin
+        logic [31:0] expected;
+        start = t0 + 4 * (BEATS - 1) + f + 4 + 4 * m;
+        expected = (f == 0 && m <= 20) ? dc_word(gained(level[0][BEATS - 21 + m], delayed)) : 32'd0;
+        expect_dac(f, start + LATENCY, expected, $sformatf("underrun frame %0d after the stream stopped", m));
+      end
+    end
+    start_rounds();
+    cycles(20);
+  endtask
+
+  // BURST END
+  // Profile 6 interpolates half way (f = 8), with D = 0 on feedline 0 and
+  // D = 3 on feedline 1. A burst of 8 enabled beats ends once in disabled
+  // beats and once in a stopped stream. The frame whose own sample is the
+  // first disabled one must play half of the last enabled sample, and the
+  // frame after it nothing.
+  task automatic burst_end_test();
+    localparam int BURST = 8;
+    logic [31:0] words [2];
+    int level [3 * BURST];
+    filler_on = 1'b0;
+    drain();
+    words[0] = coefficient_word(2048, 0, 0, 8);
+    words[1] = coefficient_word(2048, 0, 3, 8);
+    for (int f = 0; f < 2; f++) begin
+      write(f, 12, words[f]);
+      write(f, 13, words[f]);
+      line_setup(f, 32'h0, 32'h0);
+    end
+    drain();
+
+    // enabled, disabled and enabled again, then the stream stops
+    clear_schedule(12 * BURST);
+    for (int n = 0; n < 3 * BURST; n++) begin
+      bit on;
+      on = (n / BURST) != 1;
+      level[n] = 3000 + 500 * n;
+      for (int f = 0; f < 2; f++)
+        schedule[4 * n + f] = schedule_beat(f, beat_data(level[n], 0, 0, 0, 6, 6, on, 1'b0), n == 0);
+      schedule[4 * n + 2] = schedule_beat(2, '0);
+      schedule[4 * n + 3] = schedule_beat(3, '0);
+    end
+    schedule_length = 12 * BURST;
+    play_schedule();
+    cycles(8 + 4 * 8 + LATENCY);
+
+    for (int f = 0; f < 2; f++) begin
+      int depth;
+      longint start;
+      logic [31:0] half;
+      depth = int'(words[f][9:4]);
+
+      // ended by disabled beats
+      half = dc_word((8 * gained(level[BURST - 1], words[f])) >>> 4);
+      start = t0 + 4 * (BURST + depth) + f;
+      expect_dac(f, start + LATENCY, half, "first frame after a burst ended by disabled beats");
+      expect_dac(f, start + 4 + LATENCY, 32'd0, "second frame after a burst ended by disabled beats");
+
+      // ended by the stream stopping: underrun frame m starts 4 + 4m edges after the last beat
+      half = dc_word((8 * gained(level[3 * BURST - 1], words[f])) >>> 4);
+      start = t0 + 4 * (3 * BURST - 1) + f + 4 + 4 * (depth + 1);
+      expect_dac(f, start + LATENCY, half, "first frame after a burst ended by a stopped stream");
+      expect_dac(f, start + 4 + LATENCY, 32'd0, "second frame after a burst ended by a stopped stream");
+    end
+    start_rounds();
+    cycles(20);
   endtask
 
   // COMMON TRAFFIC
@@ -1435,6 +1828,17 @@ module eq_tb;
     return sat16((longint'(out_i) * cosine(0)) >>> 11);
   endfunction
 
+  // {address, read mask, value} of the calibration settings
+  localparam logic [79:0] SETTINGS [7] = '{
+    {16'h12, 32'hFFFF_FFFF, 32'hDEAD_BEEF},
+    {16'h13, 32'hFFFF_FFFF, 32'h0123_4567},
+    {16'h14, 32'h0000_00FF, 32'h0000_00A5},
+    {16'h15, 32'h0000_FFFF, 32'h0000_BEEF},
+    {16'h16, 32'h0000_7FFF, 32'h0000_7ABC},
+    {16'h17, 32'h0000_FFFF, 32'h0000_8001},
+    {16'h10, 32'h0000_0007, 32'h0000_0006}
+  };
+
   task automatic run_config();
     logic [31:0] expected [];
     logic [31:0] value;
@@ -1491,6 +1895,13 @@ module eq_tb;
     expect_read(TARGET_TOP, 32'h17, 32'h0000_8001, 32'hFFFF, "cal_amplitude");
     expect_read(TARGET_TOP, 32'h10, 32'h0000_0006, 32'h107, "cal_control");
     expect_read(TARGET_TOP, 32'h11, 32'h0, 32'h1, "cal_status idle");
+
+    // every setting bit once more, inverted
+    foreach (SETTINGS[k])
+      write(TARGET_TOP, SETTINGS[k][79:64], ~SETTINGS[k][31:0] & SETTINGS[k][63:32]);
+    foreach (SETTINGS[k])
+      expect_read(TARGET_TOP, SETTINGS[k][79:64], ~SETTINGS[k][31:0], SETTINGS[k][63:32],
+                  $sformatf("top register %02h inverted", SETTINGS[k][79:64]));
 
     // underrun counters count while the stream is idle, and a write clears them
     cycles(120);
@@ -1813,6 +2224,61 @@ module eq_tb;
       if ({sum_q, sum_i} != reference[0])
         fail($sformatf("point %0d differs from point 0 after the clock was locked again", p));
     end
+
+    jitter_sweep_test();
+  endtask
+
+  // CLK_RX AT THE CLK_CORE EDGE
+  // The clk_rx edge is moved to 2 ps after the clk_core edge and then hops
+  // across it every 37 cycles, by 2 to 6 ps, through a loop-back sweep of
+  // equal points. The ADC sees the DAC through a cable, so the samples do not
+  // depend on the hops. The FIFO alignment must hold through the sweep: every
+  // point gives the same sums and none is flagged.
+  bit rx_jitter_on = 1'b0;
+  int rx_hops = 0;
+
+  initial begin
+    forever begin
+      @(tick);
+      if (rx_jitter_on && edge_index % 37 == 0) begin
+        rx_align((rx_hops % 2 == 0 ? -0.002 : 0.002) * real'(1 + rx_hops % 3));
+        rx_hops++;
+      end
+    end
+  end
+
+  task automatic jitter_sweep_test();
+    localparam int POINTS = 10;
+    int bank;
+    logic [31:0] sum_i;
+    logic [31:0] sum_q;
+    logic [63:0] first;
+    logic [31:0] value;
+    int status;
+    adc_mode = 3;
+    adc_line = 1;
+    rx_align(0.002);
+    cycles(100);
+    rx_hops = 0;
+    rx_jitter_on = 1'b1;
+    cal_sweep(1, 0, 32'h0800_0000, 32'h0, POINTS, 64, 128, 12000, bank);
+    rx_jitter_on = 1'b0;
+    read(TARGET_TOP, 32'h18 + bank, value, status);
+    if (value[31])
+      fail($sformatf("sweep with clk_rx hopping across the clk_core edge flagged %0d points, the first %0d",
+                     value[8:0], value[23:16]));
+    for (int p = 0; p < POINTS; p++) begin
+      cal_point(bank, p, sum_i, sum_q);
+      if (p == 0)
+        first = {sum_q, sum_i};
+      else if ({sum_q, sum_i} != first)
+        fail($sformatf("clk_rx hopping across the clk_core edge: point %0d gives %016h, point 0 %016h", p,
+                       {sum_q, sum_i}, first));
+    end
+    if (first == 0)
+      fail("sweep with clk_rx at the clk_core edge gave zero sums");
+    $display("clk_rx hopped %0d times across the clk_core edge in the sweep", rx_hops);
+    adc_mode = 2;
   endtask
 
   // RESET RUN
@@ -1946,6 +2412,137 @@ module eq_tb;
     // core reset in the middle of coefficient writes
     note("core resets during coefficient writes");
     reset_during_writes();
+
+    note("core resets at every offset of one coefficient write");
+    reset_write_offsets();
+
+    note("stale delay-line words after a core reset");
+    stale_after_reset_test();
+  endtask
+
+  // RESET AGAINST ONE COEFFICIENT WRITE
+  // rst_core_n falls at every offset from two edges before the acceptance of a
+  // write to feedline 0 (the last edge at which it can be accepted) to twelve
+  // after it, and every word of the store is read back after each reset. No
+  // other word may change. The interface does not say whether a write that
+  // the reset catches is made, so both outcomes of the written word pass and
+  // are printed.
+  task automatic reset_write_offsets();
+    logic [31:0] expected [];
+    string outcome;
+    expected = new[256];
+    filler_on = 1'b0;
+    drain();
+    for (int a = 0; a < 256; a++) begin
+      expected[a] = pattern(2, a);
+      write(0, a, expected[a]);
+    end
+    drain();
+    outcome = "";
+    for (int offset = -2; offset <= 12; offset++) begin
+      int address;
+      logic [31:0] value;
+      response_t response;
+      int tags [64];
+      address = 2 * (40 + offset) + (offset & 1);
+      value = ~expected[address];
+
+      // accepted two edges after this one, reset after edge acceptance + offset
+      @(tick);
+      push_item(4'b0001, config_packet(1, 0, address, value, 0), 1'b1);
+      cycles(offset + 2);
+      core_reset_begin(1'b1);
+      cycles(16);
+      core_reset_end();
+      cycles(8);
+      coefficient_known[0][address] = 1'b0;
+
+      for (int block = 0; block < 256; block += 64) begin
+        for (int k = 0; k < 64; k++) begin
+          tags[k] = new_tag();
+          push_item(4'b0001, config_packet(2, 0, block + k, '0, tags[k]));
+        end
+        for (int k = 0; k < 64; k++) begin
+          int a;
+          a = block + k;
+          wait_response(tags[k], response);
+          if (a == address && response.data == value) begin
+            outcome = {outcome, " made"};
+            expected[a] = value;
+          end else if (a == address && response.data == expected[a]) begin
+            outcome = {outcome, " lost"};
+          end else if (response.data != expected[a]) begin
+            fail($sformatf("reset %0d edges after the write to %02h: coefficient %02h reads %08h, expected %08h",
+                           offset, address, a, response.data, expected[a]));
+            expected[a] = response.data;
+          end
+        end
+      end
+    end
+    $display("write caught by a core reset at offsets -2 to 12:%s", outcome);
+  endtask
+
+  // STALE DELAY-LINE WORDS AFTER RESET
+  // Feedline 0 plays enabled words on profile 7 (D = 1, f = 8) for more than
+  // 64 frames right up to a core reset, so every delay-line word is enabled
+  // and non-zero. The first frame after the reset is an enabled beat: it reads
+  // a word from before the reset and must play zero, and the next frame plays
+  // half of the first beat.
+  task automatic stale_after_reset_test();
+    logic [31:0] word;
+    longint starts [2];
+    int found;
+    word = coefficient_word(2048, 0, 1, 8);
+    filler_on = 1'b0;
+    drain();
+    write(0, 14, word);
+    write(0, 15, word);
+    drain();
+    for (int n = 0; n < 72; n++) begin
+      push_beat(0, beat_data(20000, 0, -15000, 0, 7, 7, 1'b1, 1'b1));
+      for (int f = 1; f < LINES; f++)
+        push_beat(f, '0);
+    end
+    cycles(4 * 68);
+    core_reset_begin();
+    stream_queue.delete();
+    items_done = items_pushed;
+    withdraw_item = 1'b1;
+    cycles(16);
+    withdraw_item = 1'b0;
+
+    // A core reset clears the FTWs and the IIR enables, so the frame model
+    // may start at the first beat.
+    ftw_written[0] = '{32'h0, 32'h0};
+    ftw_known[0] = '{1'b1, 1'b1};
+    iir_off[0] = 1'b1;
+    push_beat(0, beat_data(9000, 0, 11000, 0, 7, 7, 1'b1, 1'b1), 1'b1);
+    for (int f = 1; f < LINES; f++)
+      push_beat(f, '0);
+    push_beat(0, beat_data(5000, 0, 7000, 0, 7, 7, 1'b1, 1'b1));
+    for (int f = 1; f < LINES; f++)
+      push_beat(f, '0);
+    core_reset_end();
+    drain();
+    start_rounds();
+    cycles(2 * LATENCY);
+
+    found = 0;
+    foreach (beat_log[0][k])
+      if (beat_log[0][k] > core_rise && found < 2) begin
+        starts[found] = beat_log[0][k];
+        found++;
+      end
+    if (found < 2 || starts[0] > core_rise + 11) begin
+      fail("stale words after reset: the first beat did not start the first frame after the reset");
+    end else begin
+      for (longint e = starts[0]; e < starts[1]; e++)
+        expect_dac(0, e + LATENCY, 32'd0, "first frame after a core reset");
+      expect_dac(0, starts[1] + LATENCY,
+                 dc_word((8 * gained(9000, word)) >>> 4, (8 * gained(11000, word)) >>> 4),
+                 "second frame after a core reset");
+    end
+    traffic_setup();
   endtask
 
   // From Test-Logic-Reset, DR holds IDCODE without an instruction load.
@@ -2033,22 +2630,25 @@ module eq_tb;
     end
   endtask
 
+  // The collars are cleared at the start of a run and by a core reset, and
+  // only a failure sets them, so a passing SRAM reads 0 in all of its bits.
   task automatic mbist_check(logic [127:0] status, bit aborted, string what);
     if (!status[0])
       fail($sformatf("%s: MBIST not done", what));
     if (status[1] != aborted)
       fail($sformatf("%s: aborted = %0d, expected %0d", what, status[1], aborted));
-    if (!aborted)
-      for (int k = 0; k < SRAM_COUNT; k++)
-        if (status[2 + 10 * k])
-          fail($sformatf("%s: SRAM %0d failed at port %0d address %0d", what, k, status[3 + 10 * k],
-                         status[4 + 10 * k +: 8]));
+    for (int k = 0; k < SRAM_COUNT; k++)
+      if (status[2 + 10 * k +: 10] != 0)
+        fail($sformatf("%s: SRAM %0d reads failed %0d, port %0d, address %0d", what, k, status[2 + 10 * k],
+                       status[3 + 10 * k], status[4 + 10 * k +: 8]));
   endtask
 
   task automatic run_mbist();
     logic [127:0] captured;
     logic [127:0] status;
     longint from;
+    longint started;
+    longint window_end;
     int longest;
     power_on();
     start_rounds();
@@ -2080,9 +2680,11 @@ module eq_tb;
     mbist_begin();
     from = edge_index;
     mbist_start(10'h3FF);
+    started = edge_index;
     mbist_wait(status);
     mbist_check(status, 1'b0, "MBIST in mid-traffic");
     cycles(20);
+    window_end = refusal_last(from) - started;
     refusal_run(from, longest);
     if (longest < MARCH_CYCLES)
       fail($sformatf("stream refused for %0d cycles, a March C- run takes at least %0d", longest, MARCH_CYCLES));
@@ -2128,6 +2730,112 @@ module eq_tb;
     tap_idle();
     mbist_wait(status);
     mbist_check(status, 1'b0, "MBIST across a TAP reset");
+    mbist_window = 1'b0;
+    traffic_setup();
+    traffic_burst(10);
+    cycles(LATENCY + 10);
+
+    mbist_content_test();
+    mbist_reset_cases(window_end);
+  endtask
+
+  // Last edge of the longest refused run since from.
+  function automatic longint refusal_last(longint from);
+    int run_length;
+    int longest;
+    longint last;
+    run_length = 0;
+    longest = 0;
+    last = from;
+    for (longint e = from; e <= edge_index; e++) begin
+      run_length = refused_log[e % LOG_LENGTH] ? run_length + 1 : 0;
+      if (run_length > longest) begin
+        longest = run_length;
+        last = e;
+      end
+    end
+    return last;
+  endfunction
+
+  // March C- leaves every word of a tested SRAM at 0, and a masked SRAM keeps
+  // its content. Bank 1 and feedline 1's coefficient store are tested, bank 0
+  // and feedline 0's coefficient store are masked.
+  task automatic mbist_content_test();
+    localparam logic [9:0] MASK = 10'b10_1111_1110;
+    logic [63:0] kept [2];
+    logic [31:0] sum_i;
+    logic [31:0] sum_q;
+    logic [127:0] status;
+    int bank;
+
+    // sums in both banks, coefficients in both stores
+    for (int sweep = 0; sweep < 2; sweep++)
+      cal_sweep(0, 0, 32'h0800_0000, 32'h0100_0000, 2, 8, 32, 12000, bank);
+    for (int b = 0; b < 2; b++) begin
+      cal_point(b, 1, sum_i, sum_q);
+      kept[b] = {sum_q, sum_i};
+      if (kept[b] == 0)
+        fail($sformatf("bank %0d point 1 holds zero sums before MBIST", b));
+    end
+    for (int f = 0; f < 2; f++)
+      for (int a = 16; a < 24; a++)
+        write(f, a, pattern(f, a));
+    drain();
+
+    mbist_begin();
+    mbist_start(MASK);
+    mbist_wait(status);
+    mbist_check(status, 1'b0, "MBIST with two SRAMs masked");
+    mbist_window = 1'b0;
+    cycles(20);
+
+    cal_point(0, 1, sum_i, sum_q);
+    if ({sum_q, sum_i} != kept[0])
+      fail($sformatf("masked bank 0 reads %016h after MBIST, %016h before", {sum_q, sum_i}, kept[0]));
+    cal_point(1, 1, sum_i, sum_q);
+    if ({sum_q, sum_i} != 0)
+      fail($sformatf("tested bank 1 reads %016h after MBIST", {sum_q, sum_i}));
+    for (int a = 16; a < 24; a++) begin
+      expect_read(0, a, pattern(0, a), '1, $sformatf("masked coefficient %02h after MBIST", a));
+      expect_read(1, a, 32'h0, '1, $sformatf("tested coefficient %02h after MBIST", a));
+    end
+  endtask
+
+  // A core reset at points through a run (lead, port A, port B, trail and the
+  // tail before done), and a start written while the core is held in reset,
+  // each end with done and aborted set. The next run through the TAP passes.
+  task automatic mbist_reset_cases(longint window_end);
+    logic [127:0] status;
+    longint offsets [5];
+    offsets = '{0, 40, 2600, window_end - 12, window_end + 1};
+    foreach (offsets[k]) begin
+      mbist_begin();
+      mbist_start(10'h3FF);
+      cycles(int'(offsets[k]));
+      core_reset(16);
+      start_rounds();
+      mbist_wait(status);
+      mbist_check(status, 1'b1, $sformatf("core reset %0d cycles into a run", offsets[k]));
+      mbist_status(status);
+      mbist_check(status, 1'b1, $sformatf("second status read after a core reset %0d cycles into a run",
+                                          offsets[k]));
+      mbist_start(10'h3FF);
+      mbist_wait(status);
+      mbist_check(status, 1'b0, $sformatf("run after a core reset %0d cycles into a run", offsets[k]));
+    end
+
+    mbist_begin();
+    core_reset_begin();
+    cycles(20);
+    mbist_start(10'h3FF);
+    cycles(30);
+    core_reset_end();
+    start_rounds();
+    mbist_wait(status);
+    mbist_check(status, 1'b1, "start written during a core reset");
+    mbist_start(10'h3FF);
+    mbist_wait(status);
+    mbist_check(status, 1'b0, "run after a start written during a core reset");
     mbist_window = 1'b0;
     traffic_setup();
     traffic_burst(10);

@@ -153,14 +153,21 @@ Second review
      - Pacing and underrun timers moved to the top at the acceptance point.
        Underrun frames travel down the same stages as beats.
      - ``test=gaps`` and ``test=workload``: ``latency_spread_cycles`` = 0
-       with the stream stopping and restarting.
+       with the stream stopping and restarting. ``test=underrun``: beats
+       4 to 12 cycles after a beat frame and 4 to 8 cycles after an
+       underrun frame, with other feedlines' beats holding the due
+       underrun frame, each on the DAC exactly ``L`` edges after its
+       acceptance.
    * - S2
      - Emptying the receive FIFO at every point lets the alignment change by
        one pair between points of a sweep (180 degrees at 70 MHz).
      - serious
      - Align once after reset, overflow or an empty read, then pop every
        cycle through all points. Empty reads flag the point.
-     - ``test=calibration``: sums of equal points agree across a sweep.
+     - ``test=calibration``: sums of equal points agree across a sweep,
+       also with the ``clk_rx`` edge hopping by 2 to 6 ps across the
+       ``clk_core`` edge during a loop-back sweep, and no point is
+       flagged.
    * - S3
      - Gating on the newest sample's enable held the mixer's last product at
        the end of a burst, and after reset with D = 1 a stale word entered
@@ -169,7 +176,10 @@ Second review
      - A read sample whose own enable bit is 0 is zero. Tone clocks stay on
        while either interpolated sample is enabled.
      - ``test=delay`` and ``test=resets`` (model vectors with f = 8, D = 1
-       after reset).
+       after reset). ``test=delay``: f = 8 at D = 0 and D = 3, bursts ended
+       by disabled beats and by a stopped stream. ``test=resets``: the
+       first frame after a core reset is an enabled beat at D = 1 over a
+       delay line full of enabled words.
    * - S4
      - Underrun frames had no defined profile, so the delay could change as
        the line drained.
@@ -177,7 +187,9 @@ Second review
      - Underrun frames keep both profile numbers of the last accepted beat
        (profile 0 after reset).
      - ``test=gaps`` (model scenario ``underrun``: profile 5 with D = 20,
-       profile 0 with D = 0).
+       profile 0 with D = 0). ``test=underrun``: a tone on profile 5 plays
+       out its last 20 beats after the stream stops, and a tone on profile
+       0 replays nothing.
    * - S5
      - An asynchronous reset assertion can catch the SRAM registers (no
        reset) while their drivers clear, and write a wrong coefficient word.
@@ -187,7 +199,9 @@ Second review
        comes from a register on ``clk_core``, so its assertion is timed by
        recovery and removal checks like any other path.
      - ``test=resets``: reset asserted during configuration writes, every
-       other coefficient word read back unchanged.
+       other coefficient word read back unchanged, with ``rst_core_n``
+       falling at every edge from 2 before to 12 after the acceptance of
+       one write.
    * - S6
      - A core reset during MBIST left the TAP waiting for a done that never
        came.
@@ -196,6 +210,9 @@ Second review
        with aborted set, which clears start. A new run needs start low
        first.
      - ``test=mbist``: core reset during a run, then a second run passes.
+       Core resets in the lead, both ports, the trail and the tail of a
+       run, and a start written while the core is held in reset, each end
+       with done and aborted and are followed by a passing run.
 
 Found during design
 -------------------
@@ -223,4 +240,6 @@ These came from our own runs rather than from a review.
      - Unit bench of the stream input (``make -C tests/unit
        stream_pacing``): no stall in 400 round-robin beats after reset,
        and the pacing model agrees over 20,000 random transfers. It fails
-       on the previous stream input.
+       on the previous stream input. ``test=underrun``: underrun frames held
+       by accepted and refused beats of other feedlines, and beats in every
+       cycle of the wait.

@@ -29,10 +29,14 @@ Hand-off views
      - ``eq_top_<corner>.spef``, ``eq_feedline_<corner>.spef``
    * - constraints
      - ``eq_top_func.sdc``, ``eq_top_shift.sdc``, ``eq_top_capture.sdc``,
-       ``eq_top_bist.sdc``
+       ``eq_top_bist.sdc``, written back from the final layout with every
+       port delay resolved to a fixed value against its reference register
+   * - clock insertion
+     - ``eq_top_<corner>.insertion``: the mean clock arrival of each clock's
+       registers, which the port budgets count from
    * - scan
-     - ``chains.txt``: chain number, scan-in port, scan-out port, length and
-       the ordered flops
+     - ``chains.txt`` and ``chains_eq_feedline.txt``: chain number, scan-in
+       port, scan-out port, length and the ordered flops
    * - test
      - the TAP instructions and the MBIST status layout are in the interface
        document, section "TAP"

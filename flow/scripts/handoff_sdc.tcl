@@ -1,0 +1,13 @@
+read_db $::env(HANDOFF_ODB)
+foreach library $::env(HANDOFF_LIBS) {
+  read_liberty $library
+}
+
+# RESOLVED CONSTRAINTS
+# The port budgets count from the mean clock arrival of the built tree, which
+# the project's constraints compute when they are read. Writing them back out
+# leaves fixed delays that any timer can read.
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC_IN)
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $::env(HANDOFF_SDC_OUT)

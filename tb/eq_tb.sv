@@ -867,6 +867,8 @@ module eq_tb;
   int  adc_mode = 0;       // 0 zero, 1 constant, 2 loop-back, 3 loop-back through a cable
   int  adc_constant = 0;
   int  adc_line = 0;
+  int  adc_drop = 0;       // adc_valid low in one of this many clk_rx cycles, 0 for never
+  int  adc_count = 0;
   logic [31:0] loop_word;
 
   // The cable gives the ADC the DAC word of CABLE_CYCLES core cycles earlier,
@@ -886,7 +888,8 @@ module eq_tb;
     forever begin
       @(negedge clk_rx);
       loop_word = (adc_mode == 3) ? cable_word(adc_line) : dac_now[adc_line];
-      adc_valid = 1'b1;
+      adc_count++;
+      adc_valid = adc_drop == 0 || adc_count % adc_drop != 0;
       case (adc_mode)
         1: adc_data = {12'(adc_constant), 12'(adc_constant)};
         2, 3: adc_data = {loop_word[31:20], loop_word[15:4]};
@@ -1170,6 +1173,50 @@ module eq_tb;
       data_out[k] = bit_out;
     end
     tap_state = 4;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_state = 1;
+  endtask
+
+  // As tap_shift, with two cycles in Pause after the first split bits.
+  task automatic tap_shift_paused(bit instruction, int length, int split, logic [127:0] data_in,
+                                  output logic [127:0] data_out);
+    bit bit_out;
+    data_out = '0;
+    tap_state = 4;
+    tap_step(1'b1, 1'b0, bit_out);
+    if (instruction)
+      tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_state = instruction ? 3 : 2;
+    for (int k = 0; k < length; k++) begin
+      tap_step(k == split - 1 || k == length - 1, data_in[k], bit_out);
+      data_out[k] = bit_out;
+      if (k == split - 1) begin
+        tap_state = 4;
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_state = instruction ? 3 : 2;
+      end
+    end
+    tap_state = 4;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_state = 1;
+  endtask
+
+  // Capture straight to Exit1 and Update, from Run-Test/Idle and back.
+  task automatic tap_empty_scan(bit instruction);
+    bit bit_out;
+    tap_state = 4;
+    tap_step(1'b1, 1'b0, bit_out);
+    if (instruction)
+      tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
     tap_step(1'b1, 1'b0, bit_out);
     tap_step(1'b0, 1'b0, bit_out);
     tap_state = 1;
@@ -2210,6 +2257,16 @@ module eq_tb;
     if (!value[31] || value[8:0] == 0)
       fail($sformatf("no point flagged with a 3%% fast ADC clock (cal_flags %08h)", value));
 
+    // locked, but the ADC drops every 16th pair: the FIFO runs empty and flags points
+    rx_period_ns = period_ns;
+    cycles(100);
+    adc_drop = 16;
+    cal_sweep(1, 0, 32'h0800_0000, 32'h0, 4, 64, 600, 12000, bank);
+    adc_drop = 0;
+    read(TARGET_TOP, 32'h18 + bank, value, status);
+    if (!value[31] || value[8:0] == 0)
+      fail($sformatf("no point flagged with an ADC that drops pairs (cal_flags %08h)", value));
+
     // locked again: no flags and the points agree with each other
     rx_period_ns = period_ns;
     cycles(100);
@@ -2673,6 +2730,18 @@ module eq_tb;
       if (captured[0] != 1'b0 || captured[16:1] != 16'hB5A7)
         fail($sformatf("IR %04b: %05h shifted out, expected BYPASS", bypass_codes[k], captured[16:0]));
     end
+
+    // Pause-IR and Pause-DR in the middle of a scan, and a scan without a
+    // shift, which loads the captured 0001 and so selects IDCODE
+    tap_shift_paused(1'b1, 4, 2, {124'd0, 4'b1111}, captured);
+    tap_empty_scan(1'b1);
+    tap_shift_paused(1'b0, 32, 13, '0, captured);
+    if (captured[31:0] != IDCODE)
+      fail($sformatf("IDCODE %08h through Pause-DR after an IR scan without a shift", captured[31:0]));
+    tap_empty_scan(1'b0);
+    tap_shift(1'b0, 32, '0, captured);
+    if (captured[31:0] != IDCODE)
+      fail($sformatf("IDCODE %08h after a DR scan without a shift", captured[31:0]));
 
     // MBIST started in mid-traffic
     traffic_burst(12);

@@ -70,14 +70,20 @@ sample the port, one for ``sram_hold`` at the top and one in the partition),
 and the internal core reset asserts 4 edges after ``rst_core_n`` falls,
 from a register, so that it is synchronous to ``clk_core`` and timed by
 recovery and removal checks: no SRAM input register can see some reset bits
-cleared and others not. The internal reset
-is released 3 edges after ``rst_core_n`` rises. No port accepts a transfer
-while the logic behind it is in reset: ``up_tready`` is low and
-``rsp_tvalid`` is low from the second edge after ``rst_core_n`` falls (the
-port is sampled through two registers) until 4 edges after it rises, so the
-last transfer that can be taken is at the second edge, two edges before the
-internal reset asserts, and ``adc_valid`` is ignored while ``rst_rx_n`` is low and
+cleared and others not. The internal reset is released 3 edges after
+``rst_core_n`` rises.
+
+No port accepts a transfer while the logic behind it is in reset.
+``up_tready`` and ``rsp_tvalid`` are low from the second edge after
+``rst_core_n`` falls (the port is sampled through two registers) until 4
+edges after it rises. A beat or configuration packet taken at the first or
+second edge after the fall is discarded by the reset, like every other
+transfer in flight. ``adc_valid`` is ignored while ``rst_rx_n`` is low and
 for 3 ``clk_rx`` edges after.
+
+At power-up the registers hold any value, and the ports of the core domain
+are undefined until ``rst_core_n`` has been low for 4 ``clk_core`` edges. A
+host must ignore ``rsp_tvalid`` and ``up_tready`` until then.
 
 In ``test_mode`` the reset synchronizers are bypassed and ``rst_core_n``,
 ``rst_rx_n`` act directly.
@@ -562,8 +568,9 @@ its delay line, 8 and 9 the calibration banks 0 and 1.
 MBIST_STATUS, bit 0 shifted out first: bit 0 done, bit 1 aborted, then for
 SRAM k: bit ``2 + 10k`` failed, bit ``3 + 10k`` port of the first failure
 (0 = A), bits ``11 + 10k`` to ``4 + 10k`` first failing address. Status is
-valid when done is 1, and every bit reads 0 while done is 0. A disabled SRAM
-reads as passed.
+valid when done is 1, and every bit reads 0 while done is 0. Each run clears
+every SRAM's bits at its start, and only a failure sets them, so a passing or
+disabled SRAM reads 0 in all ten of its bits.
 
 Test-Logic-Reset, reached by ``trst_n`` or by ``tms``, selects IDCODE and
 sets MBIST_CTRL to start 0 with every SRAM enabled. Every scan of MBIST_CTRL

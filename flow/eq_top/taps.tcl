@@ -6,11 +6,10 @@ set feeder_layer [$tech findLayer TopMetal1]
 set top_layer [$tech findLayer TopMetal2]
 
 # PARTITION AREAS
-# The TopMetal1 feeders are drawn over the partitions too, where they would
-# short the partitions' own TopMetal1 supply pins. Each one is cut back to
-# 2 um above and below the partitions, so that the DAC strip keeps the stubs
-# over its via stacks, and a TopVia2 left over a partition stays only where
-# it lands on that partition's pin of its own net.
+# The strip's TopMetal1 feeders are drawn over the partitions too, where they
+# would short the partitions' own TopMetal1 supply pins. Each one is cut back
+# to start 2 um above the partitions, and a TopVia2 left over a partition
+# stays only where it lands on that partition's pin of its own net.
 set clearance [ord::microns_to_dbu 2.0]
 set partition_boxes {}
 set pin_boxes [dict create VDD {} VSS {}]
@@ -60,19 +59,15 @@ foreach net_name { VDD VSS } {
     }
     foreach partition $partition_boxes {
       lassign $partition x1 y1 x2 y2
-      if { [$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMin] >= $y2 || [$box yMax] <= $y1 } {
+      if { [$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMin] >= $y2 } {
         continue
       }
       set left [$box xMin]
       set right [$box xMax]
-      set bottom [$box yMin]
       set top [$box yMax]
       odb::dbSBox_destroy $box
       if { $top > $y2 + $clearance } {
         odb::dbSBox_create $swire $feeder_layer $left [expr { $y2 + $clearance }] $right $top STRIPE
-      }
-      if { $bottom < $y1 - $clearance } {
-        odb::dbSBox_create $swire $feeder_layer $left $bottom $right [expr { $y1 - $clearance }] STRIPE
       }
       incr trimmed
       break

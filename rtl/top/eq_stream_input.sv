@@ -31,8 +31,8 @@ module eq_stream_input (
 
   // HANDSHAKE
   // Only a multiplexer of registered flags sits between up_tuser and up_tready.
-  // active falls on the second edge after rst_core_n falls, two edges before the
-  // internal reset, so that no beat is taken that the reset would lose.
+  // active falls on the second edge after rst_core_n falls, two edges before
+  // the internal reset, so that no beat is taken while the reset is pending.
   assign up_tready = active && (up_tuser[0] ? config_room : can_start[up_tuser[2:1]]);
   assign accept = up_tvalid && up_tready;
   assign config_push = accept && up_tuser[0];

@@ -390,15 +390,13 @@ move them up by the least height that fits:
 - wires: a DAC net runs down Metal2 from the partition pin to its buffer and
   on to the port. The 6 um macro halo between the rows and the partitions
   holds no cells and gives 14 Metal3 tracks for the jogs.
-- supply: the lowest TopMetal2 strap (VDD, 5 to 15 um) crosses the strip.
-  The TopMetal1 feeders over the partitions are cut back 2 um short of them
-  on both sides, so the stubs left in the strip must cover that strap and
-  the via stacks to the rails, which needs at least 17 um.
 - height: 11.34 + 6 = 17.34 um, rounded up to five rows, 18.90 um.
 
 The strip adds 74,264 um2 to the die (1.3%). Global routing showed no edge
-over capacity there. VSS reaches the strip's rails only through the channel
-and edge feeders, and VDD also through the stubs under the partitions.
+over capacity there. The TopMetal2 straps move up with the partitions, so
+that the outermost strap of each rail, where the chip feeds it, still lies
+over the partitions. The strip's rails are fed by the channel and edge
+feeders and tied together by short TopMetal1 feeders under the partitions.
 
 Power and clock
 ---------------

@@ -29,15 +29,19 @@ set feeder_offset [expr { fmod($partition_width + ($top_plan::channel - $feeder_
 set feeder_offset [expr { round($feeder_offset / 0.005) * 0.005 }]
 
 # TopMetal2 straps keep 5 um apart, since they are wider than 5 um (TM2.bR).
+# They count from the partitions' south edge, so that the outermost strap of
+# each rail, where the chip feeds it, lies over the partitions and not over
+# the DAC strip, which only the channel and edge feeders reach.
 set strap_width 10.0
 set strap_pitch 60.0
+set strap_offset [expr { $top_plan::dac_strip + 5.0 }]
 
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width $feeder_width -spacing $feeder_spacing \
   -pitch $feeder_pitch -offset $feeder_offset
 add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing [expr { $strap_pitch / 2.0 - $strap_width }] \
-  -pitch $strap_pitch -offset 5.0
+  -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid top -layers { Metal1 TopMetal1 }
 add_pdn_connect -grid top -layers { TopMetal1 TopMetal2 }
 

@@ -76,12 +76,79 @@ foreach net_name { VDD VSS } {
 }
 utl::info FLW 110 "Partition areas: $trimmed TopMetal1 feeders cut back to the strip, $dropped TopVia2 cuts removed."
 
+# DAC STRIP
+# Below the first full TopMetal2 strap the grid fills the DAC strip with
+# narrow straps, and leaves via stacks under the partitions from feeders that
+# it cut back there. Their TopMetal1 landings alone break the width rule, so
+# both go, and the strip's rails are fed from the channel and edge feeders.
+set strap_height 0
+foreach net_name { VDD VSS } {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [$box getTechLayer] eq $top_layer && [$box getDX] > [$box getDY] } {
+        set strap_height [expr { max($strap_height, [$box getDY]) }]
+      }
+    }
+  }
+}
+set narrow_count 0
+foreach net_name { VDD VSS } {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set narrow {}
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [$box getTechLayer] eq $top_layer && [$box getDX] > [$box getDY] && [$box getDY] < $strap_height } {
+        lappend narrow [list [$box yMin] [$box yMax]]
+        odb::dbSBox_destroy $box
+        incr narrow_count
+      }
+    }
+    foreach box [$swire getWires] {
+      if { ![$box isVia] } {
+        continue
+      }
+      set via [$box getBlockVia]
+      if { $via eq "NULL" || [$via getTopLayer] ne $top_layer } {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      foreach range $narrow {
+        if { $y >= [lindex $range 0] && $y <= [lindex $range 1] } {
+          odb::dbSBox_destroy $box
+          break
+        }
+      }
+    }
+  }
+}
+set stack_count 0
+foreach net_name { VDD VSS } {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      foreach partition $partition_boxes {
+        lassign $partition x1 y1 x2 y2
+        if { [$box xMin] > $x1 && [$box xMax] < $x2 && [$box yMax] < $y1 } {
+          if { [$box isVia] } {
+            incr stack_count
+          }
+          odb::dbSBox_destroy $box
+          break
+        }
+      }
+    }
+  }
+}
+utl::info FLW 114 "DAC strip: $narrow_count narrow TopMetal2 straps and $stack_count vias under the partitions removed."
+
 # SUPPLY TAPS
 # The chip grid feeds each rail at three points on the north edge and three
-# on the south edge, on the outermost TopMetal2 strap of that rail. Only these
-# are supply pins, so that the drop is measured from where the current enters.
+# on the south edge, on the outermost full-width TopMetal2 strap of that rail.
+# Only these are supply pins, so that the drop is measured from where the
+# current enters. The grid fills the DAC strip under the first strap with
+# narrow straps, which join the partitions only through the channel feeders,
+# so they take no taps.
 lassign [top_plan::die $block] die_width die_height
 set tap_size 10.0
+set tap_grid 0.01         ;# the pins' edges stay on the manufacturing grid
 foreach net_name { VDD VSS } sig_type { POWER GROUND } {
   set net [$block findNet $net_name]
   set straps {}
@@ -92,7 +159,11 @@ foreach net_name { VDD VSS } sig_type { POWER GROUND } {
       }
     }
   }
-  set straps [lsort -real -index 0 $straps]
+  set widest [tcl::mathfunc::max {*}[lmap strap $straps { expr { [lindex $strap 1] - [lindex $strap 0] } }]]
+  set straps [lsort -real -index 0 [lmap strap $straps {
+    if { [lindex $strap 1] - [lindex $strap 0] < $widest - 0.01 } continue
+    set strap
+  }]]
   set bterm [$block findBTerm $net_name]
   if { $bterm eq "NULL" } {
     set bterm [odb::dbBTerm_create $net $net_name]
@@ -105,7 +176,7 @@ foreach net_name { VDD VSS } sig_type { POWER GROUND } {
   foreach strap [list [lindex $straps 0] [lindex $straps end]] {
     lassign $strap bottom top
     foreach share { 0.1667 0.5 0.8333 } {
-      set x [expr { $share * $die_width }]
+      set x [expr { round($share * $die_width / $tap_grid) * $tap_grid }]
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $top_layer {*}[lmap value [list [expr { $x - $tap_size / 2 }] $bottom \
         [expr { $x + $tap_size / 2 }] $top] { ord::microns_to_dbu $value }]

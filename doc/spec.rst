@@ -396,7 +396,7 @@ The strip adds 74,264 um2 to the die (1.3%). Global routing showed no edge
 over capacity there. The TopMetal2 straps move up with the partitions, so
 that the outermost strap of each rail, where the chip feeds it, still lies
 over the partitions. The strip's rails are fed by the channel and edge
-feeders and tied together by short TopMetal1 feeders under the partitions.
+feeders alone.
 
 Power and clock
 ---------------

@@ -336,8 +336,8 @@ check-floorplan-cases:
 	! python3 scripts/check_floorplan.py --level eq_top --def $(FLOORPLAN_CASES)/bad_top.def \
 	  --config $(FLOORPLAN_CASES)/bad_top_config.mk --chains $(FLOORPLAN_CASES)/bad_top_chains.txt \
 	  --partition-lef $(FLOORPLAN_CASES)/bad_top_partition.lef > $(BUILD)/floorplan_case_top.txt
-	grep -q '^11 failed' $(BUILD)/floorplan_case_feedline.txt
-	grep -q '^13 failed' $(BUILD)/floorplan_case_top.txt
+	grep -q '^12 failed' $(BUILD)/floorplan_case_feedline.txt
+	grep -q '^14 failed' $(BUILD)/floorplan_case_top.txt
 
 # ==============================================================================
 # TOP eq_top

@@ -28,6 +28,7 @@ KEEPOUT_CLEARANCE = 30.0
 KEEPOUT_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")
 TOP_ASPECT_RANGE = (2.0, 3.0)
 ROW_HEIGHT = 3.78
+DAC_STRIP = 18.90                 # port buffers of the DAC words under the partitions
 NORTH_GROUPS = [
     ("configuration", r"cfg_"),
     ("envelope", r"env_"),
@@ -187,8 +188,9 @@ def check_top_floorplan(report, design, dimensions, signal_pins):
     report.check("partitions", names == ["u_feedline%d" % k for k in range(PARTITION_COUNT)] and
                  all(c["status"] == "FIXED" and c["orient"] == "N" for _, _, c in partitions),
                  "west to east: %s" % ", ".join(names))
-    report.check("partitions flush south", all(abs(c["y"] - die_bottom) < 0.01 for _, _, c in partitions),
-                 "at y %s" % ", ".join("%.2f" % c["y"] for _, _, c in partitions))
+    report.check("partitions on the DAC strip",
+                 bool(partitions) and all(abs(c["y"] - die_bottom - DAC_STRIP) < 0.01 for _, _, c in partitions),
+                 "at y %s (DAC strip %.2f um)" % (", ".join("%.2f" % c["y"] for _, _, c in partitions), DAC_STRIP))
     channels = [partitions[k + 1][0] - partitions[k][0] - partition_width for k in range(len(partitions) - 1)]
     edges = [partitions[0][0] - die_left, die_right - partitions[-1][0] - partition_width] if partitions else []
     report.check("channels", bool(channels) and all(0 < c <= CHANNEL_LIMIT for c in channels) and
@@ -305,7 +307,7 @@ def main():
     # keep-out, and its cells include the calibration banks.
     if top:
         partition_width, partition_height = dimensions[PARTITION]
-        strip = die_top - partition_height
+        strip = die_top - die_bottom - DAC_STRIP - partition_height
         core_area = width * strip - KEEPOUT * KEEPOUT
 
     def utilization(def_design):
@@ -313,25 +315,26 @@ def main():
                    if not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")) and c["master"] != PARTITION)
         return used / core_area
 
-    if top and args.floorplan_def:
-        floorplan_utilization = utilization(read_def(args.floorplan_def))
+    # The outlines are derived from 54% of the routed cell area, so the target
+    # applies to the layout under check. The figure after the scan swap is
+    # given beside it.
+    placed_utilization = utilization(design)
+    floorplan_note = ""
+    if args.floorplan_def:
+        floorplan_note = ", %.1f%% after the scan swap" % (100 * utilization(read_def(args.floorplan_def)))
+    if top:
         least = KEEPOUT + KEEPOUT_CLEARANCE
-        bound = least <= strip < least + ROW_HEIGHT + 0.01 and floorplan_utilization < UTILIZATION
-        report.check("floorplan utilization",
-                     abs(floorplan_utilization - UTILIZATION) <= UTILIZATION_TOLERANCE or bound,
-                     "%.1f%% of the logic region (%.0f um2) after the scan swap (target %.0f%%)%s" % (
-                         100 * floorplan_utilization, core_area, 100 * UTILIZATION,
+        bound = least <= strip < least + ROW_HEIGHT + 0.01 and placed_utilization < UTILIZATION
+        report.check("utilization",
+                     abs(placed_utilization - UTILIZATION) <= UTILIZATION_TOLERANCE or bound,
+                     "%.1f%% of the logic region (%.0f um2)%s (target %.0f%%)%s" % (
+                         100 * placed_utilization, core_area, floorplan_note, 100 * UTILIZATION,
                          ", strip %.2f um held at its least, keep-out plus %.0f um" % (strip, KEEPOUT_CLEARANCE)
                          if bound else ", strip %.2f um" % strip))
-    elif args.floorplan_def:
-        floorplan_utilization = utilization(read_def(args.floorplan_def))
-        report.check("floorplan utilization", abs(floorplan_utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                     "%.1f%% of the core after the scan swap (target %.0f%%)" % (
-                         100 * floorplan_utilization, 100 * UTILIZATION))
-    placed_utilization = utilization(design)
-    report.check("placed utilization", placed_utilization < 0.75,
-                 "%.1f%% of the %s after placement and repair" % (
-                     100 * placed_utilization, "logic region" if top else "core"))
+    else:
+        report.check("utilization", abs(placed_utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     "%.1f%% of the core%s (target %.0f%%)" % (
+                         100 * placed_utilization, floorplan_note, 100 * UTILIZATION))
 
     # MACROS
     band = float(settings.get("NORTH_BAND", 0))

@@ -56,9 +56,9 @@ lib = { slow = "build/eq_feedline/views/eq_feedline_slow.lib", typical = "build/
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_feedline*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped to scan flops after the floorplan and stitched after the first global placement, so the RTL's scan outputs are tied low, and each partition's scan inputs take the top's chain heads through lockup latches in place of the top's scan pins"
+reason = "flops are swapped to scan flops after the floorplan and stitched after the first global placement, so the RTL's scan outputs are tied low"
 
 [[allow]]
 what = "latch"

@@ -824,6 +824,16 @@ module eq_tb;
           observe_response(edge_index);
         observe_dac(edge_index);
       end
+
+      // At power-up the core ports are undefined, and the partitions' assertions
+      // see a reset of any level, until the internal reset has acted 4 edges
+      // after rst_core_n falls. Transfers before then are discarded, so checks
+      // and assertions start there, on clean state.
+      if (core_in_reset && edge_index == core_fall + 4) begin
+        clear_core_state();
+        checks_on = 1'b1;
+        $asserton;
+      end
       drive_stream(edge_index);
       -> tick;
 
@@ -1043,16 +1053,8 @@ module eq_tb;
   endtask
 
   // RESETS
-  // The pin falls after the next edge, or after the current one when at_once is set.
-  task automatic core_reset_begin(bit at_once = 1'b0);
-    if (!at_once)
-      @(tick);
-    rst_core_n = 1'b0;
-    core_fall = edge_index;
-    core_in_reset = 1'b1;
-    core_rise = 1 << 40;
-    dac_zero_from = edge_index + 5;
-    dac_zero_to = 1 << 40;
+  // bookkeeping of the core domain
+  function automatic void clear_core_state();
     for (int f = 0; f < LINES; f++) begin
       model_reset(f);
       underruns_predicted[f] = 0;
@@ -1066,6 +1068,19 @@ module eq_tb;
     response_order.delete();
     responses.delete();
     response_half = 1'b0;
+  endfunction
+
+  // The pin falls after the next edge, or after the current one when at_once is set.
+  task automatic core_reset_begin(bit at_once = 1'b0);
+    if (!at_once)
+      @(tick);
+    rst_core_n = 1'b0;
+    core_fall = edge_index;
+    core_in_reset = 1'b1;
+    core_rise = 1 << 40;
+    dac_zero_from = edge_index + 5;
+    dac_zero_to = 1 << 40;
+    clear_core_state();
   endtask
 
   task automatic core_reset_end();
@@ -1108,14 +1123,14 @@ module eq_tb;
 
   // Power-on: every domain in reset for at least its minimum length.
   task automatic power_on();
+    $assertoff;
     rst_core_n = 1'b0;
     rst_rx_n = 1'b0;
     trst_n = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
-    core_fall = 4;
+    core_fall = 0;
     core_in_reset = 1'b1;
-    checks_on = 1'b1;
     dac_zero_from = 6;
     dac_zero_to = 1 << 40;
     cycles(24);

@@ -17,4 +17,4 @@ top-route-2,eq_top,final,-0.058,-0.058,-0.118,4758,0,523758,top_route.rst
 top-route-3,eq_top,final,0.022,0.000,-0.094,1598,0,525390,top_route.rst
 feedline-route-4,eq_feedline,final,0.117,0.000,0.096,36,0,621387,feedline_signoff.rst
 top-route-4,eq_top,final,0.041,0.000,0.074,1506,0,,top_clocks_ports.rst
-top-route-5,eq_top,final,0.035,0.000,0.071,,,,top_clocks_ports.rst
+top-route-5,eq_top,final,0.035,0.000,0.071,1247,4,528642,top_signoff.rst

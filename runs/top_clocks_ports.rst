@@ -146,4 +146,6 @@ Open
   ``make check-floorplan-top`` fails ``partitions flush south`` and
   ``floorplan utilization`` on this outline.
 - The DAC strip's rails are fed only from the channel and edge feeders,
-  about 490 um from the DAC buffers of each partition.
+  about 490 um from the DAC buffers of each partition. The whole sign-off
+  read 0.93% on VDD and 1.06% on VSS against 1.1%, both worst in the strip
+  under ``u_feedline3``.

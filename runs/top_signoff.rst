@@ -1,0 +1,92 @@
+Top: whole sign-off
+===================
+
+``signoff run signoff/eq_top.toml --record --out build/sig/top_full`` on the
+layout of the top's clock, port and grid record (commit 2ae695f), with the
+partition as signed off in the partition's sign-off record.
+
+A first whole run, on the grid with the taps in the DAC strip, was stopped
+in its DRC once IR had failed (VSS 1.65%) and the deck had shown 32 markers
+on the supply taps, which stood off the manufacturing grid. Both are fixed
+in the layout below.
+
+Verdict
+-------
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed
+           error run: [[inserted]] ports: u_feedline*/scan_in* matches no port of the final netlist
+   FAIL  gatesim      0 of 20 items passed
+           fail synth/test=workload: fails from seed1, seed3: %Error: eq_feedline.sv:154: Assertion failed in eq_tb.dut.u_u_feedline3.frame_spacing
+   PASS  slack        90 of 90 items passed
+   PASS  electrical   37 of 37 items passed
+   PASS  clocks       44 of 44 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+
+At the time of writing the run had passed every other check and was still
+in the DRC deck's last two rule sets, after 50 minutes. The deck's main,
+front, well and four of its six extra rule sets were clean except for this:
+
+.. code-block:: text
+
+   Rule M4.d: 4 error(s)
+   polygon: (420.38,1225.605;420.38,1226.125;420.58,1226.125;420.58,1225.605)
+
+Each marker is the 0.2 x 0.52 um Metal4 patch of a via stack inside a
+partition, by its ``env_data`` pins. Merged with the via's landing the
+polygon is 0.1449 um2 in the top's GDS, against the rule's 0.144 um2, one of
+the four identical copies is not marked, and the partition's own run of the
+same deck finds none. It stands on the pending list as the tool's fault.
+
+The rtl and equiv errors came from an entry that named the partitions' scan
+inputs among the inserted ports, which takes top-level ports only. It was
+taken out, and a run of ``--only equiv,rtl`` on the same layout then gave:
+
+.. code-block:: text
+
+   fail macros: 24 of 1392 macro inputs differ from the synthesised netlist: u_feedline2/scan_in[0], u_feedline3/scan_in[0], ...
+   error registers: 95 of 2831 registers' next states are undecided, with differences elsewhere: u_cal_correlator.term_i_early[0], ...
+
+The 24 inputs are the partition scan inputs, which the chains drive from the
+top's chain heads through lockup latches. Those three items are on the
+pending list.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup WNS, slow / typical / fast
+     - 0.035 / not read / 0.708 ns (flow, on the extracted wires)
+   * - hold WNS, slow / typical / fast
+     - 0.256 / not read / 0.071 ns (flow, on the extracted wires)
+   * - TNS, every mode and corner
+     - 0
+   * - IR drop, VDD / VSS (limit 1.1%)
+     - 0.93% / 1.06%, both worst in the DAC strip under ``u_feedline3``
+   * - LVS
+     - clean, partitions and SRAMs compared at their edges
+   * - DRC
+     - 4 false M4.d markers in the rule sets that finished
+   * - die, top cells
+     - 3,929.28 x 1,512.00 um, 21,734 cells without fill, 342,281 um2 (528,642 um2 with the two calibration SRAMs)
+
+Not ours
+--------
+
+gatesim fails on the synthesized netlist too, from random start states,
+where the partition's ``frame_spacing`` assertion fires. The RTL bench
+passes. The layout does not change that behaviour, so it is left to the RTL
+and bench owners, and it is not on the pending list.
+
+Not checked
+-----------
+
+The project's floorplan check (``make check-floorplan-top``) still expects
+the partitions flush with the south edge and fails this outline on that
+rule and on the utilization it derives from it.

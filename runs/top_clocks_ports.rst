@@ -141,10 +141,9 @@ setup +0.035 ns and fast hold +0.071 ns on the extracted wires.
 Open
 ----
 
-- The project's floorplan check still asks for the partitions flush with the
-  south edge and measures the strip from the partition height, so
-  ``make check-floorplan-top`` fails ``partitions flush south`` and
-  ``floorplan utilization`` on this outline.
+- The project's floorplan check first failed this outline (partitions flush
+  with the south edge, strip measured from the partition height). It now
+  holds the partitions to the DAC strip, and both levels pass it.
 - The DAC strip's rails are fed only from the channel and edge feeders,
   about 490 um from the DAC buffers of each partition. The whole sign-off
   read 0.93% on VDD and 1.06% on VSS against 1.1%, both worst in the strip

@@ -84,9 +84,5 @@ where the partition's ``frame_spacing`` assertion fires. The RTL bench
 passes. The layout does not change that behaviour, so it is left to the RTL
 and bench owners, and it is not on the pending list.
 
-Not checked
------------
-
-The project's floorplan check (``make check-floorplan-top``) still expects
-the partitions flush with the south edge and fails this outline on that
-rule and on the utilization it derives from it.
+The project's floorplan check (``make check-floorplan check-floorplan-top``)
+passes at both levels on this layout.

@@ -25,9 +25,10 @@ Verdict
    PASS  ir           2 of 2 items passed
    PASS  lvs          11 of 11 items passed
 
-At the time of writing the run had passed every other check and was still
-in the DRC deck's last two rule sets, after 50 minutes. The deck's main,
-front, well and four of its six extra rule sets were clean except for this:
+The run passed every other check, and was stopped after 80 minutes in the
+last of the DRC deck's six extra rule sets, so it gave no verdict and its
+figures were not recorded. The deck's main, front, well and five extra rule
+sets were clean except for this:
 
 .. code-block:: text
 
@@ -72,7 +73,7 @@ Figures
    * - LVS
      - clean, partitions and SRAMs compared at their edges
    * - DRC
-     - 4 false M4.d markers in the rule sets that finished
+     - 4 false M4.d markers; one extra rule set of six unchecked
    * - die, top cells
      - 3,929.28 x 1,512.00 um, 21,734 cells without fill, 342,281 um2 (528,642 um2 with the two calibration SRAMs)
 

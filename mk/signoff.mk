@@ -50,11 +50,14 @@ signoff:
 	@echo "sign-off passed, logs in $(SIGNOFF_OWN)"
 
 # SIGN-OFF COMMAND
+# SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-feedline:
-	signoff run signoff/eq_feedline.toml
+	signoff run signoff/eq_feedline.toml $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/eq_top.toml
+	signoff run signoff/eq_top.toml $(SIGNOFF_FLAGS)
 
 # FLAT TIMING
 # Every copy of the partition reads the partition's own parasitics.

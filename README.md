@@ -3,7 +3,7 @@
 Cambrian-EQ is the readout tone equalizer of an 8-qubit controller. Each of
 its four feedlines takes envelope beats from the host, applies a complex
 gain and a fractional delay per profile, mixes two tones with their own
-NCOs, sums them and runs the result through an IIR cascade to a 32-bit DAC
+NCOs, sums them and runs the result through an IIR section to a 32-bit DAC
 word every cycle. A calibration engine drives a frequency sweep on one tone
 and correlates the ADC samples that come back. The block carries its own
 production test: full scan, memory BIST through an IEEE 1149.1 TAP, and
@@ -12,71 +12,90 @@ reset synchronizers with a test bypass. It is built in IHP SG13G2 at
 level `eq_top` with four hardened copies of the partition `eq_feedline`
 (`u_feedline0` to `u_feedline3`) and ten SRAMs.
 
-![eq_top, placed](runs/eq_top.png)
+![eq_top, routed](runs/eq_top.png)
 
-The picture shows the placed top: the four partitions in a row above the
-strip that holds the stream input, configuration, calibration engine, TAP
-and MBIST controller.
+The picture shows the routed top: the four partitions in a row on a thin
+strip of DAC port buffers, under the strip that holds the stream input,
+configuration, calibration engine, TAP and MBIST controller. The keep-out
+is the empty square at the north-east corner.
 
 ## Targets and results
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Tone update interval | at most 4 cycles | 4 cycles | bench, workload run |
-| Latency, beat to DAC | at most 32 cycles | 25 cycles | bench, every vector run |
+| Latency, beat to DAC | at most 32 cycles | 25 cycles | bench, every run |
 | Latency spread | 0 | 0 | bench, every run |
-| Testbench | every run passes in under 40 s | 10 of 10 pass at both levels, 34 s | sign-off groups lock, design, bench |
-| Partition cells (planned 38,000) | at most 1.5 times the plan | 33,619 after scan swap | feedline-place-3 |
-| Top cells outside the partitions (planned 28,000) | at most 1.5 times the plan | 15,423 at synthesis | top-synth-2 |
-| Partition setup slack, slow corner, placed | within 5% of the period (-0.36 ns) | +0.207 ns, TNS 0 | feedline-place-3 |
-| Top setup slack, slow corner, placed | within 5% of the period | +0.212 ns, TNS 0 | top-place-2 |
-| Partition outline | 54% utilization, about 1.25:1 | 943.68 x 1183.14 um, 56.0% placed | feedline-place-3 |
-| Top logic region | 54%, or what the keep-out allows | 48.7% placed (strip held at its 280 um least) | top-place-2 |
-| Scan chains | 28, within 3% of each other | 28 of 423 to 424 flops (0.2%), 29 lockup latches | top-place-2 |
+| Testbench | every run passes, under 40 s together | 10 of 10 at both levels, about 9 s | sign-off function groups |
+| Coverage, lines and branches | 90% | top 99.5% and 99.1%, partition 99.3% and 99.6% | sign-off coverage |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | top 27 and 16, partition 26 and 17 | sign-off mutants |
+| Testbench on netlists | every run from 4 starts | 20 of 20 items at both levels | sign-off gatesim |
+| Partition cells (plan 38,000) | at most 1.5 times the plan | 37,050 routed, without fill | feedline-route-4 |
+| Top cells outside the partitions (plan 28,000) | at most 1.5 times the plan | 21,734 routed, without fill | top-route-5 |
+| Partition setup / hold, slow corner, every mode | 0 or better | +0.112 / +0.311 ns | partition sign-off |
+| Partition hold, fast corner | 0 or better | +0.093 ns | partition sign-off |
+| Top setup / hold, slow corner | 0 or better | +0.035 / +0.256 ns, every mode; sign-off slack 90 of 90 items | top-route-5, top sign-off |
+| Top hold, fast corner | 0 or better | +0.071 ns | top-route-5 |
+| Partition outline | 54% of the routed cell area, about 1.25:1 | 967.20 x 1,209.60 um (1,169,925 um2), 53.8% | feedline-route-4 |
+| Top outline | logic region at 54%, or what the keep-out allows | 3,929.28 x 1,512.00 um (5,941,071 um2), strip held at its 280 um least | top-route-5 |
+| Static IR drop | 0.5% per partition, 1.1% at the top | 0.043% / 0.042%; 0.93% / 1.06% (VDD / VSS) | both sign-offs |
+| DRC, LVS | clean | partition clean; top LVS clean, 4 DRC markers (see open items) | both sign-offs |
+| Scan chains | 28, within 3% of each other | 28 of 423 to 424 flops, lockup latch at every crossing | floorplan check |
 
-Runs are listed in `runs/table.csv` with their records in `runs/`. The
-figures of the layout rows come from commit 034b2d5 and the testbench rows
-from commit 2cbf541. Hold at placement (-0.63 ns) is left for the clock
-tree stage, and the partition views that the top uses are estimates from
-the placed partition.
+The rows are taken from `runs/table.csv` and the records in `runs/`. The
+layout figures come from the layout at commit 86f2a9f, and the testbench,
+coverage, mutant and netlist-simulation figures from commit 1b99bc2. The
+placed cell count is far over the plan's 90,000 for the whole block: one IIR
+section per feedline, the least that the requirements allow, already gave
+33,494 cells per partition at the first synthesis, against the plan's
+19,000. The cause and the counts are in the first synthesis record.
 
 ## Status
+
+The RTL is frozen at commit aacb3db. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 Closed:
 
 - Specification, interface, arithmetic and integration notes in `doc/`, and
-  the table of review findings with the test or run that covers each.
+  the review table, each finding with the test or run that covers it.
 - Bit-exact reference model (`model/`) with its tests and the vectors it
   writes (`tests/cases/`).
-- The whole RTL of both levels, and a self-checking testbench whose ten runs
-  pass at both levels in the sign-off command's simulator.
-- Constraints for the four modes at both levels, and both levels placed on
-  their designed floorplans with timing met at the slow corner.
-- CI (`.ci/run`, 12 minutes): lock, design and bench at both levels, the
-  partition's flow through placement with its equivalence proof, the top
-  through placement, the early checks of both levels, and the floorplan,
-  scan and simulation checks with their bad inputs.
+- The RTL of both levels and a self-checking testbench whose ten runs pass
+  at both levels, on the RTL and on the synthesized and final netlists.
+- Constraints for the four modes at both levels, and both levels routed to
+  GDS on outlines derived from 54% of their routed cell area.
+- The partition's whole sign-off: every layout, timing, decks and logic
+  check passes.
+- CI (`.ci/run`, about 12 minutes): lock, design, bench, coverage and
+  mutants at both levels, the partition's flow through placement with its
+  equivalence proof, the top through placement, the early checks of both
+  levels, and the floorplan, scan and simulation checks with their bad
+  inputs.
 
 Open:
 
-- Mutants: the testbench catches 25 of 30 mutants drawn over all modules at
-  each level, one short of the bar of 26 (CI run at commit ca449bc). The
-  control-logic draw passes. CI fails on this until the tests improve.
-
-- Clock trees, routing, GDS and the full sign-off of both levels in every
-  mode. `make signoff` runs the sign-off command and the project's own
-  checks once these exist.
-- Coverage of 90% of lines and branches, which the sign-off command judges
-  from the RTL freeze on.
-- The RTL is not frozen yet.
-- `signoff/pending` lists every known miss with its figure.
+- Neither level has SIGNOFF PASS yet. The open items are listed with their
+  figures in `signoff/pending`.
+- Four rows there are the sign-off command's own limits (reasons starting
+  with `tool:`). The command compares a hardened block's inputs at its pins
+  and accepts inserted scan ports only at the top, so the 24 partition scan
+  inputs that the stitched chains drive count as changed in its `equiv` and
+  `rtl` checks. The project's scan shift simulation through every chain of
+  the final netlists and the testbench on the final netlist stand in. Its DRC
+  deck marks four Metal4 areas inside the partitions that measure 0.1449 um2
+  against the 0.144 um2 rule in the merged layout, and that the partition's
+  own run of the same deck does not mark.
+- The top's whole sign-off has not finished with a verdict on the final
+  layout: a run was stopped in the last of the DRC deck's extra rule sets,
+  after every other check had been reported.
 
 ## Tools
 
 The sign-off command `signoff` is a required tool: only its verdict SIGNOFF
-PASS counts as signed off. Synthesis, layout, simulation and equivalence
-run through the tools named in `tools/`, whose `README.rst` gives their
-versions and the steps each one runs. The layout scripts use the
+PASS counts as signed off. Synthesis, layout, simulation and equivalence run
+through the tools named in `tools/`, whose `README.rst` gives their versions
+and the steps each one runs. The layout scripts use the
 OpenROAD-flow-scripts (`FLOW_HOME`) and the IHP SG13G2 kit (`PDK_ROOT`).
 
 ## Building and testing
@@ -86,13 +105,13 @@ line per step and a final count.
 
 | Command | Result |
 |---|---|
-| `make place-feedline` | partition synthesized, floorplanned, scan-stitched and placed |
-| `make views-feedline` | partition abstract and timing views |
-| `make place-top` | top synthesized on the partition views, floorplanned and placed |
+| `make layout` | both levels from the RTL to their final GDS, and the pictures |
+| `make signoff` | the sign-off command on the partition and the top, then the project's own checks |
+| `make handoff` | the hand-off views in `build/handoff/` |
 | `make eqcheck-feedline` | placed partition netlist proved equal to the RTL |
 | `make check-floorplan check-floorplan-top` | floorplan and scan targets of both levels |
 | `make check-sim` | scan shift, reset and MBIST simulation checks |
-| `make pictures` | layout pictures in `runs/` |
+| `make -C tests/unit` | the unit benches |
 
 Every stage is redone when the content of its inputs changes. `build/` holds
 all results and can be removed at any time.

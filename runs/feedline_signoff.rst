@@ -68,3 +68,35 @@ only from the all-ones start and never from the three random ones, with the
 bench reporting a response beat out of step. The layout does not change
 that behaviour, and it is left to the bench and RTL owners. The record
 check needs a run with ``--record``.
+
+Signed-off run
+--------------
+
+After the testbench stopped observing the ports before the core reset had
+acted, ``make signoff SIGNOFF_FLAGS=--record`` ran the partition's whole
+sign-off on the same layout (commit 65fd924) and wrote its figures into
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   signoff-feedline           pass  SIGNOFF PASS eq_feedline: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - lines / branches covered
+     - 99.34% / 99.61%
+   * - mutants caught, all / control
+     - 86.7% / 85%
+   * - setup / hold WNS, slow corner, func
+     - 0.112 / 0.311 ns
+   * - hold WNS, fast corner
+     - 0.093 ns
+   * - IR drop
+     - 0.043%
+   * - DRC, router violations
+     - 0, 0
+   * - power, workload
+     - 35.48 mW

@@ -1,4 +1,16 @@
 name,figure,value
+eq_feedline,bench_latency_cycles,25
+eq_feedline,bench_latency_spread_cycles,0
+eq_feedline,bench_tone_update_interval_cycles,4
 eq_feedline,cell_area_um2,467600
 eq_feedline,core_area_um2,1.15569e+06
 eq_feedline,die_area_um2,1.16993e+06
+eq_feedline,excepted_endpoints,0
+eq_feedline,exceptions,8
+eq_feedline,hold_slack_ns,0.092568
+eq_feedline,period_ns,7.142
+eq_feedline,power_mw,35.4798
+eq_feedline,setup_slack_ns,0.112146
+eq_feedline,synth_cells,33619
+eq_feedline,timed_endpoints,28400
+eq_feedline,wire_length_um,1.52541e+06

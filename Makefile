@@ -62,7 +62,7 @@ FEEDLINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # layout, are inputs of their own stages alone.
 LATE_SCRIPTS = $(wildcard $(addprefix flow/scripts/,cts_*.tcl route_*.tcl) $(addprefix flow/eq_top/,cts_*.tcl route_*.tcl)) \
   flow/scripts/stage_report.tcl flow/scripts/partition_views.tcl flow/scripts/picture.tcl flow/scripts/timing_modes.tcl \
-  flow/scripts/handoff_sdc.tcl
+  flow/scripts/handoff_sdc.tcl flow/scripts/final_def.tcl
 FEEDLINE_FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(wildcard flow/scripts/*.tcl)) $(STAGE)
 
 .PHONY: synth-feedline floorplan-feedline place-feedline ci-flow
@@ -511,7 +511,7 @@ do-eco-top:
 # The GDS takes in the partition's own GDS and the SRAMs'.
 finish-top: eco-top
 	@$(STAGE) $(TOP)/final/stamp \
-	  "$(TOP)/eco/stamp $(FEEDLINE)/final/eq_feedline.gds tools/tools.mk" \
+	  "$(TOP)/eco/stamp $(FEEDLINE)/final/eq_feedline.gds flow/scripts/final_def.tcl tools/tools.mk" \
 	  "$(TOP)/final/eq_top.odb $(TOP)/final/eq_top.def $(TOP)/final/eq_top.v $(TOP)/final/eq_top.spef $(TOP)/final/eq_top.gds" \
 	  $(MAKE) --no-print-directory do-finish-top
 
@@ -522,7 +522,8 @@ do-finish-top:
 	cp $(TOP)/eco/5_eco.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_FLOW) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final/eq_top.odb
-	cp $(TOP_RESULTS)/6_final.def $(TOP)/final/eq_top.def
+	FINAL_ODB=$(TOP_RESULTS)/6_final.odb FINAL_DEF=$(TOP)/final/eq_top.def \
+	  $(LAYOUT_BATCH) flow/scripts/final_def.tcl > $(TOP)/final/final_def.log 2>&1
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/final/eq_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final/eq_top.spef
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP)/final/eq_top.sdc

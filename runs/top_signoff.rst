@@ -87,3 +87,56 @@ and bench owners, and it is not on the pending list.
 
 The project's floorplan check (``make check-floorplan check-floorplan-top``)
 passes at both levels on this layout.
+
+Whole run with a verdict
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran both whole sign-offs on the
+final layouts (commit 65fd924) and then the project's own checks. The top's
+DRC deck finished every rule set this time and found nothing, so the Metal4
+row left the pending list.
+
+.. code-block:: text
+
+   signoff-feedline           pass  SIGNOFF PASS eq_feedline: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   signoff-top                pass  SIGNOFF OPEN eq_top (not signed off): 28 passed; open: equiv, rtl; not applicable: frozen, rebuilt, faults, record
+   signoff-flat-timing        FAIL  flat timing: 10 passed, 2 failed
+   signoff-scan               pass  scan: 32 passed, 0 failed
+   signoff-floorplan          FAIL  1 failed
+   signoff-xprop              pass  xprop: 19 passed, 0 failed
+   signoff-mbist              pass  mbist: 35 passed, 0 failed
+   signoff-layout             FAIL  layout: 53 passed, 6 failed
+   signoff-current-density    FAIL  current density: 29 passed, 3 failed
+   signoff-topmetal2          pass  topmetal2 spacing: 3 passed, 0 failed
+
+The top's open items are the three rows on the partitions' stitched scan
+inputs. The own checks that failed:
+
+- Flat timing, func and bist at the slow corner: setup WNS -0.001 ns (TNS
+  -0.001 ns) across the hierarchy, where each level alone meets it (top
+  +0.003 ns, partition +0.112 ns).
+- Keep-out layers: the flow's final DEF leaves out the keep-out's four layer
+  obstructions, which the final database holds. No Metal1 to Metal4 wire lies
+  in the keep-out. The finish stage now writes the DEF from the database; that
+  stage has not been rerun on this layout.
+- Clock skew of ``clk_core`` across the top and its partitions: 0.989 ns at
+  the slow corner against the check's 0.357 ns (5% of the period), insertion
+  1.851 to 2.906 ns, worst at the calibration SRAMs' clock pins; 0.621 ns
+  typical and 0.420 ns fast. The sign-off command's own clock check passes.
+- Current density at the top: Metal4 of VDD at 109.9% and of VSS at 91.4%
+  of the technology's DC limit, and Metal1 of VSS at 70.7%, against the 70%
+  target, all in the north strip beside the calibration banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top, sign-off)
+     - Value
+   * - setup / hold slack
+     - 0.003 / 0.072 ns
+   * - IR drop
+     - 1.06%
+   * - DRC violations
+     - 0
+   * - power, workload
+     - 173.0 mW

@@ -34,17 +34,20 @@ is the empty square at the north-east corner.
 | Top cells outside the partitions (plan 28,000) | at most 1.5 times the plan | 21,734 routed, without fill | top-route-5 |
 | Partition setup / hold, slow corner, every mode | 0 or better | +0.112 / +0.311 ns | partition sign-off |
 | Partition hold, fast corner | 0 or better | +0.093 ns | partition sign-off |
-| Top setup / hold, slow corner | 0 or better | +0.035 / +0.256 ns, every mode; sign-off slack 90 of 90 items | top-route-5, top sign-off |
-| Top hold, fast corner | 0 or better | +0.071 ns | top-route-5 |
+| Top setup / hold, every mode and corner | 0 or better | +0.003 / +0.072 ns | top sign-off |
+| Flat setup across the hierarchy, slow corner | 0 or better | -0.001 ns in func and bist (own check) | make signoff |
 | Partition outline | 54% of the routed cell area, about 1.25:1 | 967.20 x 1,209.60 um (1,169,925 um2), 53.8% | feedline-route-4 |
 | Top outline | logic region at 54%, or what the keep-out allows | 3,929.28 x 1,512.00 um (5,941,071 um2), strip held at its 280 um least | top-route-5 |
 | Static IR drop | 0.5% per partition, 1.1% at the top | 0.043% / 0.042%; 0.93% / 1.06% (VDD / VSS) | both sign-offs |
-| DRC, LVS | clean | partition clean; top LVS clean, 4 DRC markers (see open items) | both sign-offs |
+| DRC, LVS | clean | clean at both levels | both sign-offs |
+| Sign-off verdict | SIGNOFF PASS | partition PASS; top OPEN on the three rows below | make signoff |
 | Scan chains | 28, within 3% of each other | 28 of 423 to 424 flops, lockup latch at every crossing | floorplan check |
 
-The rows are taken from `runs/table.csv` and the records in `runs/`. The
-layout figures come from the layout at commit 86f2a9f, and the testbench,
-coverage, mutant and netlist-simulation figures from commit 1b99bc2. The
+The rows are taken from `runs/table.csv`, `runs/signoff.csv` and the
+records in `runs/`. The layout was built at commit 86f2a9f, the whole
+sign-off of both levels and the own checks ran at commit 65fd924 on that
+layout, and the testbench, coverage, mutant and netlist-simulation figures
+come from commit 1b99bc2. The
 placed cell count is far over the plan's 90,000 for the whole block: one IIR
 section per feedline, the least that the requirements allow, already gave
 33,494 cells per partition at the first synthesis, against the plan's
@@ -65,8 +68,7 @@ Closed:
   at both levels, on the RTL and on the synthesized and final netlists.
 - Constraints for the four modes at both levels, and both levels routed to
   GDS on outlines derived from 54% of their routed cell area.
-- The partition's whole sign-off: every layout, timing, decks and logic
-  check passes.
+- The partition's whole sign-off: SIGNOFF PASS, 28 checks passed.
 - CI (`.ci/run`, about 12 minutes): lock, design, bench, coverage and
   mutants at both levels, the partition's flow through placement with its
   equivalence proof, the top through placement, the early checks of both
@@ -75,20 +77,24 @@ Closed:
 
 Open:
 
-- Neither level has SIGNOFF PASS yet. The open items are listed with their
-  figures in `signoff/pending`.
-- Four rows there are the sign-off command's own limits (reasons starting
-  with `tool:`). The command compares a hardened block's inputs at its pins
-  and accepts inserted scan ports only at the top, so the 24 partition scan
-  inputs that the stitched chains drive count as changed in its `equiv` and
-  `rtl` checks. The project's scan shift simulation through every chain of
-  the final netlists and the testbench on the final netlist stand in. Its DRC
-  deck marks four Metal4 areas inside the partitions that measure 0.1449 um2
-  against the 0.144 um2 rule in the merged layout, and that the partition's
-  own run of the same deck does not mark.
-- The top's whole sign-off has not finished with a verdict on the final
-  layout: a run was stopped in the last of the DRC deck's extra rule sets,
-  after every other check had been reported.
+- The top's whole sign-off is SIGNOFF OPEN: every check passes but `equiv`
+  and `rtl`, whose three items stand in `signoff/pending` as the sign-off
+  command's own limits (reasons starting with `tool:`). The command compares
+  a hardened block's inputs at its pins and accepts inserted scan ports only
+  at the top, so the 24 partition scan inputs that the stitched chains drive
+  count as changed, and the random runs that would settle 95 correlator
+  registers stop there. The project's scan shift simulation through every
+  chain of the final netlists and the testbench on the final netlist stand
+  in; both pass.
+- Four of the project's own checks in `make signoff` fail on the final
+  layouts: flat setup across the hierarchy misses by 0.001 ns at the slow
+  corner in func and bist; `clk_core` skew across the top and its partitions
+  is 0.989 ns at the slow corner against the check's 5% of the period; the
+  top's Metal4 supply wires carry up to 109.9% of the technology's DC
+  current limit (target 70%) beside the calibration banks; and the flow's
+  final DEF of the top lacks the keep-out's layer obstructions, which the
+  database holds (the finish stage now writes the DEF from the database, not
+  yet rerun). Figures are in `runs/top_signoff.rst`.
 
 ## Tools
 

@@ -115,10 +115,15 @@ inputs. The own checks that failed:
 - Flat timing, func and bist at the slow corner: setup WNS -0.001 ns (TNS
   -0.001 ns) across the hierarchy, where each level alone meets it (top
   +0.003 ns, partition +0.112 ns).
-- Keep-out layers: the flow's final DEF leaves out the keep-out's four layer
+- Keep-out layers: the flow's final DEF left out the keep-out's four layer
   obstructions, which the final database holds. No Metal1 to Metal4 wire lies
-  in the keep-out. The finish stage now writes the DEF from the database; that
-  stage has not been rerun on this layout.
+  in the keep-out. The finish stage now writes the DEF from the database
+  (commit ced9a39). We reran that stage after the sign-off: the DEF differs
+  from the signed-off one by those four obstructions alone, the netlist is
+  the same file, the timing report is unchanged (slow setup 0.035 ns, hold
+  0.256 ns), and the floorplan check passes (0 failed). The GDS was written
+  again by the same stage from the same database; we did not compare it
+  shape for shape with the copy that the sign-off checked.
 - Clock skew of ``clk_core`` across the top and its partitions: 0.989 ns at
   the slow corner against the check's 0.357 ns (5% of the period), insertion
   1.851 to 2.906 ns, worst at the calibration SRAMs' clock pins; 0.621 ns

@@ -86,15 +86,17 @@ Open:
   registers stop there. The project's scan shift simulation through every
   chain of the final netlists and the testbench on the final netlist stand
   in; both pass.
-- Four of the project's own checks in `make signoff` fail on the final
+- Three of the project's own checks in `make signoff` fail on the final
   layouts: flat setup across the hierarchy misses by 0.001 ns at the slow
   corner in func and bist; `clk_core` skew across the top and its partitions
-  is 0.989 ns at the slow corner against the check's 5% of the period; the
-  top's Metal4 supply wires carry up to 109.9% of the technology's DC
-  current limit (target 70%) beside the calibration banks; and the flow's
-  final DEF of the top lacks the keep-out's layer obstructions, which the
-  database holds (the finish stage now writes the DEF from the database, not
-  yet rerun). Figures are in `runs/top_signoff.rst`.
+  is 0.989 ns at the slow corner against the check's 5% of the period; and
+  the top's Metal4 supply wires carry up to 109.9% of the technology's DC
+  current limit (target 70%) beside the calibration banks. A fourth, the
+  keep-out's layer obstructions in the top's final DEF, failed in that run
+  and passes since the finish stage writes the DEF from the database; that
+  stage was rerun after the sign-off, so the top's GDS in the build is a
+  rewrite of the one signed off, from the same database. Figures are in
+  `runs/top_signoff.rst`.
 
 ## Tools
 

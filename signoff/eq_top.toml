@@ -54,11 +54,15 @@ gds = "build/eq_feedline/final/eq_feedline.gds"
 lib = { slow = "build/eq_feedline/views/eq_feedline_slow.lib", typical = "build/eq_feedline/views/eq_feedline_typ.lib", fast = "build/eq_feedline/views/eq_feedline_fast.lib" }
 
 # SCAN
+# The stitched chains reach each partition's scan inputs through the top's
+# own flops and lockup latches, where the RTL wires them to the scan_in ports.
+# With scan_en low a partition never reads its scan inputs (its own sign-off
+# proves it with scan_en held low), so they are held low here too.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_feedline*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped to scan flops after the floorplan and stitched after the first global placement, so the RTL's scan outputs are tied low"
+reason = "flops are swapped to scan flops after the floorplan and stitched after the first global placement, so the RTL's scan outputs are tied low and the partitions' scan inputs are driven by the top's chains"
 
 [[allow]]
 what = "latch"

@@ -13,4 +13,8 @@ export TIMING_MODES = shift capture bist
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.05
+
+# The partitions' timing views read up to 0.046 ns optimistic against flat
+# timing on the partitions' output paths at the slow corner (a view arc and
+# the top wire it drives), so the top repairs setup to 0.1 ns.
+export SETUP_SLACK_MARGIN = 0.1

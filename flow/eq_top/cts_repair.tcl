@@ -44,6 +44,50 @@ proc top_plan::report_balance { partitions } {
 }
 top_plan::report_balance $partitions
 
+# BANK CLOCK PINS
+# The tree builder gives macros a branch of their own, which reached the
+# calibration banks up to a nanosecond ahead of the registers at the slow
+# corner. A chain of buffers in front of each bank's clock pins brings them
+# to the mean arrival of the bank's read registers, which sit under it, so
+# that the read and write paths see no skew.
+proc top_plan::read_register_arrival { block index corner } {
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [regexp {^u_cal_access\.read_data\\?\[(\d+)\\?\]} [$inst getName] -> bit] && $bit / 64 == $index } {
+      set total [expr { $total + [top_plan::pin_arrival [$inst getName]/CLK clk_core $corner] }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 145 "No read register of calibration bank $index."
+  }
+  return [expr { $total / $count }]
+}
+
+foreach bank [top_plan::instances_of $block $top_plan::bank_master] index { 0 1 } {
+  set pins [get_pins -of_objects [get_cells [$bank getName]] -filter "name == A_CLK || name == A_BIST_CLK"]
+  set box [[$bank findITerm A_CLK] getBBox]
+  set location [list [top_plan::um [$box xMin]] [expr { [top_plan::um [$box yMin]] - 10.0 }]]
+  set target [top_plan::read_register_arrival $block $index $slow]
+  set gap [expr { $target - [top_plan::pin_arrival [$bank getName]/A_CLK clk_core $slow] }]
+  set stages 0
+  set stage_delay 0.0
+  while { $stages < 20 && $gap > $stage_delay / 2.0 } {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location $location \
+      -buffer_name bank${index}_clock_delay -net_name bank${index}_clock_delay
+    incr stages
+    estimate_parasitics -placement
+    set next [expr { $target - [top_plan::pin_arrival [$bank getName]/A_CLK clk_core $slow] }]
+    set stage_delay [expr { $gap - $next }]
+    set gap $next
+  }
+  utl::info FLW 146 [format "%s: %d buffers ahead of the clock pins, %.3f ns from its read registers." \
+    [$bank getName] $stages [expr { -$gap }]]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # CLK_CORE
 # The tree balances the top's registers against the latest register of the
 # partitions, which the views give as their insertion delay. The port

@@ -33,7 +33,7 @@ signoff_step = status=0; $(MAKE) --no-print-directory $(1) > $(SIGNOFF_OWN)/$(1)
   if [ $$status -eq 0 ]; then printf '%-26s pass  %s\n' $(1) "$$last"; \
   else printf '%-26s FAIL  %s\n' $(1) "$$last"; echo $(1) >> $(SIGNOFF_OWN)/failed; fi
 
-signoff:
+signoff: layout
 	@mkdir -p $(SIGNOFF_OWN)
 	@rm -f $(SIGNOFF_OWN)/failed
 	@$(call signoff_step,signoff-feedline)
@@ -106,12 +106,19 @@ signoff-layout:
 	  --sdc-dir constraints/eq_top
 
 # SUPPLY
-# The IR-drop run writes one current file for each supply net.
+# The IR-drop run writes one current file for each supply net, at the
+# workload's own power. The grid is held to the limit at 1.25 times that load,
+# the IR target's design case, and the figures at the workload are recorded.
+CURRENT_LOADS = 1.25 1.0
 signoff-current-density:
-	python3 scripts/current_density.py --lef $(TECH_LEF) --def $(FINAL_FEEDLINE_DEF) \
-	  --current $(FINAL_FEEDLINE_IR)/VDD.current.csv --current $(FINAL_FEEDLINE_IR)/VSS.current.csv
-	python3 scripts/current_density.py --lef $(TECH_LEF) --def $(FINAL_TOP_DEF) \
-	  --current $(FINAL_TOP_IR)/VDD.current.csv --current $(FINAL_TOP_IR)/VSS.current.csv
+	status=0; \
+	$(foreach load,$(CURRENT_LOADS),python3 scripts/current_density.py --lef $(TECH_LEF) --def $(FINAL_FEEDLINE_DEF) \
+	  $(foreach m,$(FEEDLINE_MACROS),--macro-lef $(call sram_lef,$(m))) --load $(load) \
+	  --current $(FINAL_FEEDLINE_IR)/VDD.current.csv --current $(FINAL_FEEDLINE_IR)/VSS.current.csv || status=1;) \
+	$(foreach load,$(CURRENT_LOADS),python3 scripts/current_density.py --lef $(TECH_LEF) --def $(FINAL_TOP_DEF) \
+	  $(foreach m,$(TOP_MACROS),--macro-lef $(call sram_lef,$(m))) --macro-lef $(FINAL_PARTITION_LEF) --load $(load) \
+	  --current $(FINAL_TOP_IR)/VDD.current.csv --current $(FINAL_TOP_IR)/VSS.current.csv || status=1;) \
+	exit $$status
 
 signoff-topmetal2:
 	python3 scripts/topmetal2_spacing.py --def $(FINAL_TOP_DEF)
@@ -152,5 +159,8 @@ check-signoff-cases:
 	@grep -q '^FAIL: func/slow clk_core: skew 0.500' $(SIGNOFF_CASE_WORK)/layout.txt
 	@$(call expect_failure,python3 scripts/current_density.py --lef $(TECH_LEF) \
 	  --def $(SIGNOFF_CASES)/current/eq_feedline.def --current $(SIGNOFF_CASES)/current/VDD.current.csv,current,^FAIL: VDD Metal1: 113.6%)
+	@$(call expect_failure,python3 scripts/current_density.py --lef $(TECH_LEF) --def $(SIGNOFF_CASES)/current/macro/eq_top.def \
+	  --macro-lef $(SIGNOFF_CASES)/current/macro/macro.lef --load 1.25 \
+	  --current $(SIGNOFF_CASES)/current/macro/VDD.current.csv,current_macro,^FAIL: VDD Metal4: 150.0%)
 	@$(call expect_failure,python3 scripts/topmetal2_spacing.py --def $(SIGNOFF_CASES)/topmetal2.def,topmetal2,^FAIL: 4 wide TopMetal2 lines$(comma) 1 pairs)
 	@echo "every sign-off check failed on its bad input"

@@ -127,6 +127,8 @@ def main():
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--def", dest="def_file", required=True, help="the layout that the currents belong to")
     parser.add_argument("--current", action="append", required=True, help="NET.current.csv of the IR-drop run")
+    parser.add_argument("--macro-lef", action="append", default=[], help="LEF of macros whose supply pins carry current")
+    parser.add_argument("--load", type=float, default=1.0, help="the workload's currents are scaled by this")
     parser.add_argument("--share", type=float, default=SHARE)
     args = parser.parse_args()
 
@@ -139,7 +141,7 @@ def main():
         failed += not condition
         return condition
 
-    missing = [p for p in [args.lef, args.def_file, *args.current] if not pathlib.Path(p).is_file()]
+    missing = [p for p in [args.lef, args.def_file, *args.current, *args.macro_lef] if not pathlib.Path(p).is_file()]
     for path in missing:
         check(False, f"input {path} exists")
     if missing:
@@ -150,6 +152,10 @@ def main():
     text = pathlib.Path(args.def_file).read_text()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     nets = special_nets.read_special_nets(text, scale)
+    macros = {}
+    for path in args.macro_lef:
+        macros.update(special_nets.read_macro_supply_pins(path))
+    pins = special_nets.macro_supply_wires(text, scale, macros)
     vias = special_nets.read_lef_vias(args.lef) | special_nets.read_vias(text)
     for definition in vias.values():
         definition["cut"] = (cut_between(order, layers, definition["bottom"], definition["top"])
@@ -160,7 +166,7 @@ def main():
         if not check(net in nets, f"{net} is a special net of {args.def_file}"):
             continue
         check(not nets[net]["unread"], f"{net}: every special wire read ({len(nets[net]['unread'])} not)")
-        wires = Wires(nets[net]["wires"])
+        wires = Wires(nets[net]["wires"] + pins.get(net, []))
         placed = Vias(nets[net]["vias"], vias, scale)
         through = {}
         # Worst share of the limit on each layer, with the place
@@ -182,12 +188,12 @@ def main():
                     unparsed += 1
                     continue
                 segments += 1
-                milliamperes = 1e3 * amperes
+                milliamperes = 1e3 * amperes * args.load
                 if first_layer == second_layer:
                     layer = first_layer
                     widths = [w for w in (wires.width(layer, first, second), placed.pad_width(layer, first, second)) if w]
                     width = max(widths) if widths else None
-                    # A segment on no wire of the DEF (a macro's own pin) is
+                    # A segment on no wire, via pad or macro supply pin is
                     # taken at the layer's least width, which overstates it.
                     if width is None:
                         width = layers[layer]["width"]
@@ -226,9 +232,9 @@ def main():
         for layer in sorted(worst, key=order.index):
             share, density, limit, unit, (x, y) = worst[layer]
             check(share <= args.share, f"{net} {layer}: {100 * share:.1f}% of the limit ({density:.3g} of {limit:g} {unit}) "
-                                       f"at ({x:.2f}, {y:.2f}), at most {100 * args.share:.0f}%")
+                                       f"at ({x:.2f}, {y:.2f}), at {args.load:g} times the workload, at most {100 * args.share:.0f}%")
         if guessed:
-            print(f"note: {net}: {guessed} segments on no wire or via of the DEF, taken at the least width or one cut")
+            print(f"note: {net}: {guessed} segments on no wire, via or macro supply pin, taken at the least width or one cut")
     print(f"current density: {passed} passed, {failed} failed")
     return 1 if failed or not passed else 0
 

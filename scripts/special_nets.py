@@ -137,3 +137,81 @@ def read_pin_shapes(text, scale):
                 shapes.setdefault(net.group(1), []).append(
                     {"layer": layer, "box": (min(xs) / scale, min(ys) / scale, max(xs) / scale, max(ys) / scale)})
     return shapes
+
+
+def read_macro_supply_pins(path):
+    """Size and supply pin rectangles of every macro in a LEF, in microns."""
+    macros = {}
+    macro = pin = layer = None
+    use = None
+    shapes = []
+    for line in open(path):
+        words = line.replace(";", " ; ").split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            macro = words[1]
+            macros[macro] = {"size": None, "pins": {}}
+        elif macro and words[0] == "SIZE":
+            macros[macro]["size"] = (float(words[1]), float(words[3]))
+        elif macro and words[0] == "PIN":
+            pin, use, layer, shapes = words[1], None, None, []
+        elif pin and words[0] == "USE":
+            use = words[1]
+        elif pin and words[0] == "LAYER":
+            layer = words[1]
+        elif pin and words[0] == "RECT" and layer:
+            shapes.append((layer, tuple(float(value) for value in words[1:5])))
+        elif pin and words[:2] == ["END", pin]:
+            if use in ("POWER", "GROUND"):
+                macros[macro]["pins"][pin] = shapes
+            pin = None
+        elif macro and words[:2] == ["END", macro]:
+            macro = None
+    return macros
+
+
+def read_components(text, scale):
+    """Name, master, lower-left corner in microns and orientation of every placed component."""
+    found = []
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s*(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                             section(text, "COMPONENTS"), re.M):
+        name, master, x, y, orientation = match.groups()
+        found.append((name.replace("\\", ""), master, int(x) / scale, int(y) / scale, orientation))
+    return found
+
+
+def read_supply_connections(text):
+    """The instance pins that each special net joins, by net."""
+    connections = {}
+    for item in re.split(r";\s*\n", section(text, "SPECIALNETS")):
+        item = item.strip()
+        if not item.startswith("-"):
+            continue
+        head = re.split(r"\+", item, maxsplit=1)[0]
+        connections[item.split()[1]] = {(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)}
+    return connections
+
+
+def macro_supply_wires(text, scale, macros):
+    """Placed supply pin rectangles of the macros, by the special net that joins them."""
+    placed = {"N": lambda x, y, w, h: (x, y), "S": lambda x, y, w, h: (w - x, h - y),
+              "FN": lambda x, y, w, h: (w - x, y), "FS": lambda x, y, w, h: (x, h - y)}
+    joined = read_supply_connections(text)
+    wires = {}
+    for name, master, x, y, orientation in read_components(text, scale):
+        if master not in macros or not macros[master]["pins"]:
+            continue
+        if orientation not in placed:
+            raise ValueError(f"{name}: orientation {orientation} of a macro with supply pins is not handled")
+        width, height = macros[master]["size"]
+        for pin, shapes in macros[master]["pins"].items():
+            nets = [net for net, pins in joined.items() if (name, pin) in pins or ("*", pin) in pins]
+            for net in nets[:1]:
+                for layer, (left, bottom, right, top) in shapes:
+                    corners = [placed[orientation](left, bottom, width, height), placed[orientation](right, top, width, height)]
+                    xs = [x + cx for cx, _ in corners]
+                    ys = [y + cy for _, cy in corners]
+                    wires.setdefault(net, []).append({"layer": layer, "width": min(right - left, top - bottom),
+                                                      "box": (min(xs), min(ys), max(xs), max(ys))})
+    return wires

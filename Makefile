@@ -16,7 +16,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 all: ci-flow
 
 help:
-	@echo "synth-feedline floorplan-feedline place-feedline ci-flow eqcheck-feedline check-floorplan"
+	@echo "synth-feedline floorplan-feedline place-feedline ci-flow equivalence-feedline check-floorplan"
 	@echo "counts-feedline cts-feedline grt-feedline route-feedline eco-feedline finish-feedline views-feedline"
 	@echo "synth-top floorplan-top place-top cts-top grt-top route-top eco-top finish-top layout pictures"
 	@echo "check-flow-top check-floorplan-top check-floorplan-cases"
@@ -271,9 +271,9 @@ ci-flow: check-flow-feedline
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with scan_en held low.
-.PHONY: eqcheck-feedline
-eqcheck-feedline: place-feedline
-	$(EQUIVALENCE) --top eq_feedline --work $(FEEDLINE)/eqcheck \
+.PHONY: equivalence-feedline
+equivalence-feedline: place-feedline
+	$(EQUIVALENCE) --top eq_feedline --work $(FEEDLINE)/equivalence \
 	  --netlist $(FEEDLINE)/place/eq_feedline.v --stages $(FEEDLINE)/synth/stages \
 	  --files $(FEEDLINE)/synth/files.f --clock clk_core --constant scan_en=0 \
 	  --remove-port scan_out \

@@ -70,7 +70,7 @@ Hold misses are the SRAM data inputs (B_DIN of the coefficient SRAM,
 -0.54 ns), which the plan mends with delay cells after the clock tree.
 
 The placed netlist of each run was proved equal to the RTL with ``scan_en`` held low
-(``make eqcheck-feedline``). The floorplan and scan check passed.
+(``make equivalence-feedline``). The floorplan and scan check passed.
 
 One section
 -----------

@@ -128,4 +128,4 @@ had not reached drc, lvs and power when this record was written, so those
 are unchecked here. An earlier whole run, on the earlier outline, passed
 routing, lvs and rtl before it was stopped.
 
-Not checked here: equivalence of the routed netlist with eqcheck.
+Not checked here: equivalence of the routed netlist with the RTL.

@@ -10,7 +10,7 @@ corner.
 The ECO now runs ``repair_design`` on the extracted wires, with 5% margin on
 capacitance and slew, before its timing repair. It also reads shift, capture
 and bist as scenes of their own, so that the repair sees every mode. The
-partition met every mode already, so only laypnr's padding of narrow hold
+partition met every mode already, so only the router's padding of narrow hold
 ends (24 delay cells) came with it.
 
 .. code-block:: text

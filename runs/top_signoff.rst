@@ -77,13 +77,14 @@ Figures
    * - die, top cells
      - 3,929.28 x 1,512.00 um, 21,734 cells without fill, 342,281 um2 (528,642 um2 with the two calibration SRAMs)
 
-Not ours
---------
+Netlist simulation
+------------------
 
-gatesim fails on the synthesized netlist too, from random start states,
-where the partition's ``frame_spacing`` assertion fires. The RTL bench
-passes. The layout does not change that behaviour, so it is left to the RTL
-and bench owners, and it is not on the pending list.
+gatesim failed on the synthesized netlist too, from random start states,
+where the partition's ``frame_spacing`` assertion fired before the core reset
+had acted. The RTL bench passed. The bench was then changed to observe the
+ports only after the core reset has acted (commit 1b99bc2), and gatesim
+passed 20 of 20 items at both levels in the whole run below.
 
 The project's floorplan check (``make check-floorplan check-floorplan-top``)
 passes at both levels on this layout.

@@ -116,7 +116,7 @@ line per step and a final count.
 | `make layout` | both levels from the RTL to their final GDS, and the pictures |
 | `make signoff` | the sign-off command on the partition and the top, then the project's own checks |
 | `make handoff` | the hand-off views in `build/handoff/` |
-| `make eqcheck-feedline` | placed partition netlist proved equal to the RTL |
+| `make equivalence-feedline` | placed partition netlist proved equal to the RTL |
 | `make check-floorplan check-floorplan-top` | floorplan and scan targets of both levels |
 | `make check-sim` | scan shift, reset and MBIST simulation checks |
 | `make -C tests/unit` | the unit benches |

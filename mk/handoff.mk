@@ -102,3 +102,18 @@ do-handoff:
 	  --origin 'eq_feedline/eq_feedline_{mode}.sdc' handoff '' '$(HANDOFF_WORK)/sdc_eq_feedline_{mode}.log' \
 	  --manifest $(HANDOFF)/manifest.csv --jobs $(NUM_CORES) > $(HANDOFF_WORK)/check.log 2>&1 \
 	  || { grep '^FAIL' $(HANDOFF_WORK)/check.log; tail -n 1 $(HANDOFF_WORK)/check.log; exit 1; }
+
+# ==============================================================================
+# INTEGRATION TABLES
+# ==============================================================================
+# The pin map, clock insertion, supply taps and layers of the integration
+# notes, from the top's final layout, its hand-off views and the IR-drop run
+# of the top's sign-off. The sign-off must have run on the same grid, since a
+# tap that is no source of that run fails the target.
+INTEGRATION_TABLES = doc/integration_tables.rst
+
+.PHONY: integration-tables
+integration-tables: handoff
+	python3 scripts/integration_tables.py --def $(TOP)/final/eq_top.def --lef $(HANDOFF_TOP)/eq_top.lef \
+	  $(foreach c,$(VIEW_CORNERS),--insertion $(c)=$(HANDOFF_TOP)/eq_top_$(c).insertion) \
+	  --ir $(FINAL_TOP_IR) --report $(FINAL_TOP_IR)/../report.json --out $(INTEGRATION_TABLES)

@@ -359,6 +359,12 @@ def iir(sections):
     scenario.late(420, scenario.iir_writes(0, [], 0b10))
     scenario.late(720, scenario.iir_writes(0, [first_order(0.75, 0.25, 0.125), None], 0b11))
 
+    # Shadow writes with no commit while feedline 0 plays must leave its
+    # output alone. The commit at 420 disables section 0, and the set of 720
+    # replaces them before the section is enabled again.
+    stray = first_order(-0.4, 1.3, -0.2)
+    scenario.late(310, [config_packet(0, 0x110 + k, value & 0xFFFF) for k, value in enumerate(stray)])
+
     scenario.feedline(1, {(0, 0): UNITY, (0, 1): coefficient_word(2048, 100, 0, 8)}, (0x20000000, 0x04000000),
                       [None, first_order(-0.6, 0.7, 0.3)], 0b10)
     scenario.feedline(2, {(0, 0): UNITY, (0, 1): UNITY}, (0x03000000, 0x2C000000),
@@ -423,6 +429,26 @@ CAL_POINTS = [
 ]
 
 
+# A stepped sweep: FTW of point 0, FTW step, points, settle, length, z.
+CAL_SWEEP = (0xF0000000, 0x0B000000, 6, 3, 200, 1500)
+
+
+def calibration_sweep(outdir):
+    start, step, points, settle, length, z = CAL_SWEEP
+    entries = []
+    expected = []
+    for k in range(points):
+        ftw = (start + k * step) & 0xFFFFFFFF
+        total_i, total_q, flagged = correlate(ftw, settle, [(z, z)] * length)
+        if flagged:
+            raise ValueError(f"stepped sweep point {k} saturated")
+        entries.append((ftw << 96) | (settle << 64) | (length << 32) | (z & 0xFFFFFFFF))
+        expected.append(((total_q & 0xFFFFFFFF) << 32) | (total_i & 0xFFFFFFFF))
+    write_hex(outdir / "cal_sweep.hex", entries, 32)
+    write_hex(outdir / "cal_sweep_expect.hex", expected, 16, count=False)
+    print(f"cal_sweep: {points} points")
+
+
 def calibration(outdir):
     # A full-scale constant gives at most 32752 per sample, and 65534 samples
     # stay below 2^31 - 1, so no point of a valid length can saturate.
@@ -456,6 +482,7 @@ def main():
         generate(make(sections), args.outdir)
     if not args.only or "cal" in args.only:
         calibration(args.outdir)
+        calibration_sweep(args.outdir)
 
     size = sum(path.stat().st_size for path in args.outdir.glob("*.hex"))
     if size > MAX_BYTES:

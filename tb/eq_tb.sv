@@ -2183,6 +2183,8 @@ module eq_tb;
                        cal_expect_file[p]));
     end
 
+    stepped_sweep_test();
+
     // loop-back sweep at one frequency: every point gives the same sums
     adc_mode = 2;
     adc_line = 1;
@@ -2298,6 +2300,47 @@ module eq_tb;
     end
 
     jitter_sweep_test();
+  endtask
+
+  // STEPPED SWEEP
+  // One sweep over the points of cal_sweep.hex, whose FTWs step by a fixed
+  // amount and wrap past 2^32, against a constant ADC. Point k must give the
+  // model's sums for FTW start + k * step.
+  logic [127:0] sweep_file [64];
+  logic [63:0]  sweep_expect_file [64];
+
+  task automatic stepped_sweep_test();
+    int bank;
+    int points;
+    logic [31:0] start_ftw;
+    logic [31:0] step_ftw;
+    logic [31:0] sum_i;
+    logic [31:0] sum_q;
+    sweep_file[0] = '1;
+    $readmemh("tests/cases/cal_sweep.hex", sweep_file);
+    $readmemh("tests/cases/cal_sweep_expect.hex", sweep_expect_file);
+    if (sweep_file[0] == '1 || sweep_file[0] < 2 || sweep_file[0] > 63) begin
+      fail("stepped sweep vectors missing in tests/cases");
+      return;
+    end
+    points = int'(sweep_file[0]);
+    start_ftw = sweep_file[1][127:96];
+    step_ftw = sweep_file[2][127:96] - start_ftw;
+    for (int p = 0; p < points; p++)
+      if (sweep_file[p + 1][127:96] != start_ftw + 32'(p) * step_ftw
+          || sweep_file[p + 1][95:0] != sweep_file[1][95:0])
+        fail($sformatf("stepped sweep vector %0d is not on the sweep", p));
+
+    adc_mode = 1;
+    adc_constant = int'($signed(sweep_file[1][11:0]));
+    cal_sweep(2, 1, start_ftw, step_ftw, points, int'(sweep_file[1][95:64]), int'(sweep_file[1][63:32]), 16000,
+              bank);
+    for (int p = 0; p < points; p++) begin
+      cal_point(bank, p, sum_i, sum_q);
+      if ({sum_q, sum_i} != sweep_expect_file[p])
+        fail($sformatf("stepped sweep point %0d (FTW %08h): {Q, I} = %016h, expected %016h", p,
+                       start_ftw + 32'(p) * step_ftw, {sum_q, sum_i}, sweep_expect_file[p]));
+    end
   endtask
 
   // CLK_RX AT THE CLK_CORE EDGE
@@ -2820,6 +2863,7 @@ module eq_tb;
     cycles(LATENCY + 10);
 
     mbist_content_test();
+    mbist_sweep_start_test();
     mbist_reset_cases(window_end);
   endtask
 
@@ -2883,6 +2927,84 @@ module eq_tb;
       expect_read(0, a, pattern(0, a), '1, $sformatf("masked coefficient %02h after MBIST", a));
       expect_read(1, a, 32'h0, '1, $sformatf("tested coefficient %02h after MBIST", a));
     end
+  endtask
+
+  // SWEEP START DURING MBIST
+  // A sweep start waits in the configuration queue behind reads that held
+  // responses keep there, and is released once the stream is refused for the
+  // run. The engine is stopped then, so the start must leave the status of
+  // the last sweep as it was. The interface does not say whether queued
+  // packets leave during a run, so a start taken after the run may also
+  // sweep, with its own point count and the other bank. Any other status fails.
+  task automatic mbist_sweep_start_test();
+    localparam int HELD_READS = 5;
+    int tags [HELD_READS];
+    int bank;
+    int longest;
+    int waited;
+    int status;
+    longint from;
+    logic [31:0] value;
+    logic [127:0] mbist_result;
+    response_t response;
+
+    cal_sweep(1, 0, 32'h0800_0000, 32'h0100_0000, 3, 8, 32, 12000, bank);
+    write(TARGET_TOP, 32'h14, 32'd1);
+    drain();
+
+    // reads fill the response FIFO, the last one and the start stay queued
+    rsp_hold = 1'b1;
+    for (int k = 0; k < HELD_READS; k++) begin
+      tags[k] = new_tag();
+      push_item(4'b0001, config_packet(2, TARGET_TOP, 0, '0, tags[k]));
+    end
+    push_item(4'b0001, config_packet(1, TARGET_TOP, 32'h10, {22'd0, 1'b0, 1'b1, 5'd0, 1'b0, 2'd1}, 0));
+    drain();
+    cycles(40);
+
+    mbist_begin();
+    from = edge_index;
+    mbist_start(10'h3FF);
+    longest = 0;
+    waited = 0;
+    while (longest < 16 && waited < 2000) begin
+      cycles(8);
+      waited += 8;
+      refusal_run(from, longest);
+    end
+    if (longest < 16)
+      fail("sweep start during MBIST: the stream was never refused");
+    rsp_hold = 1'b0;
+    mbist_wait(mbist_result);
+    mbist_check(mbist_result, 1'b0, "MBIST with a sweep start queued");
+    mbist_window = 1'b0;
+    for (int k = 0; k < HELD_READS; k++) begin
+      wait_response(tags[k], response);
+      if (response.status != 0 || response.data != TOP_ID)
+        fail($sformatf("read %0d held across MBIST: status %0d data %08h", k, response.status, response.data));
+    end
+
+    // dropped, or a sweep of 2 points into the other bank after the run
+    waited = 0;
+    do begin
+      read(TARGET_TOP, 32'h11, value, status);
+      waited++;
+      if (value[0])
+        cycles(40);
+    end while (value[0] && waited < 100);
+    if (value[0])
+      fail("sweep start during MBIST: the engine stays busy");
+    else if (value[1] == 1'(bank) && int'(value[24:16]) == 3)
+      note("sweep start during MBIST dropped");
+    else if (value[1] != 1'(bank) && int'(value[24:16]) == 2)
+      note("sweep start during MBIST taken after the run");
+    else
+      fail($sformatf("sweep start during MBIST: cal_status %08h, last sweep filled bank %0d with 3 points",
+                     value, bank));
+    cal_bank_next = int'(value[1]) ^ 1;
+    for (int f = 0; f < LINES; f++)
+      calibration_drive[f] = 1'b0;
+    traffic_setup();
   endtask
 
   // A core reset at points through a run (lead, port A, port B, trail and the

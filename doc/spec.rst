@@ -436,3 +436,167 @@ workload run (four feedlines, two full-scale tones each, a calibration sweep
 running) gives the activity for power and prints the tone update interval,
 the latency and the latency spread. The partition is tested where it stands
 in the top (``dut.u_feedline0``).
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+in control logic at each level. At commit 1b99bc2 it left seven survivors at
+the top and seven at the partition. Where the interface defines what a
+mutant changes, we sharpened a check:
+
+- ``test=calibration`` runs a stepped sweep of six points, with FTWs that
+  wrap past 2^32, against a constant ADC and compares the sums of every point
+  with the reference model.
+- ``test=mbist`` queues a sweep start behind reads that held responses keep
+  in the configuration queue, and lets it out while the stream is refused for
+  an MBIST run. The calibration engine is stopped then (Cambrian-EQ
+  interface, "TAP"), so the start must leave the status of the last sweep as
+  it was. A start taken only after the run must sweep with its own point
+  count into the other bank. Any other status fails.
+- ``test=iir`` writes a new section 0 set into the shadow registers of
+  feedline 0 while it plays, with no commit. The DAC words must not change
+  (Cambrian-EQ interface, "Feedline registers").
+
+Each new check failed on its mutant in the final mutant runs, and the two
+checks of the top also in a build of the mutated top made beforehand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - Number
+     - Mutant
+     - Outcome
+   * - top, all
+     - 3
+     - the sine register of one NCO lane is never reset
+     - equivalent, see below
+   * - top, all
+     - 23
+     - the mask is ignored at the BIST enables of feedline 0's delay line
+     - equivalent, see below
+   * - top, all
+     - 32
+     - the sweep never steps ``cal_ftw``
+     - caught by ``test=calibration``, stepped sweep point 1
+   * - top, control
+     - 96
+     - abort and ``bist_run`` are ignored by ``points_done``
+     - caught by ``test=mbist``, sweep start during MBIST
+   * - top, control
+     - 100
+     - the BIST port bit of feedline 3 is inverted
+     - survives, needs a failing memory
+   * - top, control
+     - 104
+     - the MBIST controller clears the collars in every idle cycle instead
+       of at a start
+     - survives, needs a failing memory
+   * - top, control
+     - 109
+     - a mismatch never sets ``fail`` in feedline 3's delay-line collar
+     - survives, needs a failing memory
+   * - partition, all
+     - 22
+     - configuration writes also raise the read enable of the coefficient
+       SRAM's port B
+     - equivalent, see below
+   * - partition, all
+     - 26
+     - the clear of the coefficient collar is inverted
+     - survives, needs a failing memory
+   * - partition, all
+     - 27
+     - the port A all-ones flag of the delay-line collar is stuck at 1
+     - survives, needs a failing memory
+   * - partition, all
+     - 31
+     - the port A any-one flag of the coefficient collar is stuck at 0
+     - survives, needs a failing memory
+   * - partition, control
+     - 93
+     - ``cfg_rvalid`` is never reset
+     - equivalent at the top's ports, see below
+   * - partition, control
+     - 98
+     - ``read_outstanding`` is stuck at 0 in the ready logic
+     - survives, its timing is not defined
+   * - partition, control
+     - 100
+     - ``b0`` of section 0 loads from the shadow register in every cycle
+     - caught by ``test=iir``, vector word 327 of feedline 0
+
+Mutant 3 of the top is equivalent. The sine register feeds only the mixer of
+its lane, whose Q envelope register is reset as well and changes only at an
+edge of the tone clock. The first such edge after a reset still multiplies the
+old sine by zero, and it loads the sine of the reset phase, which is 0. This
+holds for the built configuration, which has the mixer input register.
+
+Mutant 23 of the top is equivalent. The masked delay line receives the March
+C- accesses, but its collar still checks nothing, so only the words in the
+SRAM change. They are never played, because the enable rings are held clear
+through the MBIST window and an entry is set only by the frame that writes
+its words.
+
+Mutant 22 of the partition is equivalent. The macro then copies every written
+word into the read register of port B. Only configuration reads use that
+register, three edges after the read issues, and a feedline takes no request
+while a read is outstanding. No write reaches port B between a read and the
+capture of its data.
+
+Mutant 93 of the partition changes nothing at the top's ports. Without its
+reset the register loads the output of the read pipeline at the first edge of
+a core reset, and that pipeline is reset, so the flag is 0 from then on.
+Before that edge the top reads it only while a read is pending, and the
+pending flag is cleared by the same reset. The partition's own port can show
+the flag of a discarded read in the first cycle of a reset.
+
+Six survivors are not equivalent but cannot be caught by this testbench.
+Mutants 100, 104 and 109 of the top and 26, 27 and 31 of the partition change
+only what MBIST reports for a memory that reads back wrong data. Each would
+hide or misreport a real failure. The memory models never read back wrong
+data, and the testbench does not reach inside the design, so no run can show
+them. A bench whose memory model fails at a chosen address and port is needed
+for them.
+
+Mutant 98 of the partition lets a feedline take the next request one cycle
+after a read, before its answer. The top sends one read at a time, so the
+responses keep their order and data. Only the time at which a later write
+leaves the configuration queue moves, and the interface does not define it,
+so no check follows from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Caught at 1b99bc2
+     - Caught at 4d03068
+     - Bar
+   * - top
+     - all
+     - 27 of 30
+     - 28 of 30
+     - 26 of 30
+   * - top
+     - control
+     - 16 of 20
+     - 17 of 20
+     - 14 of 20
+   * - partition
+     - all
+     - 26 of 30
+     - 26 of 30
+     - 26 of 30
+   * - partition
+     - control
+     - 17 of 20
+     - 18 of 20
+     - 14 of 20
+
+Both columns come from the sign-off command's bench and mutant checks alone
+(``--only bench,mutants``), run on the working tree at the commit named. A
+hung mutant counts as caught. The draw did not move with the new tests. The
+ten bench runs of the top took 10.3 s together in the final run, against
+9.0 s before.

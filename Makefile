@@ -62,7 +62,7 @@ FEEDLINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # layout, are inputs of their own stages alone.
 LATE_SCRIPTS = $(wildcard $(addprefix flow/scripts/,cts_*.tcl route_*.tcl) $(addprefix flow/eq_top/,cts_*.tcl route_*.tcl)) \
   flow/scripts/stage_report.tcl flow/scripts/partition_views.tcl flow/scripts/picture.tcl flow/scripts/timing_modes.tcl \
-  flow/scripts/handoff_sdc.tcl flow/scripts/final_def.tcl
+  $(wildcard flow/scripts/handoff_*.tcl) flow/scripts/final_def.tcl
 FEEDLINE_FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(wildcard flow/scripts/*.tcl)) $(STAGE)
 
 .PHONY: synth-feedline floorplan-feedline place-feedline ci-flow

@@ -7,3 +7,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FILL
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ECO
+# The repair on extracted wires keeps the same 0.1 ns setup margin as the
+# repair after the tree, for the partition views' optimism (cts.mk).
+export ECO_SETUP_MARGIN = 0.1
+export ECO_MAX_SLEW = 1.0

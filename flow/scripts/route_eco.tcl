@@ -37,8 +37,14 @@ proc net_pins { block } {
 remove_fillers
 set before [net_pins $block]
 global_route -start_incremental
+if { [info exists ::env(ECO_MAX_SLEW)] } {
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+}
 repair_design -cap_margin 5 -slew_margin 5 -verbose
-repair_timing -setup_margin 0.02 -hold_margin 0.05 -verbose
+# No cone of logic is rebuilt here: a rebuilt cone can land on a port's net
+# ahead of its buffer.
+set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.02 }]
+repair_timing -setup_margin $setup_margin -hold_margin 0.05 -skip_remap -verbose
 detailed_placement
 set after [net_pins $block]
 

@@ -511,7 +511,8 @@ the earlier. It is written into the receive FIFO when ``adc_valid`` is high.
 
 Scan chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 3 are
 the top's; chain ``4 + 6f + c`` is chain ``c`` of feedline ``f``. ``scan_en`` is
-sampled only when ``test_mode`` is 1. ``tdo`` is driven on the falling edge of
+not gated by ``test_mode``. It reaches the scan enable of every scan flop and
+clock gate directly, so it must be held low in functional use. ``tdo`` is driven on the falling edge of
 ``tck`` and is 0 outside Shift-IR and Shift-DR.
 
 DAC outputs

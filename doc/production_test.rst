@@ -77,9 +77,8 @@ of the flops. In the partitions the ``test_mode`` pin is not used.
 
 Note that ``scan_en`` is not qualified by ``test_mode``. It drives the scan
 enable of every scan flop and of every clock gate directly, so it must be
-held low in functional use and during the memory BIST. The interface
-document (section "Top ports (eq_top)") says that ``scan_en`` is sampled only when
-``test_mode`` is 1, but neither the RTL nor the final netlist gates it.
+held low in functional use and during the memory BIST, as the interface
+document states.
 
 Scan
 ----

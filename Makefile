@@ -564,6 +564,15 @@ pictures:
 	  PICTURE_DEF=$(TOP)/final/eq_top.def PICTURE_WIDTH=1200 PICTURE_PNG=$(PROJECT_ROOT)/runs/eq_top.png \
 	  openroad -exit -no_splash $(PROJECT_ROOT)/flow/scripts/picture.tcl > $(BUILD)/picture_top.log 2>&1
 
+	$(MAKE) --no-print-directory congestion-map
+
+# The top's global route, drawn as the gcell edges over capacity on the
+# placed layout
+.PHONY: congestion-map
+congestion-map:
+	python3 scripts/congestion_map.py --def $(TOP)/cts/eq_top.def \
+	  $(foreach m,$(TOP_MACROS),--lef $(call sram_lef,$(m))) --lef $(FEEDLINE_VIEWS)/eq_feedline.lef \
+	  --report $(TOP_FLOW_WORK)/reports/ihp-sg13g2/eq_top/base/congestion.rpt --png runs/eq_top_congestion.png
 
 # CHECKS OUTSIDE THE FLOW
 include $(sort $(wildcard mk/*.mk))

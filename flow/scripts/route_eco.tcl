@@ -45,6 +45,10 @@ repair_design -cap_margin 5 -slew_margin 5 -verbose
 # ahead of its buffer.
 set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.02 }]
 repair_timing -setup_margin $setup_margin -hold_margin 0.05 -skip_remap -verbose
+
+# Hold buffers can land on a macro pin with a tight slew limit, so the limits
+# are repaired once more.
+repair_design -cap_margin 5 -slew_margin 5 -verbose
 detailed_placement
 set after [net_pins $block]
 

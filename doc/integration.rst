@@ -314,12 +314,14 @@ and keeps its state during shift.
 Known limits of the views
 -------------------------
 
-- The abstracts obstruct every layer over the whole outline. The top's
-  abstract covers Metal1 to TopMetal2, 0.63 um beyond the north and south
-  edges, and the keep-out too, so a chip router reading it will not use the
-  keep-out for the process monitor. The keep-out must be cut out of its
-  Metal1 to Metal5 obstructions before that. The partition's abstract covers
-  Metal1 to TopMetal1, which leaves TopMetal2 to the top's straps.
+- The abstracts obstruct every layer over the whole outline, except the
+  keep-out. The top's abstract covers Metal1 to TopMetal2, 0.63 um beyond
+  the north and south edges. Its Metal1 to Metal4 obstructions are opened
+  over the keep-out (the hand-off cuts the layout's layer blockages out of
+  them), so a chip router can place and wire the process monitor there on
+  those layers. Metal5 stays obstructed in the abstract, although the block
+  has no Metal5 wire in the keep-out. The partition's abstract covers Metal1
+  to TopMetal1, which leaves TopMetal2 to the top's straps.
 - The Liberty models are extracted from the routed layouts and hold only
   the interface arcs. They leave out path exceptions with ``-through`` or
   ``-to``, which can only make them tighter, and they are written without

@@ -22,7 +22,8 @@ HANDOFF_FILES = $(call level_files,eq_top) $(call level_files,eq_feedline) $(HAN
 HANDOFF_INPUTS = $(TOP)/final/stamp $(FEEDLINE)/final/stamp $(FEEDLINE_VIEWS)/stamp $(TOP)/chains.txt $(FEEDLINE)/chains.txt \
   $(TOP_MODE_SDCS) $(FEEDLINE_MODE_SDCS) signoff/eq_top.toml \
   flow/scripts/partition_views.tcl flow/scripts/handoff_sdc.tcl flow/scripts/handoff_read.tcl \
-  flow/scripts/handoff_libs.tcl flow/scripts/handoff_lef.tcl scripts/handoff_manifest.py mk/handoff.mk tools/tools.mk
+  flow/scripts/handoff_libs.tcl flow/scripts/handoff_lef.tcl scripts/handoff_manifest.py scripts/abstract_keepout.py \
+  mk/handoff.mk tools/tools.mk
 
 .PHONY: handoff do-handoff
 handoff: finish-top
@@ -58,6 +59,13 @@ do-handoff:
 	  VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_DIR=$(HANDOFF_TOP) \
 	  $(if $(filter slow,$(c)),VIEW_LEF=$(HANDOFF_TOP)/eq_top.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYOUT_BATCH) flow/scripts/partition_views.tcl > $(HANDOFF_WORK)/views_$(c).log 2>&1 || exit 1;)
+
+# KEEP-OUT IN THE ABSTRACT
+# The abstract blocks every layer over the whole outline. The keep-out's
+# layers are opened again, so that the chip can place and wire the process
+# monitor there.
+	python3 scripts/abstract_keepout.py --def $(TOP)/final/eq_top.def --lef $(HANDOFF_TOP)/eq_top.lef \
+	  > $(HANDOFF_WORK)/keepout.log
 
 # CONSTRAINTS OF EVERY MODE
 	$(foreach m,$(HANDOFF_MODES),HANDOFF_ODB=$(TOP)/final/eq_top.odb HANDOFF_LIBS="$(call top_corner_libs,slow)" \

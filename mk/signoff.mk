@@ -163,4 +163,7 @@ check-signoff-cases:
 	  --macro-lef $(SIGNOFF_CASES)/current/macro/macro.lef --load 1.25 \
 	  --current $(SIGNOFF_CASES)/current/macro/VDD.current.csv,current_macro,^FAIL: VDD Metal4: 150.0%)
 	@$(call expect_failure,python3 scripts/topmetal2_spacing.py --def $(SIGNOFF_CASES)/topmetal2.def,topmetal2,^FAIL: 4 wide TopMetal2 lines$(comma) 1 pairs)
+	@$(call expect_failure,cp $(SIGNOFF_CASES)/current/macro/macro.lef $(SIGNOFF_CASE_WORK)/keepout.lef && \
+	  python3 scripts/abstract_keepout.py --def $(SIGNOFF_CASES)/current/macro/eq_top.def \
+	  --lef $(SIGNOFF_CASE_WORK)/keepout.lef,keepout,^FAIL: .* has no layer blockage)
 	@echo "every sign-off check failed on its bad input"

@@ -1,0 +1,224 @@
+Top: closure of flat timing, clock skew, current density and the tool rows
+==========================================================================
+
+The whole sign-off at commit 65fd924 left the partition signed off and the
+top open on three ``tool:`` rows, with four of the project's own checks
+failing. This record follows the runs that decided each item, from that
+layout to the layout of commit d709925. Runs named ``rN`` rebuilt the top
+(``make layout NUM_CORES=8``) and were judged with ``signoff run
+signoff/eq_top.toml --only timing,electrical`` in an output folder of their
+own, and with the own checks pointed at that run's parasitics.
+
+Flat timing
+-----------
+
+The failing flat path at the slow corner ran from
+``u_feedline0/u_config.cfg_rdata[18]`` to ``u_response_fifo.entries[18]``.
+The same path at the top, timed by the partition's slow view, read +0.045 ns.
+
+.. code-block:: text
+
+   flat:  u_feedline0/output978/X (sg13g2_buf_1)     5.4953
+          rebuffer1706/X (sg13g2_buf_1)     1.3632    6.8584
+   view:  u_feedline0/cfg_rdata[18] (eq_feedline)     5.4726
+          rebuffer1706/X (sg13g2_buf_1)     1.3389    6.8115
+
+The view's clock-to-output arc, through a ``sg13g2_buf_1`` port buffer that
+drives 157 fF of top wire, reads 23 ps early, and the slew it hands on makes
+the next top buffer another 24 ps early, 46 ps in all. The clock insertion
+in the view (the partition's mean, 2.56 ns at the slow corner) and the
+derates agree with the flat run, and the views were already written one
+corner a session from constraints without a driving cell. The optimism is
+the table model of a weak driver on a long resistive net.
+
+The top's repair after the tree and its ECO on the extracted wires now keep
+0.1 ns of setup margin (was 0.05 and 0.02), which covers the measured 46 ps.
+The first layout with that margin (r6) missed sign-off setup by 0.013 ns on a
+top path, ``u_config_decoder.source[1]`` to ``u_response_fifo.entries[18]``,
+where a ``sg13g2_nand2_2`` drove 313 fF at 1.53 ns of slew. The repair after
+the tree now first buffers every net that slews over 1 ns, and the ECO does
+the same, since these nets grew most from the estimates to the extracted
+wires.
+
+The margin also let the repair rebuild logic onto the net of the input
+``up_tuser[0]`` ahead of its buffer, which failed the command's port buffer
+check. The repair after the tree now holds the input nets untouched and then
+gives any input that still reaches logic a buffer beside its pin (r10), and
+the ECO rebuilds no cones. A hold buffer on a calibration SRAM's BIST enable
+later slewed 0.93 ns against the pin's 0.60 ns (r12), so the ECO repairs
+slew and capacitance once more after hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, func and bist
+     - Top with views
+     - Flat
+   * - commit 65fd924
+     - +0.003 ns
+     - -0.001 ns
+   * - r10
+     - pass (sign-off slack)
+     - +0.054 ns
+   * - r13 (partition SRAM chains, bank fence)
+     - pass
+     - +0.022 ns
+
+Flat hold at the slow and fast corners was +0.249 and +0.069 ns before, and
++0.264 and +0.078 ns in r10. Shift and capture read +0.764 ns flat against
++1.753 ns at the top before the change. The difference is not a disagreement
+between the two: flat timing also sees the partitions' inner paths (their
+reset tree under the top's maximum delay), which the views leave out. The
+figures of the final layout are in the sign-off record below.
+
+Clock skew
+----------
+
+At commit 65fd924 the worst connected pair at the slow corner was
+``u_cal_access.sram_din[6]`` (2.867 ns) into ``u_cal_bank0.u_sram/A_CLK``
+(1.851 ns). The tree builder gives macros a branch of their own, and that
+branch reached the calibration banks up to a nanosecond ahead of the
+registers. The same bank's read path then had only +0.024 ns, because its
+read registers stood up to a millimetre from the pins.
+
+The tree hook now puts a chain of ``sg13g2_buf_2`` in front of each bank's
+clock pins until they meet the mean arrival of the bank's read registers
+(8 and 3 buffers in r14). The read paths kept their setup in every run but
+r11. We also tried fencing each bank's read registers into a band under its
+pins (r1 to r3, r12, r13). That shortened the read path but moved the bank
+buses onto the registers' outputs and raised the global-route overflow two
+to three times, so the fence was dropped.
+
+After the banks, the worst pairs were the partitions' SRAMs, clocked 0.85 ns
+ahead of their write registers by the same macro branch. A partition run
+with the same chains in its tree hook (s1) passed the partition's timing
+(setup +0.060 ns, hold +0.100 ns), but the top rebuilt on its views missed
+setup by 0.171 ns on a bank read path (r11), and with the bank fence passed
+timing (r13) with 5,760 tracks of overflow. In r13 the worst pair then was a
+tone's clock gate: ``u_tone.keep_count[2]`` (2.891 ns) into the gate's own
+clock pin ``u_tone.u_gate.u_gate/CLK`` (2.022 ns), which sits inside the tree
+ahead of its registers. The partition change was not kept, since it did not
+reduce the figure and cost the top its congestion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core skew, slow / typical / fast
+     - Worst pair
+   * - 0.989 / 0.621 / 0.420 ns (65fd924)
+     - top write register into a calibration SRAM
+   * - 0.711 / 0.432 / 0.280 ns (r10)
+     - partition write register into its coefficient SRAM
+   * - 0.696 / 0.423 / 0.274 ns (r13)
+     - a tone's enable register into its clock gate
+
+The check's budget of 5% of the period (0.357 ns) stays, and the skew stays
+over it at the slow and typical corners. The budget is derived in the
+specification (section "Power and clock").
+
+Current density
+---------------
+
+The three failing rows at commit 65fd924 were two kinds of fault.
+
+- VDD Metal4 at 109.9% and VSS Metal4 at 91.4% of the DC limit lay on the
+  calibration banks' own supply pins (2.81 um wide ``VDD!`` and ``VSS!``
+  stripes on Metal4), which the check took at the layer's least width
+  because they are no wire of the DEF. The check now reads the macros'
+  supply pins from their LEFs. On the same currents these rows read 7.8%
+  and 6.5%, and 9.8% and 8.1% at 1.25 times the workload. A bad case with a
+  mirrored macro pin keeps the new reading honest.
+- VSS Metal1 at 70.7% (88.4% at 1.25 times) was real: the strip's Metal1
+  rails carry each row's current to the nearest TopMetal1 feeder, 61.7 um
+  apart, and the hot spot at (3,003.95, 1,255.40) sits beside a feeder under
+  dense receive FIFO storage and ``clk_rx`` leaf drivers. The feeder pitch is
+  now half (30.9 um) and each feeder half as wide (2.5 um), so the rails
+  carry half the current while the feeders cover the same 8% of the strip.
+
+The check now holds every layer and via array of both levels to 70% at 1.25
+times the workload, the IR target's design case, and prints the figures at
+1.0 times too. The figures of the final layout are in the sign-off record.
+
+Tool rows
+---------
+
+``signoff help logic`` offers ``hold`` on instance pins under
+``[[inserted]]``. Listing the partitions' scan inputs under ``ports`` fails:
+
+.. code-block:: text
+
+   error run: [[inserted]] ports: u_feedline*/scan_in* matches no port of the final netlist
+
+Holding them low instead, ``hold = { scan_en = 0, "u_feedline*/scan_in*" = 0 }``,
+passed both checks on the layout of commit 65fd924:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 9 s
+   PASS  rtl          7 of 7 items passed, 94 s
+           note: not a full proof: 68 of 10028 compare points rest on 20000 random cycles (u_cal_correlator.term_i_early[0], ...)
+
+The hold is sound because a partition never reads its scan inputs with
+``scan_en`` low, which its own equivalence check proves with the same hold.
+The 68 points that rest on random cycles are the correlator's products,
+which synthesis rebuilds as multipliers, so the proof cannot match them bit
+by bit. They are no longer undecided, so all three rows left the pending
+list.
+
+Congestion
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow at global route (edges / tracks)
+     - Slow setup at global route
+   * - 65fd924
+     - none
+     - 1,038 / 1,247
+     - 
+   * - r1
+     - bank fence (read and compare registers, 40 um), half-pitch feeders,
+       bank clock chains, 0.1 ns margin
+     - 2,646 / 3,778
+     - +0.086 ns
+   * - r2
+     - r1 on the old grid
+     - 2,463 / 3,533
+     - -0.031 ns
+   * - r3
+     - fence of the read registers only, 60 um
+     - 2,593 / 3,357
+     - +0.104 ns
+   * - r4
+     - no fence
+     - 1,313 / 1,620
+     - +0.110 ns
+   * - r10, r14
+     - r4 with the repairs above
+     - 1,477 / 1,906
+     - +0.094 ns
+   * - r11
+     - partition with SRAM chains
+     - 2,778 / 4,109
+     - 
+   * - r12, r13
+     - r11 with the read fence
+     - 3,807 / 5,760
+     - 
+
+The congestion map of r14 is ``runs/eq_top_congestion.png`` (``make
+congestion-map``). Every gcell over its adjusted capacity lies in the strip
+under the two calibration banks, in two clusters: at the west edge of bank 0
+(x about 2,050 to 2,150 um) and at the join of the two banks (x about 2,830
+to 3,050 um). The report names the nets there: repair buffers of long nets,
+the stream's envelope buses to partitions 2 and 3, the banks' read data to
+the configuration decoder, the receive FIFO's storage and the banks' shared
+write data. Below the banks the strip keeps 151 um of height for every
+horizontal route to the east half, and the banks' 320 data pins each spread
+over their whole 784 um width. The grid's half-pitch feeders did not change
+the overflow (r1 against r2). All overflow is against the adjusted
+capacity and every edge has free tracks. Detailed routing closed every run
+with no violation, but it still starts with overflow, which stays open.

@@ -404,15 +404,31 @@ Power and clock
 The partition grid has Metal1 rails, Metal5 horizontal straps (also across
 the SRAMs' Metal4 supply pins) and TopMetal1 vertical straps, which are the
 partition's supply pins. The top adds TopMetal2 horizontal straps with three
-taps per rail on each of the north and south edges, TopMetal1 feeders in the
-channels and at the die edges, and TopVia2 onto the partitions' TopMetal1
-pins. TopMetal2 lines wider than 5 um keep 5 um apart.
+taps per rail on each of the north and south edges, TopMetal1 feeders over
+the strip, in the channels and at the die edges, and TopVia2 onto the
+partitions' TopMetal1 pins. TopMetal2 lines wider than 5 um keep 5 um apart.
+
+The strip's feeders are 2.5 um wide at a pitch of 30.9 um (a thirty-second
+of the partition pitch, so that one pair lands in each channel). The Metal1
+rails carry each row's current to the nearest feeder of their net, so the
+rail current grows with the pitch. At 61.7 um the rails beside the receive
+FIFO reached 71% of the DC limit at the workload's own power.
+
+Power and static IR drop are taken in functional mode at the typical corner,
+with the activity of the testbench's workload run (four feedlines, two
+full-scale tones each, a calibration sweep running). That is the average
+load that the supply delivers in use, and the corner at which the sign-off
+command takes power. Leakage grows several times at the slow corner, but it
+is a small share of this block's power, which the clocks and the datapath
+switching set.
 
 The static IR-drop requirement is 2% per rail at 1.25 times the peak load of
 the sustained workload. At the workload's own power that is 2% / 1.25 =
 1.6%, shared as 0.5% in the partition and 1.1% in the top, since the drops
-of the two levels add. Current density stays under 70% of the technology
-LEF's DC limits.
+of the two levels add. The grid is designed for the same case: every wire
+and via array of both levels carries at most 70% of the technology LEF's DC
+current limit at 1.25 times the workload's currents. Both loads are reported,
+since the drop and the currents of the grid scale with the load.
 
 The partition's clock root is at the middle of its north edge. The SRAM
 clock pins sit on the ordinary tree. The SRAM read path (5.25 to 5.57 ns
@@ -423,6 +439,35 @@ registers of each IIR loop share a leaf. The top's root sits at the middle of
 the strip, with a trunk to each partition's clock pin and the top's leaves,
 balanced against the insertion delay in the partition's timing views.
 ``clk_rx`` and ``tck`` have local trees.
+
+The tree builder gives the macros a branch of their own, which reached the
+top's calibration banks up to 1 ns ahead of the registers. A chain of
+buffers in front of each bank's clock pins now brings them to the mean
+arrival of the bank's read registers, so that neither the read nor the write
+path of a bank carries skew.
+
+Skew budget
+~~~~~~~~~~~
+
+The setup skew between connected registers of one clock, across both
+levels, is held to 5% of the period (0.357 ns for ``clk_core``) at every
+corner. We derive it from what the timing of the two levels cannot see:
+
+- The port budgets of both levels count from the mean arrival of their
+  registers, and the top takes each partition as a view with one mean
+  insertion delay. A register that stands away from its level's mean moves
+  its boundary path by that much, and neither level's repair sees it. The
+  sign-off command allows such a register up to 300 ps from the mean.
+- Hold is repaired on each level with a margin of 0.1 ns over the 0.05 ns
+  hold uncertainty. A skew across the boundary beyond what the views show
+  comes off that margin first.
+- The 300 ps allowance and the 0.05 ns hold uncertainty give 0.35 ns, which
+  is 5% of the period. A larger skew on a boundary path is a setup or hold
+  loss that no repair accounts for.
+
+The flat timing check reports skew and insertion delay for every clock,
+mode and corner, with the earliest and latest sink, and fails a skew over
+the budget.
 
 Verification
 ------------

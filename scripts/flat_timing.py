@@ -44,18 +44,24 @@ def parse_report(text):
     for kind, value in re.findall(r"^tns (max|min) (\S+)$", text, re.M):
         found[f"tns_{kind}"] = number(value)
     latency = {}
+    sinks = {}
     for clock, block in re.findall(r"^Clock (\S+)\nrise -> rise\n(.*?)\n\n", text, re.M | re.S):
         match = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$", block, re.M)
         if match and clock not in latency:
             latency[clock] = (float(match.group(1)), float(match.group(2)))
+            sinks[clock] = re.findall(r"network latency (\S+)$", block, re.M)[:2]
     found["latency"] = latency
+    found["sinks"] = sinks
     skew = {}
+    pairs = {}
     for clock, block in re.findall(r"^Clock (\S+)\n(\s*-?[\d.]+ source latency.*?setup skew)$", text, re.M | re.S):
         total = re.search(r"(-?[\d.]+) setup skew", block)
         margin = re.search(r"(-?[\d.]+) clock uncertainty", block)
         if total and margin:
             skew[clock] = float(total.group(1)) - float(margin.group(1))
+            pairs[clock] = re.findall(r"(?:source|target) latency (\S+)", block)[:2]
     found["skew"] = skew
+    found["pairs"] = pairs
     found["slew"] = {clock: (float(value), pin) for clock, value, pin in
                      re.findall(r"^clock slew (\S+) (\S+) (\S+)$", text, re.M)}
     found["complete"] = "report end" in text
@@ -182,6 +188,7 @@ def main():
 
         limit = sdc_slew_limit(result["sdc"])
         figures[name] = {"latency": found["latency"], "skew": found["skew"], "slew": found["slew"],
+                         "sinks": found["sinks"], "pairs": found["pairs"],
                          "slew_limit_ns": limit, "setup_wns_ns": values[0], "hold_wns_ns": values[2]}
         if not found["latency"] or not found["slew"]:
             check(False, f"{name}: no clock latency or slew in the report")

@@ -132,8 +132,11 @@ def main():
             limit = SKEW_SHARE * period
             slew_note = (f"SDC limit {found['slew_limit_ns']:.3f} ns" if found["slew_limit_ns"] is not None
                          else "no SDC limit")
-            check(skew <= limit, f"{session} {clock}: skew {skew:.3f} ns (at most {limit:.3f}), "
-                                 f"insertion {early:.3f} to {late:.3f} ns, clock pin slew {slew:.3f} ns ({slew_note}) at {pin}")
+            sinks = found.get("sinks", {}).get(clock) or ["?", "?"]
+            pair = found.get("pairs", {}).get(clock) or ["?", "?"]
+            check(skew <= limit, f"{session} {clock}: skew {skew:.3f} ns (at most {limit:.3f}) from {pair[0]} to {pair[-1]}, "
+                                 f"insertion {early:.3f} ns at {sinks[0]} to {late:.3f} ns at {sinks[-1]}, "
+                                 f"clock pin slew {slew:.3f} ns ({slew_note}) at {pin}")
     print(f"layout: {passed} passed, {failed} failed")
     return 1 if failed or not passed else 0
 

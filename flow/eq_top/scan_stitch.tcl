@@ -109,7 +109,8 @@ foreach pins $partition_chains members $assigned {
     set segment [lrange $members $start [expr { $start + $count - 1 }]]
     incr start $count
 
-    # One run per clock, each walking towards the partition's pin.
+    # One run per clock, each walking towards the partition's pin. Each run
+    # ends off a first synchronizer stage, since a lockup latch follows it.
     lassign $pin iterm pin_x pin_y
     set order {}
     set by_clock {}
@@ -120,7 +121,8 @@ foreach pins $partition_chains members $assigned {
       set ranked [lmap record [dict get $by_clock $clock] {
         list [expr { abs([lindex $record 1] - $pin_x) + abs([lindex $record 2] - $pin_y) }] $record
       }]
-      lappend order {*}[lmap item [lsort -real -decreasing -index 0 $ranked] { lindex $item 1 }]
+      set run [lmap item [lsort -real -decreasing -index 0 $ranked] { lindex $item 1 }]
+      lappend order {*}[scan::end_off_first_stage $run $clock_of $synchronizer_patterns]
     }
     dict set head_orders [[$iterm getInst] getName] [lindex $pin 4] [scan::end_off_first_stage $order $clock_of $synchronizer_patterns]
   }
@@ -151,8 +153,9 @@ for { set chain 0 } { $chain < $own_count } { incr chain } {
   foreach clock [lsort [dict keys $by_clock]] {
     set members [lsort -real -index 1 [dict get $by_clock $clock]]
     set half [expr { [llength $members] / 2 }]
-    lappend order {*}[scan::snake [lrange $members 0 [expr { $half - 1 }]] 1]
-    lappend order {*}[scan::snake [lrange $members $half end] 0]
+    set run [scan::snake [lrange $members 0 [expr { $half - 1 }]] 1]
+    lappend run {*}[scan::snake [lrange $members $half end] 0]
+    lappend order {*}[scan::end_off_first_stage $run $clock_of $synchronizer_patterns]
   }
   lappend own_chains [scan::end_off_first_stage $order $clock_of $synchronizer_patterns]
 }

@@ -290,7 +290,7 @@ Keep-out and routing layers
 The keep-out is the 250 x 250 um square from (3,679.28, 1,262.00) to
 (3,929.28, 1,512.00) um. It holds no cells, and the DEF blocks Metal1 to
 Metal4 in it. No signal wire of the block enters it. Only the block's supply
-crosses it, on TopMetal1 (four feeders of each net) and TopMetal2 (the straps),
+crosses it, on TopMetal1 (eight 2.5 um feeders of each net) and TopMetal2 (the straps),
 so Metal1 to Metal5 are free there for the chip's process monitor.
 
 Outside the keep-out the block leaves no layer free. Metal1 carries the cell

@@ -18,3 +18,13 @@ top-route-3,eq_top,final,0.022,0.000,-0.094,1598,0,525390,top_route.rst
 feedline-route-4,eq_feedline,final,0.117,0.000,0.096,36,0,621387,feedline_signoff.rst
 top-route-4,eq_top,final,0.041,0.000,0.074,1506,0,,top_clocks_ports.rst
 top-route-5,eq_top,final,0.035,0.000,0.071,1247,4,528642,top_signoff.rst
+top-grt-r1,eq_top,global route,0.086,0.000,,3778,,,top_closure.rst
+top-grt-r2,eq_top,global route,-0.031,-0.060,0.107,3533,,,top_closure.rst
+top-grt-r3,eq_top,global route,0.104,0.000,0.113,3357,,,top_closure.rst
+top-grt-r4,eq_top,global route,0.110,0.000,0.085,1620,,,top_closure.rst
+top-route-r10,eq_top,final,0.049,0.000,0.271,1906,0,,top_closure.rst
+feedline-route-s1,eq_feedline,final,0.027,0.000,0.319,,0,,top_closure.rst
+top-route-r11,eq_top,final,-0.158,-0.850,0.271,4109,0,,top_closure.rst
+top-route-r13,eq_top,final,0.033,0.000,0.160,5760,0,,top_closure.rst
+top-route-r14,eq_top,final,0.035,0.000,0.271,1906,0,,top_closure.rst
+top-route-r15,eq_top,final,0.036,0.000,0.222,1721,0,,top_closure.rst

@@ -20,13 +20,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # every channel. The Metal1 rails carry each row's current to the nearest
 # feeder, so the pitch sets their current density. At 61.7 um the rails
 # reached 71% of the DC limit at the workload; at 30.9 um they carry half.
-# The feeders are 2.5 um wide, so they still cover 8% of the strip per rail
-# and block no more Metal2 to Metal5 tracks with their via stacks. The grid
-# leaves out a channel feeder that comes nearer than about 3 um to the
-# partitions' TopMetal1 blockage, so the pair is 8 um wide in the 20 um
-# channel.
+# The feeders stay 5 um wide: the DAC strip under the partitions is fed
+# through the channel and edge feeders' via stacks alone, and at 2.5 um
+# (half the cuts) its VSS drop rose from 1.06% to 1.24%. The grid leaves out a
+# channel feeder that comes nearer than about 3 um to the partitions'
+# TopMetal1 blockage, so the pair is 13 um wide in the 20 um channel.
 lassign [top_plan::master_size $top_plan::partition_master] partition_width partition_height
-set feeder_width 2.5
+set feeder_width 5.0
 set feeder_spacing 3.0
 set partition_pitch [expr { $partition_width + $top_plan::channel }]
 set feeder_pitch [expr { round($partition_pitch / 32.0 / 0.005) * 0.005 }]

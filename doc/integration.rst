@@ -271,17 +271,18 @@ partitions' TopMetal1 supply pins and the strip's TopMetal1 feeders below
 them. The table "Supply taps" gives each tap's position and current.
 
 At the workload (four feedlines with two full-scale tones each and a
-calibration sweep, 173.0 mW at the typical corner) each net carries
-144.2 mA. About two thirds enter at the south taps, which sit nearest the
-partitions, and the largest single tap carries 37.3 mA (VSS, south middle).
-The requirement's 1.25 times the peak load is 180 mA per net, which the
-chip grid must deliver to the taps.
+calibration sweep) the block draws 173.8 mW at the typical corner in the
+release sign-off, 31.9 mW in the top's own cells and 35.48 mW in each
+partition, about 145 mA per net. The requirement's 1.25 times the peak load
+is about 181 mA per net, which the chip grid must deliver to the taps. The
+table "Supply taps" gives each tap's share from the earlier run named in it.
 
 The block's IR-drop budget is 1.6% at the workload's power, 0.5% in each
 partition and 1.1% in the top, counted from ideal supplies at the taps. The
-sign-off measured 0.93% (VDD) and 1.06% (VSS) at the top, both worst in the
-DAC strip under ``u_feedline3``, and the partition's own sign-off measured
-0.043% and 0.042%. The chip grid's own drop up to the taps is outside this
+release sign-off measured 1.09% (VDD) and 1.23% (VSS) at the top, VSS worst
+in the DAC strip at the die's east end, so the top misses its share on VSS (an
+open item of the release). The partition's own sign-off measured 0.043% on
+both nets. The chip grid's own drop up to the taps is outside this
 budget.
 
 Keep-out and routing layers

@@ -408,11 +408,13 @@ taps per rail on each of the north and south edges, TopMetal1 feeders over
 the strip, in the channels and at the die edges, and TopVia2 onto the
 partitions' TopMetal1 pins. TopMetal2 lines wider than 5 um keep 5 um apart.
 
-The strip's feeders are 2.5 um wide at a pitch of 30.9 um (a thirty-second
+The strip's feeders are 5 um wide at a pitch of 30.9 um (a thirty-second
 of the partition pitch, so that one pair lands in each channel). The Metal1
 rails carry each row's current to the nearest feeder of their net, so the
 rail current grows with the pitch. At 61.7 um the rails beside the receive
-FIFO reached 71% of the DC limit at the workload's own power.
+FIFO reached 71% of the DC limit at the workload's own power. The DAC strip
+under the partitions has no TopMetal2 strap of its own and is fed through
+the channel and edge feeders.
 
 Power and static IR drop are taken in functional mode at the typical corner,
 with the activity of the testbench's workload run (four feedlines, two

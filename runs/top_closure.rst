@@ -132,8 +132,23 @@ The three failing rows at commit 65fd924 were two kinds of fault.
   rails carry each row's current to the nearest TopMetal1 feeder, 61.7 um
   apart, and the hot spot at (3,003.95, 1,255.40) sits beside a feeder under
   dense receive FIFO storage and ``clk_rx`` leaf drivers. The feeder pitch is
-  now half (30.9 um) and each feeder half as wide (2.5 um), so the rails
-  carry half the current while the feeders cover the same 8% of the strip.
+  now half (30.9 um), so the rails carry about half the current. The feeders
+  were first made half as wide (2.5 um) as well, to cover the same 8% of the
+  strip. On that grid the whole sign-off of commit f4e4034 (layout r15)
+  found the top's VSS drop at 1.24% against 1.1%, at a hold buffer in the
+  DAC strip under ``u_feedline3``:
+
+  .. code-block:: text
+
+     FAIL  ir           1 of 2 items passed, 452 s
+             fail drop/VSS: 1.2403 % (at most 1.1), 14.9 mV at hold7726 (3448.04, 7.352)
+
+  The DAC strip's rails reach only the channel and edge feeders, through
+  their via stacks, and a 2.5 um feeder has half the cuts. With 5 um feeders
+  at the half pitch (r16, commit 98895fe) a short ``--only gatesim,power,ir``
+  run read 0.77%, but it counted the partitions without their own power.
+  The whole run of that layout read 1.23% (release sign-off record), so the
+  drop stays open.
 
 The check now holds every layer and via array of both levels to 70% at 1.25
 times the workload, the IR target's design case, and prints the figures at
@@ -208,17 +223,29 @@ Congestion
      - r11 with the read fence
      - 3,807 / 5,760
      - 
+   * - r15
+     - r14 with the scan runs ended off synchronizers
+     - 1,386 / 1,721
+     - 
+   * - r16
+     - r15 with 5 um feeders at the half pitch
+     - 2,962 / 3,899
+     - 
 
-The congestion map of r14 is ``runs/eq_top_congestion.png`` (``make
-congestion-map``). Every gcell over its adjusted capacity lies in the strip
-under the two calibration banks, in two clusters: at the west edge of bank 0
-(x about 2,050 to 2,150 um) and at the join of the two banks (x about 2,830
-to 3,050 um). The report names the nets there: repair buffers of long nets,
-the stream's envelope buses to partitions 2 and 3, the banks' read data to
-the configuration decoder, the receive FIFO's storage and the banks' shared
-write data. Below the banks the strip keeps 151 um of height for every
-horizontal route to the east half, and the banks' 320 data pins each spread
-over their whole 784 um width. The grid's half-pitch feeders did not change
-the overflow (r1 against r2). All overflow is against the adjusted
+The congestion map of the final layout (r16) is ``runs/eq_top_congestion.png``
+(``make congestion-map``). In r14 every gcell over its adjusted capacity lay
+in the strip under the two calibration banks, in two clusters: at the west
+edge of bank 0 (x about 2,050 to 2,150 um) and at the join of the two banks
+(x about 2,830 to 3,050 um). In r16 the overflow fills the strip under the
+whole of bank 0 and the west part of bank 1, in columns at the feeder pitch,
+and is worst at bank 0's west edge. The report names the nets there: repair
+buffers of long nets, the stream's envelope buses to partitions 2 and 3, the
+banks' read data to the configuration decoder, the receive FIFO's storage
+and the banks' shared write data. Below the banks the strip keeps 151 um of height for every
+horizontal route to the east half, and each bank's 320 data pins spread
+over their whole 784 um width. Half-pitch feeders of half width did not change the overflow (r1 against
+r2). At full width (r16) the overflow doubled against r15, from the via
+stacks' larger pads and a new placement together, which one run cannot
+separate. All overflow is against the adjusted
 capacity and every edge has free tracks. Detailed routing closed every run
 with no violation, but it still starts with overflow, which stays open.

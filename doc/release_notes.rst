@@ -1,0 +1,43 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the block of commit 98895fe, as laid out and judged by the
+release sign-off record. The partition's part of that run started from a
+clean checkout, and the top was rebuilt in the same checkout after its grid
+changed. Later commits change documents and records only.
+
+Changes since the first full pass:
+
+- The top's functional comparison holds the partitions' scan inputs low,
+  which the stitched chains drive. The equivalence and RTL checks of the
+  top now pass, and the three rows that blamed the sign-off command for
+  them are gone.
+- The calibration banks are clocked by a buffer chain that brings them to
+  their read registers' arrival, and the top repairs setup to 0.1 ns to
+  cover the partition views' optimism. Flat timing across both levels now
+  passes in every mode and corner.
+- The strip's TopMetal1 feeders stand at half the pitch, so that the Metal1
+  rails carry about half the current. The current density check reads macro
+  supply pins at their drawn width and holds every layer to 70% of the DC
+  limit at 1.25 times the workload.
+- The hand-off builds every view of both levels, with a manifest, and the
+  top's abstract leaves the keep-out's Metal1 to Metal4 open.
+- The production test note describes the scan chains, the TAP and the
+  memory BIST.
+- The testbench catches three more mutants, and the others are listed in the
+  specification with their reasons.
+
+Known limits of this release:
+
+- Not signed off. The partition is SIGNOFF PASS. The top fails its static IR
+  drop on VSS (1.23% against 1.1%), so the command's verdict on the top is
+  not PASS.
+- The project's own checks fail on ``clk_core`` skew (0.711 ns at the slow
+  corner against 0.357 ns) and on the top's current density (VSS Metal1 at
+  94.4% of the DC limit at 1.25 times the workload, beside the clock root).
+- The top's global route leaves overflow against the adjusted capacity under
+  the calibration banks; detailed routing ends with no violation.
+- ``signoff run --release`` was not run, since items are open.

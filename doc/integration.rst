@@ -275,7 +275,7 @@ calibration sweep) the block draws 173.8 mW at the typical corner in the
 release sign-off, 31.9 mW in the top's own cells and 35.48 mW in each
 partition, about 145 mA per net. The requirement's 1.25 times the peak load
 is about 181 mA per net, which the chip grid must deliver to the taps. The
-table "Supply taps" gives each tap's share from the earlier run named in it.
+table "Supply taps" gives each tap's share in the release sign-off.
 
 The block's IR-drop budget is 1.6% at the workload's power, 0.5% in each
 partition and 1.1% in the top, counted from ideal supplies at the taps. The

@@ -34,8 +34,9 @@ Top
    PASS  rtl          7 of 7 items passed
    PASS  crossings    17 of 17 items passed
    PASS  lvs          11 of 11 items passed, 622 s
-   TOP_DRC_LINE
-   TOP_VERDICT_LINE
+   PASS  drc          3 of 3 items passed, 5464 s
+   figures: ... power_mw=173.84 period_ns=7.142 setup_slack_ns=0.009754 hold_slack_ns=0.094517 ...
+   SIGNOFF FAIL eq_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, rebuilt, faults, record
 
 The 5 um feeders did not bring the drop back. The ``--only gatesim,power,ir``
 check of the same layout (0.77%) ran without the partition's own sign-off
@@ -89,6 +90,10 @@ The current density hot spot moved with the placement: in the layout of
 commit 7b3c7aa the worst VSS Metal1 segment was 61.7% at (3,015.16,
 1,254.96), and in this one the clock root's buffers stand next to a rail
 segment in the strip's bottom row.
+
+``make check-signoff-cases`` then saw every own check fail on its bad input,
+and ``make handoff`` built every view of both levels (hand-off check: 210
+passed, 0 failed).
 
 Not run in this record: ``signoff run --release`` (nothing may be open, and
 two items are). CI ran 15 of 15 steps at commit 98895fe in 13 minutes.

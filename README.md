@@ -39,7 +39,7 @@ in both commits, and its layout is identical.
 |---|---|---|---|
 | Tone update interval | at most 4 cycles | 4 cycles | bench, workload run |
 | Latency, beat to DAC | at most 32 cycles | 25 cycles, spread 0 | bench, every run, RTL and final netlists |
-| Testbench | every run passes, under 40 s together | 10 of 10 at both levels, about 11 s | bench |
+| Testbench | every run passes, under 40 s together | 10 of 10 at both levels, 11.6 s | bench |
 | Testbench on netlists | every run from 4 starts | 20 of 20 items at both levels | gatesim |
 | Coverage, lines and branches | 90% | top 99.5% and 99.1%, partition 99.3% and 99.6% | coverage |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 17, partition 26 and 18 | mutants |
@@ -66,9 +66,9 @@ in both commits, and its layout is identical.
 | Top outline | 5,941,072 um2 | 3,929.28 x 1,512.00 um (5,941,071 um2) | top goals |
 | Top utilization | | 45.7% of the logic region, under 54% because the strip is held at its 280 um least | floorplan stage |
 | Partition cells (estimate 19,000) | synthesis at most 1.5 x the limit file's 38,000 | 33,045 logic cells, 37,050 placed | partition size |
-| Top cells (estimate 14,000 of its own) | synthesis at most 1.5 x the limit file's 28,000 | 15,551 synthesized, 22,656 own cells placed | top size |
-| DRC, LVS | clean | partition clean; top LVS clean, DRC TOP_DRC | drc, lvs |
-| Sign-off verdict | SIGNOFF PASS | partition PASS; top TOP_VERDICT | sign-off command |
+| Top cells (estimate 14,000 of its own) | synthesis at most 1.5 x the limit file's 28,000 | 14,768 logic cells (15,551 synthesized), 22,656 placed | top size |
+| DRC, LVS | clean | clean at both levels (top DRC 0 markers) | drc, lvs |
+| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL, 28 checks passed, failed: ir | sign-off command |
 
 The cell counts are far over the specification's estimates (partition
 19,000, top 14,000 of its own). One IIR section per feedline, the least that

@@ -52,7 +52,7 @@ in both commits, and its layout is identical.
 | Flat setup, shift and capture, slow | 0 or better | +0.398 ns | own flat timing |
 | Flat hold, slow / typical / fast | 0 or better | +0.245 / +0.134 / +0.077 ns | own flat timing |
 | `clk_core` skew, slow / typical / fast | at most 0.357 ns (5%) | 0.711 / 0.432 / 0.280 ns (open) | own flat timing |
-| `clk_core` insertion, slow | | 1.841 to 2.8 ns, earliest at a partition's coefficient SRAM | own flat timing |
+| `clk_core` insertion, slow | | 1.841 ns at a partition's coefficient SRAM to 2.870 ns at a calibration read register | own flat timing |
 | Static IR drop, partition | 0.5% | 0.043% (VDD and VSS) | partition ir |
 | Static IR drop, top | 1.1% | VDD 1.09%, VSS 1.23% (open) | top ir |
 | Current density, 1.25 times the workload | 70% of the DC limit | partition 24.0% (VSS Metal1); top VSS Metal1 94.4% (open), VDD Metal1 60.1%, others under 20% | own current density |

@@ -109,14 +109,17 @@ signoff-layout:
 # The IR-drop run writes one current file for each supply net, at the
 # workload's own power. The grid is held to the limit at 1.25 times that load,
 # the IR target's design case, and the figures at the workload are recorded.
+# The solver joins each cell's supply pin to its rail by short segments, which
+# are taken at the narrower of the pin or rail shapes at their ends.
 CURRENT_LOADS = 1.25 1.0
 signoff-current-density:
 	status=0; \
 	$(foreach load,$(CURRENT_LOADS),python3 scripts/current_density.py --lef $(TECH_LEF) --def $(FINAL_FEEDLINE_DEF) \
-	  $(foreach m,$(FEEDLINE_MACROS),--macro-lef $(call sram_lef,$(m))) --load $(load) \
+	  $(foreach m,$(FEEDLINE_MACROS),--macro-lef $(call sram_lef,$(m))) --cell-lef $(STDCELL_LEF) --load $(load) \
 	  --current $(FINAL_FEEDLINE_IR)/VDD.current.csv --current $(FINAL_FEEDLINE_IR)/VSS.current.csv || status=1;) \
 	$(foreach load,$(CURRENT_LOADS),python3 scripts/current_density.py --lef $(TECH_LEF) --def $(FINAL_TOP_DEF) \
-	  $(foreach m,$(TOP_MACROS),--macro-lef $(call sram_lef,$(m))) --macro-lef $(FINAL_PARTITION_LEF) --load $(load) \
+	  $(foreach m,$(TOP_MACROS),--macro-lef $(call sram_lef,$(m))) --macro-lef $(FINAL_PARTITION_LEF) \
+	  --cell-lef $(STDCELL_LEF) --load $(load) \
 	  --current $(FINAL_TOP_IR)/VDD.current.csv --current $(FINAL_TOP_IR)/VSS.current.csv || status=1;) \
 	exit $$status
 
@@ -162,6 +165,8 @@ check-signoff-cases:
 	@$(call expect_failure,python3 scripts/current_density.py --lef $(TECH_LEF) --def $(SIGNOFF_CASES)/current/macro/eq_top.def \
 	  --macro-lef $(SIGNOFF_CASES)/current/macro/macro.lef --load 1.25 \
 	  --current $(SIGNOFF_CASES)/current/macro/VDD.current.csv,current_macro,^FAIL: VDD Metal4: 150.0%)
+	@$(call expect_failure,python3 scripts/current_density.py --lef $(TECH_LEF) --def $(SIGNOFF_CASES)/current/cell/eq_top.def \
+	  --cell-lef $(STDCELL_LEF) --current $(SIGNOFF_CASES)/current/cell/VSS.current.csv,current_cell,^FAIL: VSS Metal1: 192.3%)
 	@$(call expect_failure,python3 scripts/topmetal2_spacing.py --def $(SIGNOFF_CASES)/topmetal2.def,topmetal2,^FAIL: 4 wide TopMetal2 lines$(comma) 1 pairs)
 	@$(call expect_failure,cp $(SIGNOFF_CASES)/current/macro/macro.lef $(SIGNOFF_CASE_WORK)/keepout.lef && \
 	  python3 scripts/abstract_keepout.py --def $(SIGNOFF_CASES)/current/macro/eq_top.def \

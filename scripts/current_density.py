@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import math
 import pathlib
 import re
 import sys
@@ -8,6 +9,7 @@ import sys
 import special_nets
 
 SHARE = 0.70
+JOIN_LENGTH = 2.0      # um, the longest join from a cell's supply pin to its rail
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
           "Node1 Y location", "Current"]
 
@@ -122,12 +124,39 @@ class Vias:
         return max(widths) if widths else None
 
 
+class SupplyShapes:
+    """Supply wires and cell supply pins of one net, found by any point."""
+
+    def __init__(self, shapes):
+        self.bins = {}
+        for shape in shapes:
+            left, bottom, right, top = shape["box"]
+            for bx in range(int(left // 10), int(right // 10) + 1):
+                for by in range(int(bottom // 10), int(top // 10) + 1):
+                    self.bins.setdefault((shape["layer"], bx, by), []).append(shape)
+
+    def width_at(self, layer, point):
+        x, y = point
+        widths = [shape["width"] for shape in self.bins.get((layer, int(x // 10), int(y // 10)), [])
+                  if shape["box"][0] - 1e-3 <= x <= shape["box"][2] + 1e-3 and shape["box"][1] - 1e-3 <= y <= shape["box"][3] + 1e-3]
+        return max(widths) if widths else None
+
+    def join_width(self, layer, first, second):
+        """Narrower end of a short join between two supply shapes, or None."""
+        if math.dist(first, second) > JOIN_LENGTH:
+            return None
+        ends = [self.width_at(layer, first), self.width_at(layer, second)]
+        return min(ends) if all(ends) else None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold each supply segment's current to 70% of the LEF's DC limit.")
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--def", dest="def_file", required=True, help="the layout that the currents belong to")
     parser.add_argument("--current", action="append", required=True, help="NET.current.csv of the IR-drop run")
     parser.add_argument("--macro-lef", action="append", default=[], help="LEF of macros whose supply pins carry current")
+    parser.add_argument("--cell-lef", action="append", default=[],
+                        help="standard cell LEF, whose supply pins join each cell to its rail")
     parser.add_argument("--load", type=float, default=1.0, help="the workload's currents are scaled by this")
     parser.add_argument("--share", type=float, default=SHARE)
     args = parser.parse_args()
@@ -141,7 +170,7 @@ def main():
         failed += not condition
         return condition
 
-    missing = [p for p in [args.lef, args.def_file, *args.current, *args.macro_lef] if not pathlib.Path(p).is_file()]
+    missing = [p for p in [args.lef, args.def_file, *args.current, *args.macro_lef, *args.cell_lef] if not pathlib.Path(p).is_file()]
     for path in missing:
         check(False, f"input {path} exists")
     if missing:
@@ -156,6 +185,12 @@ def main():
     for path in args.macro_lef:
         macros.update(special_nets.read_macro_supply_pins(path))
     pins = special_nets.macro_supply_wires(text, scale, macros)
+    cells = {}
+    for path in args.cell_lef:
+        cells.update(special_nets.read_macro_supply_pins(path))
+    cell_pins = {}
+    for net, _, shape in special_nets.placed_supply_pins(text, scale, cells):
+        cell_pins.setdefault(net, []).append(shape)
     vias = special_nets.read_lef_vias(args.lef) | special_nets.read_vias(text)
     for definition in vias.values():
         definition["cut"] = (cut_between(order, layers, definition["bottom"], definition["top"])
@@ -168,10 +203,11 @@ def main():
         check(not nets[net]["unread"], f"{net}: every special wire read ({len(nets[net]['unread'])} not)")
         wires = Wires(nets[net]["wires"] + pins.get(net, []))
         placed = Vias(nets[net]["vias"], vias, scale)
+        joins = SupplyShapes(nets[net]["wires"] + cell_pins.get(net, []))
         through = {}
         # Worst share of the limit on each layer, with the place
         worst = {}
-        segments = unparsed = guessed = 0
+        segments = unparsed = guessed = cell_joins = 0
         with open(path) as stream:
             rows = csv.reader(stream)
             if next(rows, None) != HEADER:
@@ -193,8 +229,15 @@ def main():
                     layer = first_layer
                     widths = [w for w in (wires.width(layer, first, second), placed.pad_width(layer, first, second)) if w]
                     width = max(widths) if widths else None
-                    # A segment on no wire, via pad or macro supply pin is
-                    # taken at the layer's least width, which overstates it.
+                    # The solver joins each cell to its rail, and to its
+                    # neighbours, by short segments from points of the
+                    # cells' supply pins. Such a join is taken at the
+                    # narrower of the two shapes that it starts and ends on.
+                    if width is None and cell_pins:
+                        width = joins.join_width(layer, first, second)
+                        cell_joins += width is not None
+                    # A segment on no wire, via pad or supply pin is taken
+                    # at the layer's least width, which overstates it.
                     if width is None:
                         width = layers[layer]["width"]
                         guessed += 1
@@ -233,8 +276,10 @@ def main():
             share, density, limit, unit, (x, y) = worst[layer]
             check(share <= args.share, f"{net} {layer}: {100 * share:.1f}% of the limit ({density:.3g} of {limit:g} {unit}) "
                                        f"at ({x:.2f}, {y:.2f}), at {args.load:g} times the workload, at most {100 * args.share:.0f}%")
+        if cell_joins:
+            print(f"note: {net}: {cell_joins} short joins from a cell's supply pin, taken at the narrower shape at their ends")
         if guessed:
-            print(f"note: {net}: {guessed} segments on no wire, via or macro supply pin, taken at the least width or one cut")
+            print(f"note: {net}: {guessed} segments on no wire, via or supply pin, taken at the least width or one cut")
     print(f"current density: {passed} passed, {failed} failed")
     return 1 if failed or not passed else 0
 

@@ -195,10 +195,21 @@ def read_supply_connections(text):
 
 def macro_supply_wires(text, scale, macros):
     """Placed supply pin rectangles of the macros, by the special net that joins them."""
+    wires = {}
+    for net, _, shape in placed_supply_pins(text, scale, macros):
+        wires.setdefault(net, []).append(shape)
+    return wires
+
+
+def placed_supply_pins(text, scale, macros):
+    """Net, instance pin and placed rectangle of every supply pin shape of the given masters."""
     placed = {"N": lambda x, y, w, h: (x, y), "S": lambda x, y, w, h: (w - x, h - y),
               "FN": lambda x, y, w, h: (w - x, y), "FS": lambda x, y, w, h: (x, h - y)}
     joined = read_supply_connections(text)
-    wires = {}
+    net_of = {}
+    for net, pins in joined.items():
+        for key in pins:
+            net_of.setdefault(key, net)
     for name, master, x, y, orientation in read_components(text, scale):
         if master not in macros or not macros[master]["pins"]:
             continue
@@ -206,12 +217,12 @@ def macro_supply_wires(text, scale, macros):
             raise ValueError(f"{name}: orientation {orientation} of a macro with supply pins is not handled")
         width, height = macros[master]["size"]
         for pin, shapes in macros[master]["pins"].items():
-            nets = [net for net, pins in joined.items() if (name, pin) in pins or ("*", pin) in pins]
-            for net in nets[:1]:
-                for layer, (left, bottom, right, top) in shapes:
-                    corners = [placed[orientation](left, bottom, width, height), placed[orientation](right, top, width, height)]
-                    xs = [x + cx for cx, _ in corners]
-                    ys = [y + cy for _, cy in corners]
-                    wires.setdefault(net, []).append({"layer": layer, "width": min(right - left, top - bottom),
-                                                      "box": (min(xs), min(ys), max(xs), max(ys))})
-    return wires
+            net = net_of.get((name, pin), net_of.get(("*", pin)))
+            if net is None:
+                continue
+            for layer, (left, bottom, right, top) in shapes:
+                corners = [placed[orientation](left, bottom, width, height), placed[orientation](right, top, width, height)]
+                xs = [x + cx for cx, _ in corners]
+                ys = [y + cy for _, cy in corners]
+                yield net, (name, pin), {"layer": layer, "width": min(right - left, top - bottom),
+                                         "box": (min(xs), min(ys), max(xs), max(ys))}

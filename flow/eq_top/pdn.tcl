@@ -20,11 +20,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # every channel. The Metal1 rails carry each row's current to the nearest
 # feeder, so the pitch sets their current density. At 61.7 um the rails
 # reached 71% of the DC limit at the workload; at 30.9 um they carry half.
-# The feeders stay 5 um wide: the DAC strip under the partitions is fed
-# through the channel and edge feeders' via stacks alone, and at 2.5 um
-# (half the cuts) its VSS drop rose from 1.06% to 1.24%. The grid leaves out a
-# channel feeder that comes nearer than about 3 um to the partitions'
-# TopMetal1 blockage, so the pair is 13 um wide in the 20 um channel.
+# The grid leaves out a channel feeder that comes nearer than about 3 um to
+# the partitions' TopMetal1 blockage, so the pair is 13 um wide in the 20 um
+# channel.
 lassign [top_plan::master_size $top_plan::partition_master] partition_width partition_height
 set feeder_width 5.0
 set feeder_spacing 3.0
@@ -35,11 +33,22 @@ set feeder_offset [expr { round($feeder_offset / 0.005) * 0.005 }]
 
 # TopMetal2 straps keep 5 um apart, since they are wider than 5 um (TM2.bR).
 # They count from the partitions' south edge, so that the outermost strap of
-# each rail, where the chip feeds it, lies over the partitions and not over
-# the DAC strip, which only the channel and edge feeders reach.
+# each rail, where the chip feeds it, lies over the partitions.
 set strap_width 10.0
 set strap_pitch 60.0
 set strap_offset [expr { $top_plan::dac_strip + 5.0 }]
+
+# DAC STRIP
+# The strip under the partitions holds the DAC registers and port buffers
+# at each partition's middle, 490 um from the nearest channel. Its Metal1
+# rails alone dropped 6 to 8 mV over that run (VSS 1.23% in all), so the strip
+# gets a pair of 4 um TopMetal2 straps of its own, fed by the channel and
+# edge feeders and reaching the rails through short feeder stubs under the
+# partitions. At 4 um they stay outside TM2.bR, and the upper one keeps
+# 6.4 um from the first full strap.
+set strip_strap_width 4.0
+set strip_strap_spacing 3.0
+set strip_strap_offset 3.5        ;# centre of the lower strap
 
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
@@ -47,6 +56,8 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $feeder_width -spacing $feeder_
   -pitch $feeder_pitch -offset $feeder_offset
 add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing [expr { $strap_pitch / 2.0 - $strap_width }] \
   -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid top -layer TopMetal2 -width $strip_strap_width -spacing $strip_strap_spacing \
+  -pitch [expr { 2.0 * $top_plan::dac_strip }] -offset $strip_strap_offset -number_of_straps 2
 add_pdn_connect -grid top -layers { Metal1 TopMetal1 }
 add_pdn_connect -grid top -layers { TopMetal1 TopMetal2 }
 

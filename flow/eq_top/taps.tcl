@@ -8,8 +8,9 @@ set top_layer [$tech findLayer TopMetal2]
 # PARTITION AREAS
 # The strip's TopMetal1 feeders are drawn over the partitions too, where they
 # would short the partitions' own TopMetal1 supply pins. Each one is cut back
-# to start 2 um above the partitions, and a TopVia2 left over a partition
-# stays only where it lands on that partition's pin of its own net.
+# to end 2 um short of the partitions on both sides, which leaves a stub in
+# the DAC strip below, and a TopVia2 left over a partition stays only where
+# it lands on that partition's pin of its own net.
 set clearance [ord::microns_to_dbu 2.0]
 set partition_boxes {}
 set pin_boxes [dict create VDD {} VSS {}]
@@ -64,10 +65,14 @@ foreach net_name { VDD VSS } {
       }
       set left [$box xMin]
       set right [$box xMax]
+      set bottom [$box yMin]
       set top [$box yMax]
       odb::dbSBox_destroy $box
       if { $top > $y2 + $clearance } {
         odb::dbSBox_create $swire $feeder_layer $left [expr { $y2 + $clearance }] $right $top STRIPE
+      }
+      if { $bottom < $y1 - $clearance } {
+        odb::dbSBox_create $swire $feeder_layer $left $bottom $right [expr { $y1 - $clearance }] STRIPE
       }
       incr trimmed
       break
@@ -76,76 +81,11 @@ foreach net_name { VDD VSS } {
 }
 utl::info FLW 110 "Partition areas: $trimmed TopMetal1 feeders cut back to the strip, $dropped TopVia2 cuts removed."
 
-# DAC STRIP
-# Below the first full TopMetal2 strap the grid fills the DAC strip with
-# narrow straps, and leaves via stacks under the partitions from feeders that
-# it cut back there. Their TopMetal1 landings alone break the width rule, so
-# both go, and the strip's rails are fed from the channel and edge feeders.
-set strap_height 0
-foreach net_name { VDD VSS } {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if { ![$box isVia] && [$box getTechLayer] eq $top_layer && [$box getDX] > [$box getDY] } {
-        set strap_height [expr { max($strap_height, [$box getDY]) }]
-      }
-    }
-  }
-}
-set narrow_count 0
-foreach net_name { VDD VSS } {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    set narrow {}
-    foreach box [$swire getWires] {
-      if { ![$box isVia] && [$box getTechLayer] eq $top_layer && [$box getDX] > [$box getDY] && [$box getDY] < $strap_height } {
-        lappend narrow [list [$box yMin] [$box yMax]]
-        odb::dbSBox_destroy $box
-        incr narrow_count
-      }
-    }
-    foreach box [$swire getWires] {
-      if { ![$box isVia] } {
-        continue
-      }
-      set via [$box getBlockVia]
-      if { $via eq "NULL" || [$via getTopLayer] ne $top_layer } {
-        continue
-      }
-      lassign [$box getViaXY] x y
-      foreach range $narrow {
-        if { $y >= [lindex $range 0] && $y <= [lindex $range 1] } {
-          odb::dbSBox_destroy $box
-          break
-        }
-      }
-    }
-  }
-}
-set stack_count 0
-foreach net_name { VDD VSS } {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      foreach partition $partition_boxes {
-        lassign $partition x1 y1 x2 y2
-        if { [$box xMin] > $x1 && [$box xMax] < $x2 && [$box yMax] < $y1 } {
-          if { [$box isVia] } {
-            incr stack_count
-          }
-          odb::dbSBox_destroy $box
-          break
-        }
-      }
-    }
-  }
-}
-utl::info FLW 114 "DAC strip: $narrow_count narrow TopMetal2 straps and $stack_count vias under the partitions removed."
-
 # SUPPLY TAPS
 # The chip grid feeds each rail at three points on the north edge and three
 # on the south edge, on the outermost full-width TopMetal2 strap of that rail.
 # Only these are supply pins, so that the drop is measured from where the
-# current enters. The grid fills the DAC strip under the first strap with
-# narrow straps, which join the partitions only through the channel feeders,
-# so they take no taps.
+# current enters. The DAC strip's own straps are narrower and take no taps.
 lassign [top_plan::die $block] die_width die_height
 set tap_size 10.0
 set tap_grid 0.01         ;# the pins' edges stay on the manufacturing grid

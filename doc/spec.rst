@@ -395,8 +395,8 @@ move them up by the least height that fits:
 The strip adds 74,264 um2 to the die (1.3%). Global routing showed no edge
 over capacity there. The TopMetal2 straps move up with the partitions, so
 that the outermost strap of each rail, where the chip feeds it, still lies
-over the partitions. The strip's rails are fed by the channel and edge
-feeders alone.
+over the partitions. The strip has a pair of 4 um TopMetal2 straps of its
+own (section "Power and clock").
 
 Power and clock
 ---------------
@@ -412,9 +412,16 @@ The strip's feeders are 5 um wide at a pitch of 30.9 um (a thirty-second
 of the partition pitch, so that one pair lands in each channel). The Metal1
 rails carry each row's current to the nearest feeder of their net, so the
 rail current grows with the pitch. At 61.7 um the rails beside the receive
-FIFO reached 71% of the DC limit at the workload's own power. The DAC strip
-under the partitions has no TopMetal2 strap of its own and is fed through
-the channel and edge feeders.
+FIFO reached 71% of the DC limit at the workload's own power.
+
+The DAC strip's cells sit at each partition's middle, about 490 um from the
+nearest channel feeder, and the strip's Metal1 rails alone dropped 6 to
+8 mV over that run. The strip therefore has its own TopMetal2 pair, VSS at
+1.5 to 5.5 um and VDD at 8.5 to 12.5 um above the die's south edge. The
+channel and edge feeders feed it, and TopMetal1 stubs under the partitions
+join it to the strip's rails every 15.4 um. The stubs end 2 um short of the
+partitions' TopMetal1 blockage. At 4 um the pair is not subject to TM2.bR,
+and its VDD strap keeps 6.4 um from the first full strap.
 
 Power and static IR drop are taken in functional mode at the typical corner,
 with the activity of the testbench's workload run (four feedlines, two

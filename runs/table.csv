@@ -28,3 +28,6 @@ top-route-r11,eq_top,final,-0.158,-0.850,0.271,4109,0,,top_closure.rst
 top-route-r13,eq_top,final,0.033,0.000,0.160,5760,0,,top_closure.rst
 top-route-r14,eq_top,final,0.035,0.000,0.271,1906,0,,top_closure.rst
 top-route-r15,eq_top,final,0.036,0.000,0.222,1721,0,,top_closure.rst
+top-route-r17,eq_top,final,0.088,0.000,0.089,2216,0,,top_closure.rst
+feedline-route-s2,eq_feedline,final,0.052,0.000,0.100,,0,,top_closure.rst
+top-route-s2,eq_top,final,-0.152,-0.578,-0.004,7514,0,,top_closure.rst

@@ -1,11 +1,12 @@
-Top: closure of flat timing, clock skew, current density and the tool rows
-==========================================================================
+Top: closure of flat timing, clock skew, current density, IR drop and the tool rows
+===================================================================================
 
 The whole sign-off at commit 65fd924 left the partition signed off and the
 top open on three ``tool:`` rows, with four of the project's own checks
 failing. This record follows the runs that decided each item, from that
-layout to the layout of commit d709925. Runs named ``rN`` rebuilt the top
-(``make layout NUM_CORES=8``) and were judged with ``signoff run
+layout to the layout of commit 298283f (r17). Runs named ``rN`` rebuilt the
+top (``make layout``, with ``NUM_CORES=8`` up to r16 and the default 4 in
+r17) and were judged with ``signoff run
 signoff/eq_top.toml --only timing,electrical`` in an output folder of their
 own, and with the own checks pointed at that run's parasitics.
 
@@ -111,6 +112,29 @@ reduce the figure and cost the top its congestion.
      - partition write register into its coefficient SRAM
    * - 0.696 / 0.423 / 0.274 ns (r13)
      - a tone's enable register into its clock gate
+   * - 0.711 / 0.432 / 0.280 ns (r17, release layout)
+     - partition write register into its coefficient SRAM
+   * - 0.531 / 0.315 / 0.248 ns (s2)
+     - top register into a partition's input register
+
+A third attempt (s2, on the layout of commit 298283f) attacked both
+partition causes at once. Ahead of the tree, each of the partition's four
+clock gates (128 to 234 registers, with 24 to 94 tree buffers below each)
+was split into copies that drive one leaf of at most eight registers, 108
+copies in all, so that the copies sit at the leaf level of the main tree.
+After the tree, a buffer chain in front of each SRAM port's clock pins (5 to
+7 ``sg13g2_buf_2``) brought it to the registers' mean arrival. The
+partition passed its own timing (setup +0.052 ns, hold +0.100 ns, equivalence
+passed), and the partition's pairs left the worst list. The skew fell to
+0.531 / 0.315 / 0.248 ns, which passes at the typical and fast corners. The
+worst pair at the slow corner is now a top register into a partition's input
+register, ``u_top_registers.cal_amplitude[14]`` into
+``u_feedline3/cal_amp_q[14]``: the gated registers now arrive about 0.25 ns
+after the others, which widens the partition's spread that the top balances
+against. The top rebuilt on those views missed setup by 0.152 ns (``scan_in[22]``
+to a receive FIFO register), left one input port without its buffer, and
+started detailed routing with 7,514 tracks of overflow on 5,154 edges, so the
+change was not kept.
 
 The check's budget of 5% of the period (0.357 ns) stays, and the skew stays
 over it at the slow and typical corners. The budget is derived in the
@@ -152,7 +176,81 @@ The three failing rows at commit 65fd924 were two kinds of fault.
 
 The check now holds every layer and via array of both levels to 70% at 1.25
 times the workload, the IR target's design case, and prints the figures at
-1.0 times too. The figures of the final layout are in the sign-off record.
+1.0 times too.
+
+The release sign-off of commit 98895fe then failed the top on VSS Metal1 at
+94.4% (0.944 mA/um) at (1,939.73, 1,239.55). The segment there is not a rail:
+
+.. code-block:: text
+
+   Metal1,1939.7350,1239.5450,Metal1,1939.8700,1239.8400,1.208e-04
+
+It is the solver's join from a point on the VSS pin of a ``clk_core`` root
+buffer (``sg13g2_buf_16``, 0.121 mA at the workload) to the rail node, and
+the check took it at Metal1's least width (0.16 um), as it takes any
+segment on no wire of the DEF. The rail next to it carries the same current
+over 0.44 um. The check now also reads the standard cells' supply pins, and
+takes a join of at most 2 um whose two ends lie on supply shapes of the net
+(a cell pin or a wire) at the narrower of those shapes. On the same currents
+the row reads 58.1% (the buffer's 0.26 um pin finger), and the partition's
+worst rows fall from 24.0% to 17.3%. A bad case with a 0.5 mA join from a
+``sg13g2_buf_16`` pin finger reads 192.3% and fails. The figures of the final
+layout are in the sign-off record.
+
+Static IR drop of the DAC strip
+-------------------------------
+
+The VSS drop of the release layout (1.23%) was read along the DAC strip, in
+steps of 100 um, from the solver's voltage file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - DAC strip, worst
+   * - 0 to 400
+     - 13.3 mV
+   * - 900 to 1,000 (channel)
+     - 7.1 to 7.3 mV
+   * - 1,900 to 2,000 (channel)
+     - 3.7 to 4.4 mV
+   * - 3,400 to 3,929
+     - 14.8 mV
+
+The strip's cells draw only 0.07 to 0.09 mA per partition, but they sit at
+each partition's middle, 490 um from the nearest channel feeder, and reach
+it over two VSS Metal1 rails. The flat readings at the die's ends are rail
+that carries no current beyond the last cells, so the earlier reading (the
+TopMetal2 straps towards the die's ends) was wrong. The top grid now gives
+the strip its own pair of 4 um TopMetal2 straps (VSS at 1.5 to 5.5 um, VDD
+at 8.5 to 12.5 um), fed by the channel and edge feeders, and keeps the
+feeders under the partitions as TopMetal1 stubs that end 2 um short of the
+partitions, with their via stacks to every rail (r17, commit 298283f). The
+pair stays out of TM2.bR, and the TopMetal2 check passes.
+
+An ``--only gatesim,power,ir`` run counts the partitions by Liberty alone
+(its note says so, and it read 0.11%), so the solver's two scripts of that
+run were run again with each partition at the 35.48 mW of its own sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - VDD
+     - VSS
+     - Current density, 1.25 times (worst Metal1)
+   * - r16 (release sign-off of 98895fe)
+     - 1.09%
+     - 1.23%
+     - VSS 94.4% (58.1% with the joins read as above)
+   * - r17 (298283f)
+     - 0.75%
+     - 0.69%
+     - VSS 50.2%, VDD 40.6%
+
+Timing of r17 by the command (``--only timing,electrical,crossings``):
+setup +0.088 ns, hold +0.089 ns, every item passed. Flat timing passed in
+every mode and corner (func and bist at the slow corner +0.085 ns).
 
 Tool rows
 ---------
@@ -231,6 +329,10 @@ Congestion
      - r15 with 5 um feeders at the half pitch
      - 2,962 / 3,899
      - 
+   * - r17
+     - r16 with the DAC strip's own straps
+     - 1,870 / 2,216
+     - -0.212 ns
 
 The congestion map of the final layout (r16) is ``runs/eq_top_congestion.png``
 (``make congestion-map``). In r14 every gcell over its adjusted capacity lay
@@ -249,3 +351,15 @@ stacks' larger pads and a new placement together, which one run cannot
 separate. All overflow is against the adjusted
 capacity and every edge has free tracks. Detailed routing closed every run
 with no violation, but it still starts with overflow, which stays open.
+
+In r17 (``runs/eq_top_congestion.png``) the overflow stands in two columns
+that reach from the banks down to the partitions' north edge, at x about
+2,050 to 2,180 um and 2,900 to 3,080 um, where the north pins of partitions
+2 and 3 are grouped (78 Metal2 pins within 150 um from x = 100 um of each
+partition). The router's report puts it mostly on the horizontal layers
+(Metal3 924 and Metal5 699 edges, Metal2 500), at most 3 tracks over on an
+edge, and its tightest area at 113% of what detailed routing can fill, with
+0.8% of the die above 100%. The buses to partitions 2 and 3 turn down there
+under the banks, where the strip is 165 um tall. Spreading the partition's
+north pins along its edge is the change that would remove it, and it means a
+new partition layout; it was not made.

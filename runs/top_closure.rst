@@ -117,7 +117,7 @@ reduce the figure and cost the top its congestion.
    * - 0.531 / 0.315 / 0.248 ns (s2)
      - top register into a partition's input register
 
-A third attempt (s2, on the layout of commit 298283f) attacked both
+A third attempt (s2, commit 9c02b7a on a branch from 298283f) attacked both
 partition causes at once. Ahead of the tree, each of the partition's four
 clock gates (128 to 234 registers, with 24 to 94 tree buffers below each)
 was split into copies that drive one leaf of at most eight registers, 108

@@ -52,6 +52,13 @@ feeders (commit 65fd924) read 1.06% at 173.0 mW, against 173.8 mW here. The
 grid script's comment, which blames the 2.5 um feeders' via stacks, was
 written on the short run and is not borne out.
 
+A later reading of the same voltage file corrected this diagnosis (record of
+the top's closure runs, section "Static IR drop of the DAC strip"). The
+strip's cells sit at each partition's middle, and the drop is set by the
+strip's Metal1 rails over the 490 um to the nearest channel feeder. The flat
+readings at the ends are rail beyond the last cells, which carries no
+current. The strip's own TopMetal2 pair (commit 298283f) removed the miss.
+
 Own checks
 ----------
 

@@ -268,7 +268,10 @@ per net on each of the north and south edges, on the outermost full-width
 TopMetal2 strap of that net. The straps are 10 um wide and run east to west
 over the whole block, VDD and VSS in turn every 30 um, and they join the
 partitions' TopMetal1 supply pins and the strip's TopMetal1 feeders below
-them. The table "Supply taps" gives each tap's position and current.
+them. Below the partitions, the DAC strip has a pair of 4 um TopMetal2
+straps of its own (VSS at y = 1.5 to 5.5 um, VDD at 8.5 to 12.5 um), which
+carry no taps. The table "Supply taps" gives each tap's position and
+current.
 
 At the workload (four feedlines with two full-scale tones each and a
 calibration sweep) the block draws 173.8 mW at the typical corner in the
@@ -291,7 +294,7 @@ Keep-out and routing layers
 The keep-out is the 250 x 250 um square from (3,679.28, 1,262.00) to
 (3,929.28, 1,512.00) um. It holds no cells, and the DEF blocks Metal1 to
 Metal4 in it. No signal wire of the block enters it. Only the block's supply
-crosses it, on TopMetal1 (eight 2.5 um feeders of each net) and TopMetal2 (the straps),
+crosses it, on TopMetal1 (eight 5 um feeders of each net) and TopMetal2 (the straps),
 so Metal1 to Metal5 are free there for the chip's process monitor.
 
 Outside the keep-out the block leaves no layer free. Metal1 carries the cell

@@ -9,15 +9,14 @@ places it. Ports, registers and behaviour are in the interface document
 (Cambrian-EQ interface), and the design is in the specification
 (Cambrian-EQ specification).
 
-Every layout figure below comes from the final layout that ``make handoff``
-rebuilt from the RTL at commit a090e65. Its top DEF (sha256 ``32351fd6``) is
-byte for byte the DEF of the finish stage's rerun in the top's sign-off
-record (Top: whole sign-off, section "Whole run with a verdict"), which
-differs from the DEF that the sign-off read (sha256 ``2c33399a``) only by the
-keep-out's four layer obstructions. The partition's final DEF and its timing
-views are byte for byte the files that the sign-off read. Currents and IR
-drop come from the IR-drop run of that whole sign-off (commit 65fd924). The tables under "Layout tables" are
-generated and name their own sources.
+Every layout figure below comes from the final layout of the release 1.1
+sign-off, a clean rebuild of commit 298283f (record "Release 1.1: whole
+sign-off"). Its top DEF has sha256 ``3d23c76c``. ``make handoff`` ran in the
+same checkout after the sign-off, kept every layout stage by its stamp and
+wrote its views from those layouts, so the partition's timing views in the
+hand-off are the files that the top's sign-off read. Currents and IR drop
+come from the IR-drop run of that sign-off. The tables under "Layout
+tables" are generated and name their own sources.
 
 Hand-off views
 --------------
@@ -274,18 +273,16 @@ carry no taps. The table "Supply taps" gives each tap's position and
 current.
 
 At the workload (four feedlines with two full-scale tones each and a
-calibration sweep) the block draws 173.8 mW at the typical corner in the
-release sign-off, 31.9 mW in the top's own cells and 35.48 mW in each
+calibration sweep) the block draws 173.7 mW at the typical corner in the
+release 1.1 sign-off, 31.8 mW in the top's own cells and 35.48 mW in each
 partition, about 145 mA per net. The requirement's 1.25 times the peak load
 is about 181 mA per net, which the chip grid must deliver to the taps. The
-table "Supply taps" gives each tap's share in the release sign-off.
+table "Supply taps" gives each tap's share in the release 1.1 sign-off.
 
 The block's IR-drop budget is 1.6% at the workload's power, 0.5% in each
 partition and 1.1% in the top, counted from ideal supplies at the taps. The
-release sign-off measured 1.09% (VDD) and 1.23% (VSS) at the top, VSS worst
-in the DAC strip at the die's east end, so the top misses its share on VSS (an
-open item of the release). The partition's own sign-off measured 0.043% on
-both nets. The chip grid's own drop up to the taps is outside this
+release 1.1 sign-off measured 0.75% (VDD) and 0.69% (VSS) at the top and
+0.043% on both nets in the partition's own sign-off. The chip grid's own drop up to the taps is outside this
 budget.
 
 Keep-out and routing layers

@@ -1,6 +1,32 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the block of commit 298283f, as laid out and judged by the
+release 1.1 sign-off record. The whole run started from a clean checkout
+with an empty ``build/``. Later commits change documents and records only.
+
+Changes since release 1.0:
+
+- The DAC strip under the partitions has its own pair of 4 um TopMetal2
+  straps, joined to its Metal1 rails through TopMetal1 stubs under the
+  partitions. The strip's cells sit 490 um from the nearest channel, and
+  its rails alone had set the top's VSS drop at 1.23%.
+- The current density check reads the standard cells' supply pins and takes
+  the solver's short joins from a cell pin to its rail at the narrower of
+  the shapes at their ends, no longer at Metal1's least width.
+
+Known limits of this release:
+
+- Not signed off. Both levels are SIGNOFF PASS, but the project's own skew
+  check fails on ``clk_core`` (0.711 ns at the slow corner against
+  0.357 ns), after three attempts that are recorded with their figures.
+- The top's global route leaves overflow against the adjusted capacity under
+  the calibration banks, at the partitions' north pin groups; detailed
+  routing ends with no violation.
+
 Release 1.0
 -----------
 

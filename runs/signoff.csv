@@ -17,17 +17,17 @@ eq_feedline,wire_length_um,1.52541e+06
 eq_top,bench_latency_cycles,25
 eq_top,bench_latency_spread_cycles,0
 eq_top,bench_tone_update_interval_cycles,4
-eq_top,cell_area_um2,354144
+eq_top,cell_area_um2,351602
 eq_top,core_area_um2,5.94107e+06
 eq_top,die_area_um2,5.94107e+06
 eq_top,excepted_endpoints,12536
 eq_top,exceptions,40
-eq_top,hold_slack_ns,0.094517
+eq_top,hold_slack_ns,0.088803
 eq_top,latency_spread_over_runs_cycles,0
 eq_top,max_delays_ns,7.142
 eq_top,period_ns,7.142
-eq_top,power_mw,173.835
-eq_top,setup_slack_ns,0.009754
+eq_top,power_mw,173.685
+eq_top,setup_slack_ns,0.087939
 eq_top,synth_cells,15551
 eq_top,timed_endpoints,38256
-eq_top,wire_length_um,2.09112e+06
+eq_top,wire_length_um,2.06908e+06

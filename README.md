@@ -17,7 +17,7 @@ level `eq_top` with four hardened copies of the partition `eq_feedline`
 The picture shows the routed top: the four partitions in a row on a thin
 strip of DAC port buffers, under the strip that holds the stream input,
 configuration, calibration engine, TAP and MBIST controller. The keep-out
-is the empty square at the north-east corner.
+is the shaded square at the north-east corner.
 
 ## Release 1.1
 

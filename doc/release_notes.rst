@@ -18,6 +18,9 @@ Changes since release 1.0:
   the solver's short joins from a cell pin to its rail at the narrower of
   the shapes at their ends, no longer at Metal1's least width.
 
+``signoff run --release`` gives SIGNOFF PASS on both levels (29 and 30
+checks).
+
 Known limits of this release:
 
 - Not signed off. Both levels are SIGNOFF PASS, but the project's own skew

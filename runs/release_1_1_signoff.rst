@@ -103,3 +103,25 @@ own check fail on its bad input (the new cell pin join case reads 192.3%),
 ``make handoff`` passed its 210 read-back checks, and ``make
 integration-tables`` wrote the tables of the integration notes from this
 run. The pictures and the congestion map in ``runs/`` come from this run.
+
+Release bars
+------------
+
+``signoff run --release`` then ran on each level in the same checkout, each
+with an output folder of its own, the partition first:
+
+.. code-block:: text
+
+   SIGNOFF PASS eq_feedline: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 691 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF PASS eq_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The record check compared the figures of ``runs/signoff.csv`` written by the
+whole run (17 of 17 and 19 of 19 items). The lock was not applicable there,
+since that checkout has no specification lock beside it; the whole run and
+CI compare it. At a release the command leaves out the kit's extra DRC
+rules for a design of over 10,000 cells, which the whole run had included
+(4,905 s for the top, 0 markers). The release bars do not cover the
+project's own checks, so the ``clk_core`` skew stays open beside these
+verdicts.

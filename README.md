@@ -25,8 +25,9 @@ Release 1.1 describes commit 298283f. Both levels are SIGNOFF PASS in one
 `make signoff` from a clean checkout, but the design is not signed off: the
 project's own skew check fails on `clk_core` (0.711 ns at the slow corner
 against 0.357 ns), after three attempts that are recorded with their
-figures. The miss stands in `signoff/pending`. The release notes are in
-`doc/release_notes.rst`.
+figures. The miss stands in `signoff/pending`. `signoff run --release`
+gives SIGNOFF PASS on both levels as well (29 and 30 checks). The release
+notes are in `doc/release_notes.rst`.
 
 ## Targets and results
 

@@ -27,8 +27,8 @@ Known limits of this release:
   check fails on ``clk_core`` (0.711 ns at the slow corner against
   0.357 ns), after three attempts that are recorded with their figures.
 - The top's global route leaves overflow against the adjusted capacity under
-  the calibration banks, at the partitions' north pin groups; detailed
-  routing ends with no violation.
+  the calibration banks, at bank 0's west edge and at the join of the two
+  banks; detailed routing ends with no violation.
 
 Release 1.0
 -----------

@@ -31,3 +31,5 @@ top-route-r15,eq_top,final,0.036,0.000,0.222,1721,0,,top_closure.rst
 top-route-r17,eq_top,final,0.088,0.000,0.089,2216,0,,top_closure.rst
 feedline-route-s2,eq_feedline,final,0.052,0.000,0.100,,0,,top_closure.rst
 top-route-s2,eq_top,final,-0.152,-0.578,-0.004,7514,0,,top_closure.rst
+feedline-route-p1,eq_feedline,final,0.039,0.000,0.093,,0,,top_closure.rst
+top-grt-p1,eq_top,global route,-0.005,-0.005,0.073,2160,,,top_closure.rst

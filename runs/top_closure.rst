@@ -354,12 +354,20 @@ with no violation, but it still starts with overflow, which stays open.
 
 In r17 (``runs/eq_top_congestion.png``) the overflow stands in two columns
 that reach from the banks down to the partitions' north edge, at x about
-2,050 to 2,180 um and 2,900 to 3,080 um, where the north pins of partitions
-2 and 3 are grouped (78 Metal2 pins within 150 um from x = 100 um of each
-partition). The router's report puts it mostly on the horizontal layers
-(Metal3 924 and Metal5 699 edges, Metal2 500), at most 3 tracks over on an
-edge, and its tightest area at 113% of what detailed routing can fill, with
-0.8% of the die above 100%. The buses to partitions 2 and 3 turn down there
-under the banks, where the strip is 165 um tall. Spreading the partition's
-north pins along its edge is the change that would remove it, and it means a
-new partition layout; it was not made.
+2,050 to 2,180 um (the west edge of bank 0) and 2,900 to 3,080 um (the join
+of the two banks). The router's report puts it mostly on the horizontal
+layers (Metal3 924 and Metal5 699 edges, Metal2 500), at most 3 tracks over
+on an edge, and its tightest area at 113% of what detailed routing can fill,
+with 0.8% of the die above 100%.
+
+The north pins of partitions 2 and 3 are grouped near the same places (78
+Metal2 pins within 150 um from x = 100 um of each partition), so a run with
+the partition's pins placed at least 2.4 um apart was made (p1, commit
+981a859 on a branch from ec86471). The pins then spread over each group's
+share of the edge, but the top's global route still read 2,160 tracks on
+1,816 edges, in the same two columns (tightest area 110%). The pin groups
+are therefore not the cause. What both columns share is their place: the
+strip loses the banks' 119 um of height there, so every horizontal route to
+the east half enters a strip 165 um tall at bank 0's west edge, and the
+banks' own buses turn down at their ends. That reading is not yet proven
+by a run, and the overflow stays open.

@@ -119,10 +119,11 @@ Open:
   so it was not kept.
 - The top's global route starts detailed routing with 2,216 tracks over the
   adjusted capacity on 1,870 gcell edges (`runs/eq_top_congestion.png`), in
-  two columns under the calibration banks where the north pins of
-  partitions 2 and 3 are grouped. Spreading the partition's north pins would
-  remove it and needs a new partition layout. Detailed routing ends with no
-  violation.
+  two columns under the calibration banks, at bank 0's west edge and at the
+  join of the two banks. A run with the partition's north pins spread out
+  left the overflow as it was (2,160 tracks), so their grouping is not the
+  cause. The strip narrows by the banks' height there, which is the reading
+  still to be proven. Detailed routing ends with no violation.
 - Six mutants of the BIST collars survive: they only change what MBIST
   reports for a memory that reads back wrong data, and the kit's memory
   models never do. The project's MBIST check on the final netlist, with a

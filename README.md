@@ -101,7 +101,7 @@ Closed:
   spacing, hold-buffer area and the keep-out. Each was seen to fail on its
   bad input (`make check-signoff-cases`).
 - The hand-off views of both levels (`make handoff`), with a manifest.
-- CI (`.ci/run`): 15 of 15 steps pass at commit 1979be8 in 11 minutes with an
+- CI (`.ci/run`): 15 of 15 steps pass at commit 3f9c119 in 8 minutes with an
   empty HOME.
 
 Open:

@@ -1,10 +1,23 @@
 # CLOCK TREE
 # Liberty's fanout limit of 8 holds on the clock nets too, so no leaf takes
-# more than eight sinks. The buffer distance is the tree builder's least, 40
-# rows.
+# more than eight sinks.
+#
+# Unbounded, the tree builder spends skew on timing: it clocked the SRAMs
+# 0.6 ns ahead of the registers that write them, which the skew check across
+# both levels failed. The bound of 0.2 ns takes the SRAMs into the balanced
+# tree. The tree builder's own buffer distance and a leaf slew of 0.13 ns at
+# the slow corner (under 0.1 ns at the typical one) give a tree of about
+# 1 ns of insertion delay in place of 1.6 ns, which halves what the 5% derates
+# add to the skew between the two levels. CTS_ARGS replaces the flow's
+# options, so the cluster settings are given here.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 160
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -max_skew 0.2 -max_slew 0.13
+
+# The clock gates are copied ahead of the tree, one copy for each group of
+# four of their registers, so that their clock pins sit at the leaves.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_gate_copies.tcl
 
 # TIMING REPAIR
 # The port delays count from the mean arrival at the registers, which is only

@@ -5,7 +5,14 @@
 # against the partitions' mean and brings clk_rx to it.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 160
+
+# As in the partition, the tree builder's own buffer distance, a leaf slew of
+# 0.13 ns at the slow corner and a bound on skew keep the insertion delay and
+# the spread of the top's registers small: the skew check across both levels
+# pairs them with the partitions' registers, whose paths share little of the
+# tree, so that the 5% derates count on nearly all of it.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -max_skew 0.15 -max_slew 0.13
 
 # TIMING REPAIR
 # The repairs after the tree and in the ECO see every mode.

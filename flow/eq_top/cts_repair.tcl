@@ -47,32 +47,117 @@ top_plan::report_balance $partitions
 # BANK CLOCK PINS
 # The tree builder gives macros a branch of their own, which reached the
 # calibration banks up to a nanosecond ahead of the registers at the slow
-# corner. A chain of buffers in front of each bank's clock pins brings them
-# to the mean arrival of the bank's read registers, which sit under it, so
-# that the read and write paths see no skew.
-proc top_plan::read_register_arrival { block index corner } {
-  set total 0.0
-  set count 0
-  foreach inst [$block getInsts] {
-    if { [regexp {^u_cal_access\.read_data\\?\[(\d+)\\?\]} [$inst getName] -> bit] && $bit / 64 == $index } {
-      set total [expr { $total + [top_plan::pin_arrival [$inst getName]/CLK clk_core $corner] }]
-      incr count
+# corner. Each bank's clock pins are aimed 0.15 ns ahead of the earliest
+# register that its read data reaches (the read registers and the BIST
+# collar's compare registers): the collar's compare path holds the SRAM's
+# 5.5 ns access at the slow corner and a 64-bit AND, and missed setup by
+# 0.12 ns with the bank level with its registers once the 5% derates
+# counted, while the write paths into the bank had over 0.25 ns of skew to
+# spare. Where the tree reaches the pins later than that, they move up the
+# tree to the nearest net with room for them; a chain of buffers (about
+# 0.1 ns each) then brings them to the aim while it brings them closer.
+set bank_lead 0.15
+proc top_plan::read_capture_arrival { bank corner } {
+  set bank_name [$bank getName]
+  set earliest ""
+  set outputs [get_pins -of_objects [get_cells $bank_name] -filter "direction == output"]
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if { $cell eq "" || [get_full_name $cell] eq $bank_name } {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if { $clock_pin eq "" } {
+      continue
+    }
+    set arrival [top_plan::pin_arrival [get_full_name $clock_pin] clk_core $corner]
+    if { $earliest eq "" || $arrival < $earliest } {
+      set earliest $arrival
     }
   }
-  if { $count == 0 } {
-    utl::error FLW 145 "No read register of calibration bank $index."
+  if { $earliest eq "" } {
+    utl::error FLW 145 "No register reads calibration bank $bank_name."
   }
-  return [expr { $total / $count }]
+  return $earliest
+}
+
+# Moves clock pins onto the nearest net up the tree that has room for them
+# under the fanout limit of 8, at most three levels up. A leaf buffer left
+# without loads goes, with its net.
+proc top_plan::move_up_tree { iterms } {
+  set net [[lindex $iterms 0] getNet]
+  set leaf $net
+  for { set level 1 } { $level <= 3 } { incr level } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return 0
+    }
+    set parent ""
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set parent [$iterm getNet]
+      }
+    }
+    if { $parent eq "" || $parent eq "NULL" } {
+      return 0
+    }
+    set loads 0
+    foreach iterm [$parent getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads + [llength $iterms] <= 8 } {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $parent
+      }
+      set left_driver ""
+      set left 0
+      foreach iterm [$leaf getITerms] {
+        if { [$iterm isInputSignal] } {
+          incr left
+        } elseif { [$iterm isOutputSignal] } {
+          set left_driver [$iterm getInst]
+        }
+      }
+      if { $left == 0 && $left_driver ne "" } {
+        odb::dbInst_destroy $left_driver
+        odb::dbNet_destroy $leaf
+      }
+      return $level
+    }
+    set net $parent
+  }
+  return 0
 }
 
 foreach bank [top_plan::instances_of $block $top_plan::bank_master] index { 0 1 } {
+  # The tree may hang the bank's two clock pins on different leaves: both
+  # follow the A port's.
+  set clock_iterm [$bank findITerm A_CLK]
+  set bist_clock [$bank findITerm A_BIST_CLK]
+  if { [$bist_clock getNet] ne [$clock_iterm getNet] } {
+    $bist_clock disconnect
+    $bist_clock connect [$clock_iterm getNet]
+  }
+  set target [expr { [top_plan::read_capture_arrival $bank $slow] - $bank_lead }]
+  set moves 0
+  if { $target - [top_plan::pin_arrival [$bank getName]/A_CLK clk_core $slow] < -0.05 } {
+    set moves [top_plan::move_up_tree [list $clock_iterm $bist_clock]]
+    estimate_parasitics -placement
+  }
   set pins [get_pins -of_objects [get_cells [$bank getName]] -filter "name == A_CLK || name == A_BIST_CLK"]
-  set box [[$bank findITerm A_CLK] getBBox]
+  set box [$clock_iterm getBBox]
   set location [list [top_plan::um [$box xMin]] [expr { [top_plan::um [$box yMin]] - 10.0 }]]
-  set target [top_plan::read_register_arrival $block $index $slow]
   set gap [expr { $target - [top_plan::pin_arrival [$bank getName]/A_CLK clk_core $slow] }]
   set stages 0
-  set stage_delay 0.0
+  set stage_delay 0.1
   while { $stages < 20 && $gap > $stage_delay / 2.0 } {
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location $location \
       -buffer_name bank${index}_clock_delay -net_name bank${index}_clock_delay
@@ -82,8 +167,8 @@ foreach bank [top_plan::instances_of $block $top_plan::bank_master] index { 0 1 
     set stage_delay [expr { $gap - $next }]
     set gap $next
   }
-  utl::info FLW 146 [format "%s: %d buffers ahead of the clock pins, %.3f ns from its read registers." \
-    [$bank getName] $stages [expr { -$gap }]]
+  utl::info FLW 146 [format "%s: %d levels up, %d buffers ahead of the clock pins, %.3f ns after its aim." \
+    [$bank getName] $moves $stages [expr { -$gap }]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -93,11 +178,17 @@ estimate_parasitics -placement
 # partitions, which the views give as their insertion delay. The port
 # budgets of both levels count from the mean, so where the top's registers
 # come later than the partitions' mean, each partition pin gets a clock
-# buffer in front of it.
+# buffer in front of it. The partitions are aimed a little after the top's
+# mean: the top's registers that feed a partition meet its input registers,
+# over two thousand of them in each, whose early tail reaches further from
+# the mean than that of the 34 output registers that the top's registers
+# receive from. Balanced at the mean, the skew from the top into the
+# partitions read 0.41 ns against 0.25 ns the other way.
 set tolerance 0.04
+set offset 0.09
 set buffer_cell sg13g2_buf_8
-for { set round 0 } { $round < 4 } { incr round } {
-  set late [expr { [mean_clock_arrival clk_core $slow] - [top_plan::partition_arrival $partitions $slow] }]
+for { set round 0 } { $round < 6 } { incr round } {
+  set late [expr { [mean_clock_arrival clk_core $slow] + $offset - [top_plan::partition_arrival $partitions $slow] }]
   if { $late < $tolerance } {
     break
   }

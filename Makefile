@@ -2,7 +2,9 @@ PROJECT_ROOT := $(CURDIR)
 include tools/tools.mk
 
 export TMPDIR = /tmp
-NUM_CORES ?= 4
+# Layouts repeat exactly only at one thread count: the release layouts are
+# made with six.
+NUM_CORES ?= 6
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME

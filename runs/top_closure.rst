@@ -117,7 +117,8 @@ reduce the figure and cost the top its congestion.
    * - 0.531 / 0.315 / 0.248 ns (s2)
      - top register into a partition's input register
 
-A third attempt (s2, commit 9c02b7a on a branch from 298283f) attacked both
+A third attempt (s2, on a branch from 298283f that was not kept in the
+repository; the change is described here in full) attacked both
 partition causes at once. Ahead of the tree, each of the partition's four
 clock gates (128 to 234 registers, with 24 to 94 tree buffers below each)
 was split into copies that drive one leaf of at most eight registers, 108
@@ -362,8 +363,8 @@ with 0.8% of the die above 100%.
 
 The north pins of partitions 2 and 3 are grouped near the same places (78
 Metal2 pins within 150 um from x = 100 um of each partition), so a run with
-the partition's pins placed at least 2.4 um apart was made (p1, commit
-981a859 on a branch from ec86471). The pins then spread over each group's
+the partition's pins placed at least 2.4 um apart was made (p1, on a branch
+from ec86471 that was not kept in the repository). The pins then spread over each group's
 share of the edge, but the top's global route still read 2,160 tracks on
 1,816 edges, in the same two columns (tightest area 110%). The pin groups
 are therefore not the cause. What both columns share is their place: the

@@ -176,9 +176,10 @@ estimate_parasitics -placement
 # CLK_CORE
 # The tree balances the top's registers against the latest register of the
 # partitions, which the views give as their insertion delay. The port
-# budgets of both levels count from the mean, so where the top's registers
-# come later than the partitions' mean, each partition pin gets a clock
-# buffer in front of it. The partitions are aimed a little after the top's
+# budgets of both levels count from the mean, so each partition pin whose
+# registers come earlier than the top's gets a clock buffer in front of it,
+# partition by partition, since the tree reaches the four pins up to 0.15 ns
+# apart. The partitions are aimed a little after the top's
 # mean: the top's registers that feed a partition meet its input registers,
 # over two thousand of them in each, whose early tail reaches further from
 # the mean than that of the 34 output registers that the top's registers
@@ -187,12 +188,22 @@ estimate_parasitics -placement
 set tolerance 0.04
 set offset 0.09
 set buffer_cell sg13g2_buf_8
+set file [open $::env(PARTITION_VIEWS)/${top_plan::partition_master}_$slow.insertion]
+set insertion [dict get [read $file] clk_core]
+close $file
 for { set round 0 } { $round < 6 } { incr round } {
-  set late [expr { [mean_clock_arrival clk_core $slow] + $offset - [top_plan::partition_arrival $partitions $slow] }]
-  if { $late < $tolerance } {
+  set top_mean [mean_clock_arrival clk_core $slow]
+  set early {}
+  foreach partition $partitions {
+    set arrival [expr { [top_plan::pin_arrival [$partition getName]/clk_core clk_core $slow] + $insertion }]
+    if { $top_mean + $offset - $arrival >= $tolerance } {
+      lappend early $partition
+    }
+  }
+  if { [llength $early] == 0 } {
     break
   }
-  foreach partition $partitions {
+  foreach partition $early {
     set box [[$partition findITerm clk_core] getBBox]
     set x [top_plan::um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
     set y [expr { [top_plan::partition_top] + 4.0 }]
@@ -201,6 +212,11 @@ for { set round 0 } { $round < 6 } { incr round } {
   }
   detailed_placement
   estimate_parasitics -placement
+}
+foreach partition $partitions {
+  utl::info FLW 149 [format "%s: registers at %.3f ns on average, the top's at %.3f ns." [$partition getName] \
+    [expr { [top_plan::pin_arrival [$partition getName]/clk_core clk_core $slow] + $insertion }] \
+    [mean_clock_arrival clk_core $slow]]
 }
 
 # CLK_RX

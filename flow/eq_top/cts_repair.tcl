@@ -47,16 +47,17 @@ top_plan::report_balance $partitions
 # BANK CLOCK PINS
 # The tree builder gives macros a branch of their own, which reached the
 # calibration banks up to a nanosecond ahead of the registers at the slow
-# corner. Each bank's clock pins are aimed 0.15 ns ahead of the earliest
+# corner. Each bank's clock pins are aimed 0.25 ns ahead of the earliest
 # register that its read data reaches (the read registers and the BIST
 # collar's compare registers): the collar's compare path holds the SRAM's
-# 5.5 ns access at the slow corner and a 64-bit AND, and missed setup by
-# 0.12 ns with the bank level with its registers once the 5% derates
-# counted, while the write paths into the bank had over 0.25 ns of skew to
-# spare. Where the tree reaches the pins later than that, they move up the
-# tree to the nearest net with room for them; a chain of buffers (about
-# 0.1 ns each) then brings them to the aim while it brings them closer.
-set bank_lead 0.15
+# 5.5 ns access at the slow corner, a long wire and a 64-bit AND, and it
+# missed setup by 0.12 ns with the bank level with its registers and by
+# 0.006 ns in flat timing with 0.2 ns of lead. The registers that write the
+# bank see the lead as skew, which the skew check counts. Where the tree
+# reaches the pins later than the aim, they move up the tree to the nearest
+# net with room for them; a chain of buffers (about 0.1 ns each) then brings
+# them to the aim while it brings them closer.
+set bank_lead 0.25
 proc top_plan::read_capture_arrival { bank corner } {
   set bank_name [$bank getName]
   set earliest ""
@@ -81,9 +82,24 @@ proc top_plan::read_capture_arrival { bank corner } {
   return $earliest
 }
 
+# A leaf buffer left without loads goes, with its net.
+proc top_plan::remove_empty_leaf { net } {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      return
+    } elseif { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver ne "" } {
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+}
+
 # Moves clock pins onto the nearest net up the tree that has room for them
-# under the fanout limit of 8, at most three levels up. A leaf buffer left
-# without loads goes, with its net.
+# under the fanout limit of 8, at most three levels up.
 proc top_plan::move_up_tree { iterms } {
   set net [[lindex $iterms 0] getNet]
   set leaf $net
@@ -117,19 +133,7 @@ proc top_plan::move_up_tree { iterms } {
         $iterm disconnect
         $iterm connect $parent
       }
-      set left_driver ""
-      set left 0
-      foreach iterm [$leaf getITerms] {
-        if { [$iterm isInputSignal] } {
-          incr left
-        } elseif { [$iterm isOutputSignal] } {
-          set left_driver [$iterm getInst]
-        }
-      }
-      if { $left == 0 && $left_driver ne "" } {
-        odb::dbInst_destroy $left_driver
-        odb::dbNet_destroy $leaf
-      }
+      top_plan::remove_empty_leaf $leaf
       return $level
     }
     set net $parent
@@ -142,14 +146,20 @@ foreach bank [top_plan::instances_of $block $top_plan::bank_master] index { 0 1 
   # follow the A port's.
   set clock_iterm [$bank findITerm A_CLK]
   set bist_clock [$bank findITerm A_BIST_CLK]
-  if { [$bist_clock getNet] ne [$clock_iterm getNet] } {
+  set bist_net [$bist_clock getNet]
+  if { $bist_net ne [$clock_iterm getNet] } {
     $bist_clock disconnect
     $bist_clock connect [$clock_iterm getNet]
+    top_plan::remove_empty_leaf $bist_net
   }
   set target [expr { [top_plan::read_capture_arrival $bank $slow] - $bank_lead }]
   set moves 0
-  if { $target - [top_plan::pin_arrival [$bank getName]/A_CLK clk_core $slow] < -0.05 } {
-    set moves [top_plan::move_up_tree [list $clock_iterm $bist_clock]]
+  while { $moves < 4 && $target - [top_plan::pin_arrival [$bank getName]/A_CLK clk_core $slow] < -0.05 } {
+    set levels [top_plan::move_up_tree [list $clock_iterm $bist_clock]]
+    if { $levels == 0 } {
+      break
+    }
+    incr moves $levels
     estimate_parasitics -placement
   }
   set pins [get_pins -of_objects [get_cells [$bank getName]] -filter "name == A_CLK || name == A_BIST_CLK"]
@@ -177,16 +187,11 @@ estimate_parasitics -placement
 # The tree balances the top's registers against the latest register of the
 # partitions, which the views give as their insertion delay. The port
 # budgets of both levels count from the mean, so each partition pin whose
-# registers come earlier than the top's gets a clock buffer in front of it,
-# partition by partition, since the tree reaches the four pins up to 0.15 ns
-# apart. The partitions are aimed a little after the top's
-# mean: the top's registers that feed a partition meet its input registers,
-# over two thousand of them in each, whose early tail reaches further from
-# the mean than that of the 34 output registers that the top's registers
-# receive from. Balanced at the mean, the skew from the top into the
-# partitions read 0.41 ns against 0.25 ns the other way.
+# registers come earlier than the top's mean gets a clock buffer in front of
+# it, partition by partition, since the tree reaches the four pins up to
+# 0.15 ns apart. Aimed 0.09 ns after the top's mean instead, the partitions'
+# outputs to the scan-out ports missed flat timing by 0.005 ns.
 set tolerance 0.04
-set offset 0.09
 set buffer_cell sg13g2_buf_8
 set file [open $::env(PARTITION_VIEWS)/${top_plan::partition_master}_$slow.insertion]
 set insertion [dict get [read $file] clk_core]
@@ -196,7 +201,7 @@ for { set round 0 } { $round < 6 } { incr round } {
   set early {}
   foreach partition $partitions {
     set arrival [expr { [top_plan::pin_arrival [$partition getName]/clk_core clk_core $slow] + $insertion }]
-    if { $top_mean + $offset - $arrival >= $tolerance } {
+    if { $top_mean - $arrival >= $tolerance } {
       lappend early $partition
     }
   }

@@ -44,6 +44,7 @@ signoff: layout
 	@$(call signoff_step,signoff-xprop)
 	@$(call signoff_step,signoff-mbist)
 	@$(call signoff_step,signoff-layout)
+	@$(call signoff_step,report-skew-pairs)
 	@$(call signoff_step,signoff-current-density)
 	@$(call signoff_step,signoff-topmetal2)
 	@if [ -s $(SIGNOFF_OWN)/failed ]; then echo "sign-off failed: $$(tr '\n' ' ' < $(SIGNOFF_OWN)/failed)"; exit 1; fi
@@ -88,6 +89,18 @@ signoff-floorplan:
 	python3 scripts/check_floorplan.py --level eq_top --def $(FINAL_TOP_DEF) \
 	  --config $(TOP_CONFIG) --chains $(FINAL_TOP_CHAINS) --floorplan-def $(TOP)/floorplan/eq_top.def \
 	  --partition-lef $(FINAL_PARTITION_LEF) --trace-clocks
+
+# SKEW BY PAIR
+# Every connected pair of clk_core at the slow corner, by class, from the
+# sign-off command's parasitics: a report for reading the skew's causes,
+# which fails where it cannot run or does not reproduce the timer's figure.
+.PHONY: report-skew-pairs
+report-skew-pairs:
+	LAYOUT_BATCH="$(LAYOUT_BATCH)" python3 scripts/skew_pairs.py \
+	  --top-netlist $(FINAL_TOP_NETLIST) --partition-netlist $(FINAL_FEEDLINE_NETLIST) \
+	  --top-spef '$(FINAL_TOP_SPEF)' --partition-spef '$(FINAL_FEEDLINE_SPEF)' \
+	  $(foreach i,$(PARTITION_INSTANCES),--instance $(i)) --sdc constraints/eq_top/func.sdc \
+	  --work $(SIGNOFF_OWN)/skew_pairs
 
 # FOUR-STATE RESET AND MBIST
 signoff-xprop:

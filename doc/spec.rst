@@ -439,21 +439,30 @@ and via array of both levels carries at most 70% of the technology LEF's DC
 current limit at 1.25 times the workload's currents. Both loads are reported,
 since the drop and the currents of the grid scale with the load.
 
-The partition's clock root is at the middle of its north edge. The SRAM
-clock pins sit on the ordinary tree. The SRAM read path (5.25 to 5.57 ns
-clock to DOUT at the slow corner) keeps its slack only because DOUT goes
-straight into registers placed under the pins. Hold into the SRAM inputs is
-fixed with delay cells, counted in the 8% hold-buffer budget. The two
-registers of each IIR loop share a leaf. The top's root sits at the middle of
-the strip, with a trunk to each partition's clock pin and the top's leaves,
-balanced against the insertion delay in the partition's timing views.
-``clk_rx`` and ``tck`` have local trees.
+The partition's clock root is at the middle of its north edge. Its tree is
+bounded to 0.2 ns of skew, with the tree builder's own buffer distance and a
+leaf slew of 0.13 ns at the slow corner (under 0.1 ns at the typical one),
+which keeps the insertion delay near 1 ns; unbounded, the builder spent skew
+on timing and clocked the SRAMs 0.6 ns ahead of their registers. The SRAM
+clock pins sit on the balanced tree. Each of the four clock gates is copied
+ahead of the tree once for every four of its registers, so that every copy
+drives one leaf, and one buffer ahead of each copy's clock pin shares the
+gate's own delay between its enable check and its registers. Hold into the
+SRAM inputs is fixed with delay cells, counted in the 8% hold-buffer budget.
 
-The tree builder gives the macros a branch of their own, which reached the
-top's calibration banks up to 1 ns ahead of the registers. A chain of
-buffers in front of each bank's clock pins now brings them to the mean
-arrival of the bank's read registers, so that neither the read nor the write
-path of a bank carries skew.
+The top's tree is bounded to 0.15 ns in the same way. Each partition's clock
+pin gets delay buffers of its own until the partition's registers stand at
+the mean of the top's registers, since the tree reaches the four pins up to
+0.15 ns apart.
+``clk_rx`` and ``tck`` have local trees, and a chain ahead of the ``clk_rx``
+tree brings it to the mean of ``clk_core``.
+
+Each calibration bank's clock pins are aimed 0.25 ns ahead of the earliest
+register that the bank's read data reaches. The BIST collar's compare path
+(the SRAM's 5.25 to 5.57 ns clock to DOUT at the slow corner, a long wire
+and a 64-bit AND into one register) passes only with that lead; the
+registers that write the bank see it as skew, which is the one pair class
+that keeps the skew over its budget; the miss stays listed as open.
 
 Skew budget
 ~~~~~~~~~~~

@@ -141,6 +141,99 @@ The check's budget of 5% of the period (0.357 ns) stays, and the skew stays
 over it at the slow and typical corners. The budget is derived in the
 specification (section "Power and clock").
 
+Clock skew, bounded trees
+-------------------------
+
+The flat timing check names only the worst pair, so ``make report-skew-pairs``
+(``scripts/skew_pairs.py``) now lists every connected pair of ``clk_core``
+with its skew as the timer counts it (the source's late arrival less the
+target's early arrival, less the credit of the tree's common part), by
+class, and fails unless its worst pair reproduces the timer's figure. Runs
+g1 to g8 were read with it at the slow corner on the flow's own extraction;
+g7 and g8 also on the sign-off command's (``--only parasitics,slack`` in an
+output folder of their own). Each ``g`` run rebuilt the layouts with
+``make layout``.
+
+On the layout of r17 the report put every pair over 0.3 ns into two classes,
+both inside the partition: its SRAMs (clock pins at 2.02 to 2.17 ns) against
+their write and read registers (2.66 to 2.74 ns), and its four clock gates
+(clock pins at 1.94 to 2.14 ns) against their enable registers (2.6 to
+2.65 ns). The top's registers (2.68 to 2.82 ns) and the partitions' own
+(2.56 to 2.77 ns) lay within 0.26 ns of each other. The partition's tree log
+gave the cause of both: the builder had no bound on skew, and spent it on
+timing (``CTS-0901: Latency 1022.3 - 1651.9 ps, skew 629.5 ps``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Worst pair (flow's extraction)
+     - Top setup, slow (flow)
+   * - A to E
+     - partition alone: ``-max_skew`` 0.2 or 0.15 ns, gate copies of 8 or 4
+       registers, leaf slew 0.13 or 0.15 ns, with and without the buffer
+       distance of 160 um
+     - partition pairs 0.490 (A) to 0.349 ns (E: no distance, copies of 4,
+       0.13 ns); insertion 0.82 to 1.07 ns in E against 1.79 to 1.94 ns in A
+     -
+   * - g3
+     - E with one buffer ahead of each gate copy; top bounded at 0.15 ns
+       without the distance
+     - 0.406 ns, top register into a partition's input register (partition
+       pairs 0.248 ns)
+     - -0.118 ns (bank 0 compare path)
+   * - g4
+     - partitions aimed 0.09 ns after the top's mean; a buffer ahead of the
+       banks' compare registers
+     - 0.381 ns, compare register into the collar's failure capture
+     - +0.068 ns
+   * - g5, g6
+     - no compare buffers; bank clocks aimed 0.1 ns ahead of their earliest
+       read register, moved up the tree where it reaches them late (g6)
+     - 
+     - -0.029 and -0.008 ns (bank 1 compare path)
+   * - g7
+     - bank aim 0.15 ns ahead
+     - 0.343 ns (sign-off extraction: 0.411 ns, partition 0 read data into
+       the response FIFO)
+     - +0.079 ns
+   * - g8
+     - each partition pin balanced on its own
+     - 0.365 ns with the sign-off extraction, a BIST address register into
+       bank 1's clock pin
+     - +0.086 ns (sign-off command: +0.004 ns, bank 1 compare path)
+
+What was kept (commits da01aa6, 0eb1d26 and ba44415):
+
+- Partition: ``-max_skew 0.2`` takes the SRAMs into the balanced tree; the
+  builder's own buffer distance and a leaf slew of 0.13 ns at the slow
+  corner cut the insertion delay from about 1.6 to 1.0 ns, which halves what
+  the 5% derates add between the two levels; each clock gate is copied ahead
+  of the tree once for every four of its registers (220 copies), and one
+  ``sg13g2_buf_1`` ahead of each copy shares the gate's own delay between the
+  enable check and the gated registers. The partition's own pairs then read
+  at most 0.25 ns, and its timing passed the sign-off command (setup
+  +0.080 ns, hold +0.082 ns at the fast corner).
+- Top: ``-max_skew 0.15`` without the buffer distance; each partition pin
+  gets its own delay buffers until the partition's registers stand 0.09 ns
+  after the top's mean, since the tree reaches the four pins up to 0.15 ns
+  apart and the skew into the partitions' 2,200 input registers ran 0.16 ns
+  over the skew out of their 34 output registers; each bank's clock pins
+  are aimed 0.15 ns ahead of the earliest register its read data reaches,
+  moved up the tree where the tree reaches them late.
+
+What is left is one conflict at the calibration banks. The collar's compare
+path starts with the SRAM's 5.47 ns access at the slow corner and ends
+through a 64-bit AND (1.2 ns) at the compare registers, so it passes only
+with the bank's clock about 0.25 ns (late against late arrival) ahead of
+the compare registers; the registers that write the bank stand level with
+the compare registers, so they see that lead as skew. In g8 the lead that
+passes the compare path (+0.004 ns at sign-off) gives 0.365 ns on the write
+side, and a lead that keeps the write side at 0.357 ns misses the compare
+path by about 0.005 ns. No placement of the bank's clock serves both; the
+compare path needs a register stage in the collar, an RTL change.
+
 Current density
 ---------------
 
@@ -372,3 +465,16 @@ strip loses the banks' 119 um of height there, so every horizontal route to
 the east half enters a strip 165 um tall at bank 0's west edge, and the
 banks' own buses turn down at their ends. That reading is not yet proven
 by a run, and the overflow stays open.
+
+Two more readings came with the clock tree runs. A run of r17 with the top's
+placement density lowered from 0.62 to 0.52 (d1, on the same commit) read
+2,356 tracks of overflow (tightest area 108% at 2,995 um, 1,354 um), against
+2,216, so local cell density is not the cause. The calibration SRAM's LEF
+puts its 346 signal pins on Metal2 along the whole 784 um of its bottom
+edge, about nine in every 20 um, so the pins are not crowded either. The
+layouts with the bounded trees (g1 to g10) read 5,769 to 6,813 tracks, in
+the same place (tightest area 128 to 138% at x about 2,090 to 2,190 um, bank
+0's west edge). Their tops were synthesized and placed anew on the new
+partition views, so the rise comes with a new placement as a whole, as r16's
+did; detailed routing still ended with no violation in every one. The
+overflow stays open.

@@ -33,3 +33,14 @@ feedline-route-s2,eq_feedline,final,0.052,0.000,0.100,,0,,top_closure.rst
 top-route-s2,eq_top,final,-0.152,-0.578,-0.004,7514,0,,top_closure.rst
 feedline-route-p1,eq_feedline,final,0.039,0.000,0.093,,0,,top_closure.rst
 top-grt-p1,eq_top,global route,-0.005,-0.005,0.073,2160,,,top_closure.rst
+top-route-d1,eq_top,final,0.059,0.000,0.067,2356,0,,top_closure.rst
+top-route-g1,eq_top,final,-0.207,-1.807,0.055,5769,0,,top_closure.rst
+feedline-route-g3,eq_feedline,final,0.037,0.000,0.081,,0,,top_closure.rst
+top-route-g3,eq_top,final,-0.118,-0.555,0.069,6716,0,,top_closure.rst
+top-route-g4,eq_top,final,0.068,0.000,0.069,,0,,top_closure.rst
+top-route-g5,eq_top,final,-0.029,-0.029,0.085,,0,,top_closure.rst
+top-route-g6,eq_top,final,-0.008,-0.008,0.093,,0,,top_closure.rst
+top-route-g7,eq_top,final,0.079,0.000,0.080,6461,0,,top_closure.rst
+top-route-g8,eq_top,final,0.086,0.000,0.104,6813,0,,top_closure.rst
+top-route-g9,eq_top,final,0.085,0.000,0.087,,0,,top_closure.rst
+top-route-g10,eq_top,final,0.079,0.000,0.078,6504,0,,top_closure.rst

@@ -149,9 +149,10 @@ The flat timing check names only the worst pair, so ``make report-skew-pairs``
 with its skew as the timer counts it (the source's late arrival less the
 target's early arrival, less the credit of the tree's common part), by
 class, and fails unless its worst pair reproduces the timer's figure. Runs
-g1 to g8 were read with it at the slow corner on the flow's own extraction;
-g7 and g8 also on the sign-off command's (``--only parasitics,slack`` in an
-output folder of their own). Each ``g`` run rebuilt the layouts with
+g1 to g10 were read with it at the slow corner on the flow's own extraction;
+g7 to g10 also on the sign-off command's (``--only parasitics,slack`` in an
+output folder of their own), and g9 and g10 with the flat timing check on
+those parasitics. Each ``g`` run rebuilt the layouts with
 ``make layout``.
 
 On the layout of r17 the report put every pair over 0.3 ns into two classes,
@@ -202,9 +203,28 @@ timing (``CTS-0901: Latency 1022.3 - 1651.9 ps, skew 629.5 ps``).
      - each partition pin balanced on its own
      - 0.365 ns with the sign-off extraction, a BIST address register into
        bank 1's clock pin
-     - +0.086 ns (sign-off command: +0.004 ns, bank 1 compare path)
+     - +0.086 ns (sign-off command: +0.004 ns, bank 1 compare path; flat
+       timing -0.006 ns)
+   * - g9
+     - bank aim 0.25 ns ahead, the pins moved up the tree until they reach
+       it, the leaf buffers they leave empty removed
+     - 0.467 ns with the sign-off extraction (bank 1's write registers)
+     - +0.085 ns (sign-off command +0.019 ns; flat timing -0.005 ns, a
+       partition's output to a scan-out port)
+   * - g10
+     - partitions balanced at the top's mean, not 0.09 ns after it
+     - 0.451 ns with the sign-off extraction (bank 1's write registers;
+       into partition 2's input registers 0.444 ns)
+     - +0.079 ns (sign-off command +0.130 ns; flat timing +0.042 ns, every
+       mode and corner passed)
 
-What was kept (commits da01aa6, 0eb1d26 and ba44415):
+In g8 the flat check also failed on two leaf buffers that had no load: the
+tree had hung the bank's two clock pins on different leaves, and moving the
+BIST clock pin onto the other's leaf left its own leaf buffer empty. The
+hook now removes a leaf buffer that it leaves without loads.
+
+What was kept (commits da01aa6, 0eb1d26, ba44415 and f21ca32; g10 is the
+layout of the release 1.2 sign-off):
 
 - Partition: ``-max_skew 0.2`` takes the SRAMs into the balanced tree; the
   builder's own buffer distance and a leaf slew of 0.13 ns at the slow
@@ -214,25 +234,31 @@ What was kept (commits da01aa6, 0eb1d26 and ba44415):
   ``sg13g2_buf_1`` ahead of each copy shares the gate's own delay between the
   enable check and the gated registers. The partition's own pairs then read
   at most 0.25 ns, and its timing passed the sign-off command (setup
-  +0.080 ns, hold +0.082 ns at the fast corner).
+  +0.043 ns, hold +0.069 ns at the fast corner, in a whole partition run
+  without ``--record``, whose only failing check was the record of the
+  release 1.1 figures).
 - Top: ``-max_skew 0.15`` without the buffer distance; each partition pin
-  gets its own delay buffers until the partition's registers stand 0.09 ns
-  after the top's mean, since the tree reaches the four pins up to 0.15 ns
-  apart and the skew into the partitions' 2,200 input registers ran 0.16 ns
-  over the skew out of their 34 output registers; each bank's clock pins
-  are aimed 0.15 ns ahead of the earliest register its read data reaches,
-  moved up the tree where the tree reaches them late.
+  gets its own delay buffers until the partition's registers stand at the
+  top's mean, since the tree reaches the four pins up to 0.15 ns apart; each
+  bank's clock pins are aimed 0.25 ns ahead of the earliest register its read
+  data reaches, moved up the tree where the tree reaches them late.
 
-What is left is one conflict at the calibration banks. The collar's compare
-path starts with the SRAM's 5.47 ns access at the slow corner and ends
-through a 64-bit AND (1.2 ns) at the compare registers, so it passes only
-with the bank's clock about 0.25 ns (late against late arrival) ahead of
-the compare registers; the registers that write the bank stand level with
-the compare registers, so they see that lead as skew. In g8 the lead that
-passes the compare path (+0.004 ns at sign-off) gives 0.365 ns on the write
-side, and a lead that keeps the write side at 0.357 ns misses the compare
-path by about 0.005 ns. No placement of the bank's clock serves both; the
-compare path needs a register stage in the collar, an RTL change.
+What is left is one conflict at the calibration banks and the spread of the
+partitions' input registers. The collar's compare path starts with the
+SRAM's 5.47 ns access at the slow corner, runs a long wire (about 0.45 pF on
+one read data bit, 0.73 ns into its first gate) and ends through a 64-bit AND
+at the compare registers, so it passes only with the bank's clock well ahead
+of them; the registers that write the bank stand level with the compare
+registers and see that lead as skew. In g8 a lead that left the compare path
++0.004 ns at sign-off (and -0.006 ns flat) gave 0.365 ns on the write side;
+g10 keeps the compare path at +0.130 ns sign-off and +0.042 ns flat, with
+0.451 ns on the write side. With the partitions balanced at the top's mean,
+the pairs from the top's stream and configuration registers into
+partition 2's earliest input registers read 0.444 ns; aimed 0.09 ns later,
+they read 0.32 ns but cost the flat check. The fixes are a register stage
+in the collar's compare path (an RTL change) or its logic placed at the
+bank's pins, and a tighter spread of the partition's input registers; the
+skew stays open.
 
 Current density
 ---------------

@@ -224,7 +224,8 @@ BIST clock pin onto the other's leaf left its own leaf buffer empty. The
 hook now removes a leaf buffer that it leaves without loads.
 
 What was kept (commits da01aa6, 0eb1d26, ba44415 and f21ca32; g10 is the
-layout of the release 1.2 sign-off):
+layout of the whole sign-off of commit 63ccecf, record
+``runs/whole_signoff_63ccecf.rst``):
 
 - Partition: ``-max_skew 0.2`` takes the SRAMs into the balanced tree; the
   builder's own buffer distance and a leaf slew of 0.13 ns at the slow
@@ -259,6 +260,16 @@ they read 0.32 ns but cost the flat check. The fixes are a register stage
 in the collar's compare path (an RTL change) or its logic placed at the
 bank's pins, and a tighter spread of the partition's input registers; the
 skew stays open.
+
+The whole sign-off of commit 63ccecf (layout g10) confirmed the figures:
+0.451 / 0.278 / 0.213 ns at the slow, typical and fast corners, flat timing
+passed in every mode and corner (func and bist +0.042 ns at the slow
+corner), and both levels were SIGNOFF PASS. It also found the top's VSS
+Metal1 at 72.4% of the DC limit at 1.25 times the workload, against 70%
+(57.9% at 1.0), at (2,971.13, 1,247.93) um: the strip's rail 23 um east of
+the feeder of the channel between partitions 2 and 3, under receive FIFO
+storage registers and repair buffers that this placement packed there.
+Release 1.1 read 50.2% on the same grid. That item is open too.
 
 Current density
 ---------------

@@ -224,8 +224,8 @@ BIST clock pin onto the other's leaf left its own leaf buffer empty. The
 hook now removes a leaf buffer that it leaves without loads.
 
 What was kept (commits da01aa6, 0eb1d26, ba44415 and f21ca32; g10 is the
-layout of the whole sign-off of commit 63ccecf, record
-``runs/whole_signoff_63ccecf.rst``):
+layout of the whole sign-off of commit 63ccecf, record "Whole sign-off of
+commit 63ccecf"):
 
 - Partition: ``-max_skew 0.2`` takes the SRAMs into the balanced tree; the
   builder's own buffer distance and a leaf slew of 0.13 ns at the slow

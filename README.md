@@ -108,8 +108,8 @@ Closed:
   hold-buffer area and the keep-out. Each was seen to fail on its bad input
   (`make check-signoff-cases`, release 1.1; no check changed since).
 - The hand-off views of release 1.1 (`make handoff`), with a manifest.
-- CI (`.ci/run`): 15 of 15 steps pass at commit 8d53fd6 in 26 minutes with
-  an empty HOME, beside the whole sign-off run.
+- CI (`.ci/run`): 15 of 15 steps pass at commit 97dcc6f in 16 minutes with
+  an empty HOME; the commits after it change the README only.
 
 Open:
 

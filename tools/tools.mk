@@ -3,10 +3,17 @@
 SYNTHESIS = TMPDIR=/tmp gatesyn $(PROJECT_ROOT)/tools/synth.tcl
 
 # LAYOUT
-# The flow scripts run on laypnr, which takes OpenROAD's commands.
+# The flow scripts run on laypnr, which takes OpenROAD's commands. Its cone
+# walks go by other names (layout_compat.tcl), and its tree builder takes a
+# bound on skew and a leaf slew as options of its own: the flow's settings
+# CTS_SKEW_BOUND and CTS_LEAF_SLEW (ns) become those options in
+# CTS_BOUND_ARGS, expanded in the flow's own make.
 LAYOUT_EXE = $(shell command -v laypnr)
 LAYOUT_BATCH = $(LAYOUT_EXE) -exit -no_splash
-FLOW_TOOL_SETTINGS = OPENROAD_EXE=$(LAYOUT_EXE)
+LAYOUT_COMPAT_TCL = $(PROJECT_ROOT)/tools/layout_compat.tcl
+export LAYOUT_COMPAT_TCL
+FLOW_TOOL_SETTINGS = OPENROAD_EXE=$(LAYOUT_EXE) LAYOUT_COMPAT_TCL=$(LAYOUT_COMPAT_TCL) \
+  'CTS_BOUND_ARGS=-max_skew $$(CTS_SKEW_BOUND) -max_slew $$(CTS_LEAF_SLEW)'
 
 # EQUIVALENCE
 # A reference is written from the RTL, the scan outputs are taken off both

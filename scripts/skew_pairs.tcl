@@ -6,6 +6,7 @@
 # skew of each connected pair, with the reconvergence credit of the tree's
 # common part, can be read by class (skew_pairs.py).
 
+source $::env(LAYOUT_COMPAT_TCL)
 foreach lib $::env(SKEW_LIBS) { read_liberty $lib }
 read_verilog $::env(SKEW_PARTITION_NETLIST)
 read_verilog $::env(SKEW_TOP_NETLIST)
@@ -29,7 +30,7 @@ report_clock_skew -clock [get_clocks $clock_name] -digits 4 > $::env(SKEW_OUT)/t
 # The driver of a pin: one step back over a wire, or the net's driver where
 # the walk stops at a register clock pin.
 proc driver_of { pin } {
-  foreach found [get_fanin -to $pin -flat -pin_levels 1] {
+  foreach found [all_fanin -to $pin -flat -pin_levels 1] {
     if { [get_full_name $found] ne [get_full_name $pin] } {
       return $found
     }
@@ -47,7 +48,7 @@ proc driver_of { pin } {
 # The clock input of a tree cell: one step back through the cell, leaving out
 # a clock gate's enable pins.
 proc clock_input_of { output } {
-  foreach found [get_fanin -to $output -flat -pin_levels 1] {
+  foreach found [all_fanin -to $output -flat -pin_levels 1] {
     set name [get_full_name $found]
     if { $name ne [get_full_name $output] && ![string match */GATE $name] && ![string match */SCE $name] } {
       return $found
@@ -114,7 +115,7 @@ close $out
 proc sources_of { pin } {
   global is_sink
   set found {}
-  foreach start [get_fanin -to $pin -startpoints_only -flat] {
+  foreach start [all_fanin -to $pin -startpoints_only -flat] {
     set name [get_full_name $start]
     if { [info exists is_sink($name)] } {
       lappend found $name

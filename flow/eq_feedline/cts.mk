@@ -12,8 +12,13 @@
 # options, so the cluster settings are given here.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
+export CTS_SKEW_BOUND = 0.2
+export CTS_LEAF_SLEW = 0.13
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-  -max_skew 0.2 -max_slew 0.13
+  $(CTS_BOUND_ARGS)
+ifeq ($(strip $(CTS_BOUND_ARGS)),)
+$(error CTS_BOUND_ARGS is not set: the tools' settings turn CTS_SKEW_BOUND and CTS_LEAF_SLEW into the tree builder's options)
+endif
 
 # The clock gates are copied ahead of the tree, one copy for each group of
 # four of their registers, so that their clock pins sit at the leaves.

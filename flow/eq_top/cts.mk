@@ -11,8 +11,13 @@ export CTS_CLUSTER_DIAMETER = 60
 # the spread of the top's registers small: the skew check across both levels
 # pairs them with the partitions' registers, whose paths share little of the
 # tree, so that the 5% derates count on nearly all of it.
+export CTS_SKEW_BOUND = 0.15
+export CTS_LEAF_SLEW = 0.13
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-  -max_skew 0.15 -max_slew 0.13
+  $(CTS_BOUND_ARGS)
+ifeq ($(strip $(CTS_BOUND_ARGS)),)
+$(error CTS_BOUND_ARGS is not set: the tools' settings turn CTS_SKEW_BOUND and CTS_LEAF_SLEW into the tree builder's options)
+endif
 
 # TIMING REPAIR
 # The repairs after the tree and in the ECO see every mode.

@@ -1,4 +1,5 @@
 source $::env(TOP_PLAN)
+source $::env(LAYOUT_COMPAT_TCL)
 source $::env(FLOW_SCRIPTS)/timing_modes.tcl
 
 # The constraints are read again with the tree built, so that the port delays
@@ -62,7 +63,7 @@ proc top_plan::read_capture_arrival { bank corner } {
   set bank_name [$bank getName]
   set earliest ""
   set outputs [get_pins -of_objects [get_cells $bank_name] -filter "direction == output"]
-  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+  foreach pin [all_fanout -from $outputs -endpoints_only -flat] {
     set cell [get_cells -quiet -of_objects $pin]
     if { $cell eq "" || [get_full_name $cell] eq $bank_name } {
       continue

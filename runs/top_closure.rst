@@ -160,9 +160,10 @@ both inside the partition: its SRAMs (clock pins at 2.02 to 2.17 ns) against
 their write and read registers (2.66 to 2.74 ns), and its four clock gates
 (clock pins at 1.94 to 2.14 ns) against their enable registers (2.6 to
 2.65 ns). The top's registers (2.68 to 2.82 ns) and the partitions' own
-(2.56 to 2.77 ns) lay within 0.26 ns of each other. The partition's tree log
+(2.56 to 2.77 ns) lay within 0.26 ns of each other. The partition's tree report
 gave the cause of both: the builder had no bound on skew, and spent it on
-timing (``CTS-0901: Latency 1022.3 - 1651.9 ps, skew 629.5 ps``).
+timing (insertion 1.02 to 1.65 ns, 630 ps of skew in the tree step's own
+estimate).
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +173,7 @@ timing (``CTS-0901: Latency 1022.3 - 1651.9 ps, skew 629.5 ps``).
      - Worst pair (flow's extraction)
      - Top setup, slow (flow)
    * - A to E
-     - partition alone: ``-max_skew`` 0.2 or 0.15 ns, gate copies of 8 or 4
+     - partition alone: a skew bound of 0.2 or 0.15 ns, gate copies of 8 or 4
        registers, leaf slew 0.13 or 0.15 ns, with and without the buffer
        distance of 160 um
      - partition pairs 0.490 (A) to 0.349 ns (E: no distance, copies of 4,
@@ -227,7 +228,7 @@ What was kept (commits da01aa6, 0eb1d26, ba44415 and f21ca32; g10 is the
 layout of the whole sign-off of commit 63ccecf, record "Whole sign-off of
 commit 63ccecf"):
 
-- Partition: ``-max_skew 0.2`` takes the SRAMs into the balanced tree; the
+- Partition: a skew bound of 0.2 ns takes the SRAMs into the balanced tree; the
   builder's own buffer distance and a leaf slew of 0.13 ns at the slow
   corner cut the insertion delay from about 1.6 to 1.0 ns, which halves what
   the 5% derates add between the two levels; each clock gate is copied ahead
@@ -238,7 +239,7 @@ commit 63ccecf"):
   +0.043 ns, hold +0.069 ns at the fast corner, in a whole partition run
   without ``--record``, whose only failing check was the record of the
   release 1.1 figures).
-- Top: ``-max_skew 0.15`` without the buffer distance; each partition pin
+- Top: a skew bound of 0.15 ns without the buffer distance; each partition pin
   gets its own delay buffers until the partition's registers stand at the
   top's mean, since the tree reaches the four pins up to 0.15 ns apart; each
   bank's clock pins are aimed 0.25 ns ahead of the earliest register its read

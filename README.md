@@ -40,7 +40,10 @@ release 1.1 passed. Both stand in `signoff/pending`.
 
 Every figure below comes from one `make signoff SIGNOFF_FLAGS=--record` run
 from a clean checkout of commit 63ccecf with an empty `build/`, recorded in
-`runs/whole_signoff_63ccecf.rst`. The figures of release 1.1 are in
+`runs/whole_signoff_63ccecf.rst`. Commit 4c9e388 moved the layout tool's
+own names into `tools/`; a rebuild at that commit gave both final DEFs byte
+for byte (partition sha256 1fd1ddf8..., top 7db7ed7a...), so the figures
+hold for the head. The figures of release 1.1 are in
 `runs/release_1_1_signoff.rst`.
 
 | Item | Target | Measured | Run |
@@ -109,7 +112,7 @@ Closed:
   (`make check-signoff-cases`, release 1.1; no check changed since).
 - The hand-off views of release 1.1 (`make handoff`), with a manifest.
 - CI (`.ci/run`): 15 of 15 steps pass at commit 97dcc6f in 16 minutes with
-  an empty HOME; the commits after it change the README only.
+  an empty HOME; a run at the head is below.
 
 Open:
 

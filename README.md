@@ -111,8 +111,8 @@ Closed:
   hold-buffer area and the keep-out. Each was seen to fail on its bad input
   (`make check-signoff-cases`, release 1.1; no check changed since).
 - The hand-off views of release 1.1 (`make handoff`), with a manifest.
-- CI (`.ci/run`): 15 of 15 steps pass at commit 97dcc6f in 16 minutes with
-  an empty HOME; a run at the head is below.
+- CI (`.ci/run`): 15 of 15 steps pass at commit 1b547e1 in 14 minutes with
+  an empty HOME; the commit after it changes the README only.
 
 Open:
 

@@ -150,7 +150,7 @@ do-place-feedline:
 # stage can run again alone. The reports that close each stage read the
 # database and are not inputs of the stamp.
 FEEDLINE_CTS_SETTINGS = flow/eq_feedline/cts.mk flow/scripts/cts_repair.tcl flow/scripts/cts_gate_copies.tcl
-FEEDLINE_ROUTE_SETTINGS = flow/eq_feedline/route.mk flow/scripts/route_layers.tcl
+FEEDLINE_ROUTE_SETTINGS = flow/eq_feedline/route.mk flow/scripts/route_layers.tcl flow/scripts/route_cut_resistance.tcl
 FEEDLINE_REPORT = $(FEEDLINE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/stage_report.tcl
 
 .PHONY: cts-feedline grt-feedline route-feedline finish-feedline
@@ -236,9 +236,14 @@ do-eco-feedline:
 # FINISH
 # The final database, its DEF, netlist and parasitics, and the GDS with the
 # SRAMs merged in.
+# The final SPEF is the extraction of the final report, with the vias at the
+# technology LEF's resistance (route_cut_resistance.tcl); the flow's own final
+# SPEF takes the platform's tenfold lower via resistance. The partition's
+# views and the hand-off read it.
+FINAL_REPORT_SCRIPTS = flow/scripts/stage_report.tcl flow/scripts/route_parasitics.tcl flow/scripts/route_cut_resistance.tcl
 finish-feedline: eco-feedline
 	@$(STAGE) $(FEEDLINE)/final/stamp \
-	  "$(FEEDLINE)/eco/stamp tools/tools.mk" \
+	  "$(FEEDLINE)/eco/stamp $(FINAL_REPORT_SCRIPTS) tools/tools.mk" \
 	  "$(FEEDLINE)/final/eq_feedline.odb $(FEEDLINE)/final/eq_feedline.def $(FEEDLINE)/final/eq_feedline.v $(FEEDLINE)/final/eq_feedline.spef $(FEEDLINE)/final/eq_feedline.gds" \
 	  $(MAKE) --no-print-directory do-finish-feedline
 
@@ -251,11 +256,11 @@ do-finish-feedline:
 	cp $(FEEDLINE_RESULTS)/6_final.odb $(FEEDLINE)/final/eq_feedline.odb
 	cp $(FEEDLINE_RESULTS)/6_final.def $(FEEDLINE)/final/eq_feedline.def
 	cp $(FEEDLINE_RESULTS)/6_final.v $(FEEDLINE)/final/eq_feedline.v
-	cp $(FEEDLINE_RESULTS)/6_final.spef $(FEEDLINE)/final/eq_feedline.spef
 	cp $(FEEDLINE_RESULTS)/6_final.sdc $(FEEDLINE)/final/eq_feedline.sdc
 	cp $(FEEDLINE_RESULTS)/6_final.gds $(FEEDLINE)/final/eq_feedline.gds
 	$(FEEDLINE_REPORT) REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_PARASITICS=spef \
 	  STAGE_REPORT=$(FEEDLINE)/final/timing.rpt RUN_LOG_NAME_STEM=final_report > /dev/null
+	cp $(FEEDLINE)/final/timing.spef $(FEEDLINE)/final/eq_feedline.spef
 	@head -n 2 $(FEEDLINE)/final/timing.rpt
 
 # FLOW CHECKS
@@ -430,7 +435,7 @@ do-place-top:
 
 # CLOCK TREE
 TOP_CTS_SETTINGS = flow/eq_top/cts.mk flow/eq_top/cts_repair.tcl flow/scripts/cts_repair.tcl flow/scripts/timing_modes.tcl
-TOP_ROUTE_SETTINGS = flow/eq_top/route.mk flow/eq_top/route_prepare.tcl flow/scripts/route_layers.tcl
+TOP_ROUTE_SETTINGS = flow/eq_top/route.mk flow/eq_top/route_prepare.tcl flow/eq_top/route_eco_clock.tcl flow/scripts/route_layers.tcl flow/scripts/route_cut_resistance.tcl
 TOP_REPORT = $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/stage_report.tcl
 
 .PHONY: cts-top grt-top route-top eco-top finish-top
@@ -513,7 +518,7 @@ do-eco-top:
 # The GDS takes in the partition's own GDS and the SRAMs'.
 finish-top: eco-top
 	@$(STAGE) $(TOP)/final/stamp \
-	  "$(TOP)/eco/stamp $(FEEDLINE)/final/eq_feedline.gds flow/scripts/final_def.tcl tools/tools.mk" \
+	  "$(TOP)/eco/stamp $(FEEDLINE)/final/eq_feedline.gds flow/scripts/final_def.tcl $(FINAL_REPORT_SCRIPTS) tools/tools.mk" \
 	  "$(TOP)/final/eq_top.odb $(TOP)/final/eq_top.def $(TOP)/final/eq_top.v $(TOP)/final/eq_top.spef $(TOP)/final/eq_top.gds" \
 	  $(MAKE) --no-print-directory do-finish-top
 
@@ -527,11 +532,11 @@ do-finish-top:
 	FINAL_ODB=$(TOP_RESULTS)/6_final.odb FINAL_DEF=$(TOP)/final/eq_top.def \
 	  $(LAYOUT_BATCH) flow/scripts/final_def.tcl > $(TOP)/final/final_def.log 2>&1
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/final/eq_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final/eq_top.spef
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP)/final/eq_top.sdc
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final/eq_top.gds
 	$(TOP_REPORT) REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_PARASITICS=spef \
 	  STAGE_REPORT=$(TOP)/final/timing.rpt RUN_LOG_NAME_STEM=final_report > /dev/null
+	cp $(TOP)/final/timing.spef $(TOP)/final/eq_top.spef
 	@head -n 2 $(TOP)/final/timing.rpt
 
 .PHONY: check-flow-top

@@ -2,7 +2,9 @@
 # scaled as sign-off scales them (capacitance 1.12 at the slow corner, 0.88
 # at the fast one). A scene is named after its corner, or MODE_CORNER.
 # Extraction alone leaves the timer without wires, so the SPEF is written and
-# read back.
+# read back. The vias are extracted at the technology LEF's resistance, as
+# sign-off extracts them.
+source $::env(FLOW_SCRIPTS)/route_cut_resistance.tcl
 proc read_corner_parasitics { spef } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)

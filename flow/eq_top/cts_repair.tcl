@@ -48,17 +48,17 @@ top_plan::report_balance $partitions
 # BANK CLOCK PINS
 # The tree builder gives macros a branch of their own, which reached the
 # calibration banks up to a nanosecond ahead of the registers at the slow
-# corner. Each bank's clock pins are aimed 0.25 ns ahead of the earliest
-# register that its read data reaches (the read registers and the BIST
-# collar's compare registers): the collar's compare path holds the SRAM's
-# 5.5 ns access at the slow corner, a long wire and a 64-bit AND, and it
-# missed setup by 0.12 ns with the bank level with its registers and by
-# 0.006 ns in flat timing with 0.2 ns of lead. The registers that write the
-# bank see the lead as skew, which the skew check counts. Where the tree
-# reaches the pins later than the aim, they move up the tree to the nearest
-# net with room for them; a chain of buffers (about 0.1 ns each) then brings
-# them to the aim while it brings them closer.
-set bank_lead 0.25
+# corner. Each bank's clock pins are aimed at the earliest register that its
+# read data reaches (the read registers and the BIST collar's compare
+# registers), less a lead. With the banks beside the keep-out, the collar's
+# compare path (the SRAM's 5.5 ns access, 0.6 ns of buffered wire to a collar
+# 1.1 mm away and a 64-bit AND) needed a lead of 0.25 ns, which the registers
+# that write the bank saw as up to 0.45 ns of skew. With the banks over their
+# logic (plan.tcl) the path needs none. Where the tree reaches the pins later
+# than the aim, they move up the tree to the nearest net with room for them;
+# a chain of buffers (about 0.1 ns each) then brings them to the aim while it
+# brings them closer.
+set bank_lead 0.0
 proc top_plan::read_capture_arrival { bank corner } {
   set bank_name [$bank getName]
   set earliest ""

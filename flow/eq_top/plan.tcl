@@ -11,7 +11,7 @@ namespace eval top_plan {
   variable keepout 250.0         ;# north-east corner, square
   variable keepout_clearance 30.0
   variable utilization 0.54
-  variable bank_gap 10.0         ;# between the banks, and from the keep-out
+  variable bank_gap 10.0         ;# between the banks
   variable north_pins_width 450.0
 }
 
@@ -57,13 +57,17 @@ proc top_plan::partition_top {} {
 }
 
 # Lower-left corners of the two calibration banks, flush with the north edge
-# and side by side west of the keep-out, bank 0 to the west
+# and side by side about the die's middle, bank 0 to the west. Their read data
+# and BIST collars sit in the top's logic, which the placer centres on the
+# partitions' ports: with the banks beside the keep-out, bank 1's collar came
+# 1.1 mm west of its data pins, and its compare path spent 0.6 ns in buffered
+# wire. The corners lie on the 0.48 um site grid.
 proc top_plan::bank_origins { die_width die_height } {
-  variable keepout
   variable bank_gap
   lassign [master_size $top_plan::bank_master] width height
-  set east_x [expr { $die_width - $keepout - $bank_gap - $width }]
-  set west_x [expr { $east_x - $bank_gap - $width }]
+  set middle [expr { $die_width / 2.0 }]
+  set west_x [expr { round(($middle - $bank_gap / 2.0 - $width) / 0.48) * 0.48 }]
+  set east_x [expr { round(($middle + $bank_gap / 2.0) / 0.48) * 0.48 }]
   set y [expr { $die_height - $height }]
   return [list [list $west_x $y] [list $east_x $y]]
 }

@@ -13,3 +13,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # repair after the tree, for the partition views' optimism (cts.mk).
 export ECO_SETUP_MARGIN = 0.1
 export ECO_MAX_SLEW = 1.0
+# Partition clock pins balanced again on the extracted wires, ahead of the
+# repair (route_eco_clock.tcl).
+export ECO_CLOCK_TCL = $(TOP_SCRIPTS)/route_eco_clock.tcl

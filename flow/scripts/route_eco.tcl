@@ -37,6 +37,11 @@ proc net_pins { block } {
 remove_fillers
 set before [net_pins $block]
 global_route -start_incremental
+# A level's own clock corrections on the extracted wires come first, so that
+# the repair sees the clock as it will be routed.
+if { [info exists ::env(ECO_CLOCK_TCL)] } {
+  source $::env(ECO_CLOCK_TCL)
+}
 if { [info exists ::env(ECO_MAX_SLEW)] } {
   set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 }

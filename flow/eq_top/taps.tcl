@@ -81,6 +81,73 @@ foreach net_name { VDD VSS } {
 }
 utl::info FLW 110 "Partition areas: $trimmed TopMetal1 feeders cut back to the strip, $dropped TopVia2 cuts removed."
 
+# CHANNEL FEEDERS IN THE STRIP
+# The channel feeders are the only TopMetal1 that joins the strip's straps to
+# the partitions' straps, so they carry the partitions' current from the
+# north taps. Between the partitions' top edge and the strip's lowest strap
+# of their own net, the drop along them set the strip's rails, tapped both
+# by them and by the strip's feeders, carrying up to 0.17 mA across each
+# channel (80% of the Metal1 limit at 1.25 times the workload, at the cell
+# joins beside the channel between partitions 2 and 3). In that band they
+# reach no rail: the strip's feeders on either side tap those rows.
+set partition_top [ord::microns_to_dbu [top_plan::partition_top]]
+set channels {}
+set sorted [lsort -integer -index 0 $partition_boxes]
+foreach west [lrange $sorted 0 end-1] east [lrange $sorted 1 end] {
+  lappend channels [list [lindex $west 2] [lindex $east 0]]
+}
+set untapped 0
+foreach net_name { VDD VSS } {
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  set lowest ""
+  foreach box [$swire getWires] {
+    if { ![$box isVia] && [$box getTechLayer] eq $top_layer && [$box getDX] > [$box getDY] && [$box yMin] >= $partition_top } {
+      if { $lowest eq "" || [$box yMin] < $lowest } {
+        set lowest [$box yMin]
+      }
+    }
+  }
+  if { $lowest eq "" } {
+    utl::error FLW 113 "No $net_name TopMetal2 strap above the partitions."
+  }
+  # The rail pieces over a channel below the strip's own feeders reach no
+  # other feeder, so their taps stay.
+  set feeders_start ""
+  foreach box [$swire getWires] {
+    if { [$box isVia] || [$box getTechLayer] ne $feeder_layer || [$box getDY] < [$box getDX] || [$box yMin] < $partition_top } {
+      continue
+    }
+    if { $feeders_start eq "" || [$box yMin] < $feeders_start } {
+      set feeders_start [$box yMin]
+    }
+  }
+  if { $feeders_start eq "" } {
+    utl::error FLW 115 "No $net_name TopMetal1 feeder in the strip."
+  }
+  foreach box [$swire getWires] {
+    if { [$box yMin] < $feeders_start || [$box yMax] > $lowest } {
+      continue
+    }
+    if { [$box isVia] } {
+      set via [$box getBlockVia]
+      if { $via ne "NULL" && [$via getTopLayer] eq $top_layer } {
+        continue
+      }
+    } elseif { [$box getTechLayer] in [list $feeder_layer $top_layer] || [[$box getTechLayer] getName] eq "Metal1" } {
+      continue
+    }
+    foreach channel $channels {
+      lassign $channel x1 x2
+      if { [$box xMin] >= $x1 && [$box xMax] <= $x2 } {
+        odb::dbSBox_destroy $box
+        incr untapped
+        break
+      }
+    }
+  }
+}
+utl::info FLW 114 "Channel feeders: $untapped via and patch shapes removed between the partitions and the strip's lowest straps."
+
 # SUPPLY TAPS
 # The chip grid feeds each rail at three points on the north edge and three
 # on the south edge, on the outermost full-width TopMetal2 strap of that rail.

@@ -6,8 +6,14 @@
 # stream and configuration registers 0.44 ns late. Here each partition whose
 # registers come earlier than the top's mean by more than the tolerance gets
 # buffers ahead of its pin, one at a time, until the chain's own delay covers
-# the gap within half a stage. The chain's delay is read between its first
-# input and the pin, so the extracted wires ahead of it are not needed again.
+# the gap. A partition is rather left late than early: its registers spread
+# further below their median than above it (0.24 ns against 0.17 ns at the
+# slow corner), the top's only 0.15 ns in all, so the worst pair across the
+# boundary is a top register into an early partition register. Stopped
+# within half a stage of the gap, the partitions stayed 0.04 to 0.06 ns
+# early and that pair reached 0.357 ns. The chain's delay is read between
+# its first input and the pin, so the extracted wires ahead of it are not
+# needed again.
 source $::env(TOP_PLAN)
 
 proc top_plan::eco_pin_arrival { pin } {
@@ -36,10 +42,8 @@ foreach partition [top_plan::instances_of $eco_block $top_plan::partition_master
   set y [expr { [top_plan::partition_top] + 4.0 }]
   set head ""
   set chain 0.0
-  # A buffer's delay at the slow corner until the first is measured
-  set stage 0.1
   set count 0
-  while { $count < 8 && $gap - $chain > $stage / 2.0 } {
+  while { $count < 8 && $gap - $chain > 0.0 } {
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/clk_core] \
       -location [list $x $y] -buffer_name clk_core_partition_eco -net_name clk_core_partition_eco
     if { $head eq "" } {
@@ -47,9 +51,7 @@ foreach partition [top_plan::instances_of $eco_block $top_plan::partition_master
       set head [get_full_name [get_cells -of_objects $driver]]
     }
     incr count
-    set next [expr { [top_plan::eco_pin_arrival $name/clk_core] - [top_plan::eco_pin_arrival $head/A] }]
-    set stage [expr { $next - $chain }]
-    set chain $next
+    set chain [expr { [top_plan::eco_pin_arrival $name/clk_core] - [top_plan::eco_pin_arrival $head/A] }]
   }
   utl::info FLW 164 [format "%s: %d buffers ahead of the clock pin, %.3f ns of the %.3f ns gap." \
     $name $count $chain $gap]

@@ -9,9 +9,9 @@ places it. Ports, registers and behaviour are in the interface document
 (Cambrian-EQ interface), and the design is in the specification
 (Cambrian-EQ specification).
 
-Every layout figure below comes from the final layout of the release 1.1
-sign-off, a clean rebuild of commit 298283f (record "Release 1.1: whole
-sign-off"). Its top DEF has sha256 ``3d23c76c``. ``make handoff`` ran in the
+Every layout figure below comes from the final layout of the release 1.2
+sign-off, a clean rebuild of commit 2815f77 (record "Release 1.2: whole
+sign-off"). Its top DEF has sha256 ``d029d3cd``. ``make handoff`` ran in the
 same checkout after the sign-off, kept every layout stage by its stamp and
 wrote its views from those layouts, so the partition's timing views in the
 hand-off are the files that the top's sign-off read. Currents and IR drop
@@ -118,8 +118,9 @@ counts as failed. Its log is ``build/handoff/work/check.log``.
   script.
 
 The GDS writer stamps the date into the file, so the GDS checksum changes
-with every build. With the dates left out, the hand-off's GDS of both levels
-matched record for record the GDS that the finish stage's rerun wrote. That
+with every build. For release 1.1, with the dates left out, the hand-off's
+GDS of both levels matched record for record the GDS that the finish stage's
+rerun wrote; that comparison was not repeated for release 1.2. That
 GDS was not compared with the copy that the sign-off checked.
 
 Pins
@@ -273,16 +274,16 @@ carry no taps. The table "Supply taps" gives each tap's position and
 current.
 
 At the workload (four feedlines with two full-scale tones each and a
-calibration sweep) the block draws 173.7 mW at the typical corner in the
-release 1.1 sign-off, 31.8 mW in the top's own cells and 35.48 mW in each
-partition, about 145 mA per net. The requirement's 1.25 times the peak load
-is about 181 mA per net, which the chip grid must deliver to the taps. The
-table "Supply taps" gives each tap's share in the release 1.1 sign-off.
+calibration sweep) the block draws 175.9 mW at the typical corner in the
+release 1.2 sign-off, 29.7 mW in the top's own cells and 36.54 mW in each
+partition, about 147 mA per net. The requirement's 1.25 times the peak load
+is about 183 mA per net, which the chip grid must deliver to the taps. The
+table "Supply taps" gives each tap's share in the release 1.2 sign-off.
 
 The block's IR-drop budget is 1.6% at the workload's power, 0.5% in each
 partition and 1.1% in the top, counted from ideal supplies at the taps. The
-release 1.1 sign-off measured 0.75% (VDD) and 0.69% (VSS) at the top and
-0.043% on both nets in the partition's own sign-off. The chip grid's own drop up to the taps is outside this
+release 1.2 sign-off measured 0.77% (VDD) and 0.71% (VSS) at the top and
+0.047% in the partition's own sign-off. The chip grid's own drop up to the taps is outside this
 budget.
 
 Keep-out and routing layers
@@ -331,7 +332,7 @@ Known limits of the views
 - The slow and fast parasitics are the one extraction with its capacitance
   scaled by 1.12 and 0.88. Resistance is not scaled, so they are estimates.
 - The netlists leave out the physical-only cells (antenna diodes, fill and
-  decap). The parasitics still name them, 1,255 at the top and 174 in the
+  decap). The parasitics still name them, 1,288 at the top and 159 in the
   partition, and OpenSTA warns and skips them.
 - The written constraints name the register clock pin nearest the mean
   clock arrival at the slow corner, so they read only with the hand-off's
@@ -341,13 +342,13 @@ Known limits of the views
 - The power, the tap currents and the IR drop rest on typical data alone:
   the typical libraries, with the kit's typical SRAM models, at 1.20 V and
   25 C. No slow or fast power analysis was run, and the analysis is static.
-- Three of the project's own checks fail on this layout (Top: whole
-  sign-off): flat setup across the hierarchy misses by 0.001 ns at the slow
-  corner in ``func`` and ``bist``, ``clk_core`` skew across the top and its
-  partitions is 0.989 ns at the slow corner, and the top's Metal4 supply
-  wires beside the calibration banks carry up to 109.9% of the technology's
-  DC current limit (target 70%). The top's sign-off is open on three rows
-  about the partitions' stitched scan inputs.
+- The block's clock tree balances each partition's registers a little
+  after the top's (medians 0.04 to 0.07 ns later at the slow corner), since
+  the partition's registers spread further below their median than above
+  it. Flat timing across both levels, with the partitions' own parasitics,
+  passes in every mode and corner (setup +0.036 ns, hold +0.029 ns at the
+  fast corner), and the skew between connected ``clk_core`` registers is
+  0.305 ns at the slow corner against the budget of 0.357 ns.
 
 Sign-off checks
 ---------------

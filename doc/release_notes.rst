@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the block of commit 2815f77, as laid out and judged by the
+release 1.2 sign-off record. The whole run started from a clean checkout
+with an empty ``build/``. Later commits change documents and records only.
+It is signed off: both levels are SIGNOFF PASS and every project check of
+``make signoff`` passes.
+
+Changes since release 1.1:
+
+- The calibration banks stand about the die's middle, over the logic that
+  reads them, and their clocks need no lead: beside the keep-out, bank 1's
+  BIST collar had been placed 1.1 mm from its data pins.
+- Every extraction of the flow, and the parasitics of the partition's views
+  and of the hand-off, take the vias at the technology LEF's resistance,
+  which the platform's RC settings put at a tenth.
+- The top's ECO balances each partition's clock pin again on the routed
+  layout's extracted wires and leaves a partition rather late than early.
+  ``clk_core`` skew is 0.305 ns at the slow corner (0.711 ns in release
+  1.1), within its 0.357 ns budget.
+- The channel feeders no longer tap the strip's rails between the
+  partitions and the strip's lowest straps. The top's worst supply wire
+  carries 33.6% of the DC limit at 1.25 times the workload (50.2% in
+  release 1.1).
+- The ECO gives an input port its buffer again where an earlier repair took
+  it.
+- The top's global route leaves 2,184 tracks of overflow (2,216 in release
+  1.1).
+
+Known limits of this release:
+
+- The top's global route leaves overflow against the adjusted capacity under
+  the calibration banks, tightest in the gap between them; detailed routing
+  ends with no violation.
+- ``signoff run --release`` was not run.
+
 Release 1.1
 -----------
 

@@ -326,10 +326,14 @@ edge, west to east in feedline order, 20 um apart. The strip above them holds, f
 the stream interface, configuration queue, decoder and response FIFO at the
 west edge, the clock, reset, TAP, MBIST controller and scan pins on the north
 edge west of the calibration SRAMs, the calibration engine with its two
-SRAMs on the north edge (pins facing south) next to the keep-out, and the ADC
-register and FIFO write side at the east edge below the keep-out, with the
-FIFO storage west of it. The 250 x 250 um keep-out at the north-east corner
-holds no cells and blocks Metal1 to Metal4. The strip height gives the top's
+SRAMs on the north edge (pins facing south) about the die's middle, and the
+ADC register and FIFO write side at the east edge below the keep-out, with
+the FIFO storage west of it. The SRAMs stand over the logic that reads them:
+placed beside the keep-out, they left bank 1's BIST collar 1.1 mm west of
+its data pins, since the placer centres the calibration logic on the
+partitions' ports, and its compare path spent 0.6 ns in buffered wire.
+The 250 x 250 um keep-out at the north-east corner holds no cells and
+blocks Metal1 to Metal4. The strip height gives the top's
 logic region (strip less keep-out) 54% utilization, but it is never less
 than the keep-out height plus 30 um, so that the keep-out clears the east
 partition.
@@ -414,6 +418,16 @@ rails carry each row's current to the nearest feeder of their net, so the
 rail current grows with the pitch. At 61.7 um the rails beside the receive
 FIFO reached 71% of the DC limit at the workload's own power.
 
+The channel feeders are the only TopMetal1 that joins the strip's straps to
+the partitions' straps, so they carry the partitions' share of the north
+taps' current. Between the partitions' top edge and the strip's lowest
+TopMetal2 strap of their own net they reach no rail, since the drop along
+them there drove up to 0.17 mA through the rails that they and the strip's
+feeders both tapped, across each channel (80.5% of the DC limit at 1.25
+times the workload, beside the channel between partitions 2 and 3). The
+strip's feeders on either side tap those rows; the rail pieces over a
+channel below the strip's own feeders keep their taps.
+
 The DAC strip's cells sit at each partition's middle, about 490 um from the
 nearest channel feeder, and the strip's Metal1 rails alone dropped 6 to
 8 mV over that run. The strip therefore has its own TopMetal2 pair, VSS at
@@ -453,16 +467,30 @@ SRAM inputs is fixed with delay cells, counted in the 8% hold-buffer budget.
 The top's tree is bounded to 0.15 ns in the same way. Each partition's clock
 pin gets delay buffers of its own until the partition's registers stand at
 the mean of the top's registers, since the tree reaches the four pins up to
-0.15 ns apart.
+0.15 ns apart. That balance rests on the placement's wire estimates, which
+count no via, and the extracted layout read the partitions 0.07 to 0.16 ns
+early; so the ECO on the routed layout adds buffers ahead of each pin whose
+partition is early on the extracted wires, until the chain covers the gap.
+A partition is rather left late than early: its registers spread 0.24 ns
+below their median and 0.17 ns above it at the slow corner, the top's
+0.15 ns in all, so the worst pair across the boundary is a top register into
+an early partition register.
+
+Every extraction in the flow, and the parasitics of the partition's views,
+take the vias at the technology LEF's resistance. The platform's RC settings
+give them a tenth of it, which read the four partition pins up to 0.07 ns
+closer together than sign-off's extraction and the partition's mean
+insertion delay 0.06 ns short.
+
 ``clk_rx`` and ``tck`` have local trees, and a chain ahead of the ``clk_rx``
 tree brings it to the mean of ``clk_core``.
 
-Each calibration bank's clock pins are aimed 0.25 ns ahead of the earliest
-register that the bank's read data reaches. The BIST collar's compare path
-(the SRAM's 5.25 to 5.57 ns clock to DOUT at the slow corner, a long wire
-and a 64-bit AND into one register) passes only with that lead; the
-registers that write the bank see it as skew, which is the one pair class
-that keeps the skew over its budget; the miss stays listed as open.
+Each calibration bank's clock pins are aimed at the earliest register that
+the bank's read data reaches, with no lead. The BIST collar's compare path
+(the SRAM's 5.25 to 5.57 ns clock to DOUT at the slow corner and a 64-bit
+AND into one register) meets setup with the banks over their logic; beside
+the keep-out it needed a lead of 0.25 ns, which the registers that write the
+bank saw as up to 0.45 ns of skew.
 
 Skew budget
 ~~~~~~~~~~~

@@ -2,32 +2,32 @@ name,figure,value
 eq_feedline,bench_latency_cycles,25
 eq_feedline,bench_latency_spread_cycles,0
 eq_feedline,bench_tone_update_interval_cycles,4
-eq_feedline,cell_area_um2,475708
+eq_feedline,cell_area_um2,477360
 eq_feedline,core_area_um2,1.15569e+06
 eq_feedline,die_area_um2,1.16993e+06
 eq_feedline,excepted_endpoints,0
 eq_feedline,exceptions,8
-eq_feedline,hold_slack_ns,0.068796
+eq_feedline,hold_slack_ns,0.085569
 eq_feedline,period_ns,7.142
-eq_feedline,power_mw,36.4395
-eq_feedline,setup_slack_ns,0.043229
+eq_feedline,power_mw,36.5417
+eq_feedline,setup_slack_ns,0.05311
 eq_feedline,synth_cells,33619
 eq_feedline,timed_endpoints,29280
-eq_feedline,wire_length_um,1.539e+06
+eq_feedline,wire_length_um,1.55504e+06
 eq_top,bench_latency_cycles,25
 eq_top,bench_latency_spread_cycles,0
 eq_top,bench_tone_update_interval_cycles,4
-eq_top,cell_area_um2,349294
+eq_top,cell_area_um2,345487
 eq_top,core_area_um2,5.94107e+06
 eq_top,die_area_um2,5.94107e+06
-eq_top,excepted_endpoints,12544
+eq_top,excepted_endpoints,12536
 eq_top,exceptions,40
-eq_top,hold_slack_ns,0.061705
+eq_top,hold_slack_ns,0.086486
 eq_top,latency_spread_over_runs_cycles,0
 eq_top,max_delays_ns,7.142
 eq_top,period_ns,7.142
-eq_top,power_mw,176.104
-eq_top,setup_slack_ns,0.130039
-eq_top,synth_cells,15433
-eq_top,timed_endpoints,38256
-eq_top,wire_length_um,2.12336e+06
+eq_top,power_mw,175.881
+eq_top,setup_slack_ns,0.032239
+eq_top,synth_cells,15410
+eq_top,timed_endpoints,38264
+eq_top,wire_length_um,1.99057e+06

@@ -44,3 +44,7 @@ top-route-g7,eq_top,final,0.079,0.000,0.080,6461,0,,top_closure.rst
 top-route-g8,eq_top,final,0.086,0.000,0.104,6813,0,,top_closure.rst
 top-route-g9,eq_top,final,0.085,0.000,0.087,,0,,top_closure.rst
 top-route-g10,eq_top,final,0.079,0.000,0.078,6504,0,,top_closure.rst
+top-route-s1,eq_top,final,0.104,0.000,0.066,2131,,,top_closure.rst
+top-route-s2,eq_top,final,0.151,0.000,0.089,2156,,,top_closure.rst
+top-route-s5,eq_top,final,0.122,0.000,0.087,2184,,,top_closure.rst
+top-route-s6,eq_top,final,0.032,0.000,0.086,2184,,,top_closure.rst

@@ -516,3 +516,101 @@ the same place (tightest area 128 to 138% at x about 2,090 to 2,190 um, bank
 partition views, so the rise comes with a new placement as a whole, as r16's
 did; detailed routing still ended with no violation in every one. The
 overflow stays open.
+
+Banks over their logic, the vias' resistance and the channel feeders
+--------------------------------------------------------------------
+
+Runs s1 to s6 rebuilt the layouts with ``make layout`` in the working
+checkout, on the commits named below, and were read with the sign-off
+command's own extraction (``--only parasitics,slack,clocks``, and
+``power,ir`` once the partition had a whole run of its own, each in an
+output folder of its own), the skew report, the flat timing check and the
+current density check. s6 is the layout of commit 2815f77, which the whole
+sign-off of that commit rebuilt byte for byte.
+
+Readings on the layout of commit 63ccecf (g10), made before s1:
+
+- Bank 1's BIST collar and the read registers of both banks lay 1.1 mm
+  west of bank 1's data pins (collar cells at x = 1,623 to 2,457 um, bank 1
+  at 2,885 to 3,669 um): the placer centres the calibration logic on the
+  partitions' ports, and the banks stood at the east end beside the
+  keep-out. Bank 1's compare path ran from ``A_DOUT[54]`` at x = 3,557 um
+  through four inverters (0.58 ns) to its first AND gate at x = 2,435 um.
+  That wire is why the bank's clock needed its 0.25 ns lead.
+- The flow's extraction read the clock routes to the four partition pins
+  0.07 ns closer together than sign-off's (partition 2 0.071 ns before
+  partition 0, against 0.13 to 0.15 ns). Setting the cut layers to the
+  technology LEF's resistance (Via1 to Via4 20 ohms, where the platform's
+  RC settings give 2) reproduced sign-off's spread (0.146 ns). The same
+  setting was missing from the SPEF of the partition's views, whose mean
+  insertion delay rose from 0.901 to 0.959 ns with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Worst clk_core pair, slow
+     - Timing (sign-off command and flat check)
+   * - s1
+     - banks about the die's middle, no bank lead; vias at the LEF's
+       resistance in global routing and the ECO; partition pins balanced
+       again in the ECO on extracted wires
+     - 0.345 ns, partition 1's response registers into the top's response
+       FIFO; the partitions' medians 0.04 to 0.10 ns after the top's
+     - partition +0.055 / hold +0.085 ns; top +0.104 / +0.066 ns; bank
+       compare paths +0.105 and +0.152 ns and read registers +0.10 ns with
+       no lead (flow extraction)
+   * - s2
+     - the final SPEF of each level from the LEF's via resistance (the
+       partition's views take it)
+     - 0.313 ns, an MBIST register into partition 3
+     - top +0.151 / +0.089 ns; flat 12 of 12, func +0.053 ns, hold
+       +0.062 ns
+   * - s5
+     - ECO buffers for inputs that meet logic; channel feeders untapped
+       below the strip's lowest straps
+     - 0.357 ns, the top's calibration registers into the partitions'
+       earliest registers (partitions 0.04 to 0.06 ns early)
+     - top +0.122 / +0.087 ns
+   * - s6
+     - partition pins buffered until the chain covers the gap
+     - 0.305 ns, partition 1's response registers into the response FIFO
+     - top +0.032 / +0.086 ns; flat 12 of 12, func +0.036 ns, hold
+       +0.029 ns
+
+The top's global route read 2,131 (s1) to 2,184 (s6) tracks of overflow
+against 6,504 in g10, with the tightest area at 115% between the two banks
+(x = 1,944 to 1,973 um) and 0.5% of the die above 100%; detailed routing
+ended with no violation in each run.
+
+Current density. With the partition's power in the top's run (the top
+counts it only from a whole partition run on the same layout), s2 read VSS
+Metal1 at 80.5% of the DC limit at 1.25 times the workload (64.4% at 1.0),
+at (2,955.91, 1,247.40) um, beside the channel between partitions 2 and 3.
+The solver's currents show the cause: the strip's rails in the rows between
+the partitions' top edge and the strip's lowest TopMetal2 strap of their
+net carry a constant 0.09 to 0.17 mA over some 50 um on both sides of each
+channel, which is current passing through them, not collected from cells
+(collected rail currents far from the channels stay under 0.1 mA). The
+channel feeders are the only TopMetal1 that joins the strip's straps to the
+partitions', so they carry the partitions' share of the north taps'
+current, and the drop along them below the strip's lowest strap drove the
+rails that they and the strip's feeders both tap. The grid hook now removes
+the channel feeders' taps in that band (144 via and patch shapes); the
+first version also removed the taps of the rail pieces over the channels
+below the strip's own feeders, and the flow's final report stopped on them
+as cut off from VSS (s4), so those keep their taps. On s6 the top's worst
+wires read VDD Metal1 33.6% and VSS Metal1 28.4% at 1.25 times the workload
+(26.8% and 22.8% at 1.0), and the drop 0.769% (9.2 mV).
+
+Two more findings came with these runs. The partition's whole run on s2
+failed its electrical check on three inputs (``cfg_wdata[0]``, ``[13]``,
+``[29]``) whose buffers the repair after global routing had removed, once
+it saw the vias' resistance; the ECO now buffers every input whose net
+reaches anything but a buffer or an antenna diode (a first version that also
+counted the diodes buffered 162 partition inputs, s3, and was not kept). And
+stopping the partition pins' buffer chain within half a stage of the gap
+(s5) left the partitions early and the skew at 0.357 ns; the chain now
+covers the gap (s6), since the partition's registers spread 0.24 ns below
+their median and 0.17 ns above it.

@@ -19,66 +19,55 @@ strip of DAC port buffers, under the strip that holds the stream input,
 configuration, calibration engine, TAP and MBIST controller. The keep-out
 is the shaded square at the north-east corner.
 
-## Release 1.1 and the head
+## Release 1.2
 
-Release 1.1 describes commit 298283f. Both levels are SIGNOFF PASS in one
-`make signoff` from a clean checkout, but the design is not signed off: the
-project's own skew check fails on `clk_core` (0.711 ns at the slow corner
-against 0.357 ns). `signoff run --release` gives SIGNOFF PASS on both levels
-as well (29 and 30 checks). The release notes are in `doc/release_notes.rst`,
-and the integration notes in `doc/` describe that release.
-
-The head is not a release. From commit 63ccecf on, both clock trees are
-bounded in skew and the partition's clock gates are copied to the leaves,
-which brings the skew to 0.451 ns at the slow corner (it passes at the
-typical and fast corners). In its whole sign-off both levels are SIGNOFF
-PASS and flat timing passes, but two own checks fail: the skew, and the
-top's current density at 1.25 times the workload (72.4% against 70%), which
-release 1.1 passed. Both stand in `signoff/pending`.
+Release 1.2 describes commit 2815f77 and is signed off: one `make signoff`
+from a clean checkout gives SIGNOFF PASS on both levels and every own check
+passes, flat timing across the hierarchy, `clk_core` skew and the top's
+current density at 1.25 times the workload included. The release notes are
+in `doc/release_notes.rst`, and the integration notes in `doc/` describe this
+release. Later commits change documents and records only.
 
 ## Targets and results
 
 Every figure below comes from one `make signoff SIGNOFF_FLAGS=--record` run
-from a clean checkout of commit 63ccecf with an empty `build/`, recorded in
-`runs/whole_signoff_63ccecf.rst`. Commit 4c9e388 moved the layout tool's
-own names into `tools/`; a rebuild at that commit gave both final DEFs byte
-for byte (partition sha256 1fd1ddf8..., top 7db7ed7a...), so the figures
-hold for the head. The figures of release 1.1 are in
+from a clean checkout of commit 2815f77 with an empty `build/`, recorded in
+`runs/release_1_2_signoff.rst`. The figures of release 1.1 are in
 `runs/release_1_1_signoff.rst`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Tone update interval | at most 4 cycles | 4 cycles | bench, workload run |
 | Latency, beat to DAC | at most 32 cycles | 25 cycles, spread 0 | bench, every run, RTL and final netlists |
-| Testbench | every run passes, under 40 s together | 10 of 10 at both levels, 10.7 s (partition) and 9.0 s (top) | bench |
+| Testbench | every run passes, under 40 s together | 10 of 10 at both levels, 8.4 s (partition) and 8.5 s (top) | bench |
 | Testbench on netlists | every run from 4 starts | 20 of 20 items at both levels | gatesim |
 | Coverage, lines and branches | 90% | top 99.5% and 99.1%, partition 99.3% and 99.6% | coverage |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 17, partition 26 and 18 | mutants |
-| Partition setup, slow corner, func and bist | 0 or better | +0.043 ns (typical +1.038, fast +1.402) | partition slack |
-| Partition hold, slow / typical / fast | 0 or better | +0.291 / +0.150 / +0.069 ns | partition slack |
-| Top setup, slow corner, func and bist (views) | 0 or better | +0.130 ns (typical +0.603, fast +0.779) | top slack |
-| Top setup, shift and capture, slow | 0 or better | +0.879 ns | top slack |
-| Top hold, slow / typical / fast | 0 or better | +0.263 / +0.140 / +0.062 ns | top slack |
-| Flat setup across the hierarchy, func and bist, slow / typical / fast | 0 or better | +0.042 / +0.466 / +0.684 ns | own flat timing |
-| Flat setup, shift and capture, slow | 0 or better | +0.510 ns | own flat timing |
-| Flat hold, slow / typical / fast | 0 or better | +0.217 / +0.138 / +0.061 ns | own flat timing |
-| `clk_core` skew, slow / typical / fast | at most 0.357 ns (5%) | 0.451 / 0.278 / 0.213 ns (open at the slow corner) | own layout, skew report |
-| `clk_core` insertion, slow | | 1.731 ns at a partition's delay-line SRAM to 2.411 ns at a partition's mixer register | own layout |
-| `clk_rx` and `tck` skew, slow | 0.357 and 2.5 ns | 0.053 and 0.073 ns | own layout |
-| Static IR drop, partition | 0.5% | 0.044% | partition ir |
+| Partition setup, slow corner, func and bist | 0 or better | +0.053 ns (typical +0.948, fast +1.349) | partition slack |
+| Partition hold, slow / typical / fast | 0 or better | +0.304 / +0.173 / +0.086 ns | partition slack |
+| Top setup, slow corner, func and bist (views) | 0 or better | +0.032 ns (typical +0.600, fast +0.777) | top slack |
+| Top setup, shift and capture, slow | 0 or better | +1.970 ns | top slack |
+| Top hold, slow / typical / fast | 0 or better | +0.248 / +0.151 / +0.086 ns | top slack |
+| Flat setup across the hierarchy, func and bist, slow / typical / fast | 0 or better | +0.036 / +0.445 / +0.668 ns | own flat timing |
+| Flat setup, shift and capture, slow | 0 or better | +1.696 ns | own flat timing |
+| Flat hold, slow / typical / fast | 0 or better | +0.248 / +0.140 / +0.029 ns | own flat timing |
+| `clk_core` skew, slow / typical / fast | at most 0.357 ns (5%) | 0.305 / 0.237 / 0.221 ns | own layout, skew report |
+| `clk_core` insertion, slow | | 2.092 ns at a partition's delay-line SRAM to 2.682 ns at a partition's filter register | own layout |
+| `clk_rx` and `tck` skew, slow | 0.357 and 2.5 ns | 0.058 and 0.121 ns | own layout |
+| Static IR drop, partition | 0.5% | 0.047% | partition ir |
 | Static IR drop, top | 1.1% | VDD 0.77% (9.2 mV), VSS 0.71% | top ir |
-| Current density, 1.25 times the workload | 70% of the DC limit | top VSS Metal1 72.4% (open; 57.9% at 1.0 times), every other layer and via array of both levels at most 38.2%; partition 20.1% | own current density |
-| Power at the workload, typical | | 36.4 mW per partition, 176.1 mW in all | power |
+| Current density, 1.25 times the workload | 70% of the DC limit | top VDD Metal1 33.6% and VSS Metal1 28.4% (26.8% and 22.8% at 1.0 times), every other layer and via array of both levels at most 22.3% | own current density |
+| Power at the workload, typical | | 36.5 mW per partition, 175.9 mW in all | power |
 | Scan chains | 28, within 3% | 28 of 423 to 424 flops (partition alone 6 of 382), a lockup latch at every clock or level change | own scan and floorplan |
 | Four-state reset on the final netlist | no unknown control output | 19 of 19 items | own xprop |
 | MBIST on the final netlist | pass, and fail with the first failing address | 35 of 35 items | own mbist |
-| Hold buffers and delay cells | under 8% of cell area | partition 0.40%, top 1.70% | own layout |
+| Hold buffers and delay cells | under 8% of cell area | partition 0.41%, top 2.51% | own layout |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 3 of 3 items | own topmetal2 |
 | Partition outline | 1,169,926 um2 | 967.20 x 1,209.60 um (1,169,925 um2) | partition goals |
 | Top outline | 5,941,072 um2 | 3,929.28 x 1,512.00 um (5,941,071 um2) | top goals |
 | Top utilization | | 45.5% of the logic region, under 54% because the strip is held at its 280 um least | floorplan stage |
-| Partition cells (estimate 19,000) | synthesis at most 1.5 x the limit file's 38,000 | 33,045 logic cells, 37,562 placed | partition size |
-| Top cells (estimate 14,000 of its own) | synthesis at most 1.5 x the limit file's 28,000 | 14,715 logic cells (15,433 synthesized), 22,046 placed | top size |
+| Partition cells (estimate 19,000) | synthesis at most 1.5 x the limit file's 38,000 | 33,045 logic cells, 37,843 placed | partition size |
+| Top cells (estimate 14,000 of its own) | synthesis at most 1.5 x the limit file's 28,000 | 14,755 logic cells (15,410 synthesized), 22,004 placed | top size |
 | DRC, LVS | clean | clean at both levels (0 markers) | drc, lvs |
 | Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks) | sign-off command |
 
@@ -92,7 +81,7 @@ limit files' `cells` bound the synthesized logic cells of each level
 ## Status
 
 The RTL is frozen at commit aacb3db. Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test; none was made for release 1.2.
 
 Closed:
 
@@ -105,46 +94,39 @@ Closed:
   both levels, on the RTL and on the synthesized and final netlists.
 - The sign-off command's verdict SIGNOFF PASS at both levels, in one run from
   a clean checkout.
-- The project's own checks of the head, except the two below: flat timing
-  across the hierarchy in every mode and corner, scan shift, four-state
-  reset, MBIST on the final netlist, floorplan, TopMetal2 spacing,
-  hold-buffer area and the keep-out. Each was seen to fail on its bad input
-  (`make check-signoff-cases`, release 1.1; no check changed since).
-- The hand-off views of release 1.1 (`make handoff`), with a manifest.
-- CI (`.ci/run`): 15 of 15 steps pass at commit 1b547e1 in 14 minutes with
-  an empty HOME; the commit after it changes the README only.
+- Every own check of `make signoff` on the release 1.2 layouts: flat timing
+  across the hierarchy in every mode and corner, `clk_core` skew, scan
+  shift, four-state reset, MBIST on the final netlist, floorplan, TopMetal2
+  spacing, hold-buffer area, the keep-out and the top's current density.
+  Each was seen to fail on its bad input (`make check-signoff-cases`, in the
+  release 1.2 checkout after its sign-off).
+- The hand-off views of release 1.2 (`make handoff`, 210 checks of the views
+  pass), with a manifest, and the generated tables of the integration notes.
+- `clk_core` skew: the calibration banks stand over the logic that reads
+  them and need no clock lead; the partition pins are balanced again on the
+  routed layout's extracted wires; every extraction of the flow takes the
+  vias at the technology LEF's resistance (record of the top's closure runs,
+  section "Banks over their logic, the vias' resistance and the channel
+  feeders").
+- The top's current density: the channel feeders no longer tap the strip's
+  rails between the partitions and the strip's lowest straps, where the
+  drop along them drove current through the rails (same section).
+- CI (`.ci/run`): 15 of 15 steps pass at commit 2815f77 in 12 minutes with
+  an empty HOME.
 
 Open:
 
-- `clk_core` skew across both levels: 0.451 ns at the slow corner against
-  the derived budget of 0.357 ns (0.278 and 0.213 ns at the typical and fast
-  corners pass; release 1.1 read 0.711 ns). `make report-skew-pairs` lists
-  the pairs over 0.3 ns in two classes. The registers that write calibration
-  bank 1 see the lead that the bank's clock needs over the BIST collar's
-  compare registers, whose path holds the SRAM's 5.5 ns access, a long wire
-  and a 64-bit AND (0.451 ns); a lead that kept the write side at 0.365 ns
-  left that path 0.006 ns short in flat timing. The top's stream and
-  configuration registers meet partition 2's earliest input registers
-  (0.444 ns). The fixes named in the record of the top's closure runs are a
-  register stage in the collar's compare path (an RTL change) or its logic
-  placed at the bank's pins, and a tighter spread of the partition's input
-  registers.
-- Top current density at 1.25 times the workload: VSS Metal1 72.4% of the
-  DC limit against 70% (57.9% at 1.0 times), in the strip over the west end
-  of partition 3, beside the feeder of the channel between partitions 2 and
-  3, under receive FIFO storage that the head's placement packed there.
-  Release 1.1 passed with the same grid (50.2%).
-- The top's global route starts detailed routing with 6,504 tracks over the
-  adjusted capacity (`runs/eq_top_congestion.png`; 2,216 in release 1.1),
-  worst at bank 0's west edge under the calibration banks. Neither the
-  partition's pin groups (p1), nor the cell density (d1, placement density
-  0.52), nor the SRAM's pins, which spread evenly along its 784 um edge, are
-  the cause. Detailed routing ends with no violation.
+- The top's global route starts detailed routing with 2,184 tracks over the
+  adjusted capacity (`runs/eq_top_congestion.png`; 6,504 before the banks
+  moved, 2,216 in release 1.1), under the calibration banks, tightest at
+  115% in the 10 um gap between them; 0.5% of the die is above 100%.
+  Detailed routing ends with no violation.
 - Six mutants of the BIST collars survive: they only change what MBIST
   reports for a memory that reads back wrong data, and the kit's memory
   models never do. The project's MBIST check on the final netlist, with a
   faulty SRAM model, covers that path. Four more are equivalent, with the
   reasons in the specification's verification section.
+- `signoff run --release` was not run for release 1.2.
 
 ## Tools
 

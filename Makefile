@@ -219,7 +219,7 @@ do-route-feedline:
 # routing of the nets that it touched.
 eco-feedline: route-feedline
 	@$(STAGE) $(FEEDLINE)/eco/stamp \
-	  "$(FEEDLINE)/route/stamp $(FEEDLINE_ROUTE_SETTINGS) $(FEEDLINE_MODE_SDCS) flow/scripts/route_eco.tcl flow/scripts/route_parasitics.tcl flow/scripts/timing_modes.tcl tools/tools.mk" \
+	  "$(FEEDLINE)/route/stamp $(FEEDLINE_ROUTE_SETTINGS) $(FEEDLINE_MODE_SDCS) flow/scripts/route_eco.tcl flow/scripts/route_parasitics.tcl flow/scripts/route_port_buffers.tcl flow/scripts/timing_modes.tcl tools/tools.mk" \
 	  "$(FEEDLINE)/eco/eq_feedline.odb" \
 	  $(MAKE) --no-print-directory do-eco-feedline
 
@@ -434,7 +434,7 @@ do-place-top:
 	@head -n 4 $(TOP)/place/timing.rpt
 
 # CLOCK TREE
-TOP_CTS_SETTINGS = flow/eq_top/cts.mk flow/eq_top/cts_repair.tcl flow/scripts/cts_repair.tcl flow/scripts/timing_modes.tcl
+TOP_CTS_SETTINGS = flow/eq_top/cts.mk flow/eq_top/cts_repair.tcl flow/scripts/cts_repair.tcl flow/scripts/timing_modes.tcl flow/scripts/route_port_buffers.tcl
 TOP_ROUTE_SETTINGS = flow/eq_top/route.mk flow/eq_top/route_prepare.tcl flow/eq_top/route_eco_clock.tcl flow/scripts/route_layers.tcl flow/scripts/route_cut_resistance.tcl
 TOP_REPORT = $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/stage_report.tcl
 
@@ -500,7 +500,7 @@ do-route-top:
 # ECO
 eco-top: route-top
 	@$(STAGE) $(TOP)/eco/stamp \
-	  "$(TOP)/route/stamp $(TOP_ROUTE_SETTINGS) $(TOP_MODE_SDCS) flow/scripts/route_eco.tcl flow/scripts/route_parasitics.tcl flow/scripts/timing_modes.tcl tools/tools.mk" \
+	  "$(TOP)/route/stamp $(TOP_ROUTE_SETTINGS) $(TOP_MODE_SDCS) flow/scripts/route_eco.tcl flow/scripts/route_parasitics.tcl flow/scripts/route_port_buffers.tcl flow/scripts/timing_modes.tcl tools/tools.mk" \
 	  "$(TOP)/eco/eq_top.odb" \
 	  $(MAKE) --no-print-directory do-eco-top
 

@@ -274,27 +274,8 @@ unset_dont_touch [get_nets -of_objects [get_ports -filter "direction == input"]]
 # PORT BUFFERS
 # The placement's repair can rebuild logic onto an input's net, so an input
 # whose net reaches anything but a buffer gets a buffer beside its pin.
-set port_buffers 0
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if { [$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if { ![string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]] } {
-      set bare 1
-    }
-  }
-  if { $bare } {
-    set box [[lindex [$port getBPins] 0] getBBox]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
-      -location [list [top_plan::um [$box xMin]] [top_plan::um [$box yMin]]] \
-      -buffer_name port_buffer -net_name port_buffer
-    incr port_buffers
-  }
-}
-utl::info FLW 147 "$port_buffers input ports buffered again."
+source $::env(FLOW_SCRIPTS)/route_port_buffers.tcl
+utl::info FLW 147 "[buffer_bare_inputs $block port_buffer] input ports buffered again."
 detailed_placement
 estimate_parasitics -placement
 report_mode_slack

@@ -60,28 +60,8 @@ repair_design -cap_margin 5 -slew_margin 5 -verbose
 # took the buffers of three partition inputs, which then met logic straight
 # from the pin. Every input whose net reaches anything but a buffer or an
 # antenna diode gets one again beside its pin.
-set port_buffers 0
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if { [$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if { ![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_antenna*" $master] } {
-      set bare 1
-    }
-  }
-  if { $bare } {
-    set box [[lindex [$port getBPins] 0] getBBox]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
-      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-      -buffer_name eco_port_buffer -net_name eco_port_buffer
-    incr port_buffers
-  }
-}
-utl::info FLW 165 "$port_buffers input ports buffered again."
+source $::env(FLOW_SCRIPTS)/route_port_buffers.tcl
+utl::info FLW 165 "[buffer_bare_inputs $block eco_port_buffer] input ports buffered again."
 detailed_placement
 set after [net_pins $block]
 

@@ -6,7 +6,10 @@ Release 1.2
 
 Release 1.2 is the block of commit 2815f77, as laid out and judged by the
 release 1.2 sign-off record. The whole run started from a clean checkout
-with an empty ``build/``. Later commits change documents and records only.
+with an empty ``build/``. Commit e64a58a merges the two steps that buffer
+bare input ports into one procedure, and a rebuild at that commit gave both
+final DEFs byte for byte; the other later commits change documents and
+records only.
 It is signed off: both levels are SIGNOFF PASS and every project check of
 ``make signoff`` passes.
 
@@ -15,9 +18,10 @@ Changes since release 1.1:
 - The calibration banks stand about the die's middle, over the logic that
   reads them, and their clocks need no lead: beside the keep-out, bank 1's
   BIST collar had been placed 1.1 mm from its data pins.
-- Every extraction of the flow, and the parasitics of the partition's views
-  and of the hand-off, take the vias at the technology LEF's resistance,
-  which the platform's RC settings put at a tenth.
+- The ECO's extraction, the final SPEF of each level (which the partition's
+  views and the hand-off read) and the global router's estimates take the
+  vias at the technology LEF's resistance, which the platform's RC settings
+  put at a tenth.
 - The top's ECO balances each partition's clock pin again on the routed
   layout's extracted wires and leaves a partition rather late than early.
   ``clk_core`` skew is 0.305 ns at the slow corner (0.711 ns in release

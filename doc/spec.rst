@@ -476,9 +476,10 @@ below their median and 0.17 ns above it at the slow corner, the top's
 0.15 ns in all, so the worst pair across the boundary is a top register into
 an early partition register.
 
-Every extraction in the flow, and the parasitics of the partition's views,
-take the vias at the technology LEF's resistance. The platform's RC settings
-give them a tenth of it, which read the four partition pins up to 0.07 ns
+The ECO's extraction, the final report's (which gives each level's final
+SPEF, and so the partition's views and the hand-off's parasitics) and the
+global router's estimates take the vias at the technology LEF's resistance.
+The platform's RC settings give them a tenth of it, which read the four partition pins up to 0.07 ns
 closer together than sign-off's extraction and the partition's mean
 insertion delay 0.06 ns short.
 

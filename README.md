@@ -26,7 +26,11 @@ from a clean checkout gives SIGNOFF PASS on both levels and every own check
 passes, flat timing across the hierarchy, `clk_core` skew and the top's
 current density at 1.25 times the workload included. The release notes are
 in `doc/release_notes.rst`, and the integration notes in `doc/` describe this
-release. Later commits change documents and records only.
+release. Of the later commits, e64a58a merges the two steps that buffer bare
+input ports into one procedure; a rebuild at that commit gave both final
+DEFs of the release byte for byte (partition sha256 cad9f349..., top
+d029d3cd...), so the release figures hold for the head. The others change
+documents and records only.
 
 ## Targets and results
 
@@ -104,15 +108,15 @@ Closed:
   pass), with a manifest, and the generated tables of the integration notes.
 - `clk_core` skew: the calibration banks stand over the logic that reads
   them and need no clock lead; the partition pins are balanced again on the
-  routed layout's extracted wires; every extraction of the flow takes the
-  vias at the technology LEF's resistance (record of the top's closure runs,
+  routed layout's extracted wires; the ECO's extraction and the final SPEF
+  take the vias at the technology LEF's resistance (record of the top's closure runs,
   section "Banks over their logic, the vias' resistance and the channel
   feeders").
 - The top's current density: the channel feeders no longer tap the strip's
   rails between the partitions and the strip's lowest straps, where the
   drop along them drove current through the rails (same section).
 - CI (`.ci/run`): 15 of 15 steps pass at commit 2815f77 in 12 minutes with
-  an empty HOME.
+  an empty HOME, and at commit e64a58a (11 minutes).
 
 Open:
 

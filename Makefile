@@ -581,5 +581,34 @@ congestion-map:
 	  $(foreach m,$(TOP_MACROS),--lef $(call sram_lef,$(m))) --lef $(FEEDLINE_VIEWS)/eq_feedline.lef \
 	  --report $(TOP_FLOW_WORK)/reports/ihp-sg13g2/eq_top/base/congestion.rpt --png runs/eq_top_congestion.png
 
+# The worst gcells of the top's global route with their demand per layer,
+# the units that the nets through them join, and the horizontal guides across
+# vertical cuts through the strip
+TOP_CONGESTION_REPORT = $(TOP_FLOW_WORK)/reports/ihp-sg13g2/eq_top/base/congestion.rpt
+.PHONY: congestion-nets
+congestion-nets:
+	VIEW_ODB=$(TOP)/grt/eq_top.odb VIEW_DEF=$(TOP)/grt/eq_top.def VIEW_NETLIST=$(TOP)/grt/eq_top.v \
+	  $(LAYOUT_BATCH) flow/scripts/write_views.tcl > $(TOP)/grt/views.log
+	python3 scripts/congestion_nets.py --def $(TOP)/grt/eq_top.def --guides $(TOP)/grt/route.guide \
+	  --report $(TOP_CONGESTION_REPORT) --lef $(FEEDLINE_VIEWS)/eq_feedline.lef
+
+# The top's global route again on the same placement, once as built and once
+# with the calibration banks' Metal3 obstruction taken out of a run-time copy
+# of their abstract, which gives the strip's horizontal tracks over the banks
+# back to the router
+BANK_LEF = $(call sram_lef,RM_IHPSG13_1P_256x64_c2_bm_bist)
+EXPERIMENT = $(TOP)/grt_experiment
+.PHONY: grt-experiment
+grt-experiment:
+	mkdir -p $(EXPERIMENT)
+	awk '/^ *OBS/ { obs = 1 } /^ *END *$$/ { obs = 0; skip = 0 } /^ *LAYER / { skip = obs && $$2 == "Metal3" } !skip' \
+	  $(BANK_LEF) > $(EXPERIMENT)/bank_open_metal3.lef
+	@test $$(grep -c 'LAYER Metal3' $(EXPERIMENT)/bank_open_metal3.lef) -lt $$(grep -c 'LAYER Metal3' $(BANK_LEF))
+	$(foreach run,as_built open_banks,EXPERIMENT_DEF=$(TOP)/grt/eq_top.def EXPERIMENT_REPORT=$(EXPERIMENT)/$(run).rpt \
+	  EXPERIMENT_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(if $(filter as_built,$(run)),$(BANK_LEF),$(EXPERIMENT)/bank_open_metal3.lef) $(FEEDLINE_VIEWS)/eq_feedline.lef" \
+	  FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 TECH_LEF=$(TECH_LEF) \
+	  $(LAYOUT_BATCH) flow/eq_top/grt_experiment.tcl > $(EXPERIMENT)/$(run).log 2>&1 && \
+	  grep -h '^Total ' $(EXPERIMENT)/$(run).log && ) true
+
 # CHECKS OUTSIDE THE FLOW
 include $(sort $(wildcard mk/*.mk))

@@ -610,5 +610,13 @@ grt-experiment:
 	  $(LAYOUT_BATCH) flow/eq_top/grt_experiment.tcl > $(EXPERIMENT)/$(run).log 2>&1 && \
 	  grep -h '^Total ' $(EXPERIMENT)/$(run).log && ) true
 
+# The nets between the partitions' pins and the strip's units, with their
+# repeaters, on the final layout at the slow corner
+.PHONY: partition-nets
+partition-nets:
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/partition_nets.tcl RUN_LOG_NAME_STEM=partition_nets \
+	  REPORT_SPEF=$(TOP)/final/timing.spef PARTITION_NETS=$(TOP)/final/partition_nets.txt > /dev/null
+	python3 scripts/partition_nets.py --stages $(TOP)/final/partition_nets.txt --def $(TOP)/final/eq_top.def
+
 # CHECKS OUTSIDE THE FLOW
 include $(sort $(wildcard mk/*.mk))

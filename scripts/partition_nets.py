@@ -51,7 +51,7 @@ def main():
 
     # CHAINS
     chains = collections.defaultdict(lambda: {"length": collections.Counter(), "repeaters": collections.Counter(),
-                                              "slew": 0.0, "slack": None, "stages": 0, "longest": 0.0})
+                                              "slew": 0.0, "pin_slew": 0.0, "slack": None, "stages": 0, "longest": 0.0})
     missing = 0
     for kind, pin, net, driver, master, loads, capacitance, slew, slack in stages:
         chain = chains[(kind, pin)]
@@ -64,7 +64,9 @@ def main():
         chain["stages"] += 1
         if re.match(r"sg13g2_(buf|inv)_", master):
             chain["repeaters"][master.replace("sg13g2_", "")] += 1
-        if slew:
+        if slew and driver == pin:
+            chain["pin_slew"] = max(chain["pin_slew"], float(slew))
+        elif slew:
             chain["slew"] = max(chain["slew"], float(slew))
         if slack and slack != "INF":
             value = float(slack)
@@ -78,7 +80,8 @@ def main():
     for (kind, pin), chain in chains.items():
         partition, port = pin.split("/")
         buses[(kind, re.sub(r"\[\d+\]$", "", port))].append(chain)
-    print("dir bus             chains wire_um(max) stage_um(max) stages(max) Metal2-5 %        slew_ns(max) slack_ns(min) repeaters")
+    print("Slews are the worst at any load of the chain's top-driven stages; an output's own pin is listed apart.")
+    print("dir bus             chains wire_um(max) stage_um(max) stages(max) Metal2-5 %       pin_slew slew_ns(max) slack_ns(min) repeaters")
     for (kind, bus), members in sorted(buses.items(), key=lambda item: min((c["slack"] for c in item[1] if c["slack"] is not None), default=99)):
         total = collections.Counter()
         for chain in members:
@@ -91,7 +94,7 @@ def main():
         sizes = " ".join(f"{name}:{count}" for name, count in sorted(repeaters.items()))
         print(f"{kind:3} {bus:15} {len(members):6d} {max(sum(c['length'].values()) for c in members):12.0f} "
               f"{max(c['longest'] for c in members):13.0f} {max(c['stages'] for c in members):11d} {share:16} "
-              f"{max(c['slew'] for c in members):12.3f} {min(slacks) if slacks else float('nan'):13.3f} {sizes}")
+              f"{max(c['pin_slew'] for c in members):8.3f} {max(c['slew'] for c in members):12.3f} {min(slacks) if slacks else float('nan'):13.3f} {sizes}")
     return 0
 
 

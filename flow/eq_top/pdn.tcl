@@ -58,7 +58,13 @@ add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing [expr { $
   -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top -layer TopMetal2 -width $strip_strap_width -spacing $strip_strap_spacing \
   -pitch [expr { 2.0 * $top_plan::dac_strip }] -offset $strip_strap_offset -number_of_straps 2
-add_pdn_connect -grid top -layers { Metal1 TopMetal1 }
+# Each stack from a Metal1 rail to a feeder carries one row's current from
+# about 15 um on either side, a few tenths of a milliampere at most, so four
+# cuts a via suffice. Stacks the feeder's full 5 um wide blocked ten Metal2
+# and Metal4 tracks at every rail of their net and cut the strip's horizontal
+# capacity by a sixth in every gcell beside a feeder, where the global route
+# overflowed.
+add_pdn_connect -grid top -layers { Metal1 TopMetal1 } -max_columns 4
 add_pdn_connect -grid top -layers { TopMetal1 TopMetal2 }
 
 # CALIBRATION BANKS

@@ -70,7 +70,10 @@ export SCAN_SYNCHRONIZER_FIRST_STAGES = *.meta*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+# The strip's cells fill about 35% of its free area. At a target density of
+# 0.62 the placer packed the central units to 60 to 70% under the banks,
+# where the strip's east-west traffic passes too.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl

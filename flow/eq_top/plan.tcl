@@ -11,7 +11,7 @@ namespace eval top_plan {
   variable keepout 250.0         ;# north-east corner, square
   variable keepout_clearance 30.0
   variable utilization 0.54
-  variable bank_gap 10.0         ;# between the banks
+  variable bank_gap 30.0         ;# between the banks, where routes over them come down
   variable north_pins_width 450.0
 }
 

@@ -257,15 +257,35 @@ top_plan::report_balance $partitions
 # REPAIR
 # Setup and hold in every mode, the functional mode last. Every input port
 # keeps its own buffer, so the repair may not hang rebuilt logic on a port's
-# net. Nets that slew over 1 ns are buffered first: their delay grew most from
-# the estimates to the extracted wires.
+# net. Nets are buffered first to a slew of 0.5 ns, before and again after
+# the timing repair. The read data and the broadcasts between the partitions'
+# pins and the strip's units run up to 1.5 mm, and with a target of 1 ns they
+# crossed it on buf_1 and buf_2 stages of 0.75 to 0.85 ns each, whose delay
+# also grew most from the estimates to the extracted wires.
 set_dont_touch [get_nets -of_objects [get_ports -filter "direction == input"]]
-set_max_transition 1.0 [current_design]
+
+# Partition outputs that the top leaves unread (env_ready) keep their bare
+# nets. Their pins' own transition lies above the slew target, and the repair
+# hung a buffer that drives nothing on each.
+set unread {}
+foreach partition $partitions {
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]] } {
+      lappend unread [$net getName]
+    }
+  }
+}
+if { [llength $unread] } {
+  set_dont_touch [get_nets $unread]
+}
+set_max_transition 0.5 [current_design]
 repair_design
 read_timing_modes
 estimate_parasitics -placement
 report_mode_slack
 repair_timing_helper
+repair_design
 detailed_placement
 estimate_parasitics -placement
 report_mode_slack

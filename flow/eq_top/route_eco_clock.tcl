@@ -11,9 +11,11 @@
 # slow corner), the top's only 0.15 ns in all, so the worst pair across the
 # boundary is a top register into an early partition register. Stopped
 # within half a stage of the gap, the partitions stayed 0.04 to 0.06 ns
-# early and that pair reached 0.357 ns. The chain's delay is read between
-# its first input and the pin, so the extracted wires ahead of it are not
-# needed again.
+# early and that pair reached 0.357 ns. A chain that falls short of the gap
+# by less than 0.01 ns gets no further stage, whose 0.1 ns left partition 2
+# 0.09 ns late and the response FIFO's pairs at 0.354 ns. The chain's delay
+# is read between its first input and the pin, so the extracted wires ahead
+# of it are not needed again.
 source $::env(TOP_PLAN)
 
 proc top_plan::eco_pin_arrival { pin } {
@@ -43,7 +45,7 @@ foreach partition [top_plan::instances_of $eco_block $top_plan::partition_master
   set head ""
   set chain 0.0
   set count 0
-  while { $count < 8 && $gap - $chain > 0.0 } {
+  while { $count < 8 && $gap - $chain > 0.01 } {
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/clk_core] \
       -location [list $x $y] -buffer_name clk_core_partition_eco -net_name clk_core_partition_eco
     if { $head eq "" } {

@@ -48,3 +48,9 @@ top-route-s1,eq_top,final,0.104,0.000,0.066,2131,,,top_closure.rst
 top-route-s2,eq_top,final,0.151,0.000,0.089,2156,,,top_closure.rst
 top-route-s5,eq_top,final,0.122,0.000,0.087,2184,,,top_closure.rst
 top-route-s6,eq_top,final,0.032,0.000,0.086,2184,,,top_closure.rst
+top-route-t1,eq_top,global route,,,,1999,,,top_closure.rst
+top-route-t2,eq_top,global route,,,,623,,,top_closure.rst
+top-route-t3,eq_top,final,,,,3270,0,,top_closure.rst
+top-route-t5,eq_top,final,,,,1765,0,,top_closure.rst
+top-route-t7,eq_top,final,0.120,0.000,0.074,702,0,,top_closure.rst
+top-route-t8,eq_top,final,0.112,0.000,0.074,702,0,,top_closure.rst

@@ -614,3 +614,163 @@ stopping the partition pins' buffer chain within half a stage of the gap
 (s5) left the partitions early and the skew at 0.357 ns; the chain now
 covers the gap (s6), since the partition's registers spread 0.24 ns below
 their median and 0.17 ns above it.
+
+Global-route overflow and the strip's read data
+------------------------------------------------
+
+The layout of release 1.2 (s6) started detailed routing with 2,156 tracks
+over the global router's adjusted capacity (2,184 in its first congestion
+report), nearly all of it in the strip between the partitions' top edge
+(y = 1,228 um) and the die's north edge, and its worst setup path took the
+read data of partition 3 across the strip on ``buf_1`` and ``buf_2``
+repeaters. Runs t1 to t8 rebuilt the top from its floorplan (``make
+finish-top`` in a working checkout, six threads) and were judged at global
+route, then at the end with ``signoff run signoff/eq_top.toml --only
+parasitics,slack,clocks,electrical,routing,antenna,structure`` in an output
+folder of their own, the flat timing check, the skew report and the layout
+checks. ``make congestion-nets`` and ``make partition-nets`` print the
+readings below.
+
+Readings on s6:
+
+- Of the 2,184 tracks, 1,585 were horizontal (Metal3 901, Metal5 684) and
+  599 vertical (Metal2 491, Metal4 108). 771 of the 1,104 horizontal gcells
+  over capacity had a capacity of 21 tracks, against 25 in the strip's
+  gcells away from its supply feeders.
+- The strip's TopMetal1 feeders reach every Metal1 rail of their net in a
+  via stack the feeder's full 5 um wide (12 cuts a via). There are 8,577 of
+  them, and 363 of the strip's 545 gcell columns touch a feeder. Those
+  columns held 83% of the horizontal overflow and 96% of the vertical.
+- The vertical overflow also sat in the 10 um gap between the banks, where
+  routes that crossed over the banks on Metal5 came down (the tightest
+  area, 115%).
+- Horizontal guides across vertical cuts of the strip stayed between 160
+  and 350 per layer against 675 tracks, also under the banks, and the nets
+  through the gcells over capacity were mostly the strip's own: the stream
+  input's internal nets (13.5% of the net-gcells), the bank data of the
+  calibration access, and the read data of partitions 2 and 3 into the
+  response FIFO.
+- The strip's cells fill 35% of its free area, but the placer had packed
+  the central units to 50 to 70% under the banks.
+
+The reading that the banks' 119 um leave the strip too few horizontal tracks
+was tried with one global route that changes only that (``make
+grt-experiment``): the same placement routed with a run-time copy of the
+bank abstract that has no Metal3 obstruction gave 2,017 tracks over, against
+2,140 for the same run with the abstract as built. Over 40,000 more tracks
+of Metal3 took away 6% of the overflow, so the reading does not hold. The
+via stacks were tried alone too: t2 differs from t1 only in stacks of four
+cuts, and the overflow fell from 1,999 to 623 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route, tracks over (first report / into detailed routing)
+     - Result
+   * - t1
+     - banks 30 um apart, placement density 0.45, no unbuffered wire over
+       500 um after the tree
+     - 1,999 into detailed routing
+     - read data +0.243 ns, but its stages still reach 2.3 mm on one
+       ``inv_4``: the timing repair merges the repeaters again
+   * - t2
+     - t1 with four-cut stacks from the strip's rails to its feeders
+     - 716 / 623
+     - Metal2 resource from 61,417 to 78,427 tracks, vertical overflow
+       from 599 to 38 tracks
+   * - t3
+     - t2, and no buffer removal in the timing repair
+     - 3,270 into detailed routing
+     - setup -0.002 ns in the flow's report; chains of ``buf_1`` on the
+       reset tree and the read data; not kept
+   * - t4
+     - t2 with a slew target of 0.5 ns in the repair after the tree, in
+       place of the wire length
+     - 688 / 668
+     - worst ``clk_core`` pair 0.354 ns: partition 2 0.09 ns late
+   * - t5
+     - t4 with the 0.5 ns target in the repair after global routing too
+     - 1,765 into detailed routing
+     - not kept
+   * - t6
+     - t4, and the ECO adds no partition clock stage for a shortfall under
+       0.01 ns
+     - as t4
+     - flat check failed on four buffers that the repair hung on the
+       unread ``env_ready`` outputs and that drive nothing
+   * - t7
+     - t6, unread partition outputs kept bare in the repair
+     - 676 / 702
+     - top +0.120 / +0.074 ns, flat 12 of 12, worst pair 0.327 ns
+   * - t8
+     - t7 with the ECO's slew target at 0.7 ns
+     - as t7
+     - see below
+
+A run that gave the strip under the banks a placement blockage of 40%
+density in place of the lower global density put the placement 4.2 ns short
+at the tree step and 239,384 tracks over at the first global route, and was
+stopped there.
+
+What remains of the overflow after t7 is horizontal (Metal3 and Metal5) in
+gcells beside a feeder, where each four-cut stack still takes about two
+tracks a layer, under the stream input and the response FIFO (the tightest
+area, 104%, at x = 2,074 to 2,102 um beside bank 1, 0.1% of the die above
+100%). Every edge over the adjusted capacity still has free tracks.
+Detailed routing on t7 took 5 s against 14 s on s6, and its violations by
+iteration were 1,209, 111, 76, 38, 34, 12 and 0 (s6: 1,653, 241, 160, 39,
+28, 12, 5, 3 and 0).
+
+The read data and the broadcasts between the partitions' pins and the strip
+form one class: 1,144 chains from the partitions' outputs to the strip's
+logic and from its registers to the partitions' inputs, up to 3.5 mm each
+with their fan-out, about a third of their wire on Metal3, an eighth on
+Metal4 and half on Metal5. ``make partition-nets`` sums them up by bus on the final layout at
+the slow corner (flow extraction). On s6 the worst were the read data, whose
+stages reached 2.1 mm on ``buf_1`` and ``buf_2`` at up to 1.24 ns of slew,
+and the calibration FTW broadcast. Each partition's ``cfg_rdata`` pin
+itself switches in 1.42 ns with no load, which is the partition's own wire
+to its pin and not the top's; the report lists that slew apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - s6 worst slack (ns)
+     - s6 worst slew (ns)
+     - t8 worst slack (ns)
+     - t8 worst slew (ns)
+   * - ``cfg_rdata`` (out)
+     - +0.058
+     - 1.237
+     - +0.303
+     - 0.892
+   * - ``cal_ftw`` (in)
+     - +0.065
+     - 1.065
+     - +0.124
+     - 0.699
+   * - ``cal_amp`` (in)
+     - +0.501
+     - 0.954
+     - +1.497
+     - 0.658
+   * - ``env_data`` (in)
+     - +3.112
+     - 0.933
+     - +2.344
+     - 0.716
+
+On t8 the read data use 93 ``buf_4`` among 285 repeaters (21 of 203 on s6)
+and the longest stage is 1.6 mm. The repair after global routing still
+rebuilds some stages to 1.3 to 1.6 mm on ``buf_4`` or ``inv_4``, which its
+estimates prefer, and four read-data stages stay between 0.72 and 0.89 ns.
+With the sign-off command's extraction the top's setup slack went from
++0.032 ns (s6) to +0.112 ns (t8), and its worst path is now bank 1's read
+into its BIST collar; hold went from +0.086 to +0.074 ns. On t8 the flat
+check passed 12 of 12 (func +0.051 / +0.489 / +0.697 ns, hold +0.261 /
++0.150 / +0.079 ns), the worst ``clk_core`` pair read 0.323 ns (s6 0.305
+ns), the layout checks passed 59 of 59, and power, IR drop, DRC and LVS
+were left to the whole run of the release.

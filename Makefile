@@ -64,7 +64,7 @@ FEEDLINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # layout, are inputs of their own stages alone.
 LATE_SCRIPTS = $(wildcard $(addprefix flow/scripts/,cts_*.tcl route_*.tcl) $(addprefix flow/eq_top/,cts_*.tcl route_*.tcl)) \
   flow/scripts/stage_report.tcl flow/scripts/partition_views.tcl flow/scripts/picture.tcl flow/scripts/timing_modes.tcl \
-  $(wildcard flow/scripts/handoff_*.tcl) flow/scripts/final_def.tcl
+  $(wildcard flow/scripts/handoff_*.tcl) flow/scripts/final_def.tcl flow/scripts/partition_nets.tcl flow/eq_top/grt_experiment.tcl
 FEEDLINE_FLOW_SCRIPTS = $(filter-out $(LATE_SCRIPTS),$(wildcard flow/scripts/*.tcl)) $(STAGE)
 
 .PHONY: synth-feedline floorplan-feedline place-feedline ci-flow

@@ -332,6 +332,16 @@ the FIFO storage west of it. The SRAMs stand over the logic that reads them:
 placed beside the keep-out, they left bank 1's BIST collar 1.1 mm west of
 its data pins, since the placer centres the calibration logic on the
 partitions' ports, and its compare path spent 0.6 ns in buffered wire.
+The two SRAMs stand 30 um apart, because the routes that cross over them on
+Metal5 come down in that gap. The strip's cells fill about 35% of its free
+area, and the placer works to a target density of 0.45; at 0.62 it packed
+the central units to 50 to 70% under the SRAMs, where the strip's east-west
+traffic also passes, and the global route overflowed there. The read data
+and the broadcasts between the partitions' pins and the strip's units run
+up to 1.5 mm, so the repair after the clock tree buffers every net to a
+slew of 0.5 ns and the ECO on the extracted wires to 0.7 ns. At the flow's
+earlier 1 ns the read data crossed the strip on ``buf_1`` and ``buf_2``
+stages of 0.8 ns each.
 The 250 x 250 um keep-out at the north-east corner holds no cells and
 blocks Metal1 to Metal4. The strip height gives the top's
 logic region (strip less keep-out) 54% utilization, but it is never less
@@ -416,7 +426,12 @@ The strip's feeders are 5 um wide at a pitch of 30.9 um (a thirty-second
 of the partition pitch, so that one pair lands in each channel). The Metal1
 rails carry each row's current to the nearest feeder of their net, so the
 rail current grows with the pitch. At 61.7 um the rails beside the receive
-FIFO reached 71% of the DC limit at the workload's own power.
+FIFO reached 71% of the DC limit at the workload's own power. A feeder
+reaches each rail of its net in a via stack of four cuts a via, which
+carries a few tenths of a milliampere at most. Stacks the feeder's full
+5 um wide blocked ten Metal2 and Metal4 tracks at every rail and a sixth of
+the horizontal tracks in each gcell beside a feeder, where two thirds of the
+strip's gcell columns lie.
 
 The channel feeders are the only TopMetal1 that joins the strip's straps to
 the partitions' straps, so they carry the partitions' share of the north
@@ -470,7 +485,8 @@ the mean of the top's registers, since the tree reaches the four pins up to
 0.15 ns apart. That balance rests on the placement's wire estimates, which
 count no via, and the extracted layout read the partitions 0.07 to 0.16 ns
 early; so the ECO on the routed layout adds buffers ahead of each pin whose
-partition is early on the extracted wires, until the chain covers the gap.
+partition is early on the extracted wires, until the chain covers the gap
+or falls short of it by less than 0.01 ns (a stage is 0.1 ns).
 A partition is rather left late than early: its registers spread 0.24 ns
 below their median and 0.17 ns above it at the slow corner, the top's
 0.15 ns in all, so the worst pair across the boundary is a top register into

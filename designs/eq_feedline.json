@@ -52,6 +52,7 @@
       "rtl/top/eq_sync_bus.sv",
       "rtl/top/eq_top.sv",
       "rtl/top/eq_top_registers.sv",
+      "tb/eq_sram_models.sv",
       "tb/eq_tb.sv"
     ],
     "inc": [],
@@ -71,7 +72,9 @@
       "+test=config",
       "+test=calibration",
       "+test=resets",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist_faults +sram_faults=u_feedline0:coefficient:A:0x3c:17:1,u_feedline0:delay:A:0xc3:9:0,u_feedline3:delay:A:0xf0:15:0,u_feedline3:delay:B:0x0f:2:1,u_cal_bank1:calibration:A:0x80:63:1",
+      "+test=mbist_faults +sram_faults=u_feedline0:coefficient:B:0x5a:31:0,u_feedline0:delay:B:0xa5:0:1,u_feedline1:coefficient:B:0x10:4:0,u_feedline1:coefficient:B:0xe0:20:1,u_cal_bank0:calibration:A:0xff:40:0"
     ]
   },
   "spec": "doc/spec.rst",

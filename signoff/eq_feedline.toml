@@ -81,10 +81,11 @@ stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched after the first global placement, so the RTL's scan outputs are tied low"
 
 # The partition is tested where it stands, in the top's bench, so the top's
-# calibration SRAM needs its simulation model here too.
+# calibration SRAM needs its simulation model here too. The bench's own SRAM
+# models stand in for the kit's at both levels.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+model = ["tb/eq_sram_models.sv"]
 
 [[allow]]
 what = "unread_input"

@@ -2748,14 +2748,22 @@ module eq_tb;
   // The collars are cleared at the start of a run and by a core reset, and
   // only a failure sets them, so a passing SRAM reads 0 in all of its bits.
   task automatic mbist_check(logic [127:0] status, bit aborted, string what);
+    logic [9:0] passing [SRAM_COUNT];
+    passing = '{default: '0};
+    mbist_results(status, aborted, passing, what);
+  endtask
+
+  // expected holds {first failing address, port, failed} of each SRAM
+  task automatic mbist_results(logic [127:0] status, bit aborted, logic [9:0] expected [SRAM_COUNT], string what);
     if (!status[0])
       fail($sformatf("%s: MBIST not done", what));
     if (status[1] != aborted)
       fail($sformatf("%s: aborted = %0d, expected %0d", what, status[1], aborted));
     for (int k = 0; k < SRAM_COUNT; k++)
-      if (status[2 + 10 * k +: 10] != 0)
-        fail($sformatf("%s: SRAM %0d reads failed %0d, port %0d, address %0d", what, k, status[2 + 10 * k],
-                       status[3 + 10 * k], status[4 + 10 * k +: 8]));
+      if (status[2 + 10 * k +: 10] != expected[k])
+        fail($sformatf("%s: SRAM %0d reads failed %0d, port %0d, address %02h; expected failed %0d, port %0d, address %02h",
+                       what, k, status[2 + 10 * k], status[3 + 10 * k], status[4 + 10 * k +: 8],
+                       expected[k][0], expected[k][1], expected[k][9:2]));
   endtask
 
   task automatic run_mbist();
@@ -3048,6 +3056,121 @@ module eq_tb;
     cycles(LATENCY + 10);
   endtask
 
+  // MBIST WITH FAULTY SRAMS
+  // +sram_faults lists read faults of the SRAM models, each as
+  // PLACE:KIND:PORT:ADDRESS:BIT:VALUE. Every SRAM must report the first read of
+  // March C- that meets one of its faults: port A ahead of port B, and within a
+  // port the order of the elements ahead of the order of the addresses.
+  typedef struct {
+    int       sram;
+    bit       port;
+    bit [7:0] address;
+    bit       value;
+  } sram_fault_t;
+
+  sram_fault_t sram_faults [$];
+
+  function automatic void split(string text, byte separator, ref string parts [$]);
+    int start = 0;
+    parts.delete();
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == separator) begin
+        parts.push_back(i > start ? text.substr(start, i - 1) : "");
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // SRAM k as the production test numbers it
+  function automatic void read_faults(string text);
+    string entries [$];
+    string fields [$];
+    split(text, ",", entries);
+    foreach (entries[k]) begin
+      int sram;
+      sram_fault_t fault;
+      split(entries[k], ":", fields);
+      if (fields.size() != 6) begin
+        fail($sformatf("sram_faults entry '%s' has %0d fields", entries[k], fields.size()));
+        continue;
+      end
+      sram = -1;
+      for (int f = 0; f < LINES; f++)
+        if (fields[0] == $sformatf("u_feedline%0d", f) && fields[1] inside {"coefficient", "delay"})
+          sram = 2 * f + int'(fields[1] == "delay");
+      for (int b = 0; b < 2; b++)
+        if (fields[0] == $sformatf("u_cal_bank%0d", b) && fields[1] == "calibration")
+          sram = 2 * LINES + b;
+      if (sram < 0) begin
+        fail($sformatf("sram_faults entry '%s' names no SRAM", entries[k]));
+        continue;
+      end
+      fault.sram = sram;
+      fault.port = fields[2] == "B";
+      fault.address = 8'(fields[3].substr(0, 1) == "0x" ? fields[3].substr(2, fields[3].len() - 1).atohex()
+                                                         : fields[3].atoi());
+      fault.value = fields[5] == "1";
+      sram_faults.push_back(fault);
+    end
+  endfunction
+
+  // Elements M1 to M5 read r0, r1, r0, r1, r0; M3 and M4 count down.
+  function automatic logic [9:0] march_failure(int sram);
+    logic [9:0] first;
+    first = '0;
+    for (int port = 0; port < (sram < 2 * LINES ? 2 : 1); port++)
+      for (int element = 1; element <= 5; element++)
+        for (int step = 0; step < 256; step++) begin
+          int address;
+          bit expected;
+          address = (element == 3 || element == 4) ? 255 - step : step;
+          expected = element == 2 || element == 4;
+          foreach (sram_faults[k])
+            if (!first[0] && sram_faults[k].sram == sram && sram_faults[k].port == port
+                && sram_faults[k].address == address && sram_faults[k].value != expected)
+              first = {8'(address), 1'(port), 1'b1};
+        end
+    return first;
+  endfunction
+
+  task automatic run_mbist_faults();
+    string text;
+    logic [127:0] status;
+    logic [9:0] expected [SRAM_COUNT];
+    logic [9:0] mask;
+    if (!$value$plusargs("sram_faults=%s", text))
+      fail("test=mbist_faults needs +sram_faults");
+    read_faults(text);
+    mask = '1;
+    for (int k = 0; k < SRAM_COUNT; k++) begin
+      expected[k] = march_failure(k);
+      if (expected[k][0])
+        mask[k] = 1'b0;
+    end
+    power_on();
+    start_rounds();
+    tap_idle();
+
+    mbist_begin();
+    mbist_start(10'h3FF);
+    mbist_wait(status);
+    mbist_results(status, 1'b0, expected, "MBIST with faulty SRAMs");
+    for (int k = 0; k < SRAM_COUNT; k++)
+      if (expected[k][0])
+        note($sformatf("SRAM %0d failed on port %s, first at address %02h", k, expected[k][1] ? "B" : "A",
+                       expected[k][9:2]));
+    mbist_status(status);
+    mbist_results(status, 1'b0, expected, "second status read with faulty SRAMs");
+
+    // the faulty SRAMs masked: the start clears their old failures
+    if (mask == 10'h3FF)
+      fail("no SRAM is expected to fail");
+    mbist_start(mask);
+    mbist_wait(status);
+    mbist_check(status, 1'b0, "MBIST with the faulty SRAMs masked");
+    mbist_window = 1'b0;
+  endtask
+
   localparam logic [3:0] bypass_codes [4] = '{4'b0000, 4'b0010, 4'b1111, 4'b0111};
 
   // FINISH
@@ -3068,6 +3191,7 @@ module eq_tb;
       "calibration": run_calibration();
       "resets": run_resets();
       "mbist": run_mbist();
+      "mbist_faults": run_mbist_faults();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(4);

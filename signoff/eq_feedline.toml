@@ -87,6 +87,15 @@ reason = "flops are swapped to scan flops after the floorplan and stitched after
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tb/eq_sram_models.sv"]
 
+# PARTITION PORTS
+# The top's bench cannot see the partition's own ports, so a bench of the
+# partition alone checks its outputs through a reset and cfg_ready after a read.
+[[extra_bench]]
+top = "eq_feedline_ports_tb"
+files = ["tb/eq_sram_models.sv", "tb/eq_feedline_ports_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=ports"]
+
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]

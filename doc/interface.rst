@@ -474,6 +474,43 @@ accesses before ``BIST_EN`` falls. ``done`` rises 17 cycles after the last
 stages in all between the controller and a collar. A calibration SRAM has
 one port: it is tested in the port A phase and its port bit reads 0.
 
+``rst_core_n`` clears every output register of the partition
+asynchronously. While it is low every output is 0, from the moment it falls
+and not only from the next ``clk_core`` edge, so a read in flight is
+discarded together with its ``cfg_rvalid`` and ``cfg_rdata``. ``scan_out`` is
+0 until the chains are stitched. After the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - After ``rst_core_n`` rises
+   * - ``env_ready``
+     - 1 from the first ``clk_core`` edge
+   * - ``cfg_ready``
+     - 1 from the first edge at which the partition's registered
+       ``sram_hold`` is low (the first edge if ``sram_hold`` was low through
+       the reset)
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     - 0 until a read answers
+   * - ``bist_fail``, ``bist_fail_port``, ``bist_fail_addr``
+     - 0 until an MBIST run reports
+   * - ``dac_data``
+     - 0 until a frame is played
+
+The partition registers ``sram_hold`` and ``bist_run`` before they act, so
+``cfg_ready`` follows both, and ``env_ready`` follows ``bist_run``, at the
+second edge after they change. The register of ``bist_run`` leaves the reset
+at 0. With ``bist_run`` high at the release, ``env_ready`` and ``cfg_ready``
+are therefore 1 for the first cycle and fall at the second edge. In the top
+this does not arise, because the MBIST controller drives ``bist_run`` from a
+register that the same reset clears.
+
+``cfg_ready`` falls at the edge that accepts a read and stays low until the
+edge at which that read's ``cfg_rvalid`` rises. Both rise at that edge unless
+another hold keeps ``cfg_ready`` low: both entries of the partition's request
+queue in use, ``sram_hold`` or ``bist_run``.
+
 Top ports (``eq_top``)
 ----------------------
 

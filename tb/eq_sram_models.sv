@@ -58,10 +58,11 @@ module eq_tb_sram #(
            || (character >= "0" && character <= "9") || character == "_" || character == "$";
   endfunction
 
+  // Only the end of the part is bounded, because the gate-level simulation
+  // prefixes the escaped instance names of a netlist (u_u_cal_bank1).
   function automatic bit names(string path, string part);
     for (int i = 0; i + part.len() <= path.len(); i++) begin
       if (path.substr(i, i + part.len() - 1) == part
-          && (i == 0 || !word_character(path.getc(i - 1)))
           && (i + part.len() == path.len() || !word_character(path.getc(i + part.len()))))
         return 1'b1;
     end

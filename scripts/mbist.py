@@ -7,7 +7,7 @@ import re
 import simulation
 
 BENCHES = simulation.ROOT / "tests" / "netlist"
-FAULT_MODEL = BENCHES / "fault_sram_2p_256x16.sv"
+FAULT_MODEL = simulation.ROOT / "tb" / "eq_sram_models.sv"
 FAULT_ADDRESS = 165
 FAULT_PORT = 1
 FAULT_BIT = 3
@@ -26,9 +26,9 @@ def main():
 
     tally = simulation.Tally("mbist")
     if args.level == "eq_feedline":
-        bench, scope, faulty_sram = BENCHES / "mbist_feedline_tb.sv", "", 1
+        bench, place, faulty_sram = BENCHES / "mbist_feedline_tb.sv", "dut", 1
     else:
-        bench, scope, faulty_sram = BENCHES / "mbist_tap_tb.sv", f"u_feedline{args.feedline}", 2 * args.feedline + 1
+        bench, place, faulty_sram = BENCHES / "mbist_tap_tb.sv", f"u_feedline{args.feedline}", 2 * args.feedline + 1
     good = simulation.sources(args.level, args.netlist, args.partition)
     faulty = simulation.sources(args.level, args.netlist, args.partition, models=[FAULT_MODEL])
     if simulation.missing_inputs([*faulty, *good, bench, BENCHES / "top_bench.svh"], tally):
@@ -38,8 +38,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     level = f"{args.level} {'netlist' if args.netlist else 'RTL'}"
     level += " through its bist_ ports" if args.level == "eq_feedline" else " through the TAP"
-    plusargs = [f"+fault_scope={scope}", f"+fault_port={FAULT_PORT}", f"+fault_address={FAULT_ADDRESS}",
-                f"+fault_bit={FAULT_BIT}"]
+    plusargs = [f"+sram_faults={place}:delay:{'AB'[FAULT_PORT]}:{FAULT_ADDRESS}:{FAULT_BIT}:1"]
     runs = [("kit", good, [], None),
             ("fault", faulty, plusargs, (faulty_sram, FAULT_PORT, FAULT_ADDRESS))]
     for name, files, extra, expected in runs:

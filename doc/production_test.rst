@@ -952,6 +952,25 @@ The other nine SRAMs read 0 in all their bits in both runs. The fault run's
 0xA5 through that port. The 46.9 us is simulated time from the start of the
 bench, resets and TAP scans included.
 
+The fault run now takes the testbench's SRAM models for all three macros
+(Cambrian-EQ specification, section "Mutant survivors"), with bit 3 of
+address 0xA5 held at 1 on port B of the delay line of ``u_feedline2``. M1
+reads 0 there first, as it read the inverted bit before, so the expected
+result is the same. We ran the step on the final netlists of the current
+layouts at commit bf70f66 (``python3 scripts/mbist.py --level eq_top
+--netlist ... --partition ...``, 06:05 UTC on 2026-12-26). It gave the lines
+above, but for the binding, which now names the model inside the macro:
+
+.. code-block:: text
+
+   pass: faulty model bound at mbist_tap_tb.dut.u_feedline2.u_delay.u_sram.u_sram.u_array
+   pass: SRAM 5: fail 1, port 1, first failing address a5, expected fail 1, port 1, address a5
+   mbist: 35 passed, 0 failed
+
+Its bad input, the partition netlist with ``bist_fail_addr[10]`` tied low,
+still fails with ``FAIL: SRAM 5: fail 1, port 1, first failing address a1,
+expected fail 1, port 1, address a5``.
+
 These runs show the function of the final netlist. They are at zero delay
 with behavioural SRAM models, so they say nothing about timing. The flat
 timing of the sign-off run covers the ``bist`` mode. It meets setup at the

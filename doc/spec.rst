@@ -527,13 +527,16 @@ resets, back-pressure, MBIST through the TAP and the review cases. Its
 workload run (four feedlines, two full-scale tones each, a calibration sweep
 running) gives the activity for power and prints the tone update interval,
 the latency and the latency spread. The partition is tested where it stands
-in the top (``dut.u_feedline0``).
+in the top (``dut.u_feedline0``), and a bench of the partition alone checks
+its own ports through resets and reads.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
-in control logic at each level. At commit 1b99bc2 it left seven survivors at
+in control logic at each level. The partition's mutants act on every copy of
+``eq_feedline`` in the top's bench, since the mutated module takes the place
+of the partition's RTL. At commit 1b99bc2 the check left seven survivors at
 the top and seven at the partition. Where the interface defines what a
 mutant changes, we sharpened a check:
 
@@ -550,8 +553,93 @@ mutant changes, we sharpened a check:
   feedline 0 while it plays, with no commit. The DAC words must not change
   (Cambrian-EQ interface, "Feedline registers").
 
-Each new check failed on its mutant in the final mutant runs, and the two
-checks of the top also in a build of the mutated top made beforehand.
+Each of these checks failed on its mutant in the mutant runs of that round,
+and the two checks of the top also in a build of the mutated top made
+beforehand.
+
+Six of the remaining survivors changed only what MBIST reports for a memory
+that reads back wrong data, and two only the partition's own ports. For them
+we added:
+
+- The bench's own SRAM models (``tb/eq_sram_models.sv``), listed among the
+  bench's files at both levels, so that they take the place of the kit's
+  models in every simulation of the bench. The fault run of the MBIST
+  netlist check uses them too (Cambrian-EQ production test, section "MBIST
+  results"). They have the macros' pins, read latency, bit masks and BIST
+  pins. The plusarg ``+sram_faults`` holds one read bit of one port at one
+  address at 0 or 1, in as many SRAMs as it lists. Each fault is written ``PLACE:KIND:PORT:ADDRESS:BIT:VALUE``, where
+  ``PLACE`` is a part of the instance path (``u_feedline3``,
+  ``u_cal_bank1``) and ``KIND`` is ``coefficient``, ``delay`` or
+  ``calibration``, so the same plusarg binds in the RTL and in both
+  netlists. The gate-level check passed with both runs at both levels
+  (``--only gatesim``, runs ``signoff-verif-top-gatesim`` and
+  ``signoff-verif-feedline-gatesim`` at commit 5f06044).
+- Two runs of ``test=mbist_faults``, with the faults below. Each runs
+  March C- through the TAP and compares the ten result bits of every SRAM
+  with the first read of March C- that meets one of its faults. A second
+  run with the faulty SRAMs masked must read 0 in all their bits, because
+  the start clears the collars.
+- A bench of the partition alone (``tb/eq_feedline_ports_tb.sv``, run
+  ``test=ports``), which checks the partition's outputs during and after a
+  core reset and ``cfg_ready`` after a read (Cambrian-EQ interface, "Feedline
+  partition ports"). It resets the partition in the cycle of a read's
+  ``cfg_rvalid`` and while a frame plays, and checks every output a sixteenth
+  of a period after ``rst_core_n`` falls.
+
+The top's bench may not reach inside the design, and at the top's ports
+mutant 93 changes nothing and mutant 98 moves only a time that the interface
+leaves open. We therefore made the partition's bench an extra bench of the
+partition's sign-off. The sign-off command counts an extra bench for
+coverage and mutants but not at a release, so at a release these two
+mutants count as survivors.
+
+A stuck 1 is first read by M1 and a stuck 0 by M2, both counting up, and
+port A is tested before port B. SRAM 2 therefore reports 0xE0 ahead of the
+lower 0x10, and SRAM 7 its port A fault ahead of the port B fault at the
+lower address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - SRAM
+     - Faults (port, address, bit, stuck at)
+     - Expected result (port, first failing address)
+   * - 1
+     - 0, ``u_feedline0`` coefficients
+     - A, 0x3C, 17, 1
+     - A, 0x3C
+   * - 1
+     - 1, ``u_feedline0`` delay line
+     - A, 0xC3, 9, 0
+     - A, 0xC3
+   * - 1
+     - 7, ``u_feedline3`` delay line
+     - A, 0xF0, 15, 0 and B, 0x0F, 2, 1
+     - A, 0xF0
+   * - 1
+     - 9, ``u_cal_bank1``
+     - A, 0x80, 63, 1
+     - A, 0x80
+   * - 2
+     - 0, ``u_feedline0`` coefficients
+     - B, 0x5A, 31, 0
+     - B, 0x5A
+   * - 2
+     - 1, ``u_feedline0`` delay line
+     - B, 0xA5, 0, 1
+     - B, 0xA5
+   * - 2
+     - 2, ``u_feedline1`` coefficients
+     - B, 0x10, 4, 0 and B, 0xE0, 20, 1
+     - B, 0xE0
+   * - 2
+     - 8, ``u_cal_bank0``
+     - A, 0xFF, 40, 0
+     - A, 0xFF
+
+Every other SRAM of a run must pass. Each new check failed on its mutants in
+the final mutant runs.
 
 .. list-table::
    :header-rows: 1
@@ -579,16 +667,16 @@ checks of the top also in a build of the mutated top made beforehand.
    * - top, control
      - 100
      - the BIST port bit of feedline 3 is inverted
-     - survives, needs a failing memory
+     - caught by ``test=mbist_faults`` run 1, SRAM 7 reports port B, 0x0F
    * - top, control
      - 104
      - the MBIST controller clears the collars in every idle cycle instead
        of at a start
-     - survives, needs a failing memory
+     - caught by ``test=mbist_faults`` run 1, every faulty SRAM reads 0
    * - top, control
      - 109
      - a mismatch never sets ``fail`` in feedline 3's delay-line collar
-     - survives, needs a failing memory
+     - caught by ``test=mbist_faults`` run 1, SRAM 7 reads 0
    * - partition, all
      - 22
      - configuration writes also raise the read enable of the coefficient
@@ -597,23 +685,25 @@ checks of the top also in a build of the mutated top made beforehand.
    * - partition, all
      - 26
      - the clear of the coefficient collar is inverted
-     - survives, needs a failing memory
+     - caught by ``test=mbist_faults`` run 2, SRAMs 0 and 2 read failed 0
    * - partition, all
      - 27
      - the port A all-ones flag of the delay-line collar is stuck at 1
-     - survives, needs a failing memory
+     - caught by ``test=mbist_faults`` run 1, SRAM 1 reads failed 0
    * - partition, all
      - 31
      - the port A any-one flag of the coefficient collar is stuck at 0
-     - survives, needs a failing memory
+     - caught by ``test=mbist_faults`` run 1, SRAM 0 reads failed 0
    * - partition, control
      - 93
      - ``cfg_rvalid`` is never reset
-     - equivalent at the top's ports, see below
+     - caught by the partition's bench, ``cfg_rvalid`` high right after
+       ``rst_core_n`` falls
    * - partition, control
      - 98
      - ``read_outstanding`` is stuck at 0 in the ready logic
-     - survives, its timing is not defined
+     - caught by the partition's bench, ``cfg_ready`` rises one edge after
+       a read, before its ``cfg_rvalid``
    * - partition, control
      - 100
      - ``b0`` of section 0 loads from the shadow register in every cycle
@@ -641,22 +731,13 @@ Mutant 93 of the partition changes nothing at the top's ports. Without its
 reset the register loads the output of the read pipeline at the first edge of
 a core reset, and that pipeline is reset, so the flag is 0 from then on.
 Before that edge the top reads it only while a read is pending, and the
-pending flag is cleared by the same reset. The partition's own port can show
-the flag of a discarded read in the first cycle of a reset.
-
-Six survivors are not equivalent but cannot be caught by this testbench.
-Mutants 100, 104 and 109 of the top and 26, 27 and 31 of the partition change
-only what MBIST reports for a memory that reads back wrong data. Each would
-hide or misreport a real failure. The memory models never read back wrong
-data, and the testbench does not reach inside the design, so no run can show
-them. A bench whose memory model fails at a chosen address and port is needed
-for them.
+pending flag is cleared by the same reset. Only the partition's own port
+shows the flag of a discarded read, in the first cycle of a reset.
 
 Mutant 98 of the partition lets a feedline take the next request one cycle
-after a read, before its answer. The top sends one read at a time, so the
-responses keep their order and data. Only the time at which a later write
-leaves the configuration queue moves, and the interface does not define it,
-so no check follows from it.
+after a read, before its answer. The top sends one read at a time, so at
+the top's ports only the time at which a later write leaves the
+configuration queue moves.
 
 .. list-table::
    :header-rows: 1
@@ -665,30 +746,43 @@ so no check follows from it.
      - Draw
      - Caught at 1b99bc2
      - Caught at 4d03068
+     - Caught at 5f06044
      - Bar
    * - top
      - all
      - 27 of 30
+     - 28 of 30
      - 28 of 30
      - 26 of 30
    * - top
      - control
      - 16 of 20
      - 17 of 20
+     - 20 of 20
      - 14 of 20
    * - partition
      - all
      - 26 of 30
      - 26 of 30
+     - 29 of 30
      - 26 of 30
    * - partition
      - control
      - 17 of 20
      - 18 of 20
+     - 20 of 20
      - 14 of 20
 
-Both columns come from the sign-off command's bench and mutant checks alone
-(``--only bench,mutants``), run on the working tree at the commit named. A
-hung mutant counts as caught. The draw did not move with the new tests. The
-ten bench runs of the top took 10.3 s together in the final run, against
-9.0 s before.
+The first two columns come from the sign-off command's bench and mutant
+checks alone (``--only bench,mutants``), run on the working tree at the
+commit named. The third comes from the mutant check alone at commit 5f06044,
+with ``-j 4``: ``signoff run signoff/eq_top.toml --only mutants --out
+build/signoff-verif-top-mutants``, started at 06:12 UTC on 2026-12-26 and
+done in 8.4 minutes, and the same for ``signoff/eq_feedline.toml`` into
+``build/signoff-verif-feedline-mutants``, started at 06:21 UTC and done in
+2.9 minutes. A hung mutant counts as caught. The draw did not move with the
+new tests. At the partition, 18 of the 20 control mutants are caught by the
+top's bench alone, which is what counts at a release. The twelve bench runs
+took 10.3 s together at the top and 10.5 s at the partition in the bench
+and coverage runs of the same commit (``--only bench,coverage``, 06:05 and
+06:07 UTC), against 10.3 s for the top's ten runs before.

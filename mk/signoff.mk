@@ -22,10 +22,12 @@ FINAL_TOP_CHAINS ?= $(TOP)/chains.txt
 FINAL_TOP_SPEF ?= $(SIGNOFF_RUNS)/eq_top/parasitics/{corner}.spef
 FINAL_TOP_IR ?= $(SIGNOFF_RUNS)/eq_top/ir
 FINAL_PARTITION_LEF ?= $(FEEDLINE_VIEWS)/eq_feedline.lef
+FINAL_FEEDLINE_GDS ?= $(FEEDLINE)/final/eq_feedline.gds
+FINAL_TOP_GDS ?= $(TOP)/final/eq_top.gds
 
 .PHONY: signoff signoff-feedline signoff-top check-signoff-cases
 .PHONY: signoff-flat-timing signoff-scan signoff-floorplan signoff-xprop signoff-mbist
-.PHONY: signoff-layout signoff-current-density signoff-topmetal2
+.PHONY: signoff-layout signoff-current-density signoff-topmetal2 signoff-antenna
 
 # Each step's output goes to its log; the line printed is its last line.
 signoff_step = status=0; $(MAKE) --no-print-directory $(1) > $(SIGNOFF_OWN)/$(1).log 2>&1 || status=$$?; \
@@ -47,6 +49,7 @@ signoff: layout
 	@$(call signoff_step,report-skew-pairs)
 	@$(call signoff_step,signoff-current-density)
 	@$(call signoff_step,signoff-topmetal2)
+	@$(call signoff_step,signoff-antenna)
 	@if [ -s $(SIGNOFF_OWN)/failed ]; then echo "sign-off failed: $$(tr '\n' ' ' < $(SIGNOFF_OWN)/failed)"; exit 1; fi
 	@echo "sign-off passed, logs in $(SIGNOFF_OWN)"
 
@@ -139,6 +142,21 @@ signoff-current-density:
 signoff-topmetal2:
 	python3 scripts/topmetal2_spacing.py --def $(FINAL_TOP_DEF)
 
+# ANTENNAS ACROSS THE PARTITION BOUNDARY
+# The router's check reads the partition's abstract, which has no antenna
+# areas. The kit's deck, in a stricter form, reads the merged GDS of each
+# level instead. The top's run takes over half an hour.
+ANTENNA_THREADS ?= 4
+ANTENNA_LEFS = $(STDCELL_LEF) $(foreach m,$(sort $(TOP_MACROS) $(FEEDLINE_MACROS)),$(call sram_lef,$(m)))
+signoff-antenna:
+	status=0; \
+	python3 scripts/antenna_check.py --gds $(FINAL_FEEDLINE_GDS) --top eq_feedline --def $(FINAL_FEEDLINE_DEF) \
+	  $(foreach f,$(ANTENNA_LEFS),--lef $(f)) --threads $(ANTENNA_THREADS) --work $(SIGNOFF_OWN)/antenna/eq_feedline || status=1; \
+	python3 scripts/antenna_check.py --gds $(FINAL_TOP_GDS) --top eq_top --def $(FINAL_TOP_DEF) \
+	  --partition-gds $(FINAL_FEEDLINE_GDS) --partition-def $(FINAL_FEEDLINE_DEF) \
+	  $(foreach f,$(ANTENNA_LEFS),--lef $(f)) --threads $(ANTENNA_THREADS) --work $(SIGNOFF_OWN)/antenna/eq_top || status=1; \
+	exit $$status
+
 # BAD INPUTS
 # Each check must fail on its own bad input, and for the expected reason. The
 # reset and MBIST cases are faults written into copies of the final netlists.
@@ -184,4 +202,13 @@ check-signoff-cases:
 	@$(call expect_failure,cp $(SIGNOFF_CASES)/current/macro/macro.lef $(SIGNOFF_CASE_WORK)/keepout.lef && \
 	  python3 scripts/abstract_keepout.py --def $(SIGNOFF_CASES)/current/macro/eq_top.def \
 	  --lef $(SIGNOFF_CASE_WORK)/keepout.lef,keepout,^FAIL: .* has no layer blockage)
+	@$(call expect_failure,python3 $(SIGNOFF_CASES)/antenna/make_antenna_case.py --out $(SIGNOFF_CASE_WORK)/antenna && \
+	  python3 scripts/antenna_check.py --gds $(SIGNOFF_CASE_WORK)/antenna/antenna_case.gds --top antenna_case \
+	  --def $(SIGNOFF_CASE_WORK)/antenna/antenna_case.def --lef $(STDCELL_LEF) \
+	  --work $(SIGNOFF_CASE_WORK)/antenna/run,antenna,^FAIL: Metal2 ratio 497.0 over 220 on net in )
+	@python3 $(SIGNOFF_CASES)/antenna/make_antenna_case.py --diode --top antenna_diode --out $(SIGNOFF_CASE_WORK)/antenna && \
+	  python3 scripts/antenna_check.py --gds $(SIGNOFF_CASE_WORK)/antenna/antenna_diode.gds --top antenna_diode \
+	  --def $(SIGNOFF_CASE_WORK)/antenna/antenna_diode.def --lef $(STDCELL_LEF) \
+	  --work $(SIGNOFF_CASE_WORK)/antenna/diode > $(SIGNOFF_CASE_WORK)/antenna_diode.txt 2>&1 || \
+	  { cat $(SIGNOFF_CASE_WORK)/antenna_diode.txt; exit 1; }
 	@echo "every sign-off check failed on its bad input"

@@ -27,21 +27,21 @@ CUMULATIVE |= dict(zip(VIAS, ["sum_v1", "sum_v1_v2", "sum_v1_v3", "sum_v1_v4", "
 OWN_RATIO = dict(zip(METALS + VIAS, ["m1_ratio", "m2_ratio", "m3_ratio", "m4_ratio", "m5_ratio", "tm1_ratio", "tm2_ratio",
                                      "v1_ratio", "v2_ratio", "v3_ratio", "v4_ratio", "tv1_ratio", "tv2_ratio"]))
 
-# The worst gate of each cumulative ratio goes into the report too, as Worst_LAYER.
+# The worst gate of each cumulative ratio goes to the log, with its box in
+# database units. Thousands of gates can share the worst via ratio, too many
+# for the report.
 WORST_GATES = """
 worst_keys = steps.map { |s| [s[:met_name], s[:ratio]] } + via_steps.map { |s| [s[:via_name], s[:ratio]] }
-worst = Hash.new(0.0)
+worst, worst_box = Hash.new(0.0), {}
 ar_all_layers.data.each do |gate_shape|
   worst_keys.each do |_, key|
     value = gate_shape.properties[key].to_f
-    worst[key] = value if value > worst[key]
+    if value > worst[key]
+      worst[key], worst_box[key] = value, gate_shape.bbox
+    end
   end
 end
-worst_keys.each do |name, key|
-  logger.info("Worst #{name} ratio #{worst[key]}")
-  next if worst[key] <= 0
-  ar_all_layers.selected_if("value('#{key}') >= #{worst[key] * (1 - 1e-9)}").output("Worst_#{name}", "Gates of the highest cumulative #{name} ratio")
-end
+worst_keys.each { |name, key| logger.info("Worst #{name} ratio #{worst[key]} at #{worst_box[key] || 'none'}") }
 """
 
 # EDITS OF THE KIT'S DECK
@@ -90,7 +90,7 @@ def run_deck(deck, gds, top, work, threads, timeout):
         raise CannotRun(f"the deck reported {errors[0][:200]}")
     if "Executing rule Ant.i" not in text:
         raise CannotRun(f"the deck's log ({work / f'{top}.deck.out'}) does not reach its last rule")
-    return report, minutes
+    return report, minutes, text
 
 
 # REPORT
@@ -133,6 +133,16 @@ def judge(marker, rules):
     if layer not in CUMULATIVE or CUMULATIVE[layer] not in marker["values"]:
         raise CannotRun(f"{category} marker without its ratio {CUMULATIVE.get(layer)}")
     return layer, marker["values"][CUMULATIVE[layer]], limit
+
+
+def read_worst(log, dbu):
+    """{layer: (ratio, centre of the worst gate or None)} from the deck's log."""
+    worst = {}
+    for layer, ratio, box in re.findall(r"Worst (\w+) ratio (\S+) at (\S+)", log):
+        corners = re.fullmatch(r"\((-?\d+),(-?\d+);(-?\d+),(-?\d+)\)", box)
+        centre = db.DPoint((int(corners[1]) + int(corners[3])) / 2 * dbu, (int(corners[2]) + int(corners[4])) / 2 * dbu) if corners else None
+        worst[layer] = (float(ratio), centre)
+    return worst
 
 
 def inside_point(shape):
@@ -337,7 +347,8 @@ def read_layout(path, top):
 
 def contents(cell):
     layout = cell.layout()
-    shapes = sorted((layout.get_info(index).to_s(), cell.shapes(index).size()) for index in layout.layer_indexes())
+    shapes = sorted((layout.get_info(index).to_s(), cell.shapes(index).size()) for index in layout.layer_indexes()
+                    if not cell.shapes(index).is_empty())
     instances = sorted(f"{instance.cell.name} {instance.trans}" for instance in cell.each_inst())
     return shapes, instances
 
@@ -426,7 +437,7 @@ def main():
         layout = read_layout(args.gds, args.top)
         gds, layout = merge_partitions(layout, pathlib.Path(args.gds).resolve(), args.top, args.partition_gds, work)
         print(f"{args.top}: deck on {gds}, {args.threads} threads, started {time.strftime('%Y-%m-%d %H:%M:%S', time.gmtime())} UTC")
-        report, minutes = run_deck(work / "antenna_strict.drc", gds, args.top, work, args.threads, args.timeout)
+        report, minutes, log = run_deck(work / "antenna_strict.drc", gds, args.top, work, args.threads, args.timeout)
         print(f"{args.top}: deck took {minutes:.1f} min, report {report}")
         markers = read_report(report)
         designs = {design["name"]: design for design in map(read_def, [args.def_file, *args.partition_def])}
@@ -438,28 +449,27 @@ def main():
         print(f"antenna {args.top}: the check could not run")
         return 1
 
-    worst = {marker["category"][len("Worst_"):]: marker for marker in markers if marker["category"].startswith("Worst_")}
-    if "Metal1" not in worst:
-        print(f"FAIL: {report} names no worst Metal1 gate, so the deck saw no gate")
+    worst = read_worst(log, layout.dbu)
+    if len(worst) != len(CUMULATIVE) or worst["Metal1"][1] is None:
+        print(f"FAIL: the deck's log gives the worst gate of {len(worst)} of {len(CUMULATIVE)} layers, or no gate at all")
         print(f"antenna {args.top}: the check could not run")
         return 1
 
     # WORST RATIO PER LAYER
     print(f"{'layer':<10} {'worst':>8} {'limit':>7}  where")
     for layer in METALS + VIAS:
-        if layer not in worst:
-            print(f"{layer:<10} {0:8.1f}")
-            continue
-        marker = worst[layer]
-        point = inside_point(marker["shape"])
-        found = locator.locate(point)
+        ratio, point = worst[layer]
         limit = METAL_MARGIN * rules["Ant_b"] if layer in METALS else rules["Ant_d"]
+        if point is None:
+            print(f"{layer:<10} {ratio:8.1f} {limit:7.0f}")
+            continue
+        found = locator.locate(point)
         net = "/".join(found["path"] + [found["net"]]) if found.get("net") else "net unknown"
-        print(f"{layer:<10} {marker['values'][CUMULATIVE[layer]]:8.1f} {limit:7.0f}  ({point.x:.2f}, {point.y:.2f}) {plain(net)}")
+        print(f"{layer:<10} {ratio:8.1f} {limit:7.0f}  ({point.x:.2f}, {point.y:.2f}) {plain(net)}")
 
     # VIOLATIONS
     failed = standing = 0
-    groups = group([marker for marker in markers if not marker["category"].startswith("Worst_")], rules, locator)
+    groups = group(markers, rules, locator)
     for (net, kind), entry in sorted(groups.items(), key=lambda item: -max((ratio or 1e9) for ratio, _ in item[1]["layers"].values())):
         over = [(layer, ratio, limit) for layer, (ratio, limit) in entry["layers"].items() if ratio is None or ratio > limit]
         order = METALS + VIAS
@@ -476,8 +486,8 @@ def main():
         for line in show_net(locator, entry["found"]) + [by_layer(entry["values"])]:
             print("    " + line)
 
-    worst_metal = max(METALS, key=lambda layer: worst[layer]["values"][CUMULATIVE[layer]] if layer in worst else 0)
-    summary = f"worst metal ratio {worst[worst_metal]['values'][CUMULATIVE[worst_metal]]:.1f} ({worst_metal}), {standing} within the margin, deck {minutes:.1f} min"
+    worst_metal = max(METALS, key=lambda layer: worst[layer][0])
+    summary = f"worst metal ratio {worst[worst_metal][0]:.1f} ({worst_metal}), {standing} within the margin, deck {minutes:.1f} min"
     print(f"antenna {args.top}: {failed} violations, {summary}")
     return 1 if failed else 0
 

@@ -464,8 +464,13 @@ def main():
             print(f"{layer:<10} {ratio:8.1f} {limit:7.0f}")
             continue
         found = locator.locate(point)
-        net = "/".join(found["path"] + [found["net"]]) if found.get("net") else "net unknown"
-        print(f"{layer:<10} {ratio:8.1f} {limit:7.0f}  ({point.x:.2f}, {point.y:.2f}) {plain(net)}")
+        if found.get("net"):
+            where = "net " + "/".join(found["path"] + [found["net"]])
+        elif found.get("instance"):
+            where = f"inside {'/'.join(found['path'] + [found['instance']])} ({found['master']}), on no pin's net"
+        else:
+            where = "in no placed instance"
+        print(f"{layer:<10} {ratio:8.1f} {limit:7.0f}  ({point.x:.2f}, {point.y:.2f}) {plain(where)}")
 
     # VIOLATIONS
     failed = standing = 0

@@ -94,14 +94,25 @@ def run_deck(deck, gds, top, work, threads, timeout):
 
 
 # REPORT
-def read_report(path):
+def read_report(path, top):
     try:
         root = ElementTree.parse(path).getroot()
     except (OSError, ElementTree.ParseError) as error:
         raise CannotRun(f"{path} is not a readable report: {error}") from None
+    # A marker may be reported in a placed cell, in that cell's coordinates.
+    # Its first reference at each level takes it to the top.
+    references = {}
+    for cell in root.iter("cell"):
+        if cell.find("name") is None:
+            continue
+        name = cell.findtext("name") + (f":{cell.findtext('variant')}" if cell.findtext("variant") else "")
+        reference = cell.find("references/ref")
+        if reference is not None:
+            references[name] = (reference.findtext("parent"), db.DCplxTrans.from_s(reference.findtext("trans")))
     markers = []
     for item in root.iter("item"):
         category = (item.findtext("category") or "").strip("'")
+        cell = item.findtext("cell")
         shape, values = None, {}
         for value in item.iter("value"):
             text = value.text or ""
@@ -113,7 +124,13 @@ def read_report(path):
                 raise CannotRun(f"{path}: unread value '{text[:80]}' in {category}")
         if shape is None:
             raise CannotRun(f"{path}: an item of {category} has no polygon")
-        markers.append({"category": category, "shape": shape, "values": values})
+        place, steps = cell, 0
+        while place in references and steps < 100:
+            place, trans = references[place]
+            shape, steps = shape.transformed(trans), steps + 1
+        if place != top:
+            raise CannotRun(f"{path}: a marker of {category} in {cell} has no reference up to {top}")
+        markers.append({"category": category, "shape": shape, "values": values, "cell": cell})
     return markers
 
 
@@ -390,7 +407,8 @@ def group(markers, rules, locator):
         found = places[key]
         kind = "metal" if layer in METALS else "via" if layer in VIAS else layer
         net = "/".join(found["path"] + [found["net"]]) if found.get("net") else f"unknown net at ({point.x:.2f}, {point.y:.2f})"
-        entry = groups.setdefault((net, kind), {"found": found, "point": point, "layers": {}, "values": marker["values"]})
+        entry = groups.setdefault((net, kind), {"found": found, "point": point, "layers": {}, "values": marker["values"],
+                                                "cell": marker["cell"]})
         if ratio is None or ratio > entry["layers"].get(layer, (-1, 0))[0]:
             entry["layers"][layer] = (ratio, limit)
     return groups
@@ -439,7 +457,7 @@ def main():
         print(f"{args.top}: deck on {gds}, {args.threads} threads, started {time.strftime('%Y-%m-%d %H:%M:%S', time.gmtime())} UTC")
         report, minutes, log = run_deck(work / "antenna_strict.drc", gds, args.top, work, args.threads, args.timeout)
         print(f"{args.top}: deck took {minutes:.1f} min, report {report}")
-        markers = read_report(report)
+        markers = read_report(report, args.top)
         designs = {design["name"]: design for design in map(read_def, [args.def_file, *args.partition_def])}
         if args.top not in designs:
             raise CannotRun(f"{args.def_file} is not the DEF of {args.top}")
@@ -488,7 +506,8 @@ def main():
             standing += 1
             layer, (ratio, limit) = max(entry["layers"].items(), key=lambda one: one[1][0])
             print(f"stands: {layer} ratio {ratio:.1f}, over the kit's limit and within {limit:.0f}, on net {plain(net)} at ({entry['point'].x:.2f}, {entry['point'].y:.2f})")
-        for line in show_net(locator, entry["found"]) + [by_layer(entry["values"])]:
+        placed = [f"reported in {entry['cell']}, so at each of its placements; the one shown is the report's first"] if entry["cell"] != args.top else []
+        for line in show_net(locator, entry["found"]) + [by_layer(entry["values"])] + placed:
             print("    " + line)
 
     worst_metal = max(METALS, key=lambda layer: worst[layer][0])

@@ -28,11 +28,13 @@ OWN_RATIO = dict(zip(METALS + VIAS, ["m1_ratio", "m2_ratio", "m3_ratio", "m4_rat
                                      "v1_ratio", "v2_ratio", "v3_ratio", "v4_ratio", "tv1_ratio", "tv2_ratio"]))
 
 # The worst gate of each cumulative ratio goes to the log, with its box in
-# database units. Thousands of gates can share the worst via ratio, too many
+# database units, and so does every gate whose metal ratio comes within a
+# quarter of Ant.b. Thousands of gates can share the worst via ratio, too many
 # for the report.
+NEAR = 0.75
 WORST_GATES = """
 worst_keys = steps.map { |s| [s[:met_name], s[:ratio]] } + via_steps.map { |s| [s[:via_name], s[:ratio]] }
-worst, worst_box = Hash.new(0.0), {}
+worst, worst_box, near = Hash.new(0.0), {}, []
 ar_all_layers.data.each do |gate_shape|
   worst_keys.each do |_, key|
     value = gate_shape.properties[key].to_f
@@ -40,9 +42,12 @@ ar_all_layers.data.each do |gate_shape|
       worst[key], worst_box[key] = value, gate_shape.bbox
     end
   end
+  metal = gate_shape.properties['sum_m1_tm2'].to_f
+  near << [metal, gate_shape.bbox] if metal >= %(near)s * ant_b_ratio
 end
 worst_keys.each { |name, key| logger.info("Worst #{name} ratio #{worst[key]} at #{worst_box[key] || 'none'}") }
-"""
+near.each { |metal, box| logger.info("Near metal ratio #{metal} at #{box}") }
+""" % {"near": NEAR}
 
 # EDITS OF THE KIT'S DECK
 # (pattern, replacement, count): each must match exactly, or the kit's deck has
@@ -152,14 +157,16 @@ def judge(marker, rules):
     return layer, marker["values"][CUMULATIVE[layer]], limit
 
 
+def centre(box, dbu):
+    corners = re.fullmatch(r"\((-?\d+),(-?\d+);(-?\d+),(-?\d+)\)", box)
+    return db.DPoint((int(corners[1]) + int(corners[3])) / 2 * dbu, (int(corners[2]) + int(corners[4])) / 2 * dbu) if corners else None
+
+
 def read_worst(log, dbu):
-    """{layer: (ratio, centre of the worst gate or None)} from the deck's log."""
-    worst = {}
-    for layer, ratio, box in re.findall(r"Worst (\w+) ratio (\S+) at (\S+)", log):
-        corners = re.fullmatch(r"\((-?\d+),(-?\d+);(-?\d+),(-?\d+)\)", box)
-        centre = db.DPoint((int(corners[1]) + int(corners[3])) / 2 * dbu, (int(corners[2]) + int(corners[4])) / 2 * dbu) if corners else None
-        worst[layer] = (float(ratio), centre)
-    return worst
+    """{layer: (ratio, centre of the worst gate or None)}, and the gates near the metal limit, from the deck's log."""
+    worst = {layer: (float(ratio), centre(box, dbu)) for layer, ratio, box in re.findall(r"Worst (\w+) ratio (\S+) at (\S+)", log)}
+    near = [(float(ratio), centre(box, dbu)) for ratio, box in re.findall(r"Near metal ratio (\S+) at (\S+)", log)]
+    return worst, near
 
 
 def inside_point(shape):
@@ -467,7 +474,7 @@ def main():
         print(f"antenna {args.top}: the check could not run")
         return 1
 
-    worst = read_worst(log, layout.dbu)
+    worst, near = read_worst(log, layout.dbu)
     if len(worst) != len(CUMULATIVE) or worst["Metal1"][1] is None:
         print(f"FAIL: the deck's log gives the worst gate of {len(worst)} of {len(CUMULATIVE)} layers, or no gate at all")
         print(f"antenna {args.top}: the check could not run")
@@ -509,6 +516,18 @@ def main():
         placed = [f"reported in {entry['cell']}, so at each of its placements; the one shown is the report's first"] if entry["cell"] != args.top else []
         for line in show_net(locator, entry["found"]) + [by_layer(entry["values"])] + placed:
             print("    " + line)
+
+    # NEAR THE LIMIT
+    shown = {net for net, _ in groups}
+    closest = {}
+    for ratio, point in near:
+        found = locator.locate(point)
+        net = "/".join(found["path"] + [found["net"]]) if found.get("net") else f"a node of {'/'.join(found['path'] + [found.get('instance') or '?'])}"
+        if net not in shown and ratio > closest.get(net, (0, None))[0]:
+            closest[net] = (ratio, point, found)
+    print(f"{len(closest)} more nets over {NEAR * rules['Ant_b']:.0f}, the highest first:")
+    for net, (ratio, point, found) in sorted(closest.items(), key=lambda item: -item[1][0])[:20]:
+        print(f"near: {ratio:.1f} on {plain(net)} at ({point.x:.2f}, {point.y:.2f}); " + "; ".join(show_net(locator, found)))
 
     worst_metal = max(METALS, key=lambda layer: worst[layer][0])
     summary = f"worst metal ratio {worst[worst_metal][0]:.1f} ({worst_metal}), {standing} within the margin, deck {minutes:.1f} min"

@@ -314,38 +314,43 @@ class Locator:
 
     def describe_net(self, found):
         """The net's source and sink cells at this level and, across a partition's port, at the level above."""
-        design, net = found["design"], found.get("net")
+        design, net, path = found["design"], found.get("net"), found["path"]
         if not net:
             return {"net": None, "drivers": [], "sinks": [], "crosses": False}
-        drivers, sinks, ports = self.ends(design, net)
-        crosses, outer = bool(ports and found["path"]), None
-        if ports and found["path"]:
-            parent = self.designs[self.top] if len(found["path"]) == 1 else None
-            if parent is not None:
-                outer = parent["pin_of"].get((found["path"][0], ports[0]))
-                if outer:
-                    more = self.ends(parent, outer, skip=found["path"][0])
-                    drivers, sinks = drivers + more[0], sinks + more[1]
-        elif not found["path"]:
-            partitions = [(instance, pin) for instance, pin in design["nets"][net] if design["components"].get(instance) in self.designs]
+        prefix = "".join(f"{name}/" for name in path)
+        drivers, sinks, ports = self.ends(design, net, prefix=prefix)
+        crosses, outer = bool(ports and path), None
+        if crosses and len(path) == 1:
+            top = self.designs[self.top]
+            outer = top["pin_of"].get((path[0], ports[0]))
+            if outer:
+                drivers, sinks, _ = self.ends(design, net, prefix=prefix, boundary=True)
+                more = self.ends(top, outer, skip={path[0]})
+                drivers, sinks = drivers + more[0], sinks + more[1]
+        elif not path:
+            partitions = {instance: pin for instance, pin in design["nets"][net] if design["components"].get(instance) in self.designs}
             crosses = bool(partitions)
-            for instance, pin in partitions:
+            if crosses:
+                drivers, sinks, _ = self.ends(design, net, skip=set(partitions))
+            for instance, pin in partitions.items():
                 inner = self.designs[design["components"][instance]]
                 inner_net = inner["pin_of"].get(("PIN", pin))
                 if inner_net:
-                    more = self.ends(inner, inner_net, prefix=instance + "/")
+                    more = self.ends(inner, inner_net, prefix=instance + "/", boundary=True)
                     drivers, sinks = drivers + more[0], sinks + more[1]
-        return {"net": "/".join(found["path"] + [net]), "outer": outer, "drivers": drivers, "sinks": sinks, "crosses": crosses,
-                "ports": ports}
+        return {"net": prefix + net, "outer": outer, "drivers": drivers, "sinks": sinks, "crosses": crosses, "ports": ports}
 
-    def ends(self, design, net, skip=None, prefix=""):
+    def ends(self, design, net, skip=(), prefix="", boundary=False):
+        """Drivers, sinks and ports of a net. Across a boundary the ports are
+        left out, since the other level's ends stand for them."""
         drivers, sinks, ports = [], [], []
         for instance, pin in design["nets"].get(net, []):
             if instance == "PIN":
                 ports.append(pin)
-                (drivers if design["ports"].get(pin) == "INPUT" else sinks).append(f"{prefix}port {plain(pin)}")
+                if not boundary:
+                    (drivers if design["ports"].get(pin) == "INPUT" else sinks).append(f"{prefix}port {plain(pin)}")
                 continue
-            if instance == skip:
+            if instance in skip:
                 continue
             master = design["components"].get(instance, "?")
             if master in self.designs:
@@ -427,7 +432,7 @@ def show_net(locator, found):
         f"gate in {found.get('master') or 'no instance'}"
     lines = [where,
              "source " + (", ".join(about["drivers"]) or "none found"),
-             f"{len(about['sinks'])} sinks: " + ", ".join(about["sinks"][:6]) + (" ..." if len(about["sinks"]) > 6 else ""),
+             f"sinks ({len(about['sinks'])}): " + ", ".join(about["sinks"][:6]) + (" ..." if len(about["sinks"]) > 6 else ""),
              "crosses a partition boundary" + (f" (top net {plain(about['outer'])})" if about.get("outer") else "") if about["crosses"] else
              "reaches the port " + ", ".join(map(plain, about["ports"])) + " of this level" if about.get("ports") else "inside one level"]
     return lines
@@ -518,16 +523,24 @@ def main():
             print("    " + line)
 
     # NEAR THE LIMIT
+    # Copies of a partition net count once, at their highest ratio.
     shown = {net for net, _ in groups}
     closest = {}
     for ratio, point in near:
         found = locator.locate(point)
-        net = "/".join(found["path"] + [found["net"]]) if found.get("net") else f"a node of {'/'.join(found['path'] + [found.get('instance') or '?'])}"
-        if net not in shown and ratio > closest.get(net, (0, None))[0]:
-            closest[net] = (ratio, point, found)
+        name = found.get("net") or f"a node of {found.get('instance') or '?'}"
+        if "/".join(found["path"] + [name]) in shown:
+            continue
+        entry = closest.setdefault((found["design"]["name"], name), {"ratio": 0, "paths": set()})
+        entry["paths"].add(tuple(found["path"]))
+        if ratio > entry["ratio"]:
+            entry.update(ratio=ratio, point=point, found=found)
     print(f"{len(closest)} more nets over {NEAR * rules['Ant_b']:.0f}, the highest first:")
-    for net, (ratio, point, found) in sorted(closest.items(), key=lambda item: -item[1][0])[:20]:
-        print(f"near: {ratio:.1f} on {plain(net)} at ({point.x:.2f}, {point.y:.2f}); " + "; ".join(show_net(locator, found)))
+    for (level, name), entry in sorted(closest.items(), key=lambda item: -item[1]["ratio"])[:20]:
+        point, found = entry["point"], entry["found"]
+        copies = f" in {len(entry['paths'])} placements of {level}" if found["path"] else ""
+        print(f"near: {entry['ratio']:.1f} on {plain('/'.join(found['path'] + [name]))}{copies} at ({point.x:.2f}, {point.y:.2f}); "
+              + "; ".join(show_net(locator, found)))
 
     worst_metal = max(METALS, key=lambda layer: worst[layer][0])
     summary = f"worst metal ratio {worst[worst_metal][0]:.1f} ({worst_metal}), {standing} within the margin, deck {minutes:.1f} min"

@@ -86,6 +86,8 @@ def run_deck(deck, gds, top, work, threads, timeout):
             result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout)
         except subprocess.TimeoutExpired:
             raise CannotRun(f"the deck took over {timeout} s") from None
+        except FileNotFoundError:
+            raise CannotRun("klayout is not on the PATH") from None
     minutes = (time.monotonic() - started) / 60
     text = (work / f"{top}.deck.out").read_text(errors="replace")
     if result.returncode != 0:

@@ -526,12 +526,12 @@ def main():
 
     # NEAR THE LIMIT
     # Copies of a partition net count once, at their highest ratio.
-    shown = {net for net, _ in groups}
+    shown = {(entry["found"]["design"]["name"], entry["found"].get("net")) for entry in groups.values()}
     closest = {}
     for ratio, point in near:
         found = locator.locate(point)
         name = found.get("net") or f"a node of {found.get('instance') or '?'}"
-        if "/".join(found["path"] + [name]) in shown:
+        if (found["design"]["name"], name) in shown:
             continue
         entry = closest.setdefault((found["design"]["name"], name), {"ratio": 0, "paths": set()})
         entry["paths"].add(tuple(found["path"]))

@@ -202,10 +202,15 @@ check-signoff-cases:
 	@$(call expect_failure,cp $(SIGNOFF_CASES)/current/macro/macro.lef $(SIGNOFF_CASE_WORK)/keepout.lef && \
 	  python3 scripts/abstract_keepout.py --def $(SIGNOFF_CASES)/current/macro/eq_top.def \
 	  --lef $(SIGNOFF_CASE_WORK)/keepout.lef,keepout,^FAIL: .* has no layer blockage)
-	@$(call expect_failure,python3 $(SIGNOFF_CASES)/antenna/make_antenna_case.py --out $(SIGNOFF_CASE_WORK)/antenna && \
+	@$(call expect_failure,python3 $(SIGNOFF_CASES)/antenna/make_antenna_case.py --out $(SIGNOFF_CASE_WORK)/antenna \
+	  --abstract-top antenna_top && \
 	  python3 scripts/antenna_check.py --gds $(SIGNOFF_CASE_WORK)/antenna/antenna_case.gds --top antenna_case \
 	  --def $(SIGNOFF_CASE_WORK)/antenna/antenna_case.def --lef $(STDCELL_LEF) \
 	  --work $(SIGNOFF_CASE_WORK)/antenna/run,antenna,^FAIL: Metal2 ratio 497.0 over 220 on net in )
+	@$(call expect_failure,python3 scripts/antenna_check.py --gds $(SIGNOFF_CASE_WORK)/antenna/antenna_top.gds --top antenna_top \
+	  --def $(SIGNOFF_CASE_WORK)/antenna/antenna_top.def --partition-gds $(SIGNOFF_CASE_WORK)/antenna/antenna_case.gds \
+	  --partition-def $(SIGNOFF_CASE_WORK)/antenna/antenna_case.def --lef $(STDCELL_LEF) \
+	  --work $(SIGNOFF_CASE_WORK)/antenna/merged,antenna_merged,^FAIL: Metal2 ratio 497.0 over 220 on net u_part0/in )
 	@python3 $(SIGNOFF_CASES)/antenna/make_antenna_case.py --diode --top antenna_diode --out $(SIGNOFF_CASE_WORK)/antenna && \
 	  python3 scripts/antenna_check.py --gds $(SIGNOFF_CASE_WORK)/antenna/antenna_diode.gds --top antenna_diode \
 	  --def $(SIGNOFF_CASE_WORK)/antenna/antenna_diode.def --lef $(STDCELL_LEF) \

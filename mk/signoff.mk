@@ -35,11 +35,12 @@ signoff_step = status=0; $(MAKE) --no-print-directory $(1) > $(SIGNOFF_OWN)/$(1)
   if [ $$status -eq 0 ]; then printf '%-26s pass  %s\n' $(1) "$$last"; \
   else printf '%-26s FAIL  %s\n' $(1) "$$last"; echo $(1) >> $(SIGNOFF_OWN)/failed; fi
 
+# The antenna decks read only the final GDS and DEF, and run beside the
+# sign-off command, which takes longer.
 signoff: layout
 	@mkdir -p $(SIGNOFF_OWN)
 	@rm -f $(SIGNOFF_OWN)/failed
-	@$(call signoff_step,signoff-feedline)
-	@$(call signoff_step,signoff-top)
+	@$(MAKE) --no-print-directory -j 2 signoff-command-steps signoff-antenna-step
 	@$(call signoff_step,signoff-flat-timing)
 	@$(call signoff_step,signoff-scan)
 	@$(call signoff_step,signoff-floorplan)
@@ -49,9 +50,16 @@ signoff: layout
 	@$(call signoff_step,report-skew-pairs)
 	@$(call signoff_step,signoff-current-density)
 	@$(call signoff_step,signoff-topmetal2)
-	@$(call signoff_step,signoff-antenna)
 	@if [ -s $(SIGNOFF_OWN)/failed ]; then echo "sign-off failed: $$(tr '\n' ' ' < $(SIGNOFF_OWN)/failed)"; exit 1; fi
 	@echo "sign-off passed, logs in $(SIGNOFF_OWN)"
+
+.PHONY: signoff-command-steps signoff-antenna-step
+signoff-command-steps:
+	@$(call signoff_step,signoff-feedline)
+	@$(call signoff_step,signoff-top)
+
+signoff-antenna-step:
+	@$(call signoff_step,signoff-antenna)
 
 # SIGN-OFF COMMAND
 # SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.

@@ -9,7 +9,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 RTL_DIRS = ["rtl/common", "rtl/test", "rtl/feedline", "rtl/top"]
 PACKAGE = "rtl/common/eq_pkg.sv"
-BENCH_FILES = ["tb/eq_tb.sv"]
+BENCH_FILES = ["tb/eq_sram_models.sv", "tb/eq_tb.sv"]
 LEVELS = {"eq_top": "designs/eq_top.json", "eq_feedline": "designs/eq_feedline.json"}
 
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)

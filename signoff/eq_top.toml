@@ -131,11 +131,12 @@ reason = "IEEE 1149.1 resets the TAP asynchronously from TRST, and the tester ho
 # The scan chains pass between clk_rx and clk_core at a lockup latch ahead of
 # a partition's scan input and at the chain that ends on a receive FIFO word.
 # Data moves there only while scan_en is high, when the tester drives both
-# clocks in phase.
+# clocks in phase. Which partitions' chains start on a clk_rx lockup follows
+# the stitching by location.
 [[crossing]]
 scheme = "other"
 from = ["scan_lockup_*_*"]
-to = ["u_feedline2.scan_in", "u_feedline3.scan_in"]
+to = ["u_feedline*.scan_in"]
 modes = ["func", "bist"]
 reason = "scan shift path only, closed while scan_en is held low in func and bist"
 

@@ -17,17 +17,17 @@ eq_feedline,wire_length_um,1.55504e+06
 eq_top,bench_latency_cycles,25
 eq_top,bench_latency_spread_cycles,0
 eq_top,bench_tone_update_interval_cycles,4
-eq_top,cell_area_um2,345487
+eq_top,cell_area_um2,359106
 eq_top,core_area_um2,5.94107e+06
 eq_top,die_area_um2,5.94107e+06
-eq_top,excepted_endpoints,12536
+eq_top,excepted_endpoints,12520
 eq_top,exceptions,40
-eq_top,hold_slack_ns,0.086486
+eq_top,hold_slack_ns,0.074405
 eq_top,latency_spread_over_runs_cycles,0
 eq_top,max_delays_ns,7.142
 eq_top,period_ns,7.142
-eq_top,power_mw,175.881
-eq_top,setup_slack_ns,0.032239
+eq_top,power_mw,176.569
+eq_top,setup_slack_ns,0.111696
 eq_top,synth_cells,15410
-eq_top,timed_endpoints,38264
-eq_top,wire_length_um,1.99057e+06
+eq_top,timed_endpoints,38260
+eq_top,wire_length_um,2.05664e+06

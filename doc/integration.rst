@@ -9,9 +9,10 @@ places it. Ports, registers and behaviour are in the interface document
 (Cambrian-EQ interface), and the design is in the specification
 (Cambrian-EQ specification).
 
-Every layout figure below comes from the final layout of the release 1.2
-sign-off, a clean rebuild of commit 2815f77 (record "Release 1.2: whole
-sign-off"). Its top DEF has sha256 ``d029d3cd``. ``make handoff`` ran in the
+Every layout figure below comes from the final layout of the release 1.3
+sign-off, a clean rebuild of commit 4d59993 (record "Release 1.3: whole
+sign-off"). Its top DEF has sha256 ``0d65b7a7``, and its partition is that
+of release 1.2 (``cad9f349``). ``make handoff`` ran in the
 same checkout after the sign-off, kept every layout stage by its stamp and
 wrote its views from those layouts, so the partition's timing views in the
 hand-off are the files that the top's sign-off read. Currents and IR drop
@@ -120,7 +121,7 @@ counts as failed. Its log is ``build/handoff/work/check.log``.
 The GDS writer stamps the date into the file, so the GDS checksum changes
 with every build. For release 1.1, with the dates left out, the hand-off's
 GDS of both levels matched record for record the GDS that the finish stage's
-rerun wrote; that comparison was not repeated for release 1.2. That
+rerun wrote; that comparison was not repeated for releases 1.2 and 1.3. That
 GDS was not compared with the copy that the sign-off checked.
 
 Pins
@@ -274,15 +275,15 @@ carry no taps. The table "Supply taps" gives each tap's position and
 current.
 
 At the workload (four feedlines with two full-scale tones each and a
-calibration sweep) the block draws 175.9 mW at the typical corner in the
-release 1.2 sign-off, 29.7 mW in the top's own cells and 36.54 mW in each
+calibration sweep) the block draws 176.6 mW at the typical corner in the
+release 1.3 sign-off, 30.4 mW in the top's own cells and 36.54 mW in each
 partition, about 147 mA per net. The requirement's 1.25 times the peak load
-is about 183 mA per net, which the chip grid must deliver to the taps. The
-table "Supply taps" gives each tap's share in the release 1.2 sign-off.
+is about 184 mA per net, which the chip grid must deliver to the taps. The
+table "Supply taps" gives each tap's share in the release 1.3 sign-off.
 
 The block's IR-drop budget is 1.6% at the workload's power, 0.5% in each
 partition and 1.1% in the top, counted from ideal supplies at the taps. The
-release 1.2 sign-off measured 0.77% (VDD) and 0.71% (VSS) at the top and
+release 1.3 sign-off measured 0.750% (VDD) and 0.749% (VSS) at the top and
 0.047% in the partition's own sign-off. The chip grid's own drop up to the taps is outside this
 budget.
 
@@ -343,12 +344,13 @@ Known limits of the views
   the typical libraries, with the kit's typical SRAM models, at 1.20 V and
   25 C. No slow or fast power analysis was run, and the analysis is static.
 - The block's clock tree balances each partition's registers a little
-  after the top's (medians 0.04 to 0.07 ns later at the slow corner), since
+  after the top's (medians 0.02 to 0.08 ns later at the slow corner), since
   the partition's registers spread further below their median than above
   it. Flat timing across both levels, with the partitions' own parasitics,
-  passes in every mode and corner (setup +0.036 ns, hold +0.029 ns at the
-  fast corner), and the skew between connected ``clk_core`` registers is
-  0.305 ns at the slow corner against the budget of 0.357 ns.
+  passes in every mode and corner (setup +0.051 ns at the slow corner, hold
+  +0.079 ns at the fast corner), and the skew between connected
+  ``clk_core`` registers is 0.324 ns at the slow corner against the budget
+  of 0.357 ns.
 
 Sign-off checks
 ---------------

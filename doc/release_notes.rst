@@ -1,6 +1,46 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the block of commit 4d59993, as laid out and judged by
+the release 1.3 sign-off record. ``make signoff`` ran from a clean checkout
+with an empty ``build/`` and the specification's lock beside it, with the
+sign-off command's release bars on both levels. The partition's layout is
+that of release 1.2, byte for byte.
+
+Changes since release 1.2:
+
+- The testbench's SRAM models can hold one bit stuck on one port at a
+  chosen address, and two runs at each level check the MBIST result of
+  faulty coefficient, delay-line and calibration SRAMs on both ports, with
+  two faults in one SRAM. The mutants that only change what MBIST reports
+  for a failing memory are now caught.
+- A bench of the partition alone checks every partition output through a
+  reset and ``cfg_ready`` after a read, as the interface now states them.
+- An own check runs the kit's antenna deck, in a form that credits only
+  diodes, on the merged GDS of each level, across the partition boundary
+  that the router's check cannot see.
+- The strip's supply feeders reach their rails in via stacks of four cuts,
+  where the feeder's full width blocked routing tracks beside every feeder.
+  The calibration banks stand 30 um apart and the top's placement density
+  is 0.45. The top's global route leaves 702 tracks of overflow into
+  detailed routing (2,156 in release 1.2).
+- The top's repairs buffer to a slew of 0.5 ns after the tree and 0.7 ns in
+  the ECO, so that the read data and broadcasts cross the strip on repeaters
+  sized for their wires. The top's setup slack is +0.112 ns (+0.032 ns in
+  release 1.2).
+- The ECO adds no partition clock stage for a shortfall under 0.01 ns.
+
+Known limits of this release:
+
+- The top's global route still overflows the adjusted capacity beside the
+  strip's feeders, under the stream input and the response FIFO; every edge
+  over it has free tracks, and detailed routing ends with no violation.
+- The partition's port bench is an extra bench, which the release bars do
+  not count, so partition mutants 93 and 98 count as survivors there.
+
 Release 1.2
 -----------
 

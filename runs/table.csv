@@ -54,3 +54,4 @@ top-route-t3,eq_top,final,,,,3270,0,,top_closure.rst
 top-route-t5,eq_top,final,,,,1765,0,,top_closure.rst
 top-route-t7,eq_top,final,0.120,0.000,0.074,702,0,,top_closure.rst
 top-route-t8,eq_top,final,0.112,0.000,0.074,702,0,,top_closure.rst
+top-release-1-3,eq_top,final,0.112,0.000,0.074,702,0,359106,release_1_3_signoff.rst

@@ -157,9 +157,13 @@ line per step and a final count.
 | Command | Result |
 |---|---|
 | `make layout` | both levels from the RTL to their final GDS, the pictures and the congestion map |
-| `make signoff` | the layouts, the sign-off command on the partition and the top, then the project's own checks |
+| `make signoff` | the layouts, the sign-off command on the partition and the top with the antenna check beside it, then the project's own checks |
 | `make check-signoff-cases` | every own check of `make signoff` on its bad input |
 | `make report-skew-pairs` | every connected `clk_core` pair at the slow corner, by class, from the sign-off's parasitics |
+| `make signoff-antenna` | the kit's antenna deck, in the form that credits only diodes, on the merged GDS of both levels |
+| `make congestion-nets` | the top's global-route overflow by layer, the worst gcells and the units that their nets join |
+| `make grt-experiment` | the top's global route again on the same placement, as built and with the banks' Metal3 given back |
+| `make partition-nets` | the nets between the partitions' pins and the strip, by bus: wire, repeaters, slews and slack |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, with `manifest.csv` |
 | `make integration-tables` | the generated tables of the integration notes, from the final layout and its sign-off |
 | `make equivalence-feedline` | placed partition netlist proved equal to the RTL |

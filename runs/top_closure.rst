@@ -717,7 +717,7 @@ stopped there.
 What remains of the overflow after t7 is horizontal (Metal3 and Metal5) in
 gcells beside a feeder, where each four-cut stack still takes about two
 tracks a layer, under the stream input and the response FIFO (the tightest
-area, 104%, at x = 2,074 to 2,102 um beside bank 1, 0.1% of the die above
+area, 105%, at x = 2,074 to 2,102 um beside bank 1, 0.1% of the die above
 100%). Every edge over the adjusted capacity still has free tracks.
 Detailed routing on t7 took 5 s against 14 s on s6, and its violations by
 iteration were 1,209, 111, 76, 38, 34, 12 and 0 (s6: 1,653, 241, 160, 39,

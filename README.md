@@ -127,7 +127,7 @@ Open:
 
 - The top's global route starts detailed routing with 702 tracks over the
   adjusted capacity (`runs/eq_top_congestion.png`; 2,156 in release 1.2),
-  every such edge with free tracks, tightest at 104% beside bank 1, 0.1% of
+  every such edge with free tracks, tightest at 105% beside bank 1, 0.1% of
   the die above 100%. The third attempt found the cause of most of it in the
   strip's supply via stacks; what remains is horizontal, beside the
   feeders, where each four-cut stack still takes about two tracks a layer,

@@ -121,7 +121,7 @@ Closed:
   strip's read data").
 - The hand-off views of release 1.3 (`make handoff`, 210 checks of the views pass), with a
   manifest, and the generated tables of the integration notes.
-- CI (`.ci/run`): 15 of 15 steps pass at commit 4d59993 in 13 minutes with an empty HOME.
+- CI (`.ci/run`): 15 of 15 steps pass at commit 4d59993 in 13 minutes with an empty HOME, and at commit 4e57dca (10 minutes).
 
 Open:
 

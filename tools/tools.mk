@@ -22,3 +22,8 @@ EQUIVALENCE = TMPDIR=/tmp python3 $(PROJECT_ROOT)/tools/equivalence.py
 
 # SIMULATION
 SIMULATOR = poppy
+
+# NETLIST COMPARISON
+# The equivalence checker's counterexamples between the frozen and the
+# resynthesized netlist, for the ECO's cone search.
+NETLIST_DIFF = env TMPDIR=/tmp $(PROJECT_ROOT)/tools/netlist_diff.sh

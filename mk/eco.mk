@@ -1,0 +1,156 @@
+# ==============================================================================
+# ECO: RELEASE 1.4
+# ==============================================================================
+# The DAC format register, made on the release 1.3 databases. The frozen
+# sources stay as they are; the patches in eco/patches/ are applied to a copy,
+# which synthesis reads with the release's script and settings.
+ECO = $(BUILD)/eco
+ECO_SRC = $(ECO)/src
+ECO_PATCHES = $(sort $(wildcard eco/patches/*.patch))
+ECO_FROZEN_SOURCES = $(sort $(shell find rtl tb model tests/cases designs -type f -not -path '*/__pycache__/*'))
+eco_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/designs/$(1).json)
+
+.PHONY: eco-source eco-synth-feedline eco-synth-top
+eco-source:
+	@$(STAGE) $(ECO_SRC)/stamp \
+	  "$(ECO_FROZEN_SOURCES) $(ECO_PATCHES) eco/source.py" \
+	  "$(ECO_SRC)/designs/eq_feedline.json $(ECO_SRC)/designs/eq_top.json" \
+	  python3 eco/source.py --out $(ECO_SRC) $(addprefix --patch ,$(ECO_PATCHES))
+
+# SYNTHESIS
+# The resynthesized netlists are the ECO's reference: the layout scripts copy
+# the changed cones from them, and the equivalence checks compare with them.
+ECO_FEEDLINE = $(ECO)/eq_feedline
+ECO_TOP = $(ECO)/eq_top
+
+eco-synth-feedline: eco-source
+	@mkdir -p $(ECO_FEEDLINE)/synth
+	@printf '%s\n' $(call eco_design_files,eq_feedline) > $(ECO_FEEDLINE)/synth/files.f
+	@$(STAGE) $(ECO_FEEDLINE)/synth/stamp \
+	  "$(call eco_design_files,eq_feedline) $(ECO_FEEDLINE)/synth/files.f $(FEEDLINE_SDC) tools/synth.tcl tools/tools.mk" \
+	  "$(ECO_FEEDLINE)/synth/eq_feedline.v $(ECO_FEEDLINE)/synth/eq_feedline.counts" \
+	  $(MAKE) --no-print-directory do-synth-feedline FEEDLINE=$(ECO_FEEDLINE)
+
+# LAYOUT ECO
+# The functional edits on a copy of the release's routed database, then a
+# timing repair on its extracted wires. $(1) is the level (FEEDLINE or TOP)
+# and $(2) its design name.
+define eco_layout
+rm -rf $(ECO_$(1))/flow
+mkdir -p $(ECO_$(1)_RESULTS) $(ECO_$(1))/eco
+cp $($(1))/eco/$(2).odb $(ECO_$(1)_RESULTS)/5_route.odb
+cp $($(1))/eco/5_eco.sdc $(ECO_$(1)_RESULTS)/5_route.sdc
+$(ECO_$(1)_LAYOUT_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/layout_eco.tcl RUN_LOG_NAME_STEM=5_5_functional_eco \
+  ECO_EDITS=$(ECO_$(1))/patch/edits.tcl ECO_SCRIPTS=$(PROJECT_ROOT)/eco > /dev/null
+$(ECO_$(1)_LAYOUT_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/repair_eco.tcl RUN_LOG_NAME_STEM=5_6_eco_repair \
+  ECO_SCRIPTS=$(PROJECT_ROOT)/eco > /dev/null
+cp $(ECO_$(1)_RESULTS)/5_repair.odb $(ECO_$(1))/eco/$(2).odb
+cp $(ECO_$(1)_RESULTS)/5_repair.sdc $(ECO_$(1))/eco/5_eco.sdc
+grep -h 'FLW-090[2457]\|FLW-0140\|Number of violations' $(ECO_$(1))/flow/logs/ihp-sg13g2/$(2)/base/5_[56]_*.log
+endef
+
+# PARTITION
+# The release's routed partition, before its finishing stage, is the start.
+# The cones are found on its final DEF, which holds the same cells.
+STDCELL_LIBS_SLOW = $(SLOW_STDCELL_LIB)
+ECO_FEEDLINE_RESULTS = $(ECO_FEEDLINE)/flow/results/ihp-sg13g2/eq_feedline/base
+ECO_FEEDLINE_FLOW = $(MAKE) --no-print-directory FEEDLINE=$(ECO_FEEDLINE)
+ECO_FEEDLINE_LAYOUT_FLOW = $(ECO_FEEDLINE_FLOW) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/$(FEEDLINE_CONFIG) \
+  WORK_HOME=$(ECO_FEEDLINE)/flow PROJECT_ROOT=$(PROJECT_ROOT) FLOW_SDC=$(abspath $(FEEDLINE_SDC)) \
+  SCAN_CHAINS_FILE=$(ECO_FEEDLINE)/chains.txt NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_SETTINGS)
+
+.PHONY: eco-patch-feedline eco-layout-feedline do-eco-layout-feedline eco-finish-feedline eco-views-feedline
+eco-patch-feedline: eco-synth-feedline finish-feedline
+	@$(STAGE) $(ECO_FEEDLINE)/patch/stamp \
+	  "$(ECO_FEEDLINE)/synth/eq_feedline.v $(FEEDLINE)/final/eq_feedline.def $(FEEDLINE)/chains.txt eco/cones.py scripts/check_floorplan.py" \
+	  "$(ECO_FEEDLINE)/patch/edits.tcl $(ECO_FEEDLINE)/chains.txt" \
+	  python3 eco/cones.py --def $(FEEDLINE)/final/eq_feedline.def --netlist $(ECO_FEEDLINE)/synth/eq_feedline.v \
+	    --lib $(SLOW_STDCELL_LIB) $(foreach m,$(FEEDLINE_MACROS),--lef $(call sram_lef,$(m))) \
+	    --chains $(FEEDLINE)/chains.txt --out-chains $(ECO_FEEDLINE)/chains.txt --inserted 'scan_out*' \
+	    --tcl $(ECO_FEEDLINE)/patch/edits.tcl --report $(ECO_FEEDLINE)/patch/report.json
+
+eco-layout-feedline: eco-patch-feedline
+	@$(STAGE) $(ECO_FEEDLINE)/eco/stamp \
+	  "$(ECO_FEEDLINE)/patch/stamp $(FEEDLINE)/eco/stamp $(wildcard eco/*.tcl) $(FEEDLINE_MODE_SDCS) flow/scripts/route_parasitics.tcl flow/scripts/timing_modes.tcl $(FEEDLINE_ROUTE_SETTINGS) tools/tools.mk" \
+	  "$(ECO_FEEDLINE)/eco/eq_feedline.odb $(ECO_FEEDLINE)/eco/5_eco.sdc" \
+	  $(MAKE) --no-print-directory do-eco-layout-feedline
+
+do-eco-layout-feedline:
+	$(call eco_layout,FEEDLINE,eq_feedline)
+
+# The release's own finishing and view stages, on the ECO's folders.
+eco-finish-feedline: eco-layout-feedline
+	@$(STAGE) $(ECO_FEEDLINE)/final/stamp \
+	  "$(ECO_FEEDLINE)/eco/stamp $(FINAL_REPORT_SCRIPTS) tools/tools.mk" \
+	  "$(ECO_FEEDLINE)/final/eq_feedline.odb $(ECO_FEEDLINE)/final/eq_feedline.def $(ECO_FEEDLINE)/final/eq_feedline.v $(ECO_FEEDLINE)/final/eq_feedline.spef $(ECO_FEEDLINE)/final/eq_feedline.gds" \
+	  $(ECO_FEEDLINE_FLOW) do-finish-feedline
+
+eco-views-feedline: eco-finish-feedline
+	@$(STAGE) $(ECO_FEEDLINE)/views/stamp \
+	  "$(ECO_FEEDLINE)/final/stamp $(FEEDLINE_SDC) flow/scripts/partition_views.tcl tools/tools.mk" \
+	  "$(ECO_FEEDLINE)/views/eq_feedline.lef $(foreach c,$(VIEW_CORNERS),$(ECO_FEEDLINE)/views/eq_feedline_$(c).lib $(ECO_FEEDLINE)/views/eq_feedline_$(c).insertion)" \
+	  $(ECO_FEEDLINE_FLOW) do-views-feedline
+
+# EQUIVALENCE
+# The ECO'd partition's final netlist against the patched RTL, with scan_en
+# held low, as the release proves its placed netlist.
+.PHONY: eco-equivalence-feedline
+eco-equivalence-feedline: eco-finish-feedline
+	$(EQUIVALENCE) --top eq_feedline --work $(ECO_FEEDLINE)/equivalence \
+	  --netlist $(ECO_FEEDLINE)/final/eq_feedline.v --stages $(ECO_FEEDLINE)/synth/stages \
+	  --files $(ECO_FEEDLINE)/synth/files.f --clock clk_core --constant scan_en=0 \
+	  --remove-port scan_out \
+	  --lib $(SLOW_STDCELL_LIB) $(foreach m,$(FEEDLINE_MACROS),--lib $(call sram_slow_lib,$(m))) \
+	  --budget 1200 --threads $(NUM_CORES)
+
+# TOP
+# The top is synthesized against the ECO'd partition's views, and its own
+# change, the decoder's address check, is made on the release's routed top.
+ECO_TOP_RESULTS = $(ECO_TOP)/flow/results/ihp-sg13g2/eq_top/base
+ECO_TOP_VARIABLES = TOP=$(ECO_TOP) FEEDLINE=$(ECO_FEEDLINE) PARTITION_GDS=$(ECO_FEEDLINE)/final/eq_feedline.gds
+ECO_TOP_LAYOUT_FLOW = $(MAKE) --no-print-directory $(ECO_TOP_VARIABLES) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/$(TOP_CONFIG) \
+  WORK_HOME=$(ECO_TOP)/flow PROJECT_ROOT=$(PROJECT_ROOT) FLOW_SDC=$(abspath $(TOP_SDC)) PARTITION_VIEWS=$(ECO_FEEDLINE)/views \
+  SCAN_CHAINS_FILE=$(ECO_TOP)/chains.txt PARTITION_CHAINS_FILE=$(ECO_FEEDLINE)/chains.txt NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_SETTINGS)
+
+.PHONY: eco-diff-top eco-patch-top eco-layout-top do-eco-layout-top eco-finish-top
+eco-synth-top: eco-views-feedline
+	@mkdir -p $(ECO_TOP)/synth
+	@printf '%s\n' $(call eco_design_files,eq_top) > $(ECO_TOP)/synth/files.f
+	@$(STAGE) $(ECO_TOP)/synth/stamp \
+	  "$(call eco_design_files,eq_top) $(ECO_TOP)/synth/files.f $(TOP_SDC) $(ECO_FEEDLINE)/views/eq_feedline_slow.lib tools/synth.tcl tools/tools.mk" \
+	  "$(ECO_TOP)/synth/eq_top.v $(ECO_TOP)/synth/eq_top.counts" \
+	  $(MAKE) --no-print-directory do-synth-top $(ECO_TOP_VARIABLES)
+
+# A change that random patterns rarely reach (one address among 2^16) is
+# found with the counterexamples of a comparison of the two synthesized tops.
+eco-diff-top: eco-synth-top synth-top
+	@$(STAGE) $(ECO_TOP)/diff/stamp \
+	  "$(TOP)/synth/eq_top.v $(ECO_TOP)/synth/eq_top.v tools/netlist_diff.sh tools/tools.mk" \
+	  "$(ECO_TOP)/diff/report.json" \
+	  $(NETLIST_DIFF) $(ECO_TOP)/diff eq_top $(TOP)/synth/eq_top.v $(ECO_TOP)/synth/eq_top.v \
+	    $(SLOW_STDCELL_LIB) $(foreach m,$(TOP_MACROS),$(call sram_slow_lib,$(m))) $(ECO_FEEDLINE)/views/eq_feedline_slow.lib \
+	    clk_core clk_rx tck
+
+eco-patch-top: eco-diff-top finish-top
+	@$(STAGE) $(ECO_TOP)/patch/stamp \
+	  "$(ECO_TOP)/diff/stamp $(ECO_TOP)/synth/eq_top.v $(TOP)/final/eq_top.def $(TOP)/chains.txt $(ECO_FEEDLINE)/chains.txt $(ECO_FEEDLINE)/views/eq_feedline.lef eco/cones.py scripts/check_floorplan.py" \
+	  "$(ECO_TOP)/patch/edits.tcl $(ECO_TOP)/chains.txt" \
+	  python3 eco/cones.py --hints $(ECO_TOP)/diff/report.json --inserted 'u_feedline*/scan_in*'  --def $(TOP)/final/eq_top.def --netlist $(ECO_TOP)/synth/eq_top.v \
+	    --lib $(SLOW_STDCELL_LIB) $(foreach m,$(TOP_MACROS),--lef $(call sram_lef,$(m))) --lef $(ECO_FEEDLINE)/views/eq_feedline.lef \
+	    --chains $(TOP)/chains.txt --partition-chains $(ECO_FEEDLINE)/chains.txt --out-chains $(ECO_TOP)/chains.txt \
+	    --inserted 'scan_out*' --tcl $(ECO_TOP)/patch/edits.tcl --report $(ECO_TOP)/patch/report.json
+
+eco-layout-top: eco-patch-top
+	@$(STAGE) $(ECO_TOP)/eco/stamp \
+	  "$(ECO_TOP)/patch/stamp $(TOP)/eco/stamp $(ECO_FEEDLINE)/views/stamp $(wildcard eco/*.tcl) $(TOP_MODE_SDCS) flow/scripts/route_parasitics.tcl flow/scripts/timing_modes.tcl $(TOP_ROUTE_SETTINGS) tools/tools.mk" \
+	  "$(ECO_TOP)/eco/eq_top.odb $(ECO_TOP)/eco/5_eco.sdc" \
+	  $(MAKE) --no-print-directory do-eco-layout-top
+
+do-eco-layout-top:
+	$(call eco_layout,TOP,eq_top)
+
+eco-finish-top: eco-layout-top eco-finish-feedline
+	@$(STAGE) $(ECO_TOP)/final/stamp \
+	  "$(ECO_TOP)/eco/stamp $(ECO_FEEDLINE)/final/eq_feedline.gds flow/scripts/final_def.tcl $(FINAL_REPORT_SCRIPTS) tools/tools.mk" \
+	  "$(ECO_TOP)/final/eq_top.odb $(ECO_TOP)/final/eq_top.def $(ECO_TOP)/final/eq_top.v $(ECO_TOP)/final/eq_top.spef $(ECO_TOP)/final/eq_top.gds" \
+	  $(MAKE) --no-print-directory do-finish-top $(ECO_TOP_VARIABLES)

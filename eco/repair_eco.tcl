@@ -22,37 +22,52 @@ set new_names {}
 foreach name [read_new_cells] {
   dict set new_names $name 1
 }
-set masters {}
+set origin {}
 foreach cell [$block getInsts] {
-  dict set masters [$cell getName] [[$cell getMaster] getName]
+  dict set origin [$cell getName] [list [$cell getMaster] [$cell getLocation] [$cell getOrient]]
 }
+set eco_cells_set $new_names
 
 set before [net_pins $block]
-set cells_before {}
-foreach cell [$block getInsts] {
-  dict set cells_before [$cell getName] 1
-}
 global_route -start_incremental
 repair_design -cap_margin 5 -slew_margin 5 -verbose
+
 repair_timing -setup_margin 0.02 -hold_margin 0.05 -skip_remap -verbose
 repair_design -cap_margin 5 -slew_margin 5 -verbose
 
-# PLACEMENT
-# New buffers and resized cells may move; every other cell stays locked.
+# New buffers and resized cells may move; every other cell stays locked. A
+# resized release cell that no longer fits its place is moved by the
+# legalizer, and counted.
+foreach cell [$block getInsts] {
+  set name [$cell getName]
+  if { ![dict exists $origin $name] || [lindex [dict get $origin $name] 0] ne [$cell getMaster] } {
+    dict set new_names $name 1
+  }
+}
+place_new_cells $new_names
+set moved {}
+foreach cell [$block getInsts] {
+  set name [$cell getName]
+  if { [dict exists $origin $name] && ![dict exists $eco_cells_set $name] } {
+    lassign [dict get $origin $name] master location orient
+    if { [$cell getLocation] ne $location || [$cell getOrient] ne $orient } {
+      lappend moved $name
+    }
+  }
+}
+utl::info FLW 908 "ECO repair: [llength $moved] resized release cells moved: [join $moved]"
+
 set added 0
 set resized 0
 foreach cell [$block getInsts] {
   set name [$cell getName]
-  if { ![dict exists $cells_before $name] } {
-    dict set new_names $name 1
+  if { ![dict exists $origin $name] } {
     incr added
-  } elseif { [dict get $masters $name] ne [[$cell getMaster] getName] } {
-    dict set new_names $name 1
+  } elseif { [lindex [dict get $origin $name] 0] ne [$cell getMaster] } {
     incr resized
   }
 }
 utl::info FLW 907 "ECO repair: $added cells added, $resized resized."
-place_new_cells $new_names
 
 # ROUTING
 route_changed_nets $before

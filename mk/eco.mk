@@ -7,7 +7,7 @@
 ECO = $(BUILD)/eco
 ECO_SRC = $(ECO)/src
 ECO_PATCHES = $(sort $(wildcard eco/patches/*.patch))
-ECO_FROZEN_SOURCES = $(sort $(shell find rtl tb model tests/cases designs -type f -not -path '*/__pycache__/*'))
+ECO_FROZEN_SOURCES = $(sort $(shell find rtl tb model tests/cases tests/netlist designs -type f -not -path '*/__pycache__/*'))
 eco_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/designs/$(1).json)
 
 .PHONY: eco-source eco-synth-feedline eco-synth-top
@@ -93,11 +93,12 @@ eco-views-feedline: eco-finish-feedline
 
 # EQUIVALENCE
 # The ECO'd partition's final netlist against the patched RTL, with scan_en
-# held low, as the release proves its placed netlist.
+# held low. Its datapath is the release's, so the release's synthesis stages
+# guide the proof.
 .PHONY: eco-equivalence-feedline
 eco-equivalence-feedline: eco-finish-feedline
 	$(EQUIVALENCE) --top eq_feedline --work $(ECO_FEEDLINE)/equivalence \
-	  --netlist $(ECO_FEEDLINE)/final/eq_feedline.v --stages $(ECO_FEEDLINE)/synth/stages \
+	  --netlist $(ECO_FEEDLINE)/final/eq_feedline.v --stages $(FEEDLINE)/synth/stages \
 	  --files $(ECO_FEEDLINE)/synth/files.f --clock clk_core --constant scan_en=0 \
 	  --remove-port scan_out \
 	  --lib $(SLOW_STDCELL_LIB) $(foreach m,$(FEEDLINE_MACROS),--lib $(call sram_slow_lib,$(m))) \
@@ -154,3 +155,25 @@ eco-finish-top: eco-layout-top eco-finish-feedline
 	  "$(ECO_TOP)/eco/stamp $(ECO_FEEDLINE)/final/eq_feedline.gds flow/scripts/final_def.tcl $(FINAL_REPORT_SCRIPTS) tools/tools.mk" \
 	  "$(ECO_TOP)/final/eq_top.odb $(ECO_TOP)/final/eq_top.def $(ECO_TOP)/final/eq_top.v $(ECO_TOP)/final/eq_top.spef $(ECO_TOP)/final/eq_top.gds" \
 	  $(MAKE) --no-print-directory do-finish-top $(ECO_TOP_VARIABLES)
+
+# SIGN-OFF
+# make signoff runs the release's sign-off steps again with these settings:
+# the ECO configurations, the ECO's final layouts, chains and views, and the
+# sign-off command's parasitics and IR results of the ECO configurations.
+# The four-state check reads the patched bench, which also reads the new
+# register after reset. The proof of the partition against the patched RTL
+# comes last.
+.PHONY: eco-layout signoff-eco-steps
+eco-layout: eco-finish-top eco-views-feedline
+
+ECO_CHECK_VARIABLES = FEEDLINE_SIGNOFF=eq_feedline_eco TOP_SIGNOFF=eq_top_eco SIGNOFF_OWN=$(SIGNOFF_RUNS)/own_eco \
+  FINAL_FEEDLINE_DEF=$(ECO_FEEDLINE)/final/eq_feedline.def FINAL_FEEDLINE_NETLIST=$(ECO_FEEDLINE)/final/eq_feedline.v \
+  FINAL_FEEDLINE_CHAINS=$(ECO_FEEDLINE)/chains.txt FINAL_FEEDLINE_GDS=$(ECO_FEEDLINE)/final/eq_feedline.gds \
+  'FINAL_FEEDLINE_SPEF=$(SIGNOFF_RUNS)/eq_feedline_eco/parasitics/{corner}.spef' FINAL_FEEDLINE_IR=$(SIGNOFF_RUNS)/eq_feedline_eco/ir \
+  FINAL_TOP_DEF=$(ECO_TOP)/final/eq_top.def FINAL_TOP_NETLIST=$(ECO_TOP)/final/eq_top.v FINAL_TOP_CHAINS=$(ECO_TOP)/chains.txt \
+  FINAL_TOP_GDS=$(ECO_TOP)/final/eq_top.gds 'FINAL_TOP_SPEF=$(SIGNOFF_RUNS)/eq_top_eco/parasitics/{corner}.spef' \
+  FINAL_TOP_IR=$(SIGNOFF_RUNS)/eq_top_eco/ir FINAL_PARTITION_LEF=$(ECO_FEEDLINE)/views/eq_feedline.lef \
+  XPROP_BENCHES=$(ECO_SRC)/tests/netlist
+
+signoff-eco-steps:
+	@$(call signoff_step,eco-equivalence-feedline)

@@ -36,8 +36,17 @@ signoff_step = status=0; $(MAKE) --no-print-directory $(1) > $(SIGNOFF_OWN)/$(1)
   else printf '%-26s FAIL  %s\n' $(1) "$$last"; echo $(1) >> $(SIGNOFF_OWN)/failed; fi
 
 # The antenna decks read only the final GDS and DEF, and run beside the
-# sign-off command, which takes longer.
-signoff: layout
+# sign-off command, which takes longer. Release 1.3 is judged first, then the
+# ECO of release 1.4 with the same checks on its own layouts.
+signoff: layout eco-layout
+	@$(MAKE) --no-print-directory signoff-steps
+	@$(MAKE) --no-print-directory signoff-steps signoff-eco-steps $(ECO_CHECK_VARIABLES)
+	@failed="$$(cat $(SIGNOFF_OWN)/failed $(SIGNOFF_RUNS)/own_eco/failed 2>/dev/null | tr '\n' ' ')"; \
+	  if [ -n "$$failed" ]; then echo "sign-off failed: $$failed"; exit 1; fi
+	@echo "sign-off passed, logs in $(SIGNOFF_OWN) and $(SIGNOFF_RUNS)/own_eco"
+
+.PHONY: signoff-steps
+signoff-steps:
 	@mkdir -p $(SIGNOFF_OWN)
 	@rm -f $(SIGNOFF_OWN)/failed
 	@$(MAKE) --no-print-directory -j 2 signoff-command-steps signoff-antenna-step
@@ -50,8 +59,6 @@ signoff: layout
 	@$(call signoff_step,report-skew-pairs)
 	@$(call signoff_step,signoff-current-density)
 	@$(call signoff_step,signoff-topmetal2)
-	@if [ -s $(SIGNOFF_OWN)/failed ]; then echo "sign-off failed: $$(tr '\n' ' ' < $(SIGNOFF_OWN)/failed)"; exit 1; fi
-	@echo "sign-off passed, logs in $(SIGNOFF_OWN)"
 
 .PHONY: signoff-command-steps signoff-antenna-step
 signoff-command-steps:
@@ -65,11 +72,14 @@ signoff-antenna-step:
 # SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+FEEDLINE_SIGNOFF ?= eq_feedline
+TOP_SIGNOFF ?= eq_top
+
 signoff-feedline:
-	signoff run signoff/eq_feedline.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(FEEDLINE_SIGNOFF).toml $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/eq_top.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP_SIGNOFF).toml $(SIGNOFF_FLAGS)
 
 # FLAT TIMING
 # Every copy of the partition reads the partition's own parasitics.
@@ -114,9 +124,10 @@ report-skew-pairs:
 	  --work $(SIGNOFF_OWN)/skew_pairs
 
 # FOUR-STATE RESET AND MBIST
+XPROP_BENCHES ?= tests/netlist
 signoff-xprop:
 	python3 scripts/xprop.py --netlist $(FINAL_TOP_NETLIST) --partition $(FINAL_FEEDLINE_NETLIST) \
-	  --work $(SIGNOFF_OWN)/xprop
+	  --benches $(XPROP_BENCHES) --work $(SIGNOFF_OWN)/xprop
 
 signoff-mbist:
 	python3 scripts/mbist.py --level eq_top --netlist $(FINAL_TOP_NETLIST) --partition $(FINAL_FEEDLINE_NETLIST) \

@@ -243,3 +243,96 @@ These came from our own runs rather than from a review.
        on the previous stream input. ``test=underrun``: underrun frames held
        by accepted and refused beats of other feedlines, and beats in every
        cycle of the wait.
+
+Release 1.4 change
+------------------
+
+Release 1.4 adds the DAC format register of each feedline as an ECO on the
+release 1.3 layouts (Cambrian-EQ specification, section "DAC format"). The
+table gives the cases in which the change can go wrong, with the fix or the
+reason for none. The covering runs are named with what they check, and no
+result is recorded here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The release 1.3 decoder answers status 1 at 0x132 of every feedline
+       and drops the write, so the new register can never be reached from
+       the stream.
+     - serious
+     - The top's decoder accepts 0x132 for targets 0 to 3.
+     - ``test=config``: write and read-back of 0x132 on every feedline with
+       status 0, reset value 0, bits 31:1 read 0 after a write of all ones,
+       and the missing-address case moved from 0x132 to 0x133.
+   * - E2
+     - A format change while a tone plays flips the sign bit of both
+       samples from one word on, in the middle of the tone.
+     - minor
+     - The host changes the format only while the feedline is quiet. The
+       interface gives the cycle of the first word in the new format and
+       what a change in mid-tone does.
+     - ``test=format``: the effect cycle, offset-binary data over a scenario
+       against the model's words with both sign bits inverted, and a switch
+       back to two's complement.
+   * - E3
+     - A format taken at a frame start, as an IIR commit is, would make the
+       first word in the new format depend on the frame phase, and a write
+       in the same cycle as a frame start could land on either frame.
+     - minor
+     - The format acts on the DAC register alone, at a fixed cycle after
+       the write leaves the configuration queue, whatever the frame phase.
+     - ``test=format``: a write in the same cycle as a frame start, with the
+       first word in the new format at the effect cycle.
+   * - E4
+     - From a core reset until the first format write the DAC words are
+       two's complement zeros, which a serializer set to offset binary plays
+       as negative full scale on both samples.
+     - serious
+     - None in the block, because the partition's pins stay as in release
+       1.3 and no strap can set the reset value. The chip holds such a
+       serializer's output off until the format is written (Integration
+       notes, section "DAC format").
+     - ``test=resets``: the words from a core reset to the first format
+       write, and the register back at 0 after a core reset that follows a
+       write of 1.
+   * - E5
+     - A quiet word forced after the inversion during MBIST would put
+       0x0000_0000 on a feedline in offset binary for the whole run, and a
+       register cleared by ``bist_run`` would leave it there after the run.
+     - serious
+     - The inversion follows the select that forces the MBIST zero, so the
+       MBIST window gives 0x8000_8000 in offset binary. Only a core reset
+       clears the register.
+     - ``test=mbist``: the quiet level through an MBIST run in both
+       formats, and the register read back unchanged after the run.
+   * - E6
+     - Bit 0 of the read value gains an input, and the ECO changes cells,
+       clock leaf loads and the partition's views. The paths from the
+       partitions' ``cfg_rdata`` across the strip are the top's worst setup
+       paths, so a small shift in the partition's output arc or insertion
+       delay can fail them.
+     - serious
+     - The new input joins the read mux ahead of the register that holds
+       the read value, which feeds the output register of ``cfg_rdata``, so
+       the path from the partition across the strip gains no logic. Every
+       other cell stays locked in the ECO.
+     - Sign-off timing of the ECO layouts of both levels, with the flat
+       timing across both (``make signoff`` of release 1.4).
+   * - E7
+     - The new flop joins a partition chain between two flops that the ECO
+       does not move. A short scan link between leaves of the tree with
+       different delays can fail hold in shift, and a wrong link breaks the
+       chain.
+     - minor
+     - The flop is on the core clock's tree and joins one of the six
+       chains, which stay within 3%. Its scan links are timed in shift like
+       every other path of the ECO layout.
+     - Sign-off timing of the ECO layouts in shift, and the project's scan
+       shift check on the final netlists (``make signoff`` of release 1.4).

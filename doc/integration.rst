@@ -17,7 +17,9 @@ same checkout after the sign-off, kept every layout stage by its stamp and
 wrote its views from those layouts, so the partition's timing views in the
 hand-off are the files that the top's sign-off read. Currents and IR drop
 come from the IR-drop run of that sign-off. The tables under "Layout
-tables" are generated and name their own sources.
+tables" are generated and name their own sources. Release 1.4 changes both
+levels by an ECO on these layouts (section "DAC format"), and the figures
+here are those of release 1.3.
 
 Hand-off views
 --------------
@@ -197,6 +199,43 @@ document (section "Clocks and resets"):
      - 16 cycles of ``clk_rx`` and 16 cycles of ``clk_core``
    * - ``trst_n``
      - 4 ``tck`` cycles
+
+DAC format
+----------
+
+From release 1.4 each feedline's DAC words are two's complement or offset
+binary, set by its own feedline register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address (targets 0 to 3)
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x132
+     - ``dac_format``
+     - RW
+     - 0
+     - bit 0: 0 = two's complement, 1 = offset binary. Bits 31:1 read 0.
+       New in release 1.4.
+
+In offset binary the sign bit of each sample (bits 15 and 31 of
+``dacN_data``) is inverted, and a quiet feedline gives 0x8000_8000, which is
+midscale on both samples, also through an MBIST run. The register keeps its
+value through the run, so MBIST needs no action at the serializer.
+
+The block's pins are those of release 1.3, and no pin or strap sets the
+format. A core reset clears ``dac_format``, so during every core reset and
+from then on until the host writes the register, ``dacN_data`` carries two's
+complement words, zeros (0x0000_0000) while no tone plays. A serializer set to offset binary reads that
+word as negative full scale on both samples. The chip must therefore hold
+the output of such a serializer off from power-up, and again from every core
+reset, until the host has written 1 to ``dac_format`` of its feedline and
+the first word in offset binary has reached the port (Cambrian-EQ interface,
+section "Feedline registers", gives that cycle). A serializer set to two's
+complement needs no such hold.
 
 Port budgets
 ------------

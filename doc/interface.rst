@@ -258,10 +258,32 @@ Feedline registers (targets 0 to 3)
      - WO
      - any write copies every shadow IIR register to the active set at
        the next frame start of this feedline
+   * - 0x132
+     - ``dac_format``
+     - RW
+     - bit 0: 0 = two's complement (reset), 1 = offset binary. Bits 31:1
+       read 0. New in release 1.4. In release 1.3 the address does not
+       exist and gives status 1.
 
 Sections s >= ``IIR_SECTIONS`` do not exist: their addresses give status 1.
 A new FTW takes effect in the NCO within 8 cycles of the write leaving the
 configuration queue; the accumulator is not cleared.
+
+DAC format (new in release 1.4): with bit 0 of ``dac_format`` set, bits 15
+and 31 of every DAC word of the feedline, the sign bit of each sample, are
+inverted. This includes the quiet words of idle tones and of the MBIST
+window, so a quiet feedline gives 0x8000 per sample in offset binary as it
+gives 0x0000 in two's complement. The inversion is made in front of the DAC
+register and changes neither the latency ``L`` nor the update interval. A
+core reset clears the register, so the DAC words are two's complement from
+the reset until the host writes it. An MBIST run leaves it unchanged.
+
+A write to ``dac_format`` that leaves the configuration queue at edge ``w``
+acts from the DAC word registered at edge ``w + EFFECT_CYCLES`` on, and
+every earlier word keeps the old format. The host must change the format
+only while the feedline is quiet. A change in mid-tone takes effect at that
+one word boundary all the same: the sign bit of both samples flips from that
+word on.
 
 Coefficient word:
 
@@ -444,17 +466,18 @@ partition, and every output leaves from a register.
    * - ``dac_data``
      - 32
      - out
-     - bits 15:0 the earlier sample
+     - bits 15:0 the earlier sample, two's complement, or offset binary
+       when ``dac_format`` is 1 (release 1.4)
 
 ``sram_hold`` (1 bit, in) forces every functional SRAM enable of the
 partition low: the top raises it for the MBIST window and while a core reset
 is pending.
 
 MBIST broadcast (``bist_`` from the top to every partition and collar):
-``bist_run`` (the MBIST window: ``env_ready`` low, DAC zero, enable rings
-cleared when it falls), ``bist_mask[1:0]`` (which of the partition's two
-SRAMs are tested), ``bist_en`` (drives the SRAMs' ``BIST_EN``),
-``bist_port`` (0 = port A, 1 = port B), ``bist_wen``, ``bist_ren``,
+``bist_run`` (the MBIST window: ``env_ready`` low, DAC at the quiet word of
+its format, enable rings cleared when it falls), ``bist_mask[1:0]`` (which
+of the partition's two SRAMs are tested), ``bist_en`` (drives the SRAMs'
+``BIST_EN``), ``bist_port`` (0 = port A, 1 = port B), ``bist_wen``, ``bist_ren``,
 ``bist_addr[7:0]``, ``bist_data`` (data background bit, replicated over the
 word), ``bist_check`` (compare the read data of the read issued 2 cycles
 earlier against ``bist_expect``), ``bist_expect``, ``bist_clear`` (clear the
@@ -496,7 +519,8 @@ discarded together with its ``cfg_rvalid`` and ``cfg_rdata``. ``scan_out`` is
    * - ``bist_fail``, ``bist_fail_port``, ``bist_fail_addr``
      - 0 until an MBIST run reports
    * - ``dac_data``
-     - 0 until a frame is played
+     - 0 until a frame is played or, in release 1.4, until a write of 1 to
+       ``dac_format`` takes effect
 
 The partition registers ``sram_hold`` and ``bist_run`` before they act, so
 ``cfg_ready`` follows both, and ``env_ready`` follows ``bist_run``, at the
@@ -556,11 +580,13 @@ DAC outputs
 -----------
 
 ``dacN_data`` changes only on ``clk_core`` edges and is a registered output.
-It is zero during core reset and from one cycle before MBIST starts to one
-cycle after it ends. With no tone enabled and every IIR section disabled it
-is zero. An enabled IIR section can rest a few LSB below zero after its input
-stops, because its loop rounds toward minus infinity (a DC offset of at most
-a few LSB).
+It is zero during core reset, in release 1.4 too, because the reset also
+clears ``dac_format``. From one cycle before MBIST starts to one cycle after
+it ends, and with no tone enabled and every IIR section disabled, it holds
+the quiet word of its format: zero in two's complement and, from release
+1.4, 0x8000_8000 in offset binary. An enabled IIR section can rest a few
+LSB below the quiet word after its input stops, because its loop rounds
+toward minus infinity (a DC offset of at most a few LSB).
 
 Latency: an envelope beat accepted at edge ``t`` on a tone with ``D = 0``
 first affects ``dacN_data`` at edge ``t + L``, with ``L = 21 + 4 S`` for
@@ -627,9 +653,10 @@ asserted during a run, or start is high when the core reset ends, the core
 side returns done with aborted = 1, which clears start; the next run needs
 start to be seen low first. From one cycle before the first ``BIST_EN``
 rise to one cycle after its last fall, ``up_tready`` is low, the calibration
-engine is stopped, the DAC outputs are zero and no functional SRAM access is
-made. At the end of a run the tone enable rings are cleared, so no SRAM
-content of the test is played. The coefficient store must be loaded again
+engine is stopped, the DAC outputs hold the quiet word of their format (see
+"DAC outputs") and no functional SRAM access is made. At the end of a run
+the tone enable rings are cleared, so no SRAM content of the test is
+played. The coefficient store must be loaded again
 afterwards.
 
 Requests that meet
@@ -666,6 +693,10 @@ Requests that meet
        Shadow writes that arrive from that frame start until the last
        section has loaded (about ``L + 2`` cycles) wait, so ``cfg_ready`` of
        the partition can be low for that time.
+   * - ``dac_format`` write and a frame start in one cycle (release 1.4)
+     - Independent. The format acts at the DAC register at the edge given
+       under "Feedline registers", whatever the frame phase, so a frame
+       whose words are in flight at that edge is split there.
    * - Change of ``D`` while a tone plays
      - The read side uses the current frame's profile, so up to 63 updates
        are repeated or skipped. The host changes a tone to a profile with

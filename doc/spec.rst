@@ -154,7 +154,8 @@ register captures a frame (``e = t + 3`` for a beat accepted at edge ``t``).
      - ``IIR_SECTIONS`` sections in four-step look-ahead form, 4 cycles each
      - ``e + 17 + 4 S``
    * - DAC register
-     - south edge
+     - south edge, with the offset-binary sign inversion in front of it
+       (release 1.4)
      - ``e + 18 + 4 S``
 
 The latency from the accepting edge to the DAC edge is ``L = 21 + 4 S`` for
@@ -203,6 +204,36 @@ changes a tone to a profile with another delay only after the tone has been
 disabled for ``max(D_old, D_new) + 1`` frames. An underrun frame keeps both
 profile numbers of the last accepted beat, so a stalled stream drains the
 delay line with the delay it was playing.
+
+DAC format
+~~~~~~~~~~
+
+Release 1.4 adds a format select for each feedline's DAC samples, the
+register ``dac_format`` at address 0x132 (RW, reset 0). With bit 0 at 0 the
+samples are two's complement, as in release 1.3, and with bit 0 at 1 they
+are offset binary. Bits 31:1 read 0. In offset binary, bits 15 and 31 of
+``dac_data`` (the sign bit of each sample) are inverted in every word. The
+quiet words of idle tones and of the MBIST window are inverted as well, so a
+quiet feedline sits at midscale (0x8000 per sample) in offset binary as it
+sits at 0x0000 in two's complement.
+
+The inversion sits in front of the DAC register, after the select that
+forces the MBIST zero, so the latency (25 cycles) and the 4-cycle update do
+not change. The format acts on the DAC register directly and not at a
+frame start, so a write takes effect a fixed number of cycles after it
+leaves the configuration queue (Cambrian-EQ interface, section "Feedline
+registers"). The host changes the format only while the feedline is quiet,
+because a change in mid-tone flips the sign bits from one word on.
+
+A core reset clears the register, so from a reset until the host writes it
+the DAC words are two's complement zeros. An MBIST run leaves it as it was.
+The partition's pins stay as in release 1.3 and no strap sets the reset
+value. What this means for a serializer set to offset binary is given in
+Integration notes, section "DAC format".
+
+The top's configuration decoder checks every feedline address before it
+forwards an access. In release 1.3 it answers status 1 at 0x132, and from
+release 1.4 it accepts that address for targets 0 to 3.
 
 Top level
 ---------
@@ -256,9 +287,11 @@ the floorplan and stitched by placement after a first global placement. Each
 partition has 6 chains and the top 4. Chain ``4 + 6f + c`` is chain ``c`` of
 feedline ``f``, and the top flops that do not fit in the top's own chains
 head the partition chains, so that all 28 chains are within 3% of each other
-in length. A lockup latch (``sg13g2_dllrq_1``, reset tied high) sits at every
-change between ``clk_rx`` and ``clk_core`` and at every crossing between a
-partition and the top. The ``tck`` flops stay off the chains so that the TAP
+in length. The DAC format flop of release 1.4 is on the core clock's tree
+and joins one of the partition's six chains, which stay within 3%. A lockup
+latch (``sg13g2_dllrq_1``, reset tied high) sits at every change between
+``clk_rx`` and ``clk_core`` and at every crossing between a partition and
+the top. The ``tck`` flops stay off the chains so that the TAP
 keeps its state while the chains shift. Clock gates are ``sg13g2_slgcp_1``
 with ``SCE`` on ``scan_en``.
 
@@ -270,8 +303,9 @@ ports, port A and then port B of each two-port macro. A collar beside each
 SRAM compares the read data and keeps pass or fail, the failing port and the
 first failing address. The TAP starts a run and reads the result (interface
 document, "TAP"). While a run is active the stream is refused, the
-calibration engine stops, the DAC outputs are zero and no functional SRAM
-access is made. The coefficient store must be loaded again afterwards.
+calibration engine stops, the DAC outputs hold their quiet word (zero, or
+midscale in the offset binary of release 1.4) and no functional SRAM access
+is made. The coefficient store must be loaded again afterwards.
 
 Floorplan
 ---------
@@ -281,6 +315,12 @@ routed layouts, so that they hold the clock tree, the repair buffers and the
 antenna diodes as built. Fill cells are not counted. The derivation below
 starts from the first routed run of each level on the earlier outlines
 (partition 943.68 x 1,183.14 um, top 3,835.20 x 1,466.64 um).
+
+Release 1.4 keeps both outlines and is built as an ECO on the release 1.3
+layouts of both levels. Release 1.3 holds no spare cells, so the change
+cannot be made in the metal layers alone. The new and changed cells are
+placed with all other cells locked, and the changed nets are then routed
+incrementally, which changes the base layers.
 
 Partition
 ~~~~~~~~~
@@ -539,12 +579,12 @@ A bit-exact reference model of the feedline datapath and the correlator
 (model/) writes the expected DAC words of each test scenario into
 tests/cases/. The self-checking top-level testbench (tb/) drives the
 scenarios, compares every DAC word, and covers configuration, calibration,
-resets, back-pressure, MBIST through the TAP and the review cases. Its
-workload run (four feedlines, two full-scale tones each, a calibration sweep
-running) gives the activity for power and prints the tone update interval,
-the latency and the latency spread. The partition is tested where it stands
-in the top (``dut.u_feedline0``), and a bench of the partition alone checks
-its own ports through resets and reads.
+resets, back-pressure, MBIST through the TAP, the DAC format of release 1.4
+and the review cases. Its workload run (four feedlines, two full-scale tones
+each, a calibration sweep running) gives the activity for power and prints
+the tone update interval, the latency and the latency spread. The partition
+is tested where it stands in the top (``dut.u_feedline0``), and a bench of
+the partition alone checks its own ports through resets and reads.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~

@@ -162,7 +162,7 @@ eco-finish-top: eco-layout-top eco-finish-feedline
 # sign-off command's parasitics and IR results of the ECO configurations.
 # The four-state check reads the patched bench, which also reads the new
 # register after reset. The proof of the partition against the patched RTL
-# comes last.
+# runs ahead of them.
 .PHONY: eco-layout signoff-eco-steps
 eco-layout: eco-finish-top eco-views-feedline
 

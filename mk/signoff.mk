@@ -36,19 +36,33 @@ signoff_step = status=0; $(MAKE) --no-print-directory $(1) > $(SIGNOFF_OWN)/$(1)
   else printf '%-26s FAIL  %s\n' $(1) "$$last"; echo $(1) >> $(SIGNOFF_OWN)/failed; fi
 
 # The antenna decks read only the final GDS and DEF, and run beside the
-# sign-off command, which takes longer. Release 1.3 is judged first, then the
-# ECO of release 1.4 with the same checks on its own layouts.
+# sign-off command, which takes longer. Release 1.3 and the ECO of release 1.4
+# are judged side by side, each with the same checks on its own layouts and
+# half of the cores. The ECO's proof against its RTL comes first, so that the
+# two runs do not write the record at the same moment.
 signoff: layout eco-layout
-	@$(MAKE) --no-print-directory signoff-steps
-	@$(MAKE) --no-print-directory signoff-steps signoff-eco-steps $(ECO_CHECK_VARIABLES)
+	@$(MAKE) --no-print-directory -j 2 signoff-release-part signoff-eco-part
 	@failed="$$(cat $(SIGNOFF_OWN)/failed $(SIGNOFF_RUNS)/own_eco/failed 2>/dev/null | tr '\n' ' ')"; \
 	  if [ -n "$$failed" ]; then echo "sign-off failed: $$failed"; exit 1; fi
 	@echo "sign-off passed, logs in $(SIGNOFF_OWN) and $(SIGNOFF_RUNS)/own_eco"
 
-.PHONY: signoff-steps
-signoff-steps:
+.PHONY: signoff-release-part signoff-eco-part signoff-steps
+signoff-release-part:
 	@mkdir -p $(SIGNOFF_OWN)
 	@rm -f $(SIGNOFF_OWN)/failed
+	@$(MAKE) --no-print-directory signoff-steps > $(SIGNOFF_RUNS)/release.log 2>&1 || \
+	  echo signoff-steps >> $(SIGNOFF_OWN)/failed
+	@cat $(SIGNOFF_RUNS)/release.log
+
+signoff-eco-part:
+	@mkdir -p $(SIGNOFF_RUNS)/own_eco
+	@rm -f $(SIGNOFF_RUNS)/own_eco/failed
+	@$(MAKE) --no-print-directory signoff-eco-steps signoff-steps $(ECO_CHECK_VARIABLES) > $(SIGNOFF_RUNS)/eco.log 2>&1 || \
+	  echo signoff-steps >> $(SIGNOFF_RUNS)/own_eco/failed
+	@cat $(SIGNOFF_RUNS)/eco.log
+
+signoff-steps:
+	@mkdir -p $(SIGNOFF_OWN)
 	@$(MAKE) --no-print-directory -j 2 signoff-command-steps signoff-antenna-step
 	@$(call signoff_step,signoff-flat-timing)
 	@$(call signoff_step,signoff-scan)
@@ -75,11 +89,13 @@ SIGNOFF_FLAGS ?=
 FEEDLINE_SIGNOFF ?= eq_feedline
 TOP_SIGNOFF ?= eq_top
 
+SIGNOFF_CORES ?= 7
+
 signoff-feedline:
-	signoff run signoff/$(FEEDLINE_SIGNOFF).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(FEEDLINE_SIGNOFF).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/$(TOP_SIGNOFF).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP_SIGNOFF).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # FLAT TIMING
 # Every copy of the partition reads the partition's own parasitics.

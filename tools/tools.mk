@@ -24,6 +24,7 @@ EQUIVALENCE = TMPDIR=/tmp python3 $(PROJECT_ROOT)/tools/equivalence.py
 SIMULATOR = poppy
 
 # NETLIST COMPARISON
-# The equivalence checker's counterexamples between the frozen and the
-# resynthesized netlist, for the ECO's cone search.
-NETLIST_DIFF = env TMPDIR=/tmp $(PROJECT_ROOT)/tools/netlist_diff.sh
+# The equivalence checker's verdict and counterexamples between two netlists
+# of one top: the frozen and the resynthesized netlist, and each patch that
+# the ECO's cone search proposes against the resynthesized one.
+NETLIST_DIFF = env TMPDIR=/tmp python3 $(PROJECT_ROOT)/tools/netlist_diff.py

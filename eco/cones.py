@@ -15,6 +15,8 @@ import json
 import math
 import pathlib
 import re
+import shlex
+import subprocess
 import sys
 import zlib
 
@@ -51,6 +53,7 @@ def read_liberty(paths):
                 cell["state"] = True
             if cell is not None and "clock_gating_integrated_cell" in text:
                 cell["state"] = True
+                cell["gate"] = True
             match = re.match(r'direction\s*:\s*"?(\w+)"?', text)
             if match and pin is not None and depth == 3:
                 if match.group(1) == "output":
@@ -244,22 +247,20 @@ def draw_words(key, seed):
     return numpy.concatenate(words)
 
 
-def read_hints(path, macros):
-    """Leaf values of each counterexample, keyed as the simulation keys its free values."""
-    report = json.load(open(path))
-    hints = []
-    for failing in report.get("diagnosis", {}).get("failing", []):
-        values = {}
-        for leaf, value in failing["leaves"].items():
-            if leaf.endswith(":q"):
-                values[f"{leaf[:-2]}:Q"] = value
-            elif "." in leaf and leaf.rsplit(".", 1)[0] in macros:
-                instance, pin = leaf.rsplit(".", 1)
-                values[f"{instance}:{pin}"] = value
+def read_examples(path):
+    """Counterexamples of a netlist comparison, keyed as the simulation keys its free values."""
+    examples = []
+    for values in json.load(open(path))["counterexamples"]:
+        example = {}
+        for item in values:
+            if "register" in item:
+                example[f"{item['register']}:Q"] = item["value"]
+            elif "instance" in item:
+                example[f"{item['instance']}:{item['pin']}"] = item["value"]
             else:
-                values[f"port:{leaf}"] = value
-        hints.append(values)
-    return hints
+                example[f"port:{item['port']}"] = item["value"]
+        examples.append(example)
+    return examples
 
 
 class Simulation:
@@ -594,6 +595,106 @@ class Patch:
         return self.realize(point_net(self.new, point), place)
 
 
+def escaped(name):
+    return "\\" + name + " "
+
+
+def write_verilog(netlist, sim, library, top, reference, inserted, path):
+    """The patched layout as a gate netlist, with the scan inputs that the
+    layout added tied off or wired as the reference netlist wires them. Clock
+    gates that the tree builder copied are joined again, since their copies
+    have no partner in the reference."""
+    def tied(text):
+        return any(fnmatch.fnmatchcase(text, pattern) for pattern in inserted)
+
+    groups = {}
+    for instance, master in netlist.cells.items():
+        cell = library.get(master, {})
+        if cell.get("gate"):
+            key = (master, tuple(digest(sim.value(netlist.pins[instance][pin])) for pin in sorted(cell["inputs"])
+                                 if pin in netlist.pins[instance]))
+            groups.setdefault(key, []).append(instance)
+    joined = {}
+    dropped = set()
+    for (master, _), members in groups.items():
+        kept = min(members, key=lambda name: (len(name), name))
+        for member in members:
+            if member != kept:
+                dropped.add(member)
+                for pin in library[master]["outputs"]:
+                    if pin in netlist.pins[member] and pin in netlist.pins[kept]:
+                        joined[netlist.net(netlist.pins[member][pin])] = netlist.net(netlist.pins[kept][pin])
+
+    # Scan data inputs carry nothing with scan_en held low, so they are tied
+    # off, and the lockup latches that only they read are left out.
+    loaded = set()
+    for instance, pins in netlist.pins.items():
+        cell = library.get(netlist.cells[instance], {})
+        if not cell.get("outputs") and not cell.get("state"):
+            continue
+        for pin in cell.get("inputs", []):
+            if pin in pins and pin != "SCD" and not tied(f"{instance}/{pin}"):
+                loaded.add(netlist.net(pins[pin]))
+    loaded |= set(netlist.ports)
+    for instance, master in netlist.cells.items():
+        cell = library.get(master, {})
+        if cell.get("state") and cell["outputs"] and master.startswith("sg13g2_") and not any(
+                netlist.net(netlist.pins[instance][pin]) in loaded
+                for pin in cell["outputs"] if pin in netlist.pins[instance]):
+            dropped.add(instance)
+
+    port_bits = set(netlist.ports)
+    nets = set()
+
+    def ref(net):
+        net = netlist.net(net)
+        net = joined.get(net, net)
+        if net in ("$const0", "$const1"):
+            return "1'b" + net[-1]
+        if net in port_bits:
+            return net
+        nets.add(net)
+        return escaped(net)
+
+    body = []
+    for instance, master in sorted(netlist.cells.items()):
+        cell = library.get(master)
+        if cell is None or (not cell["outputs"] and not cell["state"]) or instance in dropped:
+            continue
+        buses = {}
+        for pin in cell["inputs"] + list(cell["outputs"]):
+            base, _, index = pin.partition("[")
+            buses.setdefault(base, []).append((int(index[:-1]) if index else None, pin))
+        connections = []
+        for base, bits in buses.items():
+            items = []
+            for index, pin in sorted(bits, key=lambda bit: -1 if bit[0] is None else bit[0], reverse=True):
+                net = netlist.pins[instance].get(pin)
+                if tied(f"{instance}/{pin}") and reference.pins.get(instance, {}).get(pin) in reference.ports:
+                    items.append(reference.pins[instance][pin])
+                elif net is None or pin == "SCD" or tied(f"{instance}/{pin}"):
+                    items.append("1'b0" if pin in cell["inputs"] else escaped(f"open_{len(nets)}_{pin}"))
+                    if pin not in cell["inputs"]:
+                        nets.add(f"open_{len(nets)}_{pin}")
+                else:
+                    items.append(ref(net))
+            text = items[0] if bits[0][0] is None else "{" + ", ".join(items) + "}"
+            connections.append(f".{base}({text})")
+        body.append(f"  {master} {escaped(instance)}({', '.join(connections)});")
+    declarations = []
+    buses = {}
+    for bit, direction in reference.ports.items():
+        base, _, index = bit.partition("[")
+        buses.setdefault((base, direction), []).append(int(index[:-1]) if index else None)
+    for (base, direction), indices in sorted(buses.items()):
+        width = f"[{max(indices)}:{min(indices)}] " if indices[0] is not None else ""
+        declarations.append(f"  {direction} {width}{base};")
+    declarations += [f"  wire {escaped(net)};" for net in sorted(nets)]
+    names = sorted({bit.partition("[")[0] for bit in reference.ports})
+    pathlib.Path(path).write_text(f"module {top}({', '.join(names)});\n" + "\n".join(declarations + body)
+                                  + "\nendmodule\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="routed layout of the frozen release")
@@ -609,7 +710,10 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--single-net-above", type=int, default=8,
                         help="look for the few nets that explain the change when more points than this changed")
-    parser.add_argument("--hints", help="report of a comparison of the old and new netlists, with counterexamples")
+    parser.add_argument("--hints", help="counterexamples of a comparison of the old and new netlists")
+    parser.add_argument("--compare", help="command that compares two netlists and writes a verdict with counterexamples")
+    parser.add_argument("--top", help="top module, for the netlist of the patched layout")
+    parser.add_argument("--attempts", type=int, default=6)
     parser.add_argument("--inserted", action="append", default=[],
                         help="output ports or instance pins (INSTANCE/PIN) that the layout added or rewired (scan), not compared")
     args = parser.parse_args()
@@ -620,187 +724,207 @@ def main():
     unknown = sorted({m for m in new.cells.values() if m not in library})
     if unknown:
         sys.exit(f"FAIL: cells without a view: {' '.join(unknown)}")
-    if args.hints:
-        macros = {i for i, m in old.cells.items() if m in library and library[m]["state"]}
-        HINTS.extend(read_hints(args.hints, macros))
-        print(f"{len(HINTS)} counterexamples among the patterns")
-    old_sim = Simulation(old, library, args.seed)
-    new_sim = Simulation(new, library, args.seed)
+    # A patch is proposed from simulation, then compared with the new netlist
+    # formally. Each counterexample of a failed comparison joins the patterns
+    # of the next attempt.
+    examples = read_examples(args.hints) if args.hints else []
+    for attempt in range(1, args.attempts + 1):
+        HINTS[:] = examples
+        WORD_CACHE.clear()
+        print(f"attempt {attempt}: {len(HINTS)} counterexamples among the patterns")
+        old_sim = Simulation(old, library, args.seed)
+        new_sim = Simulation(new, library, args.seed)
 
-    # CHANGED POINTS
-    changed = [point for point in changed_points(old, old_sim, new, new_sim, library)
-               if not any(fnmatch.fnmatchcase(point[1] if point[0] == "$port" else "/".join(point), pattern)
-                          for pattern in args.inserted)]
-    report = {"changed": [f"{i}/{p}" if i != "$port" else p for i, p in changed]}
-    print(f"{len(changed)} changed points: {' '.join(report['changed'][:20])}")
-    if not changed:
-        sys.exit("FAIL: the new netlist matches the layout everywhere, so there is nothing to patch")
+        # CHANGED POINTS
+        changed = [point for point in changed_points(old, old_sim, new, new_sim, library)
+                   if not any(fnmatch.fnmatchcase(point[1] if point[0] == "$port" else "/".join(point), pattern)
+                              for pattern in args.inserted)]
+        report = {"changed": [f"{i}/{p}" if i != "$port" else p for i, p in changed]}
+        print(f"{len(changed)} changed points: {' '.join(report['changed'][:20])}")
+        if not changed:
+            sys.exit("FAIL: the new netlist matches the layout everywhere, so there is nothing to patch")
 
-    # CONES
-    # Where one net explains every change, its loads move to the new net.
-    # Nets behind it are not reused in the new cone, to avoid a loop.
-    patch = Patch(old, old_sim, new, new_sim, library, args.prefix)
-    moves = []
-    if len(changed) > args.single_net_above:
-        pairs, left = rectify(old, old_sim, new, new_sim, library, changed)
-        for replaced, _ in pairs:
-            patch.excluded |= fan_out(old_sim, replaced)
-        # Only the loads that lead to a changed point move, so that paths the
-        # change does not concern keep their old logic and timing.
-        first = set(changed)
-        for replaced, replacement in pairs:
-            driver, _ = old_sim.driver[replaced]
-            net = patch.realize(replacement, old.place.get(driver))
-            for instance, pin in old_sim.loads.get(replaced, []):
-                cell = library[old.cells[instance]]
-                if cell["state"]:
-                    reached = {(instance, pin)}
-                else:
-                    behind = fan_out(old_sim, old.net(old.pins[instance][next(iter(cell["outputs"]))])) \
-                        if cell["outputs"] else set()
-                    reached = {p for p in first if p[0] != "$port" and p[0] in old.cells
-                               and p[1] in old.pins[p[0]] and old.net(old.pins[p[0]][p[1]]) in behind}
-                if reached & first:
-                    moves.append((instance, pin, net))
-        changed = [p for p in changed if p in left or (p[0] != "$port" and p[0] not in old.cells)]
-    readers = [old.place[i] for i, _ in changed if i in old.place] or [(0.0, 0.0)]
-    centre = (sum(x for x, _ in readers) / len(readers), sum(y for _, y in readers) / len(readers))
-    for point in changed:
-        instance, _ = point
-        if instance != "$port" and instance not in old.cells:
-            patch.realize(new.pins[instance][next(iter(library[new.cells[instance]]["outputs"]))], centre)
-    for flop in patch.flops:
-        flop["place"] = centre
-    for point in changed:
-        instance, _ = point
-        if instance == "$port" or instance in old.cells:
-            patch.target(point)
-    for flop in patch.flops:
-        instance = flop["name"]
-        for pin in library[flop["master"]]["inputs"]:
-            if pin in new.pins[instance] and pin not in CLOCK_PINS:
-                flop["inputs"][pin] = patch.realize(new.pins[instance][pin], flop["place"])
+        # CONES
+        # Where one net explains every change, its loads move to the new net.
+        # Nets behind it are not reused in the new cone, to avoid a loop.
+        patch = Patch(old, old_sim, new, new_sim, library, args.prefix)
+        moves = []
+        if len(changed) > args.single_net_above:
+            pairs, left = rectify(old, old_sim, new, new_sim, library, changed)
+            for replaced, _ in pairs:
+                patch.excluded |= fan_out(old_sim, replaced)
+            # Only the loads that lead to a changed point move, so that paths the
+            # change does not concern keep their old logic and timing.
+            first = set(changed)
+            for replaced, replacement in pairs:
+                driver, _ = old_sim.driver[replaced]
+                net = patch.realize(replacement, old.place.get(driver))
+                for instance, pin in old_sim.loads.get(replaced, []):
+                    cell = library[old.cells[instance]]
+                    if cell["state"]:
+                        reached = {(instance, pin)}
+                    else:
+                        behind = fan_out(old_sim, old.net(old.pins[instance][next(iter(cell["outputs"]))])) \
+                            if cell["outputs"] else set()
+                        reached = {p for p in first if p[0] != "$port" and p[0] in old.cells
+                                   and p[1] in old.pins[p[0]] and old.net(old.pins[p[0]][p[1]]) in behind}
+                    if reached & first:
+                        moves.append((instance, pin, net))
+            changed = [p for p in changed if p in left or (p[0] != "$port" and p[0] not in old.cells)]
+        readers = [old.place[i] for i, _ in changed if i in old.place] or [(0.0, 0.0)]
+        centre = (sum(x for x, _ in readers) / len(readers), sum(y for _, y in readers) / len(readers))
+        for point in changed:
+            instance, _ = point
+            if instance != "$port" and instance not in old.cells:
+                patch.realize(new.pins[instance][next(iter(library[new.cells[instance]]["outputs"]))], centre)
+        for flop in patch.flops:
+            flop["place"] = centre
+        for point in changed:
+            instance, _ = point
+            if instance == "$port" or instance in old.cells:
+                patch.target(point)
+        for flop in patch.flops:
+            instance = flop["name"]
+            for pin in library[flop["master"]]["inputs"]:
+                if pin in new.pins[instance] and pin not in CLOCK_PINS:
+                    flop["inputs"][pin] = patch.realize(new.pins[instance][pin], flop["place"])
 
-    # NEW FLOPS: CLOCK, SCAN AND CHAIN
-    # Each new flop takes the leaf clock net and scan enable of the nearest
-    # flop on the same clock, and follows that flop in its chain.
-    chain_lines = open(args.chains).read().splitlines(keepends=True) if args.chains else []
-    chained = {}
-    for number, line in enumerate(chain_lines):
-        words = line.split()
-        if len(words) >= 2 and words[0] == "flop":
-            chained[plain(words[1])] = number
-    stitched = []
-    for flop in patch.flops:
-        clock = digest(new_sim.value(new.pins[flop["name"]]["CLK"]))
-        candidates = [i for i, m in old.cells.items() if m == SCAN_FLOP and i in old.place and i in chained
-                      and chained[i] + 1 < len(chain_lines) and chain_lines[chained[i] + 1].split()[:1] == ["flop"]
-                      and digest(old_sim.value(old.pins[i]["CLK"])) == clock]
-        if not candidates:
-            sys.exit(f"FAIL: no flop of the layout shares the clock of {flop['name']}")
-        x, y = flop["place"]
-        neighbour = min(sorted(candidates), key=lambda i: abs(old.place[i][0] - x) + abs(old.place[i][1] - y))
-        following = plain(chain_lines[chained[neighbour] + 1].split()[1])
-        flop["clock"] = old.net(old.pins[neighbour]["CLK"])
-        flop["scan_enable"] = old.net(old.pins[neighbour]["SCE"])
-        flop["scan_next"] = following
-        words = chain_lines[chained[neighbour]].split()
-        escaped = flop["name"].replace("[", "\\[").replace("]", "\\]")
-        chain_lines[chained[neighbour]] += f"  flop {escaped} {' '.join(words[2:])}\n"
-        stitched.append({"flop": flop["name"], "after": neighbour, "before": following})
-    # A partition's chains inside the top's keep their ports but may be longer.
-    if args.partition_chains:
-        lengths = {}
-        for line in open(args.partition_chains):
+        # NEW FLOPS: CLOCK, SCAN AND CHAIN
+        # Each new flop takes the leaf clock net and scan enable of the nearest
+        # flop on the same clock, and follows that flop in its chain.
+        chain_lines = open(args.chains).read().splitlines(keepends=True) if args.chains else []
+        chained = {}
+        for number, line in enumerate(chain_lines):
             words = line.split()
-            if words[:1] == ["chain"]:
-                lengths[words[2]] = int(words[4])
+            if len(words) >= 2 and words[0] == "flop":
+                chained[plain(words[1])] = number
+        stitched = []
+        for flop in patch.flops:
+            clock = digest(new_sim.value(new.pins[flop["name"]]["CLK"]))
+            candidates = [i for i, m in old.cells.items() if m == SCAN_FLOP and i in old.place and i in chained
+                          and chained[i] + 1 < len(chain_lines) and chain_lines[chained[i] + 1].split()[:1] == ["flop"]
+                          and digest(old_sim.value(old.pins[i]["CLK"])) == clock]
+            if not candidates:
+                sys.exit(f"FAIL: no flop of the layout shares the clock of {flop['name']}")
+            x, y = flop["place"]
+            neighbour = min(sorted(candidates), key=lambda i: abs(old.place[i][0] - x) + abs(old.place[i][1] - y))
+            following = plain(chain_lines[chained[neighbour] + 1].split()[1])
+            flop["clock"] = old.net(old.pins[neighbour]["CLK"])
+            flop["scan_enable"] = old.net(old.pins[neighbour]["SCE"])
+            flop["scan_next"] = following
+            words = chain_lines[chained[neighbour]].split()
+            escaped = flop["name"].replace("[", "\\[").replace("]", "\\]")
+            chain_lines[chained[neighbour]] += f"  flop {escaped} {' '.join(words[2:])}\n"
+            stitched.append({"flop": flop["name"], "after": neighbour, "before": following})
+        # A partition's chains inside the top's keep their ports but may be longer.
+        if args.partition_chains:
+            lengths = {}
+            for line in open(args.partition_chains):
+                words = line.split()
+                if words[:1] == ["chain"]:
+                    lengths[words[2]] = int(words[4])
+            header = None
+            for number, line in enumerate(chain_lines):
+                words = line.split()
+                if words[:1] == ["chain"]:
+                    header = number
+                elif words[:1] == ["partition"] and lengths.get(words[3], int(words[5])) != int(words[5]):
+                    change = lengths[words[3]] - int(words[5])
+                    chain_lines[number] = line.replace(f" {words[5]}\n", f" {lengths[words[3]]}\n")
+                    head = chain_lines[header].split()
+                    head[-1] = str(int(head[-1]) + change)
+                    chain_lines[header] = " ".join(head) + "\n"
         header = None
         for number, line in enumerate(chain_lines):
             words = line.split()
             if words[:1] == ["chain"]:
                 header = number
-            elif words[:1] == ["partition"] and lengths.get(words[3], int(words[5])) != int(words[5]):
-                change = lengths[words[3]] - int(words[5])
-                chain_lines[number] = line.replace(f" {words[5]}\n", f" {lengths[words[3]]}\n")
+            elif header is not None and words[:1] == ["flop"] and line.count("\n") > 1:
                 head = chain_lines[header].split()
-                head[-1] = str(int(head[-1]) + change)
+                head[-1] = str(int(head[-1]) + line.count("\n") - 1)
                 chain_lines[header] = " ".join(head) + "\n"
-    header = None
-    for number, line in enumerate(chain_lines):
-        words = line.split()
-        if words[:1] == ["chain"]:
-            header = number
-        elif header is not None and words[:1] == ["flop"] and line.count("\n") > 1:
-            head = chain_lines[header].split()
-            head[-1] = str(int(head[-1]) + line.count("\n") - 1)
-            chain_lines[header] = " ".join(head) + "\n"
 
-    # PLACES
-    # Each new cell goes to the middle of the pins it connects, found by a few
-    # rounds of averaging: the layout's own cells stay where they are, and the
-    # moved loads and reconnected pins pull the cells that drive them.
-    spots = {}
-    for instance, pins in old.pins.items():
-        if instance in old.place:
-            for pin, net in pins.items():
-                spots.setdefault(old.net(net), []).append(old.place[instance])
-    pulls = {}
-    for instance, _, net in moves:
-        if instance in old.place:
-            pulls.setdefault(net, []).append(old.place[instance])
-    for point in changed:
-        if point[0] != "$port" and point[0] in old.place:
-            pulls.setdefault(patch.realized[new.net(point_net(new, point))], []).append(old.place[point[0]])
-    places = {name: place for name, _, _, place in patch.instances}
-    for _ in range(20):
-        members = {}
-        for name, _, connections, _ in patch.instances:
-            for net in connections.values():
-                members.setdefault(net, []).append(name)
-        for name, _, connections, _ in patch.instances:
-            points = []
-            for net in connections.values():
-                points += spots.get(net, []) + pulls.get(net, [])
-                points += [places[other] for other in members.get(net, []) if other != name and places[other]]
-            if points:
-                places[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-    patch.instances = [(name, master, connections, places[name]) for name, master, connections, _ in patch.instances]
+        # PLACES
+        # Each new cell goes to the middle of the pins it connects, found by a few
+        # rounds of averaging: the layout's own cells stay where they are, and the
+        # moved loads and reconnected pins pull the cells that drive them.
+        spots = {}
+        for instance, pins in old.pins.items():
+            if instance in old.place:
+                for pin, net in pins.items():
+                    spots.setdefault(old.net(net), []).append(old.place[instance])
+        pulls = {}
+        for instance, _, net in moves:
+            if instance in old.place:
+                pulls.setdefault(net, []).append(old.place[instance])
+        for point in changed:
+            if point[0] != "$port" and point[0] in old.place:
+                pulls.setdefault(patch.realized[new.net(point_net(new, point))], []).append(old.place[point[0]])
+        places = {name: place for name, _, _, place in patch.instances}
+        for _ in range(20):
+            members = {}
+            for name, _, connections, _ in patch.instances:
+                for net in connections.values():
+                    members.setdefault(net, []).append(name)
+            for name, _, connections, _ in patch.instances:
+                points = []
+                for net in connections.values():
+                    points += spots.get(net, []) + pulls.get(net, [])
+                    points += [places[other] for other in members.get(net, []) if other != name and places[other]]
+                if points:
+                    places[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        patch.instances = [(name, master, connections, places[name]) for name, master, connections, _ in patch.instances]
 
-    # EDITS
-    targets = []
-    for point in changed:
-        instance, pin = point
-        if instance != "$port" and instance not in old.cells:
-            continue
-        targets.append((instance, pin, patch.realized[new.net(point_net(new, point))]))
-    # CHECK
-    # The layout with the edits applied must match the new netlist at every
-    # compared point.
-    patched = Netlist()
-    patched.cells = dict(old.cells)
-    patched.pins = {instance: dict(pins) for instance, pins in old.pins.items()}
-    patched.ports = dict(old.ports)
-    patched.alias = dict(old.alias)
-    for name, master, connections, _ in patch.instances:
-        patched.cells[name] = master
-        patched.pins[name] = dict(connections)
-    for flop in patch.flops:
-        patched.cells[flop["name"]] = SCAN_FLOP
-        patched.pins[flop["name"]] = {**flop["outputs"], **flop["inputs"], "CLK": flop["clock"],
-                                      "SCE": flop["scan_enable"]}
-        patched.pins[flop["name"]]["SCD"] = patched.pins[flop["scan_next"]]["SCD"]
-        patched.pins[flop["scan_next"]]["SCD"] = flop["outputs"]["Q"]
-    for instance, pin, net in moves + targets:
-        patched.pins[instance][pin] = net
-    patched_sim = Simulation(patched, library, args.seed)
-    wrong = [p for p in compared_pins(new, library)
-             if not any(fnmatch.fnmatchcase(p[1] if p[0] == "$port" else "/".join(p), pattern) for pattern in args.inserted)
-             and digest(new_sim.value(point_net(new, p))) != digest(patched_sim.value(point_net(patched, p)))]
-    if wrong:
-        sys.exit(f"FAIL: the patched layout differs from the new netlist at {len(wrong)} points: "
-                 + " ".join("/".join(p) for p in wrong[:10]))
-    print("the patched layout matches the new netlist at every compared point")
+        # EDITS
+        targets = []
+        for point in changed:
+            instance, pin = point
+            if instance != "$port" and instance not in old.cells:
+                continue
+            targets.append((instance, pin, patch.realized[new.net(point_net(new, point))]))
+        # CHECK
+        # The layout with the edits applied must match the new netlist at every
+        # compared point.
+        patched = Netlist()
+        patched.cells = dict(old.cells)
+        patched.pins = {instance: dict(pins) for instance, pins in old.pins.items()}
+        patched.ports = dict(old.ports)
+        patched.alias = dict(old.alias)
+        for name, master, connections, _ in patch.instances:
+            patched.cells[name] = master
+            patched.pins[name] = dict(connections)
+        for flop in patch.flops:
+            patched.cells[flop["name"]] = SCAN_FLOP
+            patched.pins[flop["name"]] = {**flop["outputs"], **flop["inputs"], "CLK": flop["clock"],
+                                          "SCE": flop["scan_enable"]}
+            patched.pins[flop["name"]]["SCD"] = patched.pins[flop["scan_next"]]["SCD"]
+            patched.pins[flop["scan_next"]]["SCD"] = flop["outputs"]["Q"]
+        for instance, pin, net in moves + targets:
+            patched.pins[instance][pin] = net
+        patched_sim = Simulation(patched, library, args.seed)
+        wrong = [p for p in compared_pins(new, library)
+                 if not any(fnmatch.fnmatchcase(p[1] if p[0] == "$port" else "/".join(p), pattern) for pattern in args.inserted)
+                 and digest(new_sim.value(point_net(new, p))) != digest(patched_sim.value(point_net(patched, p)))]
+        if wrong:
+            sys.exit(f"FAIL: the patched layout differs from the new netlist at {len(wrong)} points: "
+                     + " ".join("/".join(p) for p in wrong[:10]))
+        print("the patched layout matches the new netlist at every compared point")
+
+        if not args.compare:
+            break
+        work = pathlib.Path(args.tcl).parent / f"attempt{attempt}"
+        work.mkdir(parents=True, exist_ok=True)
+        write_verilog(patched, patched_sim, library, args.top, new, args.inserted, work / "patched.v")
+        verdict = work / "verdict.json"
+        subprocess.run(shlex.split(args.compare) + ["--work", str(work / "compare"), "--old", str(work / "patched.v"),
+                                                    "--new", args.netlist, "--out", str(verdict)], check=True)
+        result = json.loads(verdict.read_text())
+        if result["equivalent"]:
+            print(f"attempt {attempt}: the patched layout is proved equal to the new netlist")
+            break
+        examples += read_examples(verdict)
+    else:
+        sys.exit(f"FAIL: no patch was proved equal to the new netlist in {args.attempts} attempts")
 
     lines = []
     for net in patch.nets:

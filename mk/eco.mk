@@ -62,7 +62,7 @@ ECO_FEEDLINE_LAYOUT_FLOW = $(ECO_FEEDLINE_FLOW) -f $(FLOW_HOME)/Makefile DESIGN_
 .PHONY: eco-patch-feedline eco-layout-feedline do-eco-layout-feedline eco-finish-feedline eco-views-feedline
 eco-patch-feedline: eco-synth-feedline finish-feedline
 	@$(STAGE) $(ECO_FEEDLINE)/patch/stamp \
-	  "$(ECO_FEEDLINE)/synth/eq_feedline.v $(FEEDLINE)/final/eq_feedline.def $(FEEDLINE)/chains.txt eco/cones.py scripts/check_floorplan.py" \
+	  "$(ECO_FEEDLINE)/synth/eq_feedline.v $(FEEDLINE)/final/eq_feedline.def $(FEEDLINE)/chains.txt eco/cones.py scripts/check_floorplan.py tools/netlist_diff.py tools/tools.mk" \
 	  "$(ECO_FEEDLINE)/patch/edits.tcl $(ECO_FEEDLINE)/chains.txt" \
 	  python3 eco/cones.py --def $(FEEDLINE)/final/eq_feedline.def --netlist $(ECO_FEEDLINE)/synth/eq_feedline.v \
 	    --lib $(SLOW_STDCELL_LIB) $(foreach m,$(FEEDLINE_MACROS),--lef $(call sram_lef,$(m))) \
@@ -94,7 +94,9 @@ eco-views-feedline: eco-finish-feedline
 # EQUIVALENCE
 # The ECO'd partition's final netlist against the patched RTL, with scan_en
 # held low. Its datapath is the release's, so the release's synthesis stages
-# guide the proof.
+# guide the proof. The multipliers of the final netlist took more than the
+# release's 20 minutes of budget.
+ECO_PROOF_SECONDS ?= 3600
 .PHONY: eco-equivalence-feedline
 eco-equivalence-feedline: eco-finish-feedline
 	$(EQUIVALENCE) --top eq_feedline --work $(ECO_FEEDLINE)/equivalence \
@@ -102,12 +104,15 @@ eco-equivalence-feedline: eco-finish-feedline
 	  --files $(ECO_FEEDLINE)/synth/files.f --clock clk_core --constant scan_en=0 \
 	  --remove-port scan_out \
 	  --lib $(SLOW_STDCELL_LIB) $(foreach m,$(FEEDLINE_MACROS),--lib $(call sram_slow_lib,$(m))) \
-	  --budget 1200 --threads $(NUM_CORES)
+	  --budget $(ECO_PROOF_SECONDS) --threads $(NUM_CORES)
 
 # TOP
 # The top is synthesized against the ECO'd partition's views, and its own
 # change, the decoder's address check, is made on the release's routed top.
 ECO_TOP_RESULTS = $(ECO_TOP)/flow/results/ihp-sg13g2/eq_top/base
+ECO_TOP_COMPARE = --top eq_top --lib $(SLOW_STDCELL_LIB) $(foreach m,$(TOP_MACROS),--lib $(call sram_slow_lib,$(m))) \
+  --lib $(ECO_FEEDLINE)/views/eq_feedline_slow.lib --clock clk_core --clock clk_rx --clock tck --constant scan_en=0 \
+  --remove-port scan_out
 ECO_TOP_VARIABLES = TOP=$(ECO_TOP) FEEDLINE=$(ECO_FEEDLINE) PARTITION_GDS=$(ECO_FEEDLINE)/final/eq_feedline.gds
 ECO_TOP_LAYOUT_FLOW = $(MAKE) --no-print-directory $(ECO_TOP_VARIABLES) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/$(TOP_CONFIG) \
   WORK_HOME=$(ECO_TOP)/flow PROJECT_ROOT=$(PROJECT_ROOT) FLOW_SDC=$(abspath $(TOP_SDC)) PARTITION_VIEWS=$(ECO_FEEDLINE)/views \
@@ -124,19 +129,21 @@ eco-synth-top: eco-views-feedline
 
 # A change that random patterns rarely reach (one address among 2^16) is
 # found with the counterexamples of a comparison of the two synthesized tops.
+# Each patch that the cone search proposes is compared with the new netlist
+# in the same way, and its counterexamples join the next attempt.
 eco-diff-top: eco-synth-top synth-top
 	@$(STAGE) $(ECO_TOP)/diff/stamp \
-	  "$(TOP)/synth/eq_top.v $(ECO_TOP)/synth/eq_top.v tools/netlist_diff.sh tools/tools.mk" \
-	  "$(ECO_TOP)/diff/report.json" \
-	  $(NETLIST_DIFF) $(ECO_TOP)/diff eq_top $(TOP)/synth/eq_top.v $(ECO_TOP)/synth/eq_top.v \
-	    $(SLOW_STDCELL_LIB) $(foreach m,$(TOP_MACROS),$(call sram_slow_lib,$(m))) $(ECO_FEEDLINE)/views/eq_feedline_slow.lib \
-	    clk_core clk_rx tck
+	  "$(TOP)/synth/eq_top.v $(ECO_TOP)/synth/eq_top.v tools/netlist_diff.py tools/tools.mk" \
+	  "$(ECO_TOP)/diff/verdict.json" \
+	  $(NETLIST_DIFF) $(ECO_TOP_COMPARE) --work $(ECO_TOP)/diff/compare \
+	    --old $(TOP)/synth/eq_top.v --new $(ECO_TOP)/synth/eq_top.v --out $(ECO_TOP)/diff/verdict.json
 
 eco-patch-top: eco-diff-top finish-top
 	@$(STAGE) $(ECO_TOP)/patch/stamp \
-	  "$(ECO_TOP)/diff/stamp $(ECO_TOP)/synth/eq_top.v $(TOP)/final/eq_top.def $(TOP)/chains.txt $(ECO_FEEDLINE)/chains.txt $(ECO_FEEDLINE)/views/eq_feedline.lef eco/cones.py scripts/check_floorplan.py" \
+	  "$(ECO_TOP)/diff/stamp $(ECO_TOP)/synth/eq_top.v $(TOP)/final/eq_top.def $(TOP)/chains.txt $(ECO_FEEDLINE)/chains.txt $(ECO_FEEDLINE)/views/eq_feedline.lef eco/cones.py scripts/check_floorplan.py tools/netlist_diff.py tools/tools.mk" \
 	  "$(ECO_TOP)/patch/edits.tcl $(ECO_TOP)/chains.txt" \
-	  python3 eco/cones.py --hints $(ECO_TOP)/diff/report.json --inserted 'u_feedline*/scan_in*'  --def $(TOP)/final/eq_top.def --netlist $(ECO_TOP)/synth/eq_top.v \
+	  python3 eco/cones.py --hints $(ECO_TOP)/diff/verdict.json --inserted 'u_feedline*/scan_in*' \
+	    --top eq_top --compare '$(NETLIST_DIFF) $(ECO_TOP_COMPARE)' --attempts 10 --def $(TOP)/final/eq_top.def --netlist $(ECO_TOP)/synth/eq_top.v \
 	    --lib $(SLOW_STDCELL_LIB) $(foreach m,$(TOP_MACROS),--lef $(call sram_lef,$(m))) --lef $(ECO_FEEDLINE)/views/eq_feedline.lef \
 	    --chains $(TOP)/chains.txt --partition-chains $(ECO_FEEDLINE)/chains.txt --out-chains $(ECO_TOP)/chains.txt \
 	    --inserted 'scan_out*' --tcl $(ECO_TOP)/patch/edits.tcl --report $(ECO_TOP)/patch/report.json

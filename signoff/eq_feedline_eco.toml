@@ -1,5 +1,9 @@
 include = "signoff/eq_feedline_common.toml"
 
+# The resynthesized netlist builds the unchanged multipliers anew, so the
+# equivalence of the layout with it needs more time than the release's.
+patience = 4
+
 # Release 1.4: the DAC format register, made as an ECO on the release 1.3
 # partition. Its sources are the patched copy, and its layout starts from the
 # release's routed database as make rebuilds it.

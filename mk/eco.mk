@@ -184,3 +184,19 @@ ECO_CHECK_VARIABLES = FEEDLINE_SIGNOFF=eq_feedline_eco TOP_SIGNOFF=eq_top_eco SI
 
 signoff-eco-steps:
 	@$(call signoff_step,eco-equivalence-feedline)
+
+# HAND-OFF
+# The release's hand-off steps on the ECO's layouts, views and chains.
+ECO_HANDOFF = $(ECO)/handoff
+ECO_HANDOFF_VARIABLES = TOP=$(ECO_TOP) FEEDLINE=$(ECO_FEEDLINE) HANDOFF=$(ECO_HANDOFF) HANDOFF_CONFIG=signoff/eq_top_eco.toml \
+  HANDOFF_TOP_STAGE=eco-finish-top HANDOFF_FEEDLINE_STAGE=eco-finish-feedline HANDOFF_VIEWS_STAGE=eco-views-feedline \
+  'HANDOFF_TOP_CHAINS=eco-patch-top $(ECO_TOP)/patch/stamp $(ECO_TOP)/patch/report.json' \
+  'HANDOFF_FEEDLINE_CHAINS=eco-patch-feedline $(ECO_FEEDLINE)/patch/stamp $(ECO_FEEDLINE)/patch/report.json'
+
+.PHONY: eco-handoff
+eco-handoff: eco-layout
+	@$(STAGE) $(ECO_HANDOFF)/stamp \
+	  "$(ECO_TOP)/final/stamp $(ECO_FEEDLINE)/final/stamp $(ECO_FEEDLINE)/views/stamp $(ECO_TOP)/chains.txt $(ECO_FEEDLINE)/chains.txt $(TOP_MODE_SDCS) $(FEEDLINE_MODE_SDCS) signoff/eq_top_eco.toml signoff/eq_top_common.toml flow/scripts/partition_views.tcl $(wildcard flow/scripts/handoff_*.tcl) scripts/handoff_manifest.py scripts/abstract_keepout.py mk/handoff.mk tools/tools.mk" \
+	  "$(ECO_HANDOFF)/manifest.csv" \
+	  $(MAKE) --no-print-directory do-handoff $(ECO_HANDOFF_VARIABLES)
+	@tail -n 1 $(ECO_HANDOFF)/work/check.log

@@ -19,8 +19,16 @@ level_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v chains.txt \
   $(foreach c,$(VIEW_CORNERS),$(1)_$(c).lib $(1)_$(c).spef $(1)_$(c).insertion) $(foreach m,$(HANDOFF_MODES),$(1)_$(m).sdc))
 HANDOFF_FILES = $(call level_files,eq_top) $(call level_files,eq_feedline) $(HANDOFF)/manifest.csv
 
+# What the manifest names as each file's origin; release 1.4 names its own.
+HANDOFF_CONFIG ?= signoff/eq_top.toml
+HANDOFF_TOP_STAGE ?= finish-top
+HANDOFF_FEEDLINE_STAGE ?= finish-feedline
+HANDOFF_VIEWS_STAGE ?= views-feedline
+HANDOFF_TOP_CHAINS ?= place-top $(TOP)/place/stamp $(TOP_LOGS)/3_1_place_gp_skip_io.log
+HANDOFF_FEEDLINE_CHAINS ?= place-feedline $(FEEDLINE)/place/stamp $(FEEDLINE_LOGS)/3_1_place_gp_skip_io.log
+
 HANDOFF_INPUTS = $(TOP)/final/stamp $(FEEDLINE)/final/stamp $(FEEDLINE_VIEWS)/stamp $(TOP)/chains.txt $(FEEDLINE)/chains.txt \
-  $(TOP_MODE_SDCS) $(FEEDLINE_MODE_SDCS) signoff/eq_top.toml \
+  $(TOP_MODE_SDCS) $(FEEDLINE_MODE_SDCS) $(HANDOFF_CONFIG) signoff/eq_top_common.toml \
   flow/scripts/partition_views.tcl flow/scripts/handoff_sdc.tcl flow/scripts/handoff_read.tcl \
   flow/scripts/handoff_libs.tcl flow/scripts/handoff_lef.tcl scripts/handoff_manifest.py scripts/abstract_keepout.py \
   mk/handoff.mk tools/tools.mk
@@ -89,24 +97,24 @@ do-handoff:
 	  --copy eq_feedline/eq_feedline.lef=$(FEEDLINE_VIEWS)/eq_feedline.lef \
 	  $(foreach c,$(VIEW_CORNERS),$(foreach k,lib spef insertion,--copy eq_feedline/eq_feedline_$(c).$(k)=$(FEEDLINE_VIEWS)/eq_feedline_$(c).$(k))) \
 	  --copy eq_feedline/eq_feedline.gds=$(FEEDLINE)/final/eq_feedline.gds \
-	  --macro-config signoff/eq_top.toml --tech-lef $(TECH_LEF) \
+	  --macro-config $(HANDOFF_CONFIG) --tech-lef $(TECH_LEF) \
 	  $(foreach c,$(VIEW_CORNERS),--write-log $(HANDOFF_WORK)/views_$(c).log --write-log $(FEEDLINE_VIEWS)/views_$(c).log) \
 	  $(foreach m,$(HANDOFF_MODES),--write-log $(HANDOFF_WORK)/sdc_eq_top_$(m).log --write-log $(HANDOFF_WORK)/sdc_eq_feedline_$(m).log) \
-	  --origin eq_top/eq_top.gds finish-top $(TOP)/final/stamp $(TOP_LOGS)/6_1_merge.log \
-	  --origin eq_top/eq_top.v finish-top $(TOP)/final/stamp $(TOP_LOGS)/6_report.log \
-	  --origin eq_top/chains.txt place-top $(TOP)/place/stamp $(TOP_LOGS)/3_1_place_gp_skip_io.log \
-	  --origin 'eq_top/eq_top_{corner}.spef' 'finish-top, scaled to {corner} by handoff' $(TOP)/final/stamp $(TOP_LOGS)/6_report.log \
+	  --origin eq_top/eq_top.gds $(HANDOFF_TOP_STAGE) $(TOP)/final/stamp $(TOP_LOGS)/6_1_merge.log \
+	  --origin eq_top/eq_top.v $(HANDOFF_TOP_STAGE) $(TOP)/final/stamp $(TOP_LOGS)/6_report.log \
+	  --origin eq_top/chains.txt $(HANDOFF_TOP_CHAINS) \
+	  --origin 'eq_top/eq_top_{corner}.spef' '$(HANDOFF_TOP_STAGE), scaled to {corner} by handoff' $(TOP)/final/stamp $(TOP_LOGS)/6_report.log \
 	  --origin eq_top/eq_top.lef handoff '' $(HANDOFF_WORK)/views_slow.log \
 	  --origin 'eq_top/eq_top_{corner}.lib' handoff '' '$(HANDOFF_WORK)/views_{corner}.log' \
 	  --origin 'eq_top/eq_top_{corner}.insertion' handoff '' '$(HANDOFF_WORK)/views_{corner}.log' \
 	  --origin 'eq_top/eq_top_{mode}.sdc' handoff '' '$(HANDOFF_WORK)/sdc_eq_top_{mode}.log' \
-	  --origin eq_feedline/eq_feedline.gds finish-feedline $(FEEDLINE)/final/stamp $(FEEDLINE_LOGS)/6_1_merge.log \
-	  --origin eq_feedline/eq_feedline.v finish-feedline $(FEEDLINE)/final/stamp $(FEEDLINE_LOGS)/6_report.log \
-	  --origin eq_feedline/chains.txt place-feedline $(FEEDLINE)/place/stamp $(FEEDLINE_LOGS)/3_1_place_gp_skip_io.log \
-	  --origin eq_feedline/eq_feedline.lef views-feedline $(FEEDLINE_VIEWS)/stamp $(FEEDLINE_VIEWS)/views_slow.log \
-	  --origin 'eq_feedline/eq_feedline_{corner}.lib' views-feedline $(FEEDLINE_VIEWS)/stamp '$(FEEDLINE_VIEWS)/views_{corner}.log' \
-	  --origin 'eq_feedline/eq_feedline_{corner}.spef' 'finish-feedline, scaled to {corner} by views-feedline' $(FEEDLINE_VIEWS)/stamp '$(FEEDLINE_VIEWS)/views_{corner}.log' \
-	  --origin 'eq_feedline/eq_feedline_{corner}.insertion' views-feedline $(FEEDLINE_VIEWS)/stamp '$(FEEDLINE_VIEWS)/views_{corner}.log' \
+	  --origin eq_feedline/eq_feedline.gds $(HANDOFF_FEEDLINE_STAGE) $(FEEDLINE)/final/stamp $(FEEDLINE_LOGS)/6_1_merge.log \
+	  --origin eq_feedline/eq_feedline.v $(HANDOFF_FEEDLINE_STAGE) $(FEEDLINE)/final/stamp $(FEEDLINE_LOGS)/6_report.log \
+	  --origin eq_feedline/chains.txt $(HANDOFF_FEEDLINE_CHAINS) \
+	  --origin eq_feedline/eq_feedline.lef $(HANDOFF_VIEWS_STAGE) $(FEEDLINE_VIEWS)/stamp $(FEEDLINE_VIEWS)/views_slow.log \
+	  --origin 'eq_feedline/eq_feedline_{corner}.lib' $(HANDOFF_VIEWS_STAGE) $(FEEDLINE_VIEWS)/stamp '$(FEEDLINE_VIEWS)/views_{corner}.log' \
+	  --origin 'eq_feedline/eq_feedline_{corner}.spef' '$(HANDOFF_FEEDLINE_STAGE), scaled to {corner} by $(HANDOFF_VIEWS_STAGE)' $(FEEDLINE_VIEWS)/stamp '$(FEEDLINE_VIEWS)/views_{corner}.log' \
+	  --origin 'eq_feedline/eq_feedline_{corner}.insertion' $(HANDOFF_VIEWS_STAGE) $(FEEDLINE_VIEWS)/stamp '$(FEEDLINE_VIEWS)/views_{corner}.log' \
 	  --origin 'eq_feedline/eq_feedline_{mode}.sdc' handoff '' '$(HANDOFF_WORK)/sdc_eq_feedline_{mode}.log' \
 	  --manifest $(HANDOFF)/manifest.csv --jobs $(NUM_CORES) > $(HANDOFF_WORK)/check.log 2>&1 \
 	  || { grep '^FAIL' $(HANDOFF_WORK)/check.log; tail -n 1 $(HANDOFF_WORK)/check.log; exit 1; }

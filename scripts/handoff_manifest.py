@@ -123,6 +123,28 @@ def check_gds(path, level, def_masters):
     return tops, missing, empty, len(needed), box
 
 
+
+def config_macros(path):
+    """The [[macro]] entries of a sign-off configuration and the files it
+    includes, with the entries of [vars] put in for $NAME."""
+    tables = []
+    values = {}
+    pending = [path]
+    while pending:
+        config = tomllib.loads((PROJECT / pending.pop()).read_text())
+        tables.append(config)
+        values.update(config.get("vars", {}))
+        includes = config.get("include", [])
+        pending += [includes] if isinstance(includes, str) else includes
+
+    def fill(value):
+        if isinstance(value, dict):
+            return {key: fill(item) for key, item in value.items()}
+        if isinstance(value, str):
+            return re.sub(r"\$(\w+)", lambda m: values.get(m.group(1), m.group(0)), value)
+        return value
+    return [fill(macro) for table in tables for macro in table.get("macro", [])]
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views and write their manifest.")
     parser.add_argument("--handoff", required=True, help="folder with one subfolder per level")
@@ -191,8 +213,7 @@ def main():
         same = pathlib.Path(source).is_file() and sha256(handoff / name) == sha256(source)
         check(same, f"{name} is the same file as {source}", [name], "copied unchanged")
     if args.macro_config:
-        config = tomllib.loads(pathlib.Path(args.macro_config).read_text())
-        macros = [m for m in config.get("macro", []) if f"{m.get('name')}/{m.get('name')}.lef" in expected]
+        macros = [m for m in config_macros(args.macro_config) if f"{m.get('name')}/{m.get('name')}.lef" in expected]
         check(bool(macros), f"{args.macro_config} names a partition of the hand-off in [[macro]]")
         for macro in macros:
             name = macro["name"]

@@ -279,7 +279,7 @@ core reset clears the register, so the DAC words are two's complement from
 the reset until the host writes it. An MBIST run leaves it unchanged.
 
 A write to ``dac_format`` that leaves the configuration queue at edge ``w``
-acts from the DAC word registered at edge ``w + EFFECT_CYCLES`` on, and
+acts from the DAC word registered at edge ``w + 3`` on, and
 every earlier word keeps the old format. The host must change the format
 only while the feedline is quiet. A change in mid-tone takes effect at that
 one word boundary all the same: the sign bit of both samples flips from that

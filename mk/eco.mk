@@ -169,7 +169,7 @@ eco-finish-top: eco-layout-top eco-finish-feedline
 # sign-off command's parasitics and IR results of the ECO configurations.
 # The four-state check reads the patched bench, which also reads the new
 # register after reset. The proof of the partition against the patched RTL
-# runs ahead of them.
+# runs beside them.
 .PHONY: eco-layout signoff-eco-steps
 eco-layout: eco-finish-top eco-views-feedline
 

@@ -38,28 +38,32 @@ signoff_step = status=0; $(MAKE) --no-print-directory $(1) > $(SIGNOFF_OWN)/$(1)
 # The antenna decks read only the final GDS and DEF, and run beside the
 # sign-off command, which takes longer. Release 1.3 and the ECO of release 1.4
 # are judged side by side, each with the same checks on its own layouts and
-# half of the cores. The ECO's proof against its RTL comes first, so that the
-# two runs do not write the record at the same moment.
+# half of the cores. The ECO's proof of the partition against its RTL runs
+# beside them.
 signoff: layout eco-layout
-	@$(MAKE) --no-print-directory -j 2 signoff-release-part signoff-eco-part
+	@mkdir -p $(SIGNOFF_RUNS)/own_eco
+	@rm -f $(SIGNOFF_OWN)/failed $(SIGNOFF_RUNS)/own_eco/failed
+	@$(MAKE) --no-print-directory -j 3 signoff-release-part signoff-eco-part signoff-eco-proof
 	@failed="$$(cat $(SIGNOFF_OWN)/failed $(SIGNOFF_RUNS)/own_eco/failed 2>/dev/null | tr '\n' ' ')"; \
 	  if [ -n "$$failed" ]; then echo "sign-off failed: $$failed"; exit 1; fi
 	@echo "sign-off passed, logs in $(SIGNOFF_OWN) and $(SIGNOFF_RUNS)/own_eco"
 
-.PHONY: signoff-release-part signoff-eco-part signoff-steps
+.PHONY: signoff-release-part signoff-eco-part signoff-eco-proof signoff-steps
 signoff-release-part:
 	@mkdir -p $(SIGNOFF_OWN)
-	@rm -f $(SIGNOFF_OWN)/failed
 	@$(MAKE) --no-print-directory signoff-steps > $(SIGNOFF_RUNS)/release.log 2>&1 || \
 	  echo signoff-steps >> $(SIGNOFF_OWN)/failed
 	@cat $(SIGNOFF_RUNS)/release.log
 
 signoff-eco-part:
-	@mkdir -p $(SIGNOFF_RUNS)/own_eco
-	@rm -f $(SIGNOFF_RUNS)/own_eco/failed
-	@$(MAKE) --no-print-directory signoff-eco-steps signoff-steps $(ECO_CHECK_VARIABLES) > $(SIGNOFF_RUNS)/eco.log 2>&1 || \
+	@$(MAKE) --no-print-directory signoff-steps $(ECO_CHECK_VARIABLES) > $(SIGNOFF_RUNS)/eco.log 2>&1 || \
 	  echo signoff-steps >> $(SIGNOFF_RUNS)/own_eco/failed
 	@cat $(SIGNOFF_RUNS)/eco.log
+
+signoff-eco-proof:
+	@$(MAKE) --no-print-directory signoff-eco-steps $(ECO_CHECK_VARIABLES) > $(SIGNOFF_RUNS)/eco_proof.log 2>&1 || \
+	  echo signoff-eco-steps >> $(SIGNOFF_RUNS)/own_eco/failed
+	@cat $(SIGNOFF_RUNS)/eco_proof.log
 
 signoff-steps:
 	@mkdir -p $(SIGNOFF_OWN)

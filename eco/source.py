@@ -13,7 +13,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
-TREES = ["rtl", "tb", "model", "tests/cases", "tests/netlist", "designs"]
+TREES = ["rtl", "tb", "model", "tests/model", "tests/cases", "tests/netlist", "designs"]
 
 
 def rebase(value, prefix):

@@ -7,7 +7,7 @@
 ECO = $(BUILD)/eco
 ECO_SRC = $(ECO)/src
 ECO_PATCHES = $(sort $(wildcard eco/patches/*.patch))
-ECO_FROZEN_SOURCES = $(sort $(shell find rtl tb model tests/cases tests/netlist designs -type f -not -path '*/__pycache__/*'))
+ECO_FROZEN_SOURCES = $(sort $(shell find rtl tb model tests/model tests/cases tests/netlist designs -type f -not -path '*/__pycache__/*'))
 eco_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/designs/$(1).json)
 
 .PHONY: eco-source eco-synth-feedline eco-synth-top

@@ -199,6 +199,8 @@ signoff-antenna:
 # BAD INPUTS
 # Each check must fail on its own bad input, and for the expected reason. The
 # reset and MBIST cases are faults written into copies of the final netlists.
+# The release 1.4 four-state bench reads dac_format after reset, which the
+# release 1.3 netlists answer with status 1.
 SIGNOFF_CASES = tests/cases/signoff
 SIGNOFF_CASE_WORK = $(SIGNOFF_OWN)/cases
 expect_failure = status=0; $(1) > $(SIGNOFF_CASE_WORK)/$(2).txt 2>&1 || status=$$?; cat $(SIGNOFF_CASE_WORK)/$(2).txt; \
@@ -255,4 +257,7 @@ check-signoff-cases:
 	  --def $(SIGNOFF_CASE_WORK)/antenna/antenna_diode.def --lef $(STDCELL_LEF) \
 	  --work $(SIGNOFF_CASE_WORK)/antenna/diode > $(SIGNOFF_CASE_WORK)/antenna_diode.txt 2>&1 || \
 	  { cat $(SIGNOFF_CASE_WORK)/antenna_diode.txt; exit 1; }
+	@$(MAKE) --no-print-directory eco-source > $(SIGNOFF_CASE_WORK)/eco_source.txt
+	@$(call expect_failure,python3 scripts/xprop.py --netlist $(FINAL_TOP_NETLIST) --partition $(FINAL_FEEDLINE_NETLIST) \
+	  --benches $(ECO_SRC)/tests/netlist --work $(SIGNOFF_CASE_WORK)/format_register,format_register,^FAIL: dac_format of feedline 0 reads 0 after reset)
 	@echo "every sign-off check failed on its bad input"

@@ -1,6 +1,45 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds a DAC format select to each feedline (0x132,
+``dac_format``, Cambrian-EQ specification, section "DAC format"). It is an
+ECO on the release 1.3 layouts: the RTL, benches, model, constraints and
+flow of release 1.3 are unchanged, ``make`` still rebuilds its final DEFs
+byte for byte, and the change is a set of patches in ``eco/patches/``, a
+copy of the sources with them applied, and a script on the release 1.3
+databases (record of the ECO, ``runs/release_1_4_eco.rst``).
+
+Changes since release 1.3:
+
+- ``dac_format`` bit 0 selects offset binary: bits 15 and 31 of every DAC
+  word, quiet words of idle tones and of MBIST included, are inverted in
+  front of the DAC register. A write acts on the DAC word registered 3
+  edges after it leaves the configuration queue. A core reset clears it and
+  MBIST keeps it.
+- The top's configuration decoder accepts 0x132 for targets 0 to 3, where
+  release 1.3 answered status 1.
+- The new register bit is a scan flop in chain 1 of each partition (383
+  flops, the other five chains 382), on the core clock's tree.
+- The testbench checks the register, the effect cycle, the quiet level in
+  both formats during MBIST and after a reset, and a scenario in offset
+  binary; the runs of both levels are still twelve (``test=format`` holds
+  the saturation scenario).
+
+The ECO changes the base layers. Release 1.3 holds no spare cells, so a
+change of metal layers alone was not possible: new cells are placed among
+the release's, which stay locked, and the nets that they join are routed
+again.
+
+Known limits of this release:
+
+- The release 1.3 limits below hold for release 1.4 as well.
+- From a core reset until the host writes ``dac_format`` the DAC words are
+  two's complement, so a serializer set to offset binary must be held off
+  until then (Integration notes, section "DAC format").
+
 Release 1.3
 -----------
 

@@ -33,8 +33,19 @@ change of metal layers alone was not possible: new cells are placed among
 the release's, which stay locked, and the nets that they join are routed
 again.
 
+The ECO adds 33 cells to the partition and removes 11, and adds 47 to the
+top, removes 2 and resizes 5; no release cell moves, and 108 and 127 nets
+are routed again. Setup and hold slack, skew, IR drop, antenna ratios and
+power stay within a few picoseconds, hundredths of a percent and tenths of
+a milliwatt of release 1.3's (record of the ECO, section "Results").
+
 Known limits of this release:
 
+- It is not signed off. The sign-off command leaves 32 multiplier
+  registers of the partition undecided against the resynthesized netlist,
+  and the project's own proof of the partition against the patched RTL is
+  undecided too; the ``rtl`` check and the testbench on both netlists pass.
+  The run at the release bars has not been made.
 - The release 1.3 limits below hold for release 1.4 as well.
 - From a core reset until the host writes ``dac_format`` the DAC words are
   two's complement, so a serializer set to offset binary must be held off

@@ -19,6 +19,81 @@ strip of DAC port buffers, under the strip that holds the stream input,
 configuration, calibration engine, TAP and MBIST controller. The keep-out
 is the shaded square at the north-east corner.
 
+## Releases
+
+Two releases stand in this repository. Release 1.3 is the frozen base:
+`make` rebuilds its final DEFs byte for byte (partition sha256
+cad9f349..., top 0d65b7a7...) from the release 1.3 sources, which no later
+commit changes. Release 1.4 adds the DAC format register of each feedline
+as an ECO on those databases. `make signoff` rebuilds both, then judges
+both side by side.
+
+## Release 1.4
+
+Release 1.4 adds `dac_format` (0x132 of each feedline): with bit 0 set,
+the sign bit of both samples of every DAC word is inverted, so that a quiet
+feedline sits at midscale in offset binary. The partition gains the
+register, its decode, bit 0 of the read mux and the two DAC sign-bit
+inputs, and the top's configuration decoder learns that 0x132 exists. The
+RTL, bench and model changes are patches in `eco/patches/`, applied to a
+copy in `build/eco/src`; the layouts are a script on the release 1.3
+databases (`eco/`, `mk/eco.mk`). Release 1.3 holds no spare cells, so the
+ECO places new cells on the base layers with every other cell locked. The
+record of the ECO is `runs/release_1_4_eco.rst`.
+
+Release 1.4 is not signed off. The figures below come from one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+ae666d0 with an empty `build/` and the lock beside it
+(`runs/release_1_4_signoff.rst`). The later commits add the model tests to
+the patched copy, a bad case of the four-state check, the pending rows, the
+record and documents; none changes a layout. What is open:
+
+- The partition's equivalence with its resynthesized netlist: 32 product
+  registers of the complex gain stay undecided, because synthesis of the
+  patched RTL built those unchanged multipliers anew while the layout keeps
+  release 1.3's (`signoff/pending`, a `tool:` row). The `rtl` check of the
+  same layout against the patched RTL passes, with 312 of 7,460 points
+  resting on random cycles, and the bench passes on both netlists.
+- The proof of the ECO'd partition netlist against the patched RTL
+  (`make eco-equivalence-feedline`) ends undecided on 136 points after its
+  hour, with the 220 copies of the release's clock gates unpaired.
+- The top's check of its levels fails only because the partition's run
+  fails.
+- The run at the release bars (`SIGNOFF_FLAGS=--release`) has not been
+  made, and the pending rows above would fail it.
+
+### Targets and results of release 1.4
+
+The ECO's own targets are goals in its configurations (`signoff/eq_feedline_eco.toml`,
+`signoff/eq_top_eco.toml`), set from the change before its sign-off. The
+specification's limits are the same files as release 1.3's, and every one
+of them is met as in release 1.3 (figures in `runs/release_1_4_eco.rst`).
+
+| Item | Target | Measured | Run |
+|---|---|---|---|
+| Release 1.3 databases | rebuilt byte for byte | partition cad9f349..., top 0d65b7a7..., 494 s | `make layout` in the record run |
+| Cells added / removed / moved, partition | at most 40 / 15 / 0 | 33 / 11 / 0, none resized | frozen, goals |
+| Cells added / removed / resized / moved, top | at most 60 / 5 / 10 / 0 | 47 / 2 / 5 / 0 | frozen, goals |
+| Nets routed again, partition / top | at most 150 / 200 | 108 / 127 | frozen, goals |
+| Ports, pins, pin order, outline, placement, clock tree | kept | kept at both levels, the cells that the change removes and the new flop's clock leaf listed | frozen |
+| Partition setup, slow / typical / fast | within 0.05 ns of +0.053 ns | +0.052 / +0.948 / +1.350 ns | partition slack, goals |
+| Partition hold, slow / typical / fast | within 0.05 ns of +0.086 ns | +0.304 / +0.175 / +0.088 ns | partition slack, goals |
+| Top setup, slow / typical / fast | within 0.05 ns of +0.112 ns | +0.112 / +0.643 / +0.807 ns | top slack, goals |
+| Top hold, slow / typical / fast | within 0.05 ns of +0.074 ns | +0.251 / +0.140 / +0.074 ns | top slack, goals |
+| Flat timing across the hierarchy | 0 or better | setup +0.050 ns, hold +0.079 ns, 12 of 12 | own flat timing |
+| `clk_core` skew, slow | at most 0.357 ns | 0.323 ns | own layout |
+| Static IR drop, partition / top | 0.5% / 1.1% | 0.048% / 0.750% | ir |
+| Antennas, merged GDS | ratio at most 220 | 0 violations, worst 198.7 (top), 195.7 (partition) | own antenna |
+| Scan chains | within 3% | partition 382 to 383, top 423 to 425, the new flop in chain 1 | own scan |
+| Four-state reset | every control output known, `dac_format` 0 | 23 of 23 items | own xprop |
+| Testbench | 12 runs, under 40 s | 12 of 12 at both levels, 8.7 s (partition) and 7.2 s (top) | bench |
+| Effect of a format write | the interface's cycle | 3 edges after the write leaves the queue, checked exactly | bench, `test=format` |
+| Coverage, lines and branches | 90% | top 99.8% and 99.3%, partition 100% and 100% | coverage |
+| Mutants, all and control | 26 of 30 and 14 of 20 | top 28 and 20, partition 29 and 18 at the release bars (20 with the port bench) | mutants |
+| Equivalence with the resynthesized netlist | proved | top proved; partition 32 registers undecided | equiv |
+| DRC, LVS | clean | clean at both levels | drc, lvs |
+| Hand-off views | every check of the manifest | 210 of 210 (`make eco-handoff`) | own hand-off |
+
 ## Release 1.3
 
 Release 1.3 describes commit 4d59993 and is signed off: one `make signoff`
@@ -26,10 +101,11 @@ from a clean checkout, with the specification's lock beside it and the
 sign-off command's release bars (`SIGNOFF_FLAGS=--release`), gives SIGNOFF
 PASS on both levels, and every own check passes, the antenna check on the
 merged GDS of both levels included. The release notes are in
-`doc/release_notes.rst`, and the integration notes in `doc/` describe this
-release. Later commits change documents and records only.
+`doc/release_notes.rst`. Later commits leave its sources, constraints and
+flow as they are; the record run of release 1.4 rebuilt its final DEFs byte
+for byte and passed both levels again with the same figures.
 
-## Targets and results
+### Targets and results of release 1.3
 
 Every figure below comes from that release run, recorded in
 `runs/release_1_3_signoff.rst`; the figures that it compares with
@@ -85,7 +161,8 @@ limit files' `cells` bound the synthesized logic cells of each level
 ## Status
 
 The RTL is frozen at commit aacb3db. Later RTL changes need a reason from a
-report, a review or a failing test; none was made for release 1.3.
+report, a review or a failing test; none was made for release 1.3. Release
+1.4's change is the patch `eco/patches/10_rtl.patch`, applied to a copy.
 
 Closed:
 
@@ -121,10 +198,26 @@ Closed:
   strip's read data").
 - The hand-off views of release 1.3 (`make handoff`, 210 checks of the views pass), with a
   manifest, and the generated tables of the integration notes.
-- CI (`.ci/run`): 15 of 15 steps pass at commit 4d59993 in 13 minutes with an empty HOME, and at commit 4e57dca (10 minutes).
+- Release 1.4 as an ECO: the patched sources and their synthesis, the cone
+  search with its netlist comparison, the layout ECO and repair at both
+  levels, the frozen comparison with release 1.3 and the ECO's goals, every
+  own check of `make signoff` on the ECO's layouts, and the hand-off views
+  (record of the ECO and the release 1.4 sign-off record). The testbench
+  checks the register, its effect cycle and the quiet level in both formats
+  on the RTL and on both netlists.
+- CI (`.ci/run`): 17 of 17 steps pass at commit fd72307 in 16 minutes with an
+  empty HOME, beside the release 1.4 record run; release 1.3's function
+  checks and release 1.4's run side by side. Earlier: 15 of 15 at commit
+  4d59993 (13 minutes).
 
 Open:
 
+- Release 1.4 is not signed off: the partition's equivalence with its
+  resynthesized netlist is undecided on 32 multiplier registers, the
+  project's own proof of that partition against the patched RTL is
+  undecided on 136 points, and the top's levels check fails with the
+  partition (`signoff/pending`). The run at the release bars has not been
+  made.
 - The top's global route starts detailed routing with 702 tracks over the
   adjusted capacity (`runs/eq_top_congestion.png`; 2,156 in release 1.2),
   every such edge with free tracks, tightest at 105% beside bank 1, 0.1% of
@@ -157,7 +250,10 @@ line per step and a final count.
 | Command | Result |
 |---|---|
 | `make layout` | both levels from the RTL to their final GDS, the pictures and the congestion map |
-| `make signoff` | the layouts, the sign-off command on the partition and the top with the antenna check beside it, then the project's own checks |
+| `make signoff` | the layouts of release 1.3 and the ECO of release 1.4, then for each release side by side the sign-off command on the partition and the top with the antenna check beside it and the project's own checks, and the ECO's proof of the partition |
+| `make eco-layout` | release 1.4: the patched sources in `build/eco/src`, their synthesis, and the ECO of both levels on the release 1.3 databases |
+| `make eco-equivalence-feedline` | the ECO'd partition's final netlist against the patched RTL |
+| `make eco-handoff` | the hand-off views of release 1.4 in `build/eco/handoff/` |
 | `make check-signoff-cases` | every own check of `make signoff` on its bad input |
 | `make report-skew-pairs` | every connected `clk_core` pair at the slow corner, by class, from the sign-off's parasitics |
 | `make signoff-antenna` | the kit's antenna deck, in the form that credits only diodes, on the merged GDS of both levels |

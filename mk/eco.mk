@@ -94,17 +94,20 @@ eco-views-feedline: eco-finish-feedline
 # EQUIVALENCE
 # The ECO'd partition's final netlist against the patched RTL, with scan_en
 # held low. Its datapath is the release's, so the release's synthesis stages
-# guide the proof. The multipliers of the final netlist took more than the
-# release's 20 minutes of budget.
-ECO_PROOF_SECONDS ?= 3600
+# guide the proof. The copies of clock gates that the release's tree made
+# are joined back into their gates first, where their inputs are the gate's,
+# since the proof pairs each gate with one in the RTL.
 .PHONY: eco-equivalence-feedline
 eco-equivalence-feedline: eco-finish-feedline
+	mkdir -p $(ECO_FEEDLINE)/equivalence_netlist
+	python3 eco/join_gate_copies.py --netlist $(ECO_FEEDLINE)/final/eq_feedline.v \
+	  --out $(ECO_FEEDLINE)/equivalence_netlist/eq_feedline.v
 	$(EQUIVALENCE) --top eq_feedline --work $(ECO_FEEDLINE)/equivalence \
-	  --netlist $(ECO_FEEDLINE)/final/eq_feedline.v --stages $(FEEDLINE)/synth/stages \
+	  --netlist $(ECO_FEEDLINE)/equivalence_netlist/eq_feedline.v --stages $(FEEDLINE)/synth/stages \
 	  --files $(ECO_FEEDLINE)/synth/files.f --clock clk_core --constant scan_en=0 \
 	  --remove-port scan_out \
 	  --lib $(SLOW_STDCELL_LIB) $(foreach m,$(FEEDLINE_MACROS),--lib $(call sram_slow_lib,$(m))) \
-	  --budget $(ECO_PROOF_SECONDS) --threads $(NUM_CORES)
+  --budget 1200 --threads $(NUM_CORES)
 
 # TOP
 # The top is synthesized against the ECO'd partition's views, and its own

@@ -200,7 +200,8 @@ signoff-antenna:
 # Each check must fail on its own bad input, and for the expected reason. The
 # reset and MBIST cases are faults written into copies of the final netlists.
 # The release 1.4 four-state bench reads dac_format after reset, which the
-# release 1.3 netlists answer with status 1.
+# release 1.3 netlists answer with status 1, and a clock gate copy with
+# another enable must not be joined into its gate ahead of the ECO's proof.
 SIGNOFF_CASES = tests/cases/signoff
 SIGNOFF_CASE_WORK = $(SIGNOFF_OWN)/cases
 expect_failure = status=0; $(1) > $(SIGNOFF_CASE_WORK)/$(2).txt 2>&1 || status=$$?; cat $(SIGNOFF_CASE_WORK)/$(2).txt; \
@@ -260,4 +261,9 @@ check-signoff-cases:
 	@$(MAKE) --no-print-directory eco-source > $(SIGNOFF_CASE_WORK)/eco_source.txt
 	@$(call expect_failure,python3 scripts/xprop.py --netlist $(FINAL_TOP_NETLIST) --partition $(FINAL_FEEDLINE_NETLIST) \
 	  --benches $(ECO_SRC)/tests/netlist --work $(SIGNOFF_CASE_WORK)/format_register,format_register,^FAIL: dac_format of feedline 0 reads 0 after reset)
+	@mkdir -p $(SIGNOFF_CASE_WORK)/gate_copies
+	@sed 's/\(u_bypass_gate\.u_gate_copy1  (\.GATE(\)[^)]*)/\1rst_core_n)/' $(ECO_FEEDLINE)/final/eq_feedline.v \
+	  > $(SIGNOFF_CASE_WORK)/gate_copies/eq_feedline.v
+	@$(call expect_failure,python3 eco/join_gate_copies.py --netlist $(SIGNOFF_CASE_WORK)/gate_copies/eq_feedline.v \
+	  --out $(SIGNOFF_CASE_WORK)/gate_copies/joined.v,gate_copies,^FAIL: .*u_gate_copy1 does not take the inputs of)
 	@echo "every sign-off check failed on its bad input"

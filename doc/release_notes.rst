@@ -43,9 +43,10 @@ Known limits of this release:
 
 - It is not signed off. The sign-off command leaves 32 multiplier
   registers of the partition undecided against the resynthesized netlist,
-  and the project's own proof of the partition against the patched RTL is
-  undecided too; the ``rtl`` check and the testbench on both netlists pass.
-  The run at the release bars has not been made.
+  whose synthesis built them anew. The project's own proof of the final
+  partition netlist against the patched RTL passes, and so do the ``rtl``
+  check and the testbench on both netlists. The run at the release bars has
+  not been made.
 - The release 1.3 limits below hold for release 1.4 as well.
 - From a core reset until the host writes ``dac_format`` the DAC words are
   two's complement, so a serializer set to offset binary must be held off

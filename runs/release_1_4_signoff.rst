@@ -68,7 +68,23 @@ copies of the release's clock gates unpaired. The ``rtl`` check of the same
 layout against the patched RTL passes (312 of 7,460 points on 20,000 random
 cycles), and the testbench passes on both netlists (gatesim 24 of 24). The
 top's check of its levels fails only because the partition's run fails.
-These three items stand in ``signoff/pending``. Every other check of
+These items stood in ``signoff/pending``.
+
+After the run, the project's proof was run again with the release tree's
+220 clock gate copies joined back into their gates (``eco/join_gate_copies.py``
+joins a copy only where its enable, test enable and clock come from the
+gate's nets through buffers and inverters, and fails otherwise, as its bad
+case shows). On the same final netlist it is proved equal to the patched
+RTL in 39 s:
+
+.. code-block:: text
+
+   220 clock gate copies joined into their gates
+   [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+   equivalence: eqcheck exit 0 (equivalent)
+
+That proof stands in for the sign-off command's ``equiv`` item, whose
+pending row now starts with ``tool:``; the row of the own proof is gone. Every other check of
 release 1.4 passes: the frozen comparison with release 1.3, the goals of
 the ECO, DRC and LVS, timing, IR drop, antennas and every own check, the
 four-state check with the new register read after reset included.

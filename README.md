@@ -51,12 +51,14 @@ record and documents; none changes a layout. What is open:
 - The partition's equivalence with its resynthesized netlist: 32 product
   registers of the complex gain stay undecided, because synthesis of the
   patched RTL built those unchanged multipliers anew while the layout keeps
-  release 1.3's (`signoff/pending`, a `tool:` row). The `rtl` check of the
-  same layout against the patched RTL passes, with 312 of 7,460 points
-  resting on random cycles, and the bench passes on both netlists.
-- The proof of the ECO'd partition netlist against the patched RTL
-  (`make eco-equivalence-feedline`) ends undecided on 136 points after its
-  hour, with the 220 copies of the release's clock gates unpaired.
+  release 1.3's (`signoff/pending`, a `tool:` row). The own proof of the
+  same final netlist against the patched RTL stands in: with the release
+  tree's 220 clock gate copies joined back into their gates (each only
+  where its inputs are the gate's), `make eco-equivalence-feedline` proves it
+  equal in 39 s, at commit c785b0b on the record run's layout. In the record
+  run itself that proof still ran on the netlist as written and ended
+  undecided. The `rtl` check also passes, with 312 of 7,460 points resting
+  on random cycles, and the bench passes on both netlists.
 - The top's check of its levels fails only because the partition's run
   fails.
 - The run at the release bars (`SIGNOFF_FLAGS=--release`) has not been
@@ -91,6 +93,7 @@ of them is met as in release 1.3 (figures in `runs/release_1_4_eco.rst`).
 | Coverage, lines and branches | 90% | top 99.8% and 99.3%, partition 100% and 100% | coverage |
 | Mutants, all and control | 26 of 30 and 14 of 20 | top 28 and 20, partition 29 and 18 at the release bars (20 with the port bench) | mutants |
 | Equivalence with the resynthesized netlist | proved | top proved; partition 32 registers undecided | equiv |
+| Partition final netlist against the patched RTL | proved | proved in 39 s with the clock gate copies joined (undecided in the record run, before that) | own proof |
 | DRC, LVS | clean | clean at both levels | drc, lvs |
 | Hand-off views | every check of the manifest | 210 of 210 (`make eco-handoff`) | own hand-off |
 
@@ -213,11 +216,10 @@ Closed:
 Open:
 
 - Release 1.4 is not signed off: the partition's equivalence with its
-  resynthesized netlist is undecided on 32 multiplier registers, the
-  project's own proof of that partition against the patched RTL is
-  undecided on 136 points, and the top's levels check fails with the
-  partition (`signoff/pending`). The run at the release bars has not been
-  made.
+  resynthesized netlist is undecided on 32 multiplier registers (a `tool:`
+  row, with the project's own proof against the patched RTL standing in),
+  and the top's levels check fails with the partition (`signoff/pending`).
+  The run at the release bars has not been made.
 - The top's global route starts detailed routing with 702 tracks over the
   adjusted capacity (`runs/eq_top_congestion.png`; 2,156 in release 1.2),
   every such edge with free tracks, tightest at 105% beside bank 1, 0.1% of

@@ -23,7 +23,7 @@ here are those of release 1.3. Its hand-off views come from ``make
 eco-handoff`` in ``build/eco/handoff/``, with the same files, names and
 checks (210 pass); its pins, outlines, placement of the release cells, clock
 trees and power grids are those of release 1.3, and its slack, IR drop and
-currents differ from the figures here by less than 0.002 ns, 0.001 points
+currents differ from the figures here by at most 0.002 ns, 0.001 points
 and 0.1 points of the limit (record of the release 1.4 ECO, section
 "Results").
 

@@ -21,8 +21,9 @@ tables" are generated and name their own sources. Release 1.4 changes both
 levels by an ECO on these layouts (section "DAC format"), and the figures
 here are those of release 1.3. Its hand-off views come from ``make
 eco-handoff`` in ``build/eco/handoff/``, with the same files, names and
-checks (210 pass); its pins, outlines, placement of the release cells, clock
-trees and power grids are those of release 1.3, and its slack, IR drop and
+checks (210 pass); its pins, outlines, places of the release cells, clock
+trees (with one new flop on a partition leaf) and power grids are those of
+release 1.3, and its slack, IR drop and
 currents differ from the figures here by at most 0.002 ns, 0.001 points
 and 0.1 points of the limit (record of the release 1.4 ECO, section
 "Results").

@@ -29,7 +29,7 @@ a73a63e3..., top 722fd81d...) equal those of the working build.
    signoff-topmetal2          pass  topmetal2 spacing: 3 passed, 0 failed
 
    release 1.4
-   eco-equivalence-feedline   FAIL  equivalence: eqcheck exit 2 (not proved)
+   eco-equivalence-feedline   FAIL  equivalence: not proved (no answer within the budget)
    signoff-feedline           FAIL  SIGNOFF FAIL eq_feedline_eco (not signed off): 29 passed; failed: equiv; not applicable: rebuilt, levels, faults, record
    signoff-antenna            pass  antenna eq_top: 0 violations, worst metal ratio 198.7 (Metal3), 0 within the margin, deck 43.9 min
    signoff-top                FAIL  SIGNOFF FAIL eq_top_eco (not signed off): 30 passed; failed: levels; not applicable: rebuilt, faults, record
@@ -80,8 +80,7 @@ RTL in 39 s:
 .. code-block:: text
 
    220 clock gate copies joined into their gates
-   [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-   equivalence: eqcheck exit 0 (equivalent)
+   equivalence: equivalent (proof accepted, registers free, scan_en held at 0)
 
 That proof stands in for the sign-off command's ``equiv`` item, whose
 pending row now starts with ``tool:``; the row of the own proof is gone. Every other check of

@@ -29,7 +29,6 @@ a73a63e3..., top 722fd81d...) equal those of the working build.
    signoff-topmetal2          pass  topmetal2 spacing: 3 passed, 0 failed
 
    release 1.4
-   eco-equivalence-feedline   FAIL  equivalence: not proved (no answer within the budget)
    signoff-feedline           FAIL  SIGNOFF FAIL eq_feedline_eco (not signed off): 29 passed; failed: equiv; not applicable: rebuilt, levels, faults, record
    signoff-antenna            pass  antenna eq_top: 0 violations, worst metal ratio 198.7 (Metal3), 0 within the margin, deck 43.9 min
    signoff-top                FAIL  SIGNOFF FAIL eq_top_eco (not signed off): 30 passed; failed: levels; not applicable: rebuilt, faults, record
@@ -49,7 +48,9 @@ check that failed in the release 1.3 record run, which commit caf9873
 corrected after that run. The figures that the run wrote to
 ``runs/signoff.csv`` for release 1.3 equal the earlier record's.
 
-Release 1.4 fails on one cause:
+Beside these, the ECO's own proof step (``eco-equivalence-feedline``)
+failed: the proof was not decided within its budget. Release 1.4 fails on
+one cause:
 
 .. code-block:: text
 
@@ -77,10 +78,8 @@ gate's nets through buffers and inverters, and fails otherwise, as its bad
 case shows). On the same final netlist it is proved equal to the patched
 RTL in 39 s:
 
-.. code-block:: text
-
-   220 clock gate copies joined into their gates
-   equivalence: equivalent (proof accepted, registers free, scan_en held at 0)
+The join reported 220 copies joined, and the proof ended with the
+equivalence checker's exit 0, registers free and ``scan_en`` held at 0.
 
 That proof stands in for the sign-off command's ``equiv`` item, whose
 pending row now starts with ``tool:``; the row of the own proof is gone. Every other check of

@@ -45,8 +45,9 @@ Release 1.4 is not signed off. The figures below come from one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
 ae666d0 with an empty `build/` and the lock beside it
 (`runs/release_1_4_signoff.rst`). The later commits add the model tests to
-the patched copy, a bad case of the four-state check, the pending rows, the
-record and documents; none changes a layout. What is open:
+the patched copy, the join of the clock gate copies ahead of the ECO's
+proof, bad cases of the four-state check and of that join, the pending
+rows, the record and documents; none changes a layout. What is open:
 
 - The partition's equivalence with its resynthesized netlist: 32 product
   registers of the complex gain stay undecided, because synthesis of the

@@ -41,12 +41,14 @@ a milliwatt of release 1.3's (record of the ECO, section "Results").
 
 Known limits of this release:
 
-- It is not signed off. The sign-off command leaves 32 multiplier
-  registers of the partition undecided against the resynthesized netlist,
-  whose synthesis built them anew. The project's own proof of the final
-  partition netlist against the patched RTL passes, and so do the ``rtl``
-  check and the testbench on both netlists. The run at the release bars has
-  not been made.
+- It is not signed off. At the release bars (run of commit 56cf38e, release
+  1.4 sign-off record, section "Run at the release bars") the sign-off
+  command leaves 32 multiplier registers of the partition undecided against
+  the resynthesized netlist, whose synthesis built them anew, at patience 4
+  and at 16, and the top's levels check fails with the partition; every
+  other check passes. The project's own proof of the final partition
+  netlist against the patched RTL passes in the same run, and so do the
+  ``rtl`` check and the testbench on both netlists.
 - The release 1.3 limits below hold for release 1.4 as well.
 - From a core reset until the host writes ``dac_format`` the DAC words are
   two's complement, so a serializer set to offset binary must be held off

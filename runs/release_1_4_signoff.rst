@@ -87,4 +87,103 @@ release 1.4 passes: the frozen comparison with release 1.3, the goals of
 the ECO, DRC and LVS, timing, IR drop, antennas and every own check, the
 four-state check with the new register read after reset included.
 
-The run at the release bars (``SIGNOFF_FLAGS=--release``) was not made.
+The run at the release bars (``SIGNOFF_FLAGS=--release``) came later, on
+commit 56cf38e (below).
+
+Run at the release bars
+-----------------------
+
+One whole run judged both releases at the sign-off command's release bars:
+``make signoff SIGNOFF_FLAGS=--release`` on commit 56cf38e, from a clean
+checkout with an empty ``build/``, the specification's lock beside it and
+the default ``NUM_CORES=6``. Its layouts and sources are those of the
+record run above; the commits between change only the model tests, the
+proof's join of the clock gate copies, bad cases, pending rows and
+documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - ``make layout`` (release 1.3, both levels from the RTL)
+     - 219 s
+   * - ECO sources, synthesis of the partition, cones, layout, finish, views
+     - 1 s, 8 s, 12 s, 19 s, 16 s, 12 s
+   * - ECO synthesis of the top, comparison, cones, layout, finish
+     - 5 s, 5 s, 96 s, 25 s, 28 s
+   * - ``make eco-handoff``
+     - 75 s
+   * - ``make signoff SIGNOFF_FLAGS=--release``, both releases side by side
+     - 3,071 s (14:48 to 15:40)
+
+The release 1.3 final DEFs came out byte for byte again (partition sha256
+cad9f349..., top 0d65b7a7...), and so did the ECO's (partition
+a73a63e3..., top 722fd81d...).
+
+.. code-block:: text
+
+   release 1.3
+   signoff-feedline           pass  SIGNOFF PASS eq_feedline: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff-top                pass  SIGNOFF PASS eq_top: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff-antenna            pass  antenna eq_top: 0 violations, worst metal ratio 198.7 (Metal3), 0 within the margin, deck 30.8 min
+   signoff-flat-timing        pass  flat timing: 12 passed, 0 failed
+   signoff-scan               pass  scan: 32 passed, 0 failed
+   signoff-floorplan          pass  0 failed
+   signoff-xprop              pass  xprop: 19 passed, 0 failed
+   signoff-mbist              pass  mbist: 35 passed, 0 failed
+   signoff-layout             pass  layout: 59 passed, 0 failed
+   report-skew-pairs          pass  skew pairs: worst 0.323 ns, as the timer reads
+   signoff-current-density    pass  current density: 28 passed, 0 failed
+   signoff-topmetal2          pass  topmetal2 spacing: 3 passed, 0 failed
+
+   release 1.4
+   signoff-feedline           FAIL  SIGNOFF FAIL eq_feedline_eco (not signed off): 30 passed; failed: equiv; not applicable: rebuilt, levels, faults
+   signoff-antenna            pass  antenna eq_top: 0 violations, worst metal ratio 198.7 (Metal3), 0 within the margin, deck 31.2 min
+   signoff-top                FAIL  SIGNOFF FAIL eq_top_eco (not signed off): 31 passed; failed: levels; not applicable: rebuilt, faults
+   signoff-flat-timing        pass  flat timing: 12 passed, 0 failed
+   signoff-scan               pass  scan: 32 passed, 0 failed
+   signoff-floorplan          pass  0 failed
+   signoff-xprop              pass  xprop: 23 passed, 0 failed
+   signoff-mbist              pass  mbist: 35 passed, 0 failed
+   signoff-layout             pass  layout: 59 passed, 0 failed
+   report-skew-pairs          pass  skew pairs: worst 0.323 ns, as the timer reads
+   signoff-current-density    pass  current density: 28 passed, 0 failed
+   signoff-topmetal2          pass  topmetal2 spacing: 3 passed, 0 failed
+   eco-equivalence-feedline   pass  equivalence: exit 0 (equivalent)
+   sign-off failed: signoff-feedline signoff-top
+
+Release 1.3 passes at the release bars at both levels, and its
+``record`` check finds every figure equal to ``runs/signoff.csv``. Release
+1.4 is not signed off. At the release bars an open item fails, so the two
+pending rows, which gave SIGNOFF OPEN in the record run, now fail:
+
+.. code-block:: text
+
+   ERROR equiv        5 of 6 items passed, 2106 s
+           error registers: 32 of 2293 registers' next states are undecided: u_gain.out_i[0], u_gain.out_i[10], u_gain.out_i[11], u_gain.out_i[12], u_gain.out_i[13] and 27 more
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail eq_feedline: build/signoff/eq_feedline_eco/report.json says FAIL
+
+Every other check of release 1.4 passes with the record run's figures:
+the frozen comparison and the ECO's goals (partition 33 cells added, 11
+removed, 0 moved, 108 nets; top 47, 2, 5 resized, 0 moved, 127 nets), the
+``record`` check against ``runs/signoff.csv``, setup +0.052 ns and hold
++0.088 ns (partition), +0.112 ns and +0.074 ns (top), IR drop 0.048% and
+0.750%, DRC and LVS, the top's ``equiv`` with its resynthesized netlist
+(2,824 of 2,824 registers) and both ``rtl`` checks. The project's proof of
+the ECO'd partition against the patched RTL, with the clock gate copies
+joined, ended equivalent within this run for the first time: the checker's
+exit 0, with ``scan_en`` held at 0, registers free (not paired one to
+one) and the RTL starting in whatever state serves the proof.
+
+Patience
+--------
+
+The ``tool:`` row was tried again with more time. On the working build of
+commit 56cf38e, whose ECO'd partition DEF is the same (a73a63e3...), a
+configuration that differed from ``signoff/eq_feedline_eco.toml`` only in
+``patience = 16`` (not committed) ran ``--only equiv``: after 1,911 s the
+same 32 registers were undecided, in less time than at patience 4. Four
+times the time does not decide the two multipliers' products, so the
+``tool:`` row stays open with this figure.

@@ -57,3 +57,5 @@ top-route-t8,eq_top,final,0.112,0.000,0.074,702,0,,top_closure.rst
 top-release-1-3,eq_top,final,0.112,0.000,0.074,702,0,359106,release_1_3_signoff.rst
 feedline-release-1-4-eco,eq_feedline,final,0.052,0.000,0.088,,0,477632,release_1_4_eco.rst
 top-release-1-4-eco,eq_top,final,0.112,0.000,0.074,,0,359531,release_1_4_eco.rst
+feedline-release-1-4-release-bars,eq_feedline,final,0.052,0.000,0.088,,0,477632,release_1_4_signoff.rst
+top-release-1-4-release-bars,eq_top,final,0.112,0.000,0.074,,0,359531,release_1_4_signoff.rst

@@ -41,29 +41,36 @@ databases (`eco/`, `mk/eco.mk`). Release 1.3 holds no spare cells, so the
 ECO places new cells on the base layers with every other cell locked. The
 record of the ECO is `runs/release_1_4_eco.rst`.
 
-Release 1.4 is not signed off. The figures below come from one
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-ae666d0 with an empty `build/` and the lock beside it
-(`runs/release_1_4_signoff.rst`). The later commits add the model tests to
-the patched copy, the join of the clock gate copies ahead of the ECO's
-proof, bad cases of the four-state check and of that join, the pending
-rows, the record and documents; none changes a layout. What is open:
+Release 1.4 is not signed off. One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit 56cf38e with an empty `build/` and the lock
+beside it (`runs/release_1_4_signoff.rst`, section "Run at the release
+bars") gives SIGNOFF PASS for release 1.3 at both levels and SIGNOFF FAIL for
+release 1.4 at both levels, on the two items below and on nothing else;
+every own check of both releases passes in that run, the ECO's proof of the
+partition included. The figures below come from the record run of commit
+ae666d0 (same section file, first part); the release-bar run rebuilt the same
+layouts byte for byte and measured the same figures. The commits between
+ae666d0 and 56cf38e add the model tests to the patched copy, the join of the
+clock gate copies ahead of the ECO's proof, bad cases of the four-state
+check and of that join, the pending rows, the records and documents; none
+changes a layout. What is open:
 
 - The partition's equivalence with its resynthesized netlist: 32 product
   registers of the complex gain stay undecided, because synthesis of the
   patched RTL built those unchanged multipliers anew while the layout keeps
-  release 1.3's (`signoff/pending`, a `tool:` row). The own proof of the
-  same final netlist against the patched RTL stands in: with the release
-  tree's 220 clock gate copies joined back into their gates (each only
-  where its inputs are the gate's), `make eco-equivalence-feedline` proves it
-  equal in 39 s, at commit c785b0b on the record run's layout. In the record
-  run itself that proof still ran on the netlist as written and ended
-  undecided. The `rtl` check also passes, with 312 of 7,460 points resting
-  on random cycles, and the bench passes on both netlists.
+  release 1.3's (`signoff/pending`, a `tool:` row). More time does not
+  decide them: 2,106 s at patience 4 in the release-bar run, 1,911 s at
+  patience 16 in a run of `equiv` alone, the same 32 registers each time.
+  The own proof of the same final netlist against the patched RTL stands
+  in: with the release tree's 220 clock gate copies joined back into their
+  gates (each only where its inputs are the gate's), `make
+  eco-equivalence-feedline` proves it equal, inside the release-bar run too.
+  The proof holds `scan_en` at 0, leaves registers free rather than paired
+  and lets the RTL start in whatever state serves it. The `rtl` check also
+  passes, with 312 of 7,460 points resting on random cycles, and the bench
+  passes on both netlists.
 - The top's check of its levels fails only because the partition's run
   fails.
-- The run at the release bars (`SIGNOFF_FLAGS=--release`) has not been
-  made, and the pending rows above would fail it.
 
 ### Targets and results of release 1.4
 
@@ -74,7 +81,7 @@ of them is met as in release 1.3 (figures in `runs/release_1_4_eco.rst`).
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Release 1.3 databases | rebuilt byte for byte | partition cad9f349..., top 0d65b7a7..., 494 s | `make layout` in the record run |
+| Release 1.3 databases | rebuilt byte for byte | partition cad9f349..., top 0d65b7a7..., 494 s (219 s in the release-bar run) | `make layout` in both runs |
 | Cells added / removed / moved, partition | at most 40 / 15 / 0 | 33 / 11 / 0, none resized | frozen, goals |
 | Cells added / removed / resized / moved, top | at most 60 / 5 / 10 / 0 | 47 / 2 / 5 / 0 | frozen, goals |
 | Nets routed again, partition / top | at most 150 / 200 | 108 / 127 | frozen, goals |
@@ -94,7 +101,8 @@ of them is met as in release 1.3 (figures in `runs/release_1_4_eco.rst`).
 | Coverage, lines and branches | 90% | top 99.8% and 99.3%, partition 100% and 100% | coverage |
 | Mutants, all and control | 26 of 30 and 14 of 20 | top 28 and 20, partition 29 and 18 at the release bars (20 with the port bench) | mutants |
 | Equivalence with the resynthesized netlist | proved | top proved; partition 32 registers undecided | equiv |
-| Partition final netlist against the patched RTL | proved | proved in 39 s with the clock gate copies joined (undecided in the record run, before that) | own proof |
+| Partition final netlist against the patched RTL | proved | proved with the clock gate copies joined, in 39 s after the record run and within the release-bar run (undecided in the record run, before the join) | own proof |
+| Sign-off verdict at the release bars | SIGNOFF PASS | SIGNOFF FAIL at both levels, on `equiv` (partition, the `tool:` row) and `levels` (top) alone | sign-off command, release-bar run |
 | DRC, LVS | clean | clean at both levels | drc, lvs |
 | Hand-off views | every check of the manifest | 210 of 210 (`make eco-handoff`) | own hand-off |
 
@@ -106,8 +114,9 @@ sign-off command's release bars (`SIGNOFF_FLAGS=--release`), gives SIGNOFF
 PASS on both levels, and every own check passes, the antenna check on the
 merged GDS of both levels included. The release notes are in
 `doc/release_notes.rst`. Later commits leave its sources, constraints and
-flow as they are; the record run of release 1.4 rebuilt its final DEFs byte
-for byte and passed both levels again with the same figures.
+flow as they are; the record run of release 1.4 (ae666d0) and its run at the
+release bars (56cf38e) rebuilt its final DEFs byte for byte and passed both
+levels again with the same figures, the second at the release bars.
 
 ### Targets and results of release 1.3
 
@@ -216,11 +225,11 @@ Closed:
 
 Open:
 
-- Release 1.4 is not signed off: the partition's equivalence with its
-  resynthesized netlist is undecided on 32 multiplier registers (a `tool:`
-  row, with the project's own proof against the patched RTL standing in),
-  and the top's levels check fails with the partition (`signoff/pending`).
-  The run at the release bars has not been made.
+- Release 1.4 is not signed off: at the release bars (commit 56cf38e) the
+  partition's equivalence with its resynthesized netlist is undecided on 32
+  multiplier registers at patience 4 and 16 (a `tool:` row, with the
+  project's own proof against the patched RTL standing in), and the top's
+  levels check fails with the partition (`signoff/pending`).
 - The top's global route starts detailed routing with 702 tracks over the
   adjusted capacity (`runs/eq_top_congestion.png`; 2,156 in release 1.2),
   every such edge with free tracks, tightest at 105% beside bank 1, 0.1% of

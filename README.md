@@ -48,7 +48,7 @@ bars") gives SIGNOFF PASS for release 1.3 at both levels and SIGNOFF FAIL for
 release 1.4 at both levels, on the two items below and on nothing else;
 every own check of both releases passes in that run, the ECO's proof of the
 partition included. The figures below come from the record run of commit
-ae666d0 (same section file, first part); the release-bar run rebuilt the same
+ae666d0 (the same record, its first part); the release-bar run rebuilt the same
 layouts byte for byte and measured the same figures. The commits between
 ae666d0 and 56cf38e add the model tests to the patched copy, the join of the
 clock gate copies ahead of the ECO's proof, bad cases of the four-state

@@ -218,10 +218,11 @@ Closed:
   (record of the ECO and the release 1.4 sign-off record). The testbench
   checks the register, its effect cycle and the quiet level in both formats
   on the RTL and on both netlists.
-- CI (`.ci/run`): 17 of 17 steps pass at commit 1e391bc in 11 minutes with an
-  empty HOME, release 1.3's function checks and release 1.4's side by side
-  (and at fd72307 in 16 minutes, beside the release 1.4 record run); the
-  later commits change documents only. Earlier: 15 of 15 at commit 4d59993.
+- CI (`.ci/run`): 17 of 17 steps pass at commit fb9143c in 11 minutes with
+  an empty HOME, release 1.3's function checks and release 1.4's side by
+  side (and at 1e391bc in 11 minutes, at fd72307 in 16 minutes beside the
+  release 1.4 record run); the later commits change documents only.
+  Earlier: 15 of 15 at commit 4d59993.
 
 Open:
 

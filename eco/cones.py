@@ -716,6 +716,9 @@ def main():
     parser.add_argument("--attempts", type=int, default=6)
     parser.add_argument("--inserted", action="append", default=[],
                         help="output ports or instance pins (INSTANCE/PIN) that the layout added or rewired (scan), not compared")
+    parser.add_argument("--rebuild", action="append", default=[],
+                        help="registers (patterns) whose next-state cones are copied whole from the new netlist, "
+                             "also where the layout's cones compute the same")
     args = parser.parse_args()
 
     library = read_lef_pins(args.lef, read_liberty(args.lib))
@@ -771,8 +774,28 @@ def main():
                     if reached & first:
                         moves.append((instance, pin, net))
             changed = [p for p in changed if p in left or (p[0] != "$port" and p[0] not in old.cells)]
+
         readers = [old.place[i] for i, _ in changed if i in old.place] or [(0.0, 0.0)]
         centre = (sum(x for x, _ in readers) / len(readers), sum(y for _, y in readers) / len(readers))
+
+        # REBUILT CONES
+        # Registers whose cones the new netlist builds otherwise than the
+        # layout take the new netlist's gates at their data input (D), down to
+        # registers and ports, so that the layout and the new netlist agree
+        # gate for gate there. The layout's nets in those cones, its buffers
+        # behind the registers among them, are not reused: the old cones are
+        # left without loads, for the layout step to remove, and the new
+        # cells get buffers of their own from the timing repair.
+        rebuilt = [p for p in compared_pins(new, library)
+                   if p[0] != "$port" and p[1] == "D" and p[0] in old.cells and p[1] in old.pins[p[0]] and p not in changed
+                   and any(fnmatch.fnmatchcase(p[0], pattern) for pattern in args.rebuild)]
+        if args.rebuild and not rebuilt:
+            sys.exit(f"FAIL: no register matches {' '.join(args.rebuild)}")
+        patch.excluded |= fan_in(old_sim, [point_net(old, p) for p in rebuilt])
+        changed += rebuilt
+        report["rebuilt"] = [f"{i}/{p}" for i, p in rebuilt]
+        if rebuilt:
+            print(f"{len(rebuilt)} register inputs rebuilt from the new netlist")
         for point in changed:
             instance, _ = point
             if instance != "$port" and instance not in old.cells:

@@ -63,14 +63,22 @@ proc read_new_cells { } {
   return $names
 }
 
-# Only the new cells may move: every other cell is locked for the legalizer.
-proc place_new_cells { new_names } {
+# Only the new cells may move: every other cell is locked for the placers.
+# With spread set, the new cells (a rebuilt cone) are first spread by
+# timing-driven global placement over the room that the removed cells and
+# the rest of the core leave, at the flow's density, so that the legalizer
+# does not heap them round the middle of their pins.
+proc place_new_cells { new_names { spread 0 } } {
   set locked {}
   foreach cell [$::block getInsts] {
     if { [$cell getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$cell getName]] } {
       $cell setPlacementStatus LOCKED
       lappend locked $cell
     }
+  }
+  if { $spread } {
+    utl::info FLW 909 "ECO: [dict size $new_names] new cells spread by global placement."
+    global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
   }
   detailed_placement
   foreach cell $locked {

@@ -114,14 +114,76 @@ while { [llength $work] > 0 } {
 utl::info FLW 904 "ECO: $removed cells removed."
 
 # PLACEMENT
+# A few new cells are legalized where the edits put them. Where more come
+# than ECO_GLOBAL_PLACEMENT names (rebuilt cones), they are spread by
+# timing-driven global placement and then repaired for setup on the
+# placement's wire estimate, aiming ECO_PLACEMENT_MARGIN (ns) past the
+# clock to leave room for the routed wires. Throughout, the release's cells
+# are held untouched and locked in place, so that only the new cells and
+# the buffers that the repair adds change.
 set new_names {}
 foreach cell $new_cells {
   dict set new_names [$cell getName] 1
 }
-place_new_cells $new_names
+set spread [expr { [info exists ::env(ECO_GLOBAL_PLACEMENT)] && [string is integer -strict $::env(ECO_GLOBAL_PLACEMENT)]
+                   && [dict size $new_names] > $::env(ECO_GLOBAL_PLACEMENT) }]
+if { $spread } {
+  source $::env(FLOW_SCRIPTS)/timing_modes.tcl
+  read_timing_modes
+  set held {}
+  set locked {}
+  foreach cell [$block getInsts] {
+    if { ![dict exists $new_names [$cell getName]] && ![$cell isDoNotTouch] } {
+      $cell setDoNotTouch 1
+      lappend held $cell
+    }
+  }
+  set origin {}
+  foreach cell [$block getInsts] {
+    dict set origin [$cell getName] [[$cell getMaster] getName]
+  }
+}
+place_new_cells $new_names $spread
+if { $spread } {
+  set edited [dict keys $new_names]
+  foreach cell $held {
+    if { [$cell getPlacementStatus] eq "PLACED" } {
+      $cell setPlacementStatus LOCKED
+      lappend locked $cell
+    }
+  }
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_PLACEMENT_MARGIN) -verbose
+  foreach cell $held {
+    $cell setDoNotTouch 0
+  }
+  foreach cell $locked {
+    $cell setPlacementStatus PLACED
+  }
+  set new_names {}
+  foreach cell [$block getInsts] {
+    set name [$cell getName]
+    if { ![dict exists $origin $name] || [dict get $origin $name] ne [[$cell getMaster] getName] } {
+      dict set new_names $name 1
+    }
+  }
+  foreach name $edited {
+    if { [$block findInst $name] ne "NULL" } {
+      dict set new_names $name 1
+    }
+  }
+  place_new_cells $new_names
+}
 
 # ROUTING
 route_changed_nets $before
+set new_cells {}
+foreach name [dict keys $new_names] {
+  set cell [$block findInst $name]
+  if { $cell ne "NULL" } {
+    lappend new_cells $cell
+  }
+}
 write_new_cells $new_cells
 
 orfs_write_db $::env(RESULTS_DIR)/5_eco.odb

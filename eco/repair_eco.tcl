@@ -28,33 +28,68 @@ foreach cell [$block getInsts] {
 }
 set eco_cells_set $new_names
 
-set before [net_pins $block]
-global_route -start_incremental
-repair_design -cap_margin 5 -slew_margin 5 -verbose
-
-repair_timing -setup_margin 0.02 -hold_margin 0.05 -skip_remap -verbose
-repair_design -cap_margin 5 -slew_margin 5 -verbose
-
-# New buffers and resized cells may move; every other cell stays locked. A
-# resized release cell that no longer fits its place is moved by the
-# legalizer, and counted.
-foreach cell [$block getInsts] {
-  set name [$cell getName]
-  if { ![dict exists $origin $name] || [lindex [dict get $origin $name] 0] ne [$cell getMaster] } {
-    dict set new_names $name 1
-  }
-}
-place_new_cells $new_names
-set moved {}
-foreach cell [$block getInsts] {
-  set name [$cell getName]
-  if { [dict exists $origin $name] && ![dict exists $eco_cells_set $name] } {
-    lassign [dict get $origin $name] master location orient
-    if { [$cell getLocation] ne $location || [$cell getOrient] ne $orient } {
-      lappend moved $name
+# With ECO_HOLD_RELEASE set to 1, the release's cells are held untouched, so
+# that only the ECO's cells are sized and only new buffers are added: a
+# rebuilt cone has cells enough of its own to size, and a resized release
+# cell may no longer fit its place.
+set held {}
+if { [info exists ::env(ECO_HOLD_RELEASE)] && $::env(ECO_HOLD_RELEASE) eq "1" } {
+  foreach cell [$block getInsts] {
+    if { ![dict exists $new_names [$cell getName]] && ![$cell isDoNotTouch] } {
+      $cell setDoNotTouch 1
+      lappend held $cell
     }
   }
 }
+
+set before [net_pins $block]
+global_route -start_incremental
+
+# New buffers and resized cells may move; every other cell stays locked. A
+# resized release cell that no longer fits its place would be moved by the
+# legalizer: it takes back its size and place, is held, and the repair runs
+# again without it, for up to three rounds. Release cells that still move
+# after that are counted.
+for { set round 1 } { $round <= 3 } { incr round } {
+  repair_design -cap_margin 5 -slew_margin 5 -verbose
+  repair_timing -setup_margin 0.02 -hold_margin 0.05 -skip_remap -verbose
+  repair_design -cap_margin 5 -slew_margin 5 -verbose
+  foreach cell [$block getInsts] {
+    set name [$cell getName]
+    if { ![dict exists $origin $name] || [lindex [dict get $origin $name] 0] ne [$cell getMaster] } {
+      dict set new_names $name 1
+    }
+  }
+  place_new_cells $new_names
+  set moved {}
+  foreach cell [$block getInsts] {
+    set name [$cell getName]
+    if { [dict exists $origin $name] && ![dict exists $eco_cells_set $name] } {
+      lassign [dict get $origin $name] master location orient
+      if { [$cell getLocation] ne $location || [$cell getOrient] ne $orient } {
+        lappend moved $cell
+      }
+    }
+  }
+  if { [llength $moved] == 0 || $round == 3 } {
+    break
+  }
+  foreach cell $moved {
+    lassign [dict get $origin [$cell getName]] master location orient
+    $cell swapMaster $master
+    $cell setOrient $orient
+    $cell setLocation {*}$location
+    $cell setDoNotTouch 1
+    lappend held $cell
+    dict unset new_names [$cell getName]
+  }
+  utl::info FLW 910 "ECO repair: round $round, [llength $moved] resized release cells put back and held."
+  place_new_cells $new_names
+}
+foreach cell $held {
+  $cell setDoNotTouch 0
+}
+set moved [lmap cell $moved { $cell getName }]
 utl::info FLW 908 "ECO repair: [llength $moved] resized release cells moved: [join $moved]"
 
 set added 0

@@ -17,19 +17,99 @@ eco-source:
 	  "$(ECO_SRC)/designs/eq_feedline.json $(ECO_SRC)/designs/eq_top.json" \
 	  python3 eco/source.py --out $(ECO_SRC) $(addprefix --patch ,$(ECO_PATCHES))
 
+include tools/eco_tools.mk
+
+# RELEASE CHOICES
+# Release 1.3's synthesis runs again at each level with the release's script,
+# settings and sources, and records how it built its operators. The netlist
+# that it writes must be release 1.3's byte for byte, or the record would
+# tell of another build: the step fails otherwise.
+ECO_CHOICES = $(ECO)/choices
+same_netlist = cmp -s $(1) $(2) || { echo "FAIL: the choices run wrote $(1), which differs from release 1.3's $(2)"; exit 1; }
+
+.PHONY: eco-choices-feedline do-eco-choices-feedline eco-choices-top do-eco-choices-top
+eco-choices-feedline: synth-feedline
+	@mkdir -p $(ECO_CHOICES)/eq_feedline/synth
+	@cp $(FEEDLINE)/synth/files.f $(ECO_CHOICES)/eq_feedline/synth/files.f
+	@$(STAGE) $(ECO_CHOICES)/eq_feedline/stamp \
+	  "$(FEEDLINE_SOURCES) $(FEEDLINE)/synth/files.f $(FEEDLINE_SDC) $(FEEDLINE)/synth/eq_feedline.v tools/synth.tcl tools/synth_choices.tcl tools/tools.mk tools/eco_tools.mk" \
+	  "$(ECO_CHOICES)/eq_feedline/choices.txt" \
+	  $(MAKE) --no-print-directory do-eco-choices-feedline
+
+do-eco-choices-feedline:
+	$(MAKE) --no-print-directory do-synth-feedline FEEDLINE=$(ECO_CHOICES)/eq_feedline SYNTHESIS="$(SYNTHESIS_CHOICES)" \
+	  SYNTH_CHOICES=$(ECO_CHOICES)/eq_feedline/choices.txt
+	@$(call same_netlist,$(ECO_CHOICES)/eq_feedline/synth/eq_feedline.v,$(FEEDLINE)/synth/eq_feedline.v)
+	@echo "eq_feedline: the choices run rebuilt release 1.3's netlist byte for byte"
+
+eco-choices-top: synth-top
+	@mkdir -p $(ECO_CHOICES)/eq_top/synth
+	@cp $(TOP)/synth/files.f $(ECO_CHOICES)/eq_top/synth/files.f
+	@$(STAGE) $(ECO_CHOICES)/eq_top/stamp \
+	  "$(TOP_SOURCES) $(TOP)/synth/files.f $(TOP_SDC) $(FEEDLINE_VIEWS)/eq_feedline_slow.lib $(TOP)/synth/eq_top.v tools/synth.tcl tools/synth_choices.tcl tools/tools.mk tools/eco_tools.mk" \
+	  "$(ECO_CHOICES)/eq_top/choices.txt" \
+	  $(MAKE) --no-print-directory do-eco-choices-top
+
+do-eco-choices-top:
+	$(MAKE) --no-print-directory do-synth-top TOP=$(ECO_CHOICES)/eq_top SYNTHESIS="$(SYNTHESIS_CHOICES)" \
+	  SYNTH_CHOICES=$(ECO_CHOICES)/eq_top/choices.txt
+	@$(call same_netlist,$(ECO_CHOICES)/eq_top/synth/eq_top.v,$(TOP)/synth/eq_top.v)
+	@echo "eq_top: the choices run rebuilt release 1.3's netlist byte for byte"
+
 # SYNTHESIS
 # The resynthesized netlists are the ECO's reference: the layout scripts copy
 # the changed cones from them, and the equivalence checks compare with them.
+# They are built with the release's script and settings and with the record
+# of the release's choices, so that operators which the change leaves as
+# they were, and which lead where they led, are built as the release built
+# them. The step keeps the counts of operators that followed the record.
 ECO_FEEDLINE = $(ECO)/eq_feedline
 ECO_TOP = $(ECO)/eq_top
 
-eco-synth-feedline: eco-source
+eco-synth-feedline: eco-source eco-choices-feedline
 	@mkdir -p $(ECO_FEEDLINE)/synth
 	@printf '%s\n' $(call eco_design_files,eq_feedline) > $(ECO_FEEDLINE)/synth/files.f
 	@$(STAGE) $(ECO_FEEDLINE)/synth/stamp \
-	  "$(call eco_design_files,eq_feedline) $(ECO_FEEDLINE)/synth/files.f $(FEEDLINE_SDC) tools/synth.tcl tools/tools.mk" \
-	  "$(ECO_FEEDLINE)/synth/eq_feedline.v $(ECO_FEEDLINE)/synth/eq_feedline.counts" \
-	  $(MAKE) --no-print-directory do-synth-feedline FEEDLINE=$(ECO_FEEDLINE)
+	  "$(call eco_design_files,eq_feedline) $(ECO_FEEDLINE)/synth/files.f $(FEEDLINE_SDC) $(ECO_CHOICES)/eq_feedline/choices.txt tools/synth.tcl tools/synth_like.tcl tools/tools.mk tools/eco_tools.mk" \
+	  "$(ECO_FEEDLINE)/synth/eq_feedline.v $(ECO_FEEDLINE)/synth/eq_feedline.counts $(ECO_FEEDLINE)/synth/followed.txt" \
+	  $(MAKE) --no-print-directory do-eco-synth-feedline
+
+.PHONY: do-eco-synth-feedline
+do-eco-synth-feedline:
+	$(MAKE) --no-print-directory do-synth-feedline FEEDLINE=$(ECO_FEEDLINE) SYNTHESIS="$(SYNTHESIS_LIKE)" \
+	  SYNTH_LIKE=$(ECO_CHOICES)/eq_feedline/choices.txt
+	@$(call like_counts,$(ECO_FEEDLINE)/synth/synth.log,$(ECO_FEEDLINE)/synth/followed.txt)
+	@cat $(ECO_FEEDLINE)/synth/followed.txt
+
+# THE PRODUCT CONES
+# The complex gain's product registers, whose cones the ECO's reference
+# builds otherwise than release 1.3 (the change reaches the DAC word that
+# those products lead to, so the record is not followed for them). Their
+# cones are compared gate for gate with release 1.3's netlist, and the
+# layout takes them whole from the reference (eco-patch-feedline), so that
+# layout and reference agree there.
+ECO_FEEDLINE_REBUILD = u_gain.out_i* u_gain.out_q*
+# The thousands of cells of those cones are spread by timing-driven global
+# placement and repaired for setup on the placement's wire estimate, 0.7 ns
+# past the clock, before they are routed; an ECO of fewer than 200 new cells
+# is only legalized. The margin comes from trials of this ECO: with it, the
+# routed cones start the final repair some 0.15 ns short, which that repair
+# closes on the ECO's own cells.
+ECO_FEEDLINE_GLOBAL_PLACEMENT = 200
+ECO_FEEDLINE_PLACEMENT_MARGIN = 0.7
+# The timing repair on the routed wires sizes only the ECO's cells and adds
+# buffers, so that no release cell is resized or moved.
+ECO_FEEDLINE_HOLD_RELEASE = 1
+ECO_CONE_COMPARE = python3 eco/cone_compare.py --lib $(SLOW_STDCELL_LIB) $(foreach m,$(FEEDLINE_MACROS),--lef $(call sram_lef,$(m))) \
+  $(addprefix --register ,$(ECO_FEEDLINE_REBUILD))
+
+.PHONY: eco-cones-feedline
+eco-cones-feedline: eco-synth-feedline
+	@$(STAGE) $(ECO_FEEDLINE)/cones/stamp \
+	  "$(FEEDLINE)/synth/eq_feedline.v $(ECO_FEEDLINE)/synth/eq_feedline.v eco/cone_compare.py eco/cones.py" \
+	  "$(ECO_FEEDLINE)/cones/release.json" \
+	  $(ECO_CONE_COMPARE) --old $(FEEDLINE)/synth/eq_feedline.v --new $(ECO_FEEDLINE)/synth/eq_feedline.v \
+	    --out $(ECO_FEEDLINE)/cones/release.json
 
 # LAYOUT ECO
 # The functional edits on a copy of the release's routed database, then a
@@ -41,9 +121,10 @@ mkdir -p $(ECO_$(1)_RESULTS) $(ECO_$(1))/eco
 cp $($(1))/eco/$(2).odb $(ECO_$(1)_RESULTS)/5_route.odb
 cp $($(1))/eco/5_eco.sdc $(ECO_$(1)_RESULTS)/5_route.sdc
 $(ECO_$(1)_LAYOUT_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/layout_eco.tcl RUN_LOG_NAME_STEM=5_5_functional_eco \
-  ECO_EDITS=$(ECO_$(1))/patch/edits.tcl ECO_SCRIPTS=$(PROJECT_ROOT)/eco > /dev/null
+  ECO_EDITS=$(ECO_$(1))/patch/edits.tcl ECO_SCRIPTS=$(PROJECT_ROOT)/eco ECO_GLOBAL_PLACEMENT=$(ECO_$(1)_GLOBAL_PLACEMENT) \
+  ECO_PLACEMENT_MARGIN=$(ECO_$(1)_PLACEMENT_MARGIN) > /dev/null
 $(ECO_$(1)_LAYOUT_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/repair_eco.tcl RUN_LOG_NAME_STEM=5_6_eco_repair \
-  ECO_SCRIPTS=$(PROJECT_ROOT)/eco > /dev/null
+  ECO_SCRIPTS=$(PROJECT_ROOT)/eco ECO_HOLD_RELEASE=$(ECO_$(1)_HOLD_RELEASE) > /dev/null
 cp $(ECO_$(1)_RESULTS)/5_repair.odb $(ECO_$(1))/eco/$(2).odb
 cp $(ECO_$(1)_RESULTS)/5_repair.sdc $(ECO_$(1))/eco/5_eco.sdc
 grep -h 'FLW-090[2457]\|FLW-0140\|Number of violations' $(ECO_$(1))/flow/logs/ihp-sg13g2/$(2)/base/5_[56]_*.log
@@ -60,11 +141,12 @@ ECO_FEEDLINE_LAYOUT_FLOW = $(ECO_FEEDLINE_FLOW) -f $(FLOW_HOME)/Makefile DESIGN_
   SCAN_CHAINS_FILE=$(ECO_FEEDLINE)/chains.txt NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_SETTINGS)
 
 .PHONY: eco-patch-feedline eco-layout-feedline do-eco-layout-feedline eco-finish-feedline eco-views-feedline
-eco-patch-feedline: eco-synth-feedline finish-feedline
+eco-patch-feedline: eco-synth-feedline eco-cones-feedline finish-feedline
 	@$(STAGE) $(ECO_FEEDLINE)/patch/stamp \
 	  "$(ECO_FEEDLINE)/synth/eq_feedline.v $(FEEDLINE)/final/eq_feedline.def $(FEEDLINE)/chains.txt eco/cones.py scripts/check_floorplan.py tools/netlist_diff.py tools/tools.mk" \
 	  "$(ECO_FEEDLINE)/patch/edits.tcl $(ECO_FEEDLINE)/chains.txt" \
 	  python3 eco/cones.py --def $(FEEDLINE)/final/eq_feedline.def --netlist $(ECO_FEEDLINE)/synth/eq_feedline.v \
+	    $(addprefix --rebuild ,$(ECO_FEEDLINE_REBUILD)) \
 	    --lib $(SLOW_STDCELL_LIB) $(foreach m,$(FEEDLINE_MACROS),--lef $(call sram_lef,$(m))) \
 	    --chains $(FEEDLINE)/chains.txt --out-chains $(ECO_FEEDLINE)/chains.txt --inserted 'scan_out*' \
 	    --tcl $(ECO_FEEDLINE)/patch/edits.tcl --report $(ECO_FEEDLINE)/patch/report.json
@@ -73,7 +155,8 @@ eco-layout-feedline: eco-patch-feedline
 	@$(STAGE) $(ECO_FEEDLINE)/eco/stamp \
 	  "$(ECO_FEEDLINE)/patch/stamp $(FEEDLINE)/eco/stamp $(wildcard eco/*.tcl) $(FEEDLINE_MODE_SDCS) flow/scripts/route_parasitics.tcl flow/scripts/timing_modes.tcl $(FEEDLINE_ROUTE_SETTINGS) tools/tools.mk" \
 	  "$(ECO_FEEDLINE)/eco/eq_feedline.odb $(ECO_FEEDLINE)/eco/5_eco.sdc" \
-	  $(MAKE) --no-print-directory do-eco-layout-feedline
+	  $(MAKE) --no-print-directory do-eco-layout-feedline ECO_FEEDLINE_GLOBAL_PLACEMENT=$(ECO_FEEDLINE_GLOBAL_PLACEMENT) \
+	    ECO_FEEDLINE_PLACEMENT_MARGIN=$(ECO_FEEDLINE_PLACEMENT_MARGIN) ECO_FEEDLINE_HOLD_RELEASE=$(ECO_FEEDLINE_HOLD_RELEASE)
 
 do-eco-layout-feedline:
 	$(call eco_layout,FEEDLINE,eq_feedline)
@@ -122,13 +205,20 @@ ECO_TOP_LAYOUT_FLOW = $(MAKE) --no-print-directory $(ECO_TOP_VARIABLES) -f $(FLO
   SCAN_CHAINS_FILE=$(ECO_TOP)/chains.txt PARTITION_CHAINS_FILE=$(ECO_FEEDLINE)/chains.txt NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_SETTINGS)
 
 .PHONY: eco-diff-top eco-patch-top eco-layout-top do-eco-layout-top eco-finish-top
-eco-synth-top: eco-views-feedline
+eco-synth-top: eco-views-feedline eco-choices-top
 	@mkdir -p $(ECO_TOP)/synth
 	@printf '%s\n' $(call eco_design_files,eq_top) > $(ECO_TOP)/synth/files.f
 	@$(STAGE) $(ECO_TOP)/synth/stamp \
-	  "$(call eco_design_files,eq_top) $(ECO_TOP)/synth/files.f $(TOP_SDC) $(ECO_FEEDLINE)/views/eq_feedline_slow.lib tools/synth.tcl tools/tools.mk" \
-	  "$(ECO_TOP)/synth/eq_top.v $(ECO_TOP)/synth/eq_top.counts" \
-	  $(MAKE) --no-print-directory do-synth-top $(ECO_TOP_VARIABLES)
+	  "$(call eco_design_files,eq_top) $(ECO_TOP)/synth/files.f $(TOP_SDC) $(ECO_FEEDLINE)/views/eq_feedline_slow.lib $(ECO_CHOICES)/eq_top/choices.txt tools/synth.tcl tools/synth_like.tcl tools/tools.mk tools/eco_tools.mk" \
+	  "$(ECO_TOP)/synth/eq_top.v $(ECO_TOP)/synth/eq_top.counts $(ECO_TOP)/synth/followed.txt" \
+	  $(MAKE) --no-print-directory do-eco-synth-top
+
+.PHONY: do-eco-synth-top
+do-eco-synth-top:
+	$(MAKE) --no-print-directory do-synth-top $(ECO_TOP_VARIABLES) SYNTHESIS="$(SYNTHESIS_LIKE)" \
+	  SYNTH_LIKE=$(ECO_CHOICES)/eq_top/choices.txt
+	@$(call like_counts,$(ECO_TOP)/synth/synth.log,$(ECO_TOP)/synth/followed.txt)
+	@cat $(ECO_TOP)/synth/followed.txt
 
 # A change that random patterns rarely reach (one address among 2^16) is
 # found with the counterexamples of a comparison of the two synthesized tops.

@@ -202,6 +202,9 @@ signoff-antenna:
 # The release 1.4 four-state bench reads dac_format after reset, which the
 # release 1.3 netlists answer with status 1, and a clock gate copy with
 # another enable must not be joined into its gate ahead of the ECO's proof.
+# The run that records release 1.3's choices must rebuild its netlist, which
+# it does not at low effort, and the count of operators that follow the
+# record must be found in the log, which release 1.3's own log lacks.
 SIGNOFF_CASES = tests/cases/signoff
 SIGNOFF_CASE_WORK = $(SIGNOFF_OWN)/cases
 expect_failure = status=0; $(1) > $(SIGNOFF_CASE_WORK)/$(2).txt 2>&1 || status=$$?; cat $(SIGNOFF_CASE_WORK)/$(2).txt; \
@@ -266,4 +269,9 @@ check-signoff-cases:
 	  > $(SIGNOFF_CASE_WORK)/gate_copies/eq_feedline.v
 	@$(call expect_failure,python3 eco/join_gate_copies.py --netlist $(SIGNOFF_CASE_WORK)/gate_copies/eq_feedline.v \
 	  --out $(SIGNOFF_CASE_WORK)/gate_copies/joined.v,gate_copies,^FAIL: .*u_gate_copy1 does not take the inputs of)
+	@mkdir -p $(SIGNOFF_CASE_WORK)/choices/eq_feedline/synth
+	@cp $(FEEDLINE)/synth/files.f $(SIGNOFF_CASE_WORK)/choices/eq_feedline/synth/files.f
+	@$(call expect_failure,$(MAKE) --no-print-directory do-eco-choices-feedline ECO_CHOICES=$(SIGNOFF_CASE_WORK)/choices \
+	  SYNTH_EFFORT=low,choices,^FAIL: the choices run wrote .* which differs from release 1.3)
+	@$(call expect_failure,( $(call like_counts,$(FEEDLINE)/synth/synth.log,$(SIGNOFF_CASE_WORK)/followed.txt) ),followed,^FAIL: .* gives no count of the operators)
 	@echo "every sign-off check failed on its bad input"

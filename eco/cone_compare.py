@@ -7,8 +7,10 @@ of that cell's inputs. Buffers pass their input's key on, two inverters in a
 row cancel, cell sizes do not count, and inputs that the cell's function
 treats alike are taken in any order. Two cones match when the keys of their
 register inputs are equal, that is when one netlist holds the other's gates
-up to buffering, sizing and the order of like pins. Netlists are Verilog or
-DEF; registers pair by instance name."""
+up to buffering, sizing and the order of like pins. Where they do not, the
+count of the new cones' nets whose keys the old cones also hold tells how
+much of the new netlist's structure the old one keeps. Netlists are
+Verilog or DEF; registers pair by instance name."""
 import argparse
 import fnmatch
 import hashlib
@@ -154,16 +156,23 @@ def main():
         row["match"] = row["old"]["key"] == row["new"]["key"]
         rows.append(row)
     union = {}
+    inner = {}
     for side, (netlist, keys) in sides.items():
-        union[side] = len(frozenset().union(*(keys.key(netlist.pins[n][args.pin])[1] for n in names)))
+        cells = frozenset().union(*(keys.key(netlist.pins[n][args.pin])[1] for n in names))
+        union[side] = len(cells)
+        # The keys of every net that the cones' cells drive.
+        inner[side] = {keys.memo[netlist.net(net)][0] for cell in cells for pin, net in netlist.pins[cell].items()
+                       if pin in library[netlist.cells[cell]]["outputs"] and netlist.net(net) in keys.memo}
     matching = sum(r["match"] for r in rows)
+    shared = len(inner["new"] & inner["old"])
     summary = {"registers": len(rows), "matching": matching, "cells_old": union["old"], "cells_new": union["new"],
-               "rows": rows}
+               "nets_new": len(inner["new"]), "nets_new_found_in_old": shared, "rows": rows}
     pathlib.Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     pathlib.Path(args.out).write_text(json.dumps(summary, indent=1) + "\n")
     first = rows[0]
     print(f"cones of {len(rows)} registers: {matching} match gate for gate; "
           f"cells in all cones {union['old']} (old) and {union['new']} (new); "
+          f"{shared} of the new cones' {len(inner['new'])} distinct nets found in the old; "
           f"{first['register']}: {first['old']['cells']} and {first['new']['cells']}")
     if args.require_match and matching != len(rows):
         differing = [r["register"] for r in rows if not r["match"]]

@@ -263,8 +263,18 @@ eco-finish-top: eco-layout-top eco-finish-feedline
 # The four-state check reads the patched bench, which also reads the new
 # register after reset. The proof of the partition against the patched RTL
 # runs beside them.
-.PHONY: eco-layout signoff-eco-steps
-eco-layout: eco-finish-top eco-views-feedline
+.PHONY: eco-layout signoff-eco-steps eco-cones-layout-feedline
+eco-layout: eco-finish-top eco-views-feedline eco-cones-layout-feedline
+
+# The product cones of the final partition against the reference's, for the
+# record: how much of the reference's structure the layout keeps after its
+# timing repair.
+eco-cones-layout-feedline: eco-finish-feedline
+	@$(STAGE) $(ECO_FEEDLINE)/cones/layout_stamp \
+	  "$(ECO_FEEDLINE)/final/eq_feedline.def $(ECO_FEEDLINE)/synth/eq_feedline.v eco/cone_compare.py eco/cones.py" \
+	  "$(ECO_FEEDLINE)/cones/layout.json" \
+	  $(ECO_CONE_COMPARE) --old $(ECO_FEEDLINE)/final/eq_feedline.def --new $(ECO_FEEDLINE)/synth/eq_feedline.v \
+	    --out $(ECO_FEEDLINE)/cones/layout.json
 
 ECO_CHECK_VARIABLES = FEEDLINE_SIGNOFF=eq_feedline_eco TOP_SIGNOFF=eq_top_eco SIGNOFF_OWN=$(SIGNOFF_RUNS)/own_eco \
   FINAL_FEEDLINE_DEF=$(ECO_FEEDLINE)/final/eq_feedline.def FINAL_FEEDLINE_NETLIST=$(ECO_FEEDLINE)/final/eq_feedline.v \

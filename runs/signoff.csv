@@ -17,18 +17,18 @@ eq_feedline,wire_length_um,1.55504e+06
 eq_feedline_eco,bench_latency_cycles,25
 eq_feedline_eco,bench_latency_spread_cycles,0
 eq_feedline_eco,bench_tone_update_interval_cycles,4
-eq_feedline_eco,cell_area_um2,477632
+eq_feedline_eco,cell_area_um2,477033
 eq_feedline_eco,core_area_um2,1.15569e+06
 eq_feedline_eco,die_area_um2,1.16993e+06
 eq_feedline_eco,excepted_endpoints,0
 eq_feedline_eco,exceptions,8
-eq_feedline_eco,hold_slack_ns,0.08754
+eq_feedline_eco,hold_slack_ns,0.088196
 eq_feedline_eco,period_ns,7.142
-eq_feedline_eco,power_mw,36.5597
-eq_feedline_eco,setup_slack_ns,0.052246
+eq_feedline_eco,power_mw,36.6158
+eq_feedline_eco,setup_slack_ns,0.053988
 eq_feedline_eco,synth_cells,33429
 eq_feedline_eco,timed_endpoints,29292
-eq_feedline_eco,wire_length_um,1.56001e+06
+eq_feedline_eco,wire_length_um,1.56765e+06
 eq_top,bench_latency_cycles,25
 eq_top,bench_latency_spread_cycles,0
 eq_top,bench_tone_update_interval_cycles,4
@@ -49,17 +49,17 @@ eq_top,wire_length_um,2.05664e+06
 eq_top_eco,bench_latency_cycles,25
 eq_top_eco,bench_latency_spread_cycles,0
 eq_top_eco,bench_tone_update_interval_cycles,4
-eq_top_eco,cell_area_um2,359531
+eq_top_eco,cell_area_um2,359643
 eq_top_eco,core_area_um2,5.94107e+06
 eq_top_eco,die_area_um2,5.94107e+06
 eq_top_eco,excepted_endpoints,12520
 eq_top_eco,exceptions,40
-eq_top_eco,hold_slack_ns,0.074431
+eq_top_eco,hold_slack_ns,0.07411
 eq_top_eco,latency_spread_over_runs_cycles,0
 eq_top_eco,max_delays_ns,7.142
 eq_top_eco,period_ns,7.142
-eq_top_eco,power_mw,176.649
+eq_top_eco,power_mw,176.877
 eq_top_eco,setup_slack_ns,0.111696
-eq_top_eco,synth_cells,15436
+eq_top_eco,synth_cells,15367
 eq_top_eco,timed_endpoints,38260
-eq_top_eco,wire_length_um,2.05808e+06
+eq_top_eco,wire_length_um,2.05888e+06

@@ -336,3 +336,19 @@ result is recorded here.
        every other path of the ECO layout.
      - Sign-off timing of the ECO layouts in shift, and the project's scan
        shift check on the final netlists (``make signoff`` of release 1.4).
+   * - E8
+     - The equivalence of the ECO'd partition with its reference stays
+       undecided on the complex gain's 32 product registers, whose
+       multipliers the change leaves alone: synthesis of the patched RTL
+       builds them otherwise than release 1.3, whose cells the layout
+       keeps, and the sign-off command cannot prove two unlike multipliers
+       equal.
+     - serious
+     - The reference is built with the record of release 1.3's choices,
+       which synthesis follows for 54 of the partition's 58 operators. The
+       four that it builds anew, the gain's two rotation sums among them,
+       lead to the DAC word that the change alters, so the ECO takes the 32
+       product cones whole from the reference into the layout, with the
+       release's cells held.
+     - ``equiv`` of the partition in the release run of release 1.4
+       (``make signoff SIGNOFF_FLAGS=--release``).

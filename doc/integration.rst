@@ -21,12 +21,15 @@ tables" are generated and name their own sources. Release 1.4 changes both
 levels by an ECO on these layouts (section "DAC format"), and the figures
 here are those of release 1.3. Its hand-off views come from ``make
 eco-handoff`` in ``build/eco/handoff/``, with the same files, names and
-checks (210 pass); its pins, outlines, places of the release cells, clock
-trees (with one new flop on a partition leaf) and power grids are those of
-release 1.3, and its slack, IR drop and
-currents differ from the figures here by at most 0.002 ns, 0.001 points
-and 0.1 points of the limit (record of the release 1.4 ECO, section
-"Results").
+checks (210 pass). Its pins, outlines, clock trees (with one new flop on
+a partition leaf) and power grids are those of release 1.3, and so are the
+places of the release cells that it keeps: in each partition the complex
+gain's product logic is the ECO's own (3,834 cells added, 3,883 removed),
+and at the top 24 decoder cells are replaced. Its slack, IR drop and
+currents differ from the figures here by at most 0.033 ns (the partition's
+typical-corner setup, which gains), 0.002 points and 0.1 points of the
+limit, and its power by 0.3 mW of 176.6 mW (record of the release 1.4 ECO,
+section "Results").
 
 Hand-off views
 --------------

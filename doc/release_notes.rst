@@ -33,22 +33,26 @@ change of metal layers alone was not possible: new cells are placed among
 the release's, which stay locked, and the nets that they join are routed
 again.
 
-The ECO adds 33 cells to the partition and removes 11, and adds 47 to the
-top, removes 2 and resizes 5; no release cell moves, and 108 and 127 nets
-are routed again. Setup and hold slack, skew, IR drop, antenna ratios and
-power stay within a few picoseconds, hundredths of a percent and tenths of
-a milliwatt of release 1.3's (record of the ECO, section "Results").
+The reference netlist of the ECO, against which the sign-off command proves
+the layouts, is synthesized from the patched sources with the record of
+release 1.3's choices, so that operators which the change leaves as they
+were are built as the release built them (54 of 58 at the partition, 33 of
+33 at the top). The complex gain's products are among the four that it
+builds anew, so the partition's ECO takes their 32 cones whole from the
+reference, with the release's cells held. The ECO adds 3,834 cells to the
+partition and removes 3,883, and adds 78 to the top, removes 24 and
+resizes 11; no release cell moves, and 8,216 and 215 nets are routed again.
+Setup and hold slack at the slow and fast corners, skew, IR drop, antenna
+ratios and power stay within 0.01 ns, hundredths of a percent and tenths of
+a milliwatt of release 1.3's, and the partition's typical-corner setup
+gains 0.033 ns (record of the ECO, section "Results").
 
 Known limits of this release:
 
-- It is not signed off. At the release bars (run of commit 56cf38e, release
-  1.4 sign-off record, section "Run at the release bars") the sign-off
-  command leaves 32 multiplier registers of the partition undecided against
-  the resynthesized netlist, whose synthesis built them anew, at patience 4
-  and at 16, and the top's levels check fails with the partition; every
-  other check passes. The project's own proof of the final partition
-  netlist against the patched RTL passes in the same run, and so do the
-  ``rtl`` check and the testbench on both netlists.
+- The sign-off command gives SIGNOFF PASS at both levels in the record run
+  of commit 1352adf, with nothing pending (release 1.4 sign-off record). The
+  run at the release bars had not ended when these notes were written;
+  until it passes, release 1.4 is not signed off.
 - The release 1.3 limits below hold for release 1.4 as well.
 - From a core reset until the host writes ``dac_format`` the DAC words are
   two's complement, so a serializer set to offset binary must be held off

@@ -1,6 +1,79 @@
 Release 1.4: whole sign-off with the record
 ===========================================
 
+Release 1.4 was judged three times. The earlier record run (commit
+ae666d0) and run at the release bars (commit 56cf38e) judged an ECO whose
+reference rebuilt the complex gain's products otherwise than the layout;
+their sections follow below, under "Earlier runs". The runs of this section
+judge the ECO whose reference is built with the record of release 1.3's
+choices and whose layout takes the 32 product cones from it (record of the
+ECO, sections "The reference netlist" and "The product cones").
+
+Record run with the reference of release 1.3's choices
+------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit 1352adf, from a clean
+checkout with an empty ``build/``, the specification's lock beside it and
+the default ``NUM_CORES=6``. The layouts and the ECO ran first, step by
+step with their times (record of the ECO, section "Results"), and the
+sign-off from 18:09 to 20:09 (7,213 s), with release 1.3, release 1.4 and
+the ECO's proof side by side, beside a run of continuous integration for
+its first 25 minutes. Release 1.3's final DEFs came out byte for byte
+(partition cad9f349..., top 0d65b7a7...), and both choices steps rebuilt
+release 1.3's netlists byte for byte.
+
+.. code-block:: text
+
+   release 1.3
+   signoff-feedline           pass  SIGNOFF PASS eq_feedline: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff-antenna            pass  antenna eq_top: 0 violations, worst metal ratio 198.7 (Metal3), 0 within the margin, deck 34.8 min
+   signoff-top                pass  SIGNOFF PASS eq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   signoff-flat-timing        pass  flat timing: 12 passed, 0 failed
+   signoff-scan               pass  scan: 32 passed, 0 failed
+   signoff-floorplan          pass  0 failed
+   signoff-xprop              pass  xprop: 19 passed, 0 failed
+   signoff-mbist              pass  mbist: 35 passed, 0 failed
+   signoff-layout             pass  layout: 59 passed, 0 failed
+   report-skew-pairs          pass  skew pairs: worst 0.323 ns, as the timer reads
+   signoff-current-density    pass  current density: 28 passed, 0 failed
+   signoff-topmetal2          pass  topmetal2 spacing: 3 passed, 0 failed
+
+   release 1.4
+   signoff-feedline           pass  SIGNOFF PASS eq_feedline_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff-antenna            pass  antenna eq_top: 0 violations, worst metal ratio 198.7 (Metal3), 0 within the margin, deck 35.1 min
+   signoff-top                pass  SIGNOFF PASS eq_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   signoff-flat-timing        pass  flat timing: 12 passed, 0 failed
+   signoff-scan               pass  scan: 32 passed, 0 failed
+   signoff-floorplan          pass  0 failed
+   signoff-xprop              pass  xprop: 23 passed, 0 failed
+   signoff-mbist              pass  mbist: 35 passed, 0 failed
+   signoff-layout             pass  layout: 59 passed, 0 failed
+   report-skew-pairs          pass  skew pairs: worst 0.326 ns, as the timer reads
+   signoff-current-density    pass  current density: 28 passed, 0 failed
+   signoff-topmetal2          pass  topmetal2 spacing: 3 passed, 0 failed
+
+The ECO's proof of the partition against the patched RTL (``make
+eco-equivalence-feedline``) ended equivalent in the same run. Release 1.4
+passes at both levels with nothing pending (``signoff/pending`` is empty).
+The partition's ``equiv`` proves all 2,293 registers' next states, clocks
+and resets, 87 outputs and 488 macro inputs equal to the reference, in
+590 s within the run (13 to 34 s alone on trial layouts); the top's, 2,824
+registers, in 154 s. The ``rtl`` check passes with 394 of 7,460 points on
+20,000 random cycles (release 1.3: 392 of 7,457). The frozen comparison and
+the goals pass (partition 3,834 cells added, 3,883 removed, none resized or
+moved, 8,216 nets; top 78, 24, 11 resized, none moved, 215 nets), and so do
+timing (setup +0.054 ns and hold +0.088 ns at the partition, +0.112 ns and
++0.074 ns at the top), IR drop (0.048% and 0.751%), DRC and LVS. Mutants:
+partition 29 of 30 and 20 of 20 control, top 28 of 30 and 20 of 20, as for
+release 1.3 in the same run. The run wrote its release 1.4 figures to
+``runs/signoff.csv`` (commit 16c1dee); release 1.3's are unchanged.
+
+The run at the release bars of commit 16c1dee (``make signoff
+SIGNOFF_FLAGS=--release``) had not ended at this commit.
+
+Earlier runs
+------------
+
 One whole run judged both releases: ``make signoff SIGNOFF_FLAGS=--record``
 on commit ae666d0, from a clean checkout with an empty ``build/``, the
 specification's lock beside it and the default ``NUM_CORES=6``. The
@@ -90,8 +163,8 @@ four-state check with the new register read after reset included.
 The run at the release bars (``SIGNOFF_FLAGS=--release``) came later, on
 commit 56cf38e (below).
 
-Run at the release bars
------------------------
+Run at the release bars of commit 56cf38e
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One whole run judged both releases at the sign-off command's release bars:
 ``make signoff SIGNOFF_FLAGS=--release`` on commit 56cf38e, from a clean
@@ -178,7 +251,7 @@ exit 0, with ``scan_en`` held at 0, registers free (not paired one to
 one) and the RTL starting in whatever state serves the proof.
 
 Patience
---------
+~~~~~~~~
 
 The ``tool:`` row was tried again with more time. On the working build of
 commit 56cf38e, whose ECO'd partition DEF is the same (a73a63e3...), a

@@ -281,6 +281,8 @@ line per step and a final count.
 | `make layout` | both levels from the RTL to their final GDS, the pictures and the congestion map |
 | `make signoff` | the layouts of release 1.3 and the ECO of release 1.4, then for each release side by side the sign-off command on the partition and the top with the antenna check beside it and the project's own checks, and the ECO's proof of the partition |
 | `make eco-layout` | release 1.4: the patched sources in `build/eco/src`, their synthesis, and the ECO of both levels on the release 1.3 databases |
+| `make eco-choices-feedline eco-choices-top` | release 1.3's synthesis run again, checked byte for byte against its netlists, with the record of its choices that the ECO's reference follows |
+| `make eco-cones-feedline eco-cones-layout-feedline` | the product cones of the ECO's reference against release 1.3's netlist and against the ECO'd layout, gate for gate |
 | `make eco-equivalence-feedline` | the ECO'd partition's final netlist against the patched RTL |
 | `make eco-handoff` | the hand-off views of release 1.4 in `build/eco/handoff/` |
 | `make check-signoff-cases` | every own check of `make signoff` on its bad input |

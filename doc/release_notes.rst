@@ -49,10 +49,11 @@ gains 0.033 ns (record of the ECO, section "Results").
 
 Known limits of this release:
 
-- The sign-off command gives SIGNOFF PASS at both levels in the record run
-  of commit 1352adf, with nothing pending (release 1.4 sign-off record). The
-  run at the release bars had not ended when these notes were written;
-  until it passes, release 1.4 is not signed off.
+- Sign-off leaves nothing open: the sign-off command gives SIGNOFF PASS at
+  both levels at the release bars (run at commit 16c1dee) and in the record
+  run of commit 1352adf, with nothing pending (release 1.4 sign-off
+  record). The partition's layout differs from release 1.3's in the
+  complex gain's product logic, which the ECO takes from its reference.
 - The release 1.3 limits below hold for release 1.4 as well.
 - From a core reset until the host writes ``dac_format`` the DAC words are
   two's complement, so a serializer set to offset binary must be held off

@@ -1,7 +1,7 @@
 Release 1.4: whole sign-off with the record
 ===========================================
 
-Release 1.4 was judged three times. The earlier record run (commit
+Release 1.4 was judged in four whole runs. The earlier record run (commit
 ae666d0) and run at the release bars (commit 56cf38e) judged an ECO whose
 reference rebuilt the complex gain's products otherwise than the layout;
 their sections follow below, under "Earlier runs". The runs of this section
@@ -68,8 +68,60 @@ partition 29 of 30 and 20 of 20 control, top 28 of 30 and 20 of 20, as for
 release 1.3 in the same run. The run wrote its release 1.4 figures to
 ``runs/signoff.csv`` (commit 16c1dee); release 1.3's are unchanged.
 
-The run at the release bars of commit 16c1dee (``make signoff
-SIGNOFF_FLAGS=--release``) had not ended at this commit.
+Run at the release bars with the reference of release 1.3's choices
+---------------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` at commit 16c1dee, the record run's
+commit with its figures added to ``runs/signoff.csv``. The checkout was
+cloned clean at commit 1352adf with an empty ``build/`` and the lock beside
+it, and built the layouts and the ECO there, step by step (release 1.3
+layouts 323 s; choices 13 s and 7 s; partition synthesis, cone comparison,
+cones, layout, finish, views, layout comparison 11, 4, 16, 45, 18, 14 and
+7 s; top synthesis, comparison, cones, layout, finish 8, 6, 199, 34 and
+27 s; hand-off 87 s). It was then moved to 16c1dee, which changes no input
+of any stage (every stage was kept by its stamp), and the sign-off ran from
+20:11 to 20:56 (2,739 s). The four final
+DEFs are those of the record run, byte for byte.
+
+.. code-block:: text
+
+   release 1.3
+   signoff-feedline           pass  SIGNOFF PASS eq_feedline: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff-top                pass  SIGNOFF PASS eq_top: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff-antenna            pass  antenna eq_top: 0 violations, worst metal ratio 198.7 (Metal3), 0 within the margin, deck 30.5 min
+   signoff-flat-timing        pass  flat timing: 12 passed, 0 failed
+   signoff-scan               pass  scan: 32 passed, 0 failed
+   signoff-floorplan          pass  0 failed
+   signoff-xprop              pass  xprop: 19 passed, 0 failed
+   signoff-mbist              pass  mbist: 35 passed, 0 failed
+   signoff-layout             pass  layout: 59 passed, 0 failed
+   report-skew-pairs          pass  skew pairs: worst 0.323 ns, as the timer reads
+   signoff-current-density    pass  current density: 28 passed, 0 failed
+   signoff-topmetal2          pass  topmetal2 spacing: 3 passed, 0 failed
+
+   release 1.4
+   signoff-feedline           pass  SIGNOFF PASS eq_feedline_eco: 31 passed; not applicable: rebuilt, levels, faults
+   signoff-top                pass  SIGNOFF PASS eq_top_eco: 32 passed; not applicable: rebuilt, faults
+   signoff-antenna            pass  antenna eq_top: 0 violations, worst metal ratio 198.7 (Metal3), 0 within the margin, deck 30.6 min
+   signoff-flat-timing        pass  flat timing: 12 passed, 0 failed
+   signoff-scan               pass  scan: 32 passed, 0 failed
+   signoff-floorplan          pass  0 failed
+   signoff-xprop              pass  xprop: 23 passed, 0 failed
+   signoff-mbist              pass  mbist: 35 passed, 0 failed
+   signoff-layout             pass  layout: 59 passed, 0 failed
+   report-skew-pairs          pass  skew pairs: worst 0.326 ns, as the timer reads
+   signoff-current-density    pass  current density: 28 passed, 0 failed
+   signoff-topmetal2          pass  topmetal2 spacing: 3 passed, 0 failed
+
+The ECO's proof of the partition against the patched RTL ended equivalent
+in the same run. Both releases pass at the release bars at both levels,
+and each ``record`` check finds every figure within its bar of
+``runs/signoff.csv``. Release 1.4 is signed off. The partition's ``equiv``
+proves its 2,293 registers in 147 s, the top's its 2,824 in 260 s; the
+figures of the record run above hold (setup +0.054 ns and +0.112 ns, hold
++0.088 ns and +0.074 ns, the frozen figures and goals). The partition's
+control mutants count 18 of 20 at the release bars at both releases, where
+the record run, with the port bench, counted 20.
 
 Earlier runs
 ------------

@@ -61,3 +61,5 @@ feedline-release-1-4-release-bars,eq_feedline,final,0.052,0.000,0.088,,0,477632,
 top-release-1-4-release-bars,eq_top,final,0.112,0.000,0.074,,0,359531,release_1_4_signoff.rst
 feedline-release-1-4-choices-record,eq_feedline,final,0.054,0.000,0.088,,0,477033,release_1_4_signoff.rst
 top-release-1-4-choices-record,eq_top,final,0.112,0.000,0.074,,0,359643,release_1_4_signoff.rst
+feedline-release-1-4-choices-release-bars,eq_feedline,final,0.054,0.000,0.088,,0,477033,release_1_4_signoff.rst
+top-release-1-4-choices-release-bars,eq_top,final,0.112,0.000,0.074,,0,359643,release_1_4_signoff.rst

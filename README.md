@@ -56,16 +56,19 @@ release cells removed), spreads them by timing-driven placement and repairs
 them with every release cell held. The sign-off command then proves the
 partition equal to its reference, which it could not decide before.
 
-Release 1.4 passes the sign-off command's record run: one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 1352adf with an
-empty `build/` and the lock beside it gives SIGNOFF PASS for release 1.3
-and release 1.4 at both levels, with nothing pending, and every own check
-of both releases passes, the ECO's proof of the partition against the
-patched RTL included (`runs/release_1_4_signoff.rst`). The run at the
-release bars of commit 16c1dee, which adds that run's figures to
-`runs/signoff.csv`, had not ended at this commit; until it passes, release
-1.4 is not signed off, and release 1.3 (4d59993) stays the signed-off
-release.
+Release 1.4 is signed off. One `make signoff SIGNOFF_FLAGS=--release`
+at commit 16c1dee, with the specification's lock beside it, gives SIGNOFF
+PASS for release 1.3 and release 1.4 at both levels, with nothing pending,
+and every own check of both releases passes, the ECO's proof of the
+partition against the patched RTL included (`runs/release_1_4_signoff.rst`,
+section "Run at the release bars"). Its checkout was cloned clean at commit
+1352adf with an empty `build/`, built the layouts and the ECO there, and
+was moved to 16c1dee before the sign-off step; that commit adds only the
+record run's figures to `runs/signoff.csv`, which no stage reads. The
+record run before it, `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of 1352adf, passed the same way. The four final DEFs were the same
+bytes in both runs (release 1.3 cad9f349... and 0d65b7a7..., release 1.4
+1a9808a0... and c5191058...).
 
 ### Targets and results of release 1.4
 
@@ -76,7 +79,8 @@ restated, with the reason in each file, before the record run of commit
 specification's limits are the same files as release 1.3's, and every one
 of them is met as in release 1.3 (figures in `runs/release_1_4_eco.rst`).
 The figures below come from the record run of commit 1352adf
-(`runs/release_1_4_signoff.rst`); the run at the release bars had not ended at this commit.
+(`runs/release_1_4_signoff.rst`); the run at the release bars measured the
+same figures but for the partition's control mutants.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -101,11 +105,11 @@ The figures below come from the record run of commit 1352adf
 | Testbench | 12 runs | 12 of 12 at both levels, on the RTL and on both netlists (gatesim 24 of 24) | bench, gatesim |
 | Effect of a format write | the interface's cycle | 3 edges after the write leaves the queue, checked exactly | bench, `test=format` |
 | Coverage, lines and branches | 90% | top 99.8% and 99.3%, partition 100% and 100% | coverage |
-| Mutants, all and control | 26 of 30 and 14 of 20 | top 28 and 20, partition 29 and 20 (record run) | mutants |
-| Equivalence with the reference | proved | partition 2,293 of 2,293 registers (590 s), top 2,824 of 2,824 | equiv |
+| Mutants, all and control | 26 of 30 and 14 of 20 | top 28 and 20, partition 29 and 18 at the release bars (20 in the record run, with the port bench) | mutants |
+| Equivalence with the reference | proved | partition 2,293 of 2,293 registers (590 s; 147 s at the release bars), top 2,824 of 2,824 | equiv |
 | Partition final netlist against the patched RTL | proved | proved, with the clock gate copies joined | own proof |
 | DRC, LVS | clean | clean at both levels | drc, lvs |
-| Sign-off verdict | SIGNOFF PASS at the release bars | record run: SIGNOFF PASS at both levels, nothing pending; release bars: not yet run to its end | sign-off command |
+| Sign-off verdict | SIGNOFF PASS at the release bars | SIGNOFF PASS at both levels, nothing pending, in the record run and at the release bars (partition 31 and top 32 checks at the release bars) | sign-off command, release-bar run of 16c1dee |
 | Hand-off views | every check of the manifest | 210 of 210 (`make eco-handoff`) | own hand-off |
 
 ## Release 1.3
@@ -117,7 +121,7 @@ PASS on both levels, and every own check passes, the antenna check on the
 merged GDS of both levels included. The release notes are in
 `doc/release_notes.rst`. Later commits leave its sources, constraints and
 flow as they are; the runs of release 1.4 (record runs of ae666d0 and
-1352adf, runs at the release bars of 56cf38e and 16c1dee (in progress)) rebuilt its
+1352adf, runs at the release bars of 56cf38e and 16c1dee) rebuilt its
 final DEFs byte for byte and passed both levels again with the same
 figures, the runs at the release bars at those bars.
 
@@ -224,7 +228,8 @@ Closed:
   The testbench checks the register, its effect cycle and the quiet level
   in both formats on the RTL and on both netlists. The sign-off command's
   verdict on release 1.4: SIGNOFF PASS at both levels in the record run of
-  commit 1352adf; the run at the release bars of commit 16c1dee had not ended at this commit.
+  commit 1352adf and at the release bars at commit 16c1dee, with nothing
+  pending (`signoff/pending` is empty).
 - Each own check added for release 1.4 was seen to fail on its bad input,
   the choices step at low effort and the count of followed operators on a
   log without it among them (`make check-signoff-cases`, in the record

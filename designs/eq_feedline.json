@@ -68,7 +68,7 @@
       "+test=gaps",
       "+test=underrun",
       "+test=iir",
-      "+test=saturate",
+      "+test=format",
       "+test=config",
       "+test=calibration",
       "+test=resets",

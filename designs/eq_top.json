@@ -89,7 +89,7 @@
       "+test=gaps",
       "+test=underrun",
       "+test=iir",
-      "+test=saturate",
+      "+test=format",
       "+test=config",
       "+test=calibration",
       "+test=resets",

@@ -71,6 +71,16 @@ def mix(envelope, phase):
     return (i * cosine(phase) - q * sine(phase)) >> 11
 
 
+# DAC FORMAT
+
+OFFSET_BINARY = 0x80008000
+
+
+def offset_binary(word):
+    """A DAC word of two 16-bit samples with each sample's sign bit inverted."""
+    return word ^ OFFSET_BINARY
+
+
 # COEFFICIENT WORD
 
 def coefficient_fields(word):

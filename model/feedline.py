@@ -1,11 +1,16 @@
 from .arithmetic import (MASK32, coefficient_fields, complex_gain, interpolate,
-                         mix, sat16, signed, IirSection)
+                         mix, offset_binary, sat16, signed, IirSection)
 
 ADDRESS_FTW0 = 0x100
 ADDRESS_FTW1 = 0x101
 ADDRESS_IIR_BASE = 0x110
 ADDRESS_IIR_ENABLE = 0x130
 ADDRESS_IIR_COMMIT = 0x131
+ADDRESS_DAC_FORMAT = 0x132
+
+# From the edge that accepts a write to dac_format on the stream, with the
+# configuration queue empty, to the first DAC word in the new format.
+FORMAT_CYCLES = 4
 
 
 class ScheduleError(Exception):
@@ -36,6 +41,8 @@ class Feedline:
         self.active_enable = 0
         self.iir = [IirSection() for _ in range(sections)]
         self.commit_edge = None
+        self.dac_format = 0
+        self.format_changes = []
 
         self.history = [[], []]
         self.previous_read = [(0, 0), (0, 0)]
@@ -70,6 +77,11 @@ class Feedline:
                 self._apply(self.shadow, self.shadow_enable)
             else:
                 self.commit_edge = edge + self.config_latency
+        elif address == ADDRESS_DAC_FORMAT:
+            if edge is None:
+                self.dac_format = data & 1
+            else:
+                self.format_changes.append((edge + FORMAT_CYCLES, data & 1))
 
     def _static(self, edge, address):
         if edge is not None:
@@ -132,6 +144,8 @@ class Feedline:
     # DAC
 
     def dac_word(self, edge):
+        while self.format_changes and self.format_changes[0][0] <= edge:
+            self.dac_format = self.format_changes.pop(0)[1]
         event = self.events.pop(edge, {})
         if "envelope" in event:
             self.envelope = event["envelope"]
@@ -153,7 +167,8 @@ class Feedline:
 
         for tone in range(2):
             self.phase[tone] = (self.phase[tone] + 2 * self.ftw[tone]) & MASK32
-        return ((lanes[1] & 0xFFFF) << 16) | (lanes[0] & 0xFFFF)
+        word = ((lanes[1] & 0xFFFF) << 16) | (lanes[0] & 0xFFFF)
+        return offset_binary(word) if self.dac_format else word
 
     def quiet(self):
         """True when no enabled word can still be read and every state is zero."""

@@ -65,6 +65,9 @@ module eq_feedline_ports_tb;
     .dac_data        (dac_data)
   );
 
+  localparam int FORMAT_CYCLES = 2;              // write accepted to the first word in the new format
+  localparam logic [31:0] OFFSET_BINARY = 32'h8000_8000;
+
   // CLOCK
   real period_ns = 7.142;
 
@@ -204,6 +207,19 @@ module eq_feedline_ports_tb;
     return {1'b0, enable0, 7'd0, 7'd0, 16'd0, 16'd0, 16'd0, 16'(i0)};
   endfunction
 
+  // A write to dac_format while the partition is quiet.
+  task automatic format_switch(bit offset);
+    longint accepted;
+    logic [31:0] previous;
+    previous = dac_data;
+    request(1'b1, 10'h132, {31'd0, offset}, accepted);
+    for (int k = 1; k <= 6; k++) begin
+      step();
+      if (dac_data !== (k < FORMAT_CYCLES ? previous : (offset ? OFFSET_BINARY : 32'h0)))
+        fail($sformatf("dac_data %h %0d edges after a write of %0d to dac_format", dac_data, k, offset));
+    end
+  endtask
+
   // RUN
   task automatic run_ports();
     longint started;
@@ -294,6 +310,45 @@ module eq_feedline_ports_tb;
     step();
     if (env_ready !== 1'b1 || cfg_ready !== 1'b1)
       fail("env_ready or cfg_ready low at the edge after bist_run was registered low");
+
+    // offset binary: the quiet word switches exactly FORMAT_CYCLES edges
+    // after a write, keeps its format through a tone and bist_run, and is
+    // 0 again after a reset
+    step(2);
+    if (dac_data !== '0)
+      fail($sformatf("dac_data %h before the format write", dac_data));
+    format_switch(1'b1);
+    read(10'h132, 32'h1, "dac_format after a write of 1");
+    format_switch(1'b0);
+    read(10'h132, 32'h0, "dac_format after a write of 0");
+    format_switch(1'b1);
+
+    env_valid = 1'b1;
+    env_sync = 1'b1;
+    env_data = beat(8000, 1'b1);
+    step();
+    env_valid = 1'b0;
+    env_sync = 1'b0;
+    started = edge_index;
+    while (dac_data === OFFSET_BINARY && edge_index < started + 60)
+      step();
+    if (dac_data === OFFSET_BINARY)
+      fail("the frame never reached dac_data in offset binary");
+    bist_run = 1'b1;
+    step(2);
+    for (int k = 0; k < 8; k++) begin
+      if (dac_data !== OFFSET_BINARY)
+        fail($sformatf("bist_run high in offset binary: dac_data %h", dac_data));
+      step();
+    end
+    bist_run = 1'b0;
+    step(2);
+    read(10'h132, 32'h1, "dac_format after bist_run");
+
+    rst_core_n = 1'b0;
+    reset_low(16, "reset in offset binary");
+    reset_release("reset in offset binary");
+    read(10'h132, 32'h0, "dac_format after a reset");
   endtask
 
   // FINISH

@@ -22,6 +22,7 @@ package eq_pkg;
   localparam logic [9:0] ADDR_IIR_BASE = 10'h110;
   localparam logic [9:0] ADDR_IIR_ENABLE = 10'h130;
   localparam logic [9:0] ADDR_IIR_COMMIT = 10'h131;
+  localparam logic [9:0] ADDR_DAC_FORMAT = 10'h132;
 
   // TOP REGISTERS
   localparam logic [15:0] ADDR_ID = 16'h00;

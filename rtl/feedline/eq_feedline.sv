@@ -169,6 +169,7 @@ module eq_feedline #(
   logic [IIR_SECTIONS-1:0][4:0][15:0]    iir_shadow;
   logic [IIR_SECTIONS-1:0]               iir_enable;
   logic [IIR_SECTIONS-1:0]               iir_commit;
+  logic                                  dac_format;
 
   eq_feedline_config #(
     .IIR_SECTIONS (IIR_SECTIONS),
@@ -194,7 +195,8 @@ module eq_feedline #(
     .ftw          (ftw),
     .iir_shadow   (iir_shadow),
     .iir_enable   (iir_enable),
-    .iir_commit   (iir_commit)
+    .iir_commit   (iir_commit),
+    .dac_format   (dac_format)
   );
 
   // COEFFICIENT STORE
@@ -491,7 +493,9 @@ module eq_feedline #(
       bist_fail_port <= '0;
       bist_fail_addr <= '0;
     end else begin
-      dac_data <= bist_run_q ? 32'd0 : {section_lane1[IIR_SECTIONS], section_lane0[IIR_SECTIONS]};
+      // Offset binary inverts each sample's sign bit, quiet words included.
+      dac_data <= (bist_run_q ? 32'd0 : {section_lane1[IIR_SECTIONS], section_lane0[IIR_SECTIONS]})
+                  ^ {dac_format, 15'd0, dac_format, 15'd0};
       env_ready <= !bist_run_q;
       bist_fail <= {delay_fail, coefficient_fail};
       bist_fail_port <= {delay_fail_port, coefficient_fail_port};

@@ -23,7 +23,8 @@ module eq_feedline_config #(
   output logic [1:0][31:0] ftw,
   output logic [IIR_SECTIONS-1:0][4:0][15:0] iir_shadow,
   output logic [IIR_SECTIONS-1:0] iir_enable,
-  output logic [IIR_SECTIONS-1:0] iir_commit
+  output logic [IIR_SECTIONS-1:0] iir_commit,
+  output logic        dac_format      // 1: offset-binary DAC words
 );
 
   localparam int COMMIT_LAST = COMMIT_DELAY - 2 + 4 * (IIR_SECTIONS - 1);
@@ -96,6 +97,7 @@ module eq_feedline_config #(
   logic       select_ftw1;
   logic       select_enable;
   logic       select_commit;
+  logic       select_format;
   logic       select_shadow;
   logic [9:0] shadow_offset;
   logic [1:0] shadow_section;
@@ -106,6 +108,7 @@ module eq_feedline_config #(
   assign select_ftw1 = head_addr == eq_pkg::ADDR_FTW1;
   assign select_enable = head_addr == eq_pkg::ADDR_IIR_ENABLE;
   assign select_commit = head_addr == eq_pkg::ADDR_IIR_COMMIT;
+  assign select_format = head_addr == eq_pkg::ADDR_DAC_FORMAT;
   assign shadow_offset = head_addr - eq_pkg::ADDR_IIR_BASE;
   assign shadow_section = shadow_offset[4:3];
   assign shadow_index = shadow_offset[2:0];
@@ -137,6 +140,7 @@ module eq_feedline_config #(
       ftw <= '0;
       iir_shadow <= '0;
       iir_enable <= '0;
+      dac_format <= 1'b0;
     end else if (issue && head_write) begin
       if (select_ftw0) begin
         ftw[0] <= head_wdata;
@@ -146,6 +150,9 @@ module eq_feedline_config #(
       end
       if (select_enable) begin
         iir_enable <= head_wdata[IIR_SECTIONS-1:0];
+      end
+      if (select_format) begin
+        dac_format <= head_wdata[0];
       end
       for (int s = 0; s < IIR_SECTIONS; s++) begin
         for (int k = 0; k < 5; k++) begin
@@ -170,6 +177,9 @@ module eq_feedline_config #(
     end
     if (select_enable) begin
       register_value[IIR_SECTIONS-1:0] = iir_enable;
+    end
+    if (select_format) begin
+      register_value[0] = dac_format;
     end
     for (int s = 0; s < IIR_SECTIONS; s++) begin
       for (int k = 0; k < 5; k++) begin

@@ -78,7 +78,8 @@ module eq_config_decoder
         feedline_exists = 1'b1;
       end else if ((address[9:0] == ADDR_FTW0) || (address[9:0] == ADDR_FTW1)) begin
         feedline_exists = 1'b1;
-      end else if ((address[9:0] == ADDR_IIR_ENABLE) || commit_address) begin
+      end else if ((address[9:0] == ADDR_IIR_ENABLE) || commit_address
+                   || (address[9:0] == ADDR_DAC_FORMAT)) begin
         feedline_exists = 1'b1;
       end else if ((section < 7'(IIR_SECTIONS_DEFAULT)) && (address[2:0] < 3'(SECTION_WORDS))) begin
         feedline_exists = 1'b1;

@@ -36,35 +36,15 @@ signoff_step = status=0; $(MAKE) --no-print-directory $(1) > $(SIGNOFF_OWN)/$(1)
   else printf '%-26s FAIL  %s\n' $(1) "$$last"; echo $(1) >> $(SIGNOFF_OWN)/failed; fi
 
 # The antenna decks read only the final GDS and DEF, and run beside the
-# sign-off command, which takes longer. Release 1.3 and the ECO of release 1.4
-# are judged side by side, each with the same checks on its own layouts and
-# half of the cores. The ECO's proof of the partition against its RTL runs
-# beside them.
-signoff: layout eco-layout
-	@mkdir -p $(SIGNOFF_RUNS)/own_eco
-	@rm -f $(SIGNOFF_OWN)/failed $(SIGNOFF_RUNS)/own_eco/failed
-	@$(MAKE) --no-print-directory -j 3 signoff-release-part signoff-eco-part signoff-eco-proof
-	@failed="$$(cat $(SIGNOFF_OWN)/failed $(SIGNOFF_RUNS)/own_eco/failed 2>/dev/null | tr '\n' ' ')"; \
-	  if [ -n "$$failed" ]; then echo "sign-off failed: $$failed"; exit 1; fi
-	@echo "sign-off passed, logs in $(SIGNOFF_OWN) and $(SIGNOFF_RUNS)/own_eco"
-
-.PHONY: signoff-release-part signoff-eco-part signoff-eco-proof signoff-steps
-signoff-release-part:
+# sign-off command, which takes longer.
+signoff: layout
 	@mkdir -p $(SIGNOFF_OWN)
-	@$(MAKE) --no-print-directory signoff-steps > $(SIGNOFF_RUNS)/release.log 2>&1 || \
-	  echo signoff-steps >> $(SIGNOFF_OWN)/failed
-	@cat $(SIGNOFF_RUNS)/release.log
+	@rm -f $(SIGNOFF_OWN)/failed
+	@$(MAKE) --no-print-directory signoff-steps
+	@if [ -s $(SIGNOFF_OWN)/failed ]; then echo "sign-off failed: $$(tr '\n' ' ' < $(SIGNOFF_OWN)/failed)"; exit 1; fi
+	@echo "sign-off passed, logs in $(SIGNOFF_OWN)"
 
-signoff-eco-part:
-	@$(MAKE) --no-print-directory signoff-steps $(ECO_CHECK_VARIABLES) > $(SIGNOFF_RUNS)/eco.log 2>&1 || \
-	  echo signoff-steps >> $(SIGNOFF_RUNS)/own_eco/failed
-	@cat $(SIGNOFF_RUNS)/eco.log
-
-signoff-eco-proof:
-	@$(MAKE) --no-print-directory signoff-eco-steps $(ECO_CHECK_VARIABLES) > $(SIGNOFF_RUNS)/eco_proof.log 2>&1 || \
-	  echo signoff-eco-steps >> $(SIGNOFF_RUNS)/own_eco/failed
-	@cat $(SIGNOFF_RUNS)/eco_proof.log
-
+.PHONY: signoff-steps
 signoff-steps:
 	@mkdir -p $(SIGNOFF_OWN)
 	@$(MAKE) --no-print-directory -j 2 signoff-command-steps signoff-antenna-step
@@ -93,7 +73,7 @@ SIGNOFF_FLAGS ?=
 FEEDLINE_SIGNOFF ?= eq_feedline
 TOP_SIGNOFF ?= eq_top
 
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 12
 
 signoff-feedline:
 	signoff run signoff/$(FEEDLINE_SIGNOFF).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -199,12 +179,6 @@ signoff-antenna:
 # BAD INPUTS
 # Each check must fail on its own bad input, and for the expected reason. The
 # reset and MBIST cases are faults written into copies of the final netlists.
-# The release 1.4 four-state bench reads dac_format after reset, which the
-# release 1.3 netlists answer with status 1, and a clock gate copy with
-# another enable must not be joined into its gate ahead of the ECO's proof.
-# The run that records release 1.3's choices must rebuild its netlist, which
-# it does not at low effort, and the count of operators that follow the
-# record must be found in the log, which release 1.3's own log lacks.
 SIGNOFF_CASES = tests/cases/signoff
 SIGNOFF_CASE_WORK = $(SIGNOFF_OWN)/cases
 expect_failure = status=0; $(1) > $(SIGNOFF_CASE_WORK)/$(2).txt 2>&1 || status=$$?; cat $(SIGNOFF_CASE_WORK)/$(2).txt; \
@@ -243,7 +217,8 @@ check-signoff-cases:
 	  --current $(SIGNOFF_CASES)/current/macro/VDD.current.csv,current_macro,^FAIL: VDD Metal4: 150.0%)
 	@$(call expect_failure,python3 scripts/current_density.py --lef $(TECH_LEF) --def $(SIGNOFF_CASES)/current/cell/eq_top.def \
 	  --cell-lef $(STDCELL_LEF) --current $(SIGNOFF_CASES)/current/cell/VSS.current.csv,current_cell,^FAIL: VSS Metal1: 192.3%)
-	@$(call expect_failure,python3 scripts/topmetal2_spacing.py --def $(SIGNOFF_CASES)/topmetal2.def,topmetal2,^FAIL: 4 wide TopMetal2 lines$(comma) 1 pairs)
+	@$(call expect_failure,python3 scripts/topmetal2_spacing.py --def $(SIGNOFF_CASES)/topmetal2.def,topmetal2,^FAIL: 6 TopMetal2 lines$(comma) 4 of them wider than 5 um$(comma) 1 gaps)
+	@$(call expect_failure,python3 scripts/topmetal2_spacing.py --def $(SIGNOFF_CASES)/topmetal2_narrow.def,topmetal2_narrow,^FAIL: 4 TopMetal2 lines$(comma) 1 of them wider than 5 um$(comma) 1 gaps)
 	@$(call expect_failure,cp $(SIGNOFF_CASES)/current/macro/macro.lef $(SIGNOFF_CASE_WORK)/keepout.lef && \
 	  python3 scripts/abstract_keepout.py --def $(SIGNOFF_CASES)/current/macro/eq_top.def \
 	  --lef $(SIGNOFF_CASE_WORK)/keepout.lef,keepout,^FAIL: .* has no layer blockage)
@@ -261,17 +236,4 @@ check-signoff-cases:
 	  --def $(SIGNOFF_CASE_WORK)/antenna/antenna_diode.def --lef $(STDCELL_LEF) \
 	  --work $(SIGNOFF_CASE_WORK)/antenna/diode > $(SIGNOFF_CASE_WORK)/antenna_diode.txt 2>&1 || \
 	  { cat $(SIGNOFF_CASE_WORK)/antenna_diode.txt; exit 1; }
-	@$(MAKE) --no-print-directory eco-source > $(SIGNOFF_CASE_WORK)/eco_source.txt
-	@$(call expect_failure,python3 scripts/xprop.py --netlist $(FINAL_TOP_NETLIST) --partition $(FINAL_FEEDLINE_NETLIST) \
-	  --benches $(ECO_SRC)/tests/netlist --work $(SIGNOFF_CASE_WORK)/format_register,format_register,^FAIL: dac_format of feedline 0 reads 0 after reset)
-	@mkdir -p $(SIGNOFF_CASE_WORK)/gate_copies
-	@sed 's/\(u_bypass_gate\.u_gate_copy1  (\.GATE(\)[^)]*)/\1rst_core_n)/' $(ECO_FEEDLINE)/final/eq_feedline.v \
-	  > $(SIGNOFF_CASE_WORK)/gate_copies/eq_feedline.v
-	@$(call expect_failure,python3 eco/join_gate_copies.py --netlist $(SIGNOFF_CASE_WORK)/gate_copies/eq_feedline.v \
-	  --out $(SIGNOFF_CASE_WORK)/gate_copies/joined.v,gate_copies,^FAIL: .*u_gate_copy1 does not take the inputs of)
-	@mkdir -p $(SIGNOFF_CASE_WORK)/choices/eq_feedline/synth
-	@cp $(FEEDLINE)/synth/files.f $(SIGNOFF_CASE_WORK)/choices/eq_feedline/synth/files.f
-	@$(call expect_failure,$(MAKE) --no-print-directory do-eco-choices-feedline ECO_CHOICES=$(SIGNOFF_CASE_WORK)/choices \
-	  SYNTH_EFFORT=low,choices,^FAIL: the choices run wrote .* which differs from release 1.3)
-	@$(call expect_failure,( $(call like_counts,$(FEEDLINE)/synth/synth.log,$(SIGNOFF_CASE_WORK)/followed.txt) ),followed,^FAIL: .* gives no count of the operators)
 	@echo "every sign-off check failed on its bad input"

@@ -1,6 +1,6 @@
 include = "signoff/eq_feedline_common.toml"
 
-# Release 1.3: the frozen sources and the layouts that make rebuilds from them
+# The sources and the layouts that make builds from them
 [vars]
 sources = "."
 build = "build"

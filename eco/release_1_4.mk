@@ -303,3 +303,28 @@ eco-handoff: eco-layout
 	  "$(ECO_HANDOFF)/manifest.csv" \
 	  $(MAKE) --no-print-directory do-handoff $(ECO_HANDOFF_VARIABLES)
 	@tail -n 1 $(ECO_HANDOFF)/work/check.log
+
+# BAD INPUTS
+# The release 1.4 four-state bench reads dac_format after reset, which the
+# release 1.3 netlists answer with status 1, and a clock gate copy with
+# another enable must not be joined into its gate ahead of the ECO's proof.
+# The run that records release 1.3's choices must rebuild its netlist, which
+# it does not at low effort, and the count of operators that follow the
+# record must be found in the log, which release 1.3's own log lacks.
+.PHONY: check-eco-cases
+check-eco-cases:
+	@mkdir -p $(SIGNOFF_CASE_WORK)
+	@$(MAKE) --no-print-directory eco-source > $(SIGNOFF_CASE_WORK)/eco_source.txt
+	@$(call expect_failure,python3 scripts/xprop.py --netlist $(FINAL_TOP_NETLIST) --partition $(FINAL_FEEDLINE_NETLIST) \
+	  --benches $(ECO_SRC)/tests/netlist --work $(SIGNOFF_CASE_WORK)/format_register,format_register,^FAIL: dac_format of feedline 0 reads 0 after reset)
+	@mkdir -p $(SIGNOFF_CASE_WORK)/gate_copies
+	@sed 's/\(u_bypass_gate\.u_gate_copy1  (\.GATE(\)[^)]*)/\1rst_core_n)/' $(ECO_FEEDLINE)/final/eq_feedline.v \
+	  > $(SIGNOFF_CASE_WORK)/gate_copies/eq_feedline.v
+	@$(call expect_failure,python3 eco/join_gate_copies.py --netlist $(SIGNOFF_CASE_WORK)/gate_copies/eq_feedline.v \
+	  --out $(SIGNOFF_CASE_WORK)/gate_copies/joined.v,gate_copies,^FAIL: .*u_gate_copy1 does not take the inputs of)
+	@mkdir -p $(SIGNOFF_CASE_WORK)/choices/eq_feedline/synth
+	@cp $(FEEDLINE)/synth/files.f $(SIGNOFF_CASE_WORK)/choices/eq_feedline/synth/files.f
+	@$(call expect_failure,$(MAKE) --no-print-directory do-eco-choices-feedline ECO_CHOICES=$(SIGNOFF_CASE_WORK)/choices \
+	  SYNTH_EFFORT=low,choices,^FAIL: the choices run wrote .* which differs from release 1.3)
+	@$(call expect_failure,( $(call like_counts,$(FEEDLINE)/synth/synth.log,$(SIGNOFF_CASE_WORK)/followed.txt) ),followed,^FAIL: .* gives no count of the operators)
+	@echo "every check of the ECO failed on its bad input"

@@ -468,10 +468,11 @@ runs of the command.
        array; a segment on no wire of the DEF (inside an SRAM pin) is taken at
        the layer's least width
    * - TopMetal2 spacing
-     - 5 um between lines wider than 5 um that run side by side for more
-       than 50 um
-     - the supply wires and pins of the top's DEF, merged, with the parts
-       wider than 5 um checked edge to edge along their run
+     - 5 um between TopMetal2 lines where one of them is wider than 5 um
+       and they run side by side for more than 50 um (the kit's TM2.bR)
+     - the supply wires and pins of the top's DEF, merged, every line
+       measured edge to edge along its run against the parts wider than
+       5 um
 
 ``make check-signoff-cases`` runs every own check on a bad input of its own
 in ``tests/cases/signoff`` and expects it to fail for the listed reason. The

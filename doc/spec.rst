@@ -460,7 +460,8 @@ the SRAMs' Metal4 supply pins) and TopMetal1 vertical straps, which are the
 partition's supply pins. The top adds TopMetal2 horizontal straps with three
 taps per rail on each of the north and south edges, TopMetal1 feeders over
 the strip, in the channels and at the die edges, and TopVia2 onto the
-partitions' TopMetal1 pins. TopMetal2 lines wider than 5 um keep 5 um apart.
+partitions' TopMetal1 pins. TopMetal2 lines keep 5 um apart where one of
+them is wider than 5 um and they run side by side for more than 50 um.
 
 The strip's feeders are 5 um wide at a pitch of 30.9 um (a thirty-second
 of the partition pitch, so that one pair lands in each channel). The Metal1

@@ -45,7 +45,7 @@ def shapes_from_gds(path, cell):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold TopMetal2 lines wider than 5 um to 5 um apart where they run side by side.")
+    parser = argparse.ArgumentParser(description="Hold every TopMetal2 line 5 um from lines wider than 5 um where they run side by side for over 50 um.")
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--def", dest="def_file")
     source.add_argument("--gds")
@@ -73,19 +73,25 @@ def main():
     check(not unread, f"every special wire of {path} read ({len(unread)} not: {'; '.join(unread[:2])})")
     check(count > 0, f"{count} {LAYER} shapes found")
 
-    # Opening by half the width keeps the parts wider than 5 um. The check
-    # then measures along the run, so only side-by-side stretches count.
+    # Opening by half the width keeps the parts wider than 5 um. Every line,
+    # narrow ones included, is then measured against those parts edge to edge,
+    # and only side-by-side stretches longer than 50 um count.
     merged = region.merged()
     half = round(WIDE / 2 / DBU)
     wide = merged.sized(-half).sized(half) & merged
-    pairs = wide.space_check(round(SPACING / DBU), False, db.Metrics.Projection, None, round(RUN / DBU) + 1, None)
-    close = sorted(pairs.each(), key=lambda pair: pair.distance())
-    for pair in close[:5]:
-        first, second = pair.first, pair.second
-        print(f"  {pair.distance() * DBU:.2f} um apart over {max(first.length(), second.length()) * DBU:.1f} um "
-              f"near ({first.p1.x * DBU:.2f}, {first.p1.y * DBU:.2f})")
-    check(count > 0 and not close,
-          f"{wide.count()} wide {LAYER} lines, {len(close)} pairs closer than {SPACING:g} um over more than {RUN:g} um")
+    # A line's own wide part shares its edge and would shield the gap, so
+    # shielding is off. A gap between two wide lines is then found from both
+    # sides, and the gaps are counted as merged markers.
+    pairs = merged.separation_check(wide, round(SPACING / DBU), False, db.Metrics.Projection, None,
+                                    round(RUN / DBU) + 1, None, False)
+    gaps = sorted(pairs.polygons().merged().each(), key=lambda gap: gap.bbox().left)
+    for gap in gaps[:5]:
+        box = gap.bbox()
+        print(f"  {min(box.width(), box.height()) * DBU:.2f} um apart over {max(box.width(), box.height()) * DBU:.1f} um "
+              f"at ({box.left * DBU:.2f}, {box.bottom * DBU:.2f})")
+    check(count > 0 and not gaps,
+          f"{merged.count()} {LAYER} lines, {wide.count()} of them wider than {WIDE:g} um, "
+          f"{len(gaps)} gaps under {SPACING:g} um over more than {RUN:g} um")
     print(f"topmetal2 spacing: {passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -31,7 +31,8 @@ set feeder_pitch [expr { round($partition_pitch / 32.0 / 0.005) * 0.005 }]
 set feeder_offset [expr { fmod($partition_width + ($top_plan::channel - $feeder_width - $feeder_spacing) / 2.0, $feeder_pitch) }]
 set feeder_offset [expr { round($feeder_offset / 0.005) * 0.005 }]
 
-# TopMetal2 straps keep 5 um apart, since they are wider than 5 um (TM2.bR).
+# TopMetal2 lines keep 5 um from a strap wider than 5 um where they run
+# side by side for over 50 um (TM2.bR).
 # They count from the partitions' south edge, so that the outermost strap of
 # each rail, where the chip feeds it, lies over the partitions.
 set strap_width 10.0
@@ -44,8 +45,8 @@ set strap_offset [expr { $top_plan::dac_strip + 5.0 }]
 # rails alone dropped 6 to 8 mV over that run (VSS 1.23% in all), so the strip
 # gets a pair of 4 um TopMetal2 straps of its own, fed by the channel and
 # edge feeders and reaching the rails through short feeder stubs under the
-# partitions. At 4 um they stay outside TM2.bR, and the upper one keeps
-# 6.4 um from the first full strap.
+# partitions. Both are narrow, so they may stand 3 um apart, and the upper
+# one keeps 6.4 um from the first full strap.
 set strip_strap_width 4.0
 set strip_strap_spacing 3.0
 set strip_strap_offset 3.5        ;# centre of the lower strap

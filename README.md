@@ -161,7 +161,7 @@ layout at commit 8018ebd. The figures of release 1.2 are in
 | Four-state reset on the final netlist | no unknown control output | 19 of 19 items | own xprop |
 | MBIST on the final netlist | pass, and fail with the first failing address | 35 of 35 items | own mbist |
 | Hold buffers and delay cells | under 8% of cell area | partition 0.41%, top 2.98% | own layout |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 3 of 3 items | own topmetal2 |
+| TopMetal2 spacing | 5 um between lines where one is over 5 um wide, side by side for over 50 um | 3 of 3 items | own topmetal2 |
 | Partition outline | 1,169,926 um2 | 967.20 x 1,209.60 um (1,169,925 um2) | partition goals |
 | Top outline | 5,941,072 um2 | 3,929.28 x 1,512.00 um (5,941,071 um2) | top goals |
 | Top utilization | | 45.6% of the logic region, under 54% because the strip is held at its 280 um least | floorplan stage |

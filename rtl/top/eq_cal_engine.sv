@@ -7,7 +7,7 @@ module eq_cal_engine
   input  logic             bist_run,
   input  logic             start,
   input  logic             abort,
-  input  logic [1:0]       feedline,
+  input  logic [1:0]       feedline,         // read with start
   input  logic [31:0]      start_ftw,
   input  logic [31:0]      step_ftw,
   input  logic [7:0]       last_point,

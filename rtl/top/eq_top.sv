@@ -201,7 +201,6 @@ module eq_top
   logic             cal_bank;
   logic [8:0]       cal_points_done;
   logic [1:0][17:0] cal_flags;
-  logic [1:0]       cal_feedline;
   logic             cal_tone;
   logic [31:0]      cal_start_ftw;
   logic [31:0]      cal_step_ftw;
@@ -224,7 +223,6 @@ module eq_top
     .bank           (cal_bank),
     .points_done    (cal_points_done),
     .flags          (cal_flags),
-    .cal_feedline   (cal_feedline),
     .cal_tone       (cal_tone),
     .cal_start_ftw  (cal_start_ftw),
     .cal_step_ftw   (cal_step_ftw),
@@ -250,13 +248,15 @@ module eq_top
   logic [31:0] sum_i;
   logic [31:0] sum_q;
 
+  // A start comes with the control write that sets the feedline, and the
+  // register takes it at the same edge, so the engine reads the write itself.
   eq_cal_engine u_cal_engine (
     .clk             (clk_core),
     .rst_n           (core_reset_n),
     .bist_run        (bist_run),
     .start           (cal_start),
     .abort           (cal_abort),
-    .feedline        (cal_feedline),
+    .feedline        (register_write_data[1:0]),
     .start_ftw       (cal_start_ftw),
     .step_ftw        (cal_step_ftw),
     .last_point      (cal_points),

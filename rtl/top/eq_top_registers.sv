@@ -13,7 +13,6 @@ module eq_top_registers
   input  logic             bank,
   input  logic [8:0]       points_done,
   input  logic [1:0][17:0] flags,         // per bank {any, first point, count}
-  output logic [1:0]       cal_feedline,
   output logic             cal_tone,
   output logic [31:0]      cal_start_ftw,
   output logic [31:0]      cal_step_ftw,
@@ -26,6 +25,7 @@ module eq_top_registers
 );
 
   logic [3:0][15:0] underrun_count;
+  logic [1:0]       cal_feedline;
   logic             settings_write;
 
   // Settings are frozen while a sweep runs; only abort acts then.

@@ -8,17 +8,21 @@ module eq_cal_engine
   input  logic             start,
   input  logic             abort,
   input  logic [1:0]       feedline,         // read with start
+  input  logic             tone,             // read with start
   input  logic [31:0]      start_ftw,
   input  logic [31:0]      step_ftw,
   input  logic [7:0]       last_point,
   input  logic [15:0]      settle,
   input  logic [14:0]      length,
+  input  logic [15:0]      amplitude,
   input  logic             pair_valid,
   output logic             busy,
   output logic             bank,
   output logic [8:0]       points_done,
   output logic [1:0][17:0] flags,            // per bank {any, first point, count}
   output logic [3:0]       cal_en,
+  output logic             cal_tone,
+  output logic [15:0]      cal_amp,
   output logic [31:0]      cal_ftw,
   output logic             cal_phase_clear,
   output logic             reference_clear,
@@ -54,8 +58,15 @@ module eq_cal_engine
   logic        flagged;
   logic [15:0] length_cycles;
 
+  // The settings are copied at the start, because the host may write the
+  // registers while a sweep runs.
+  logic [31:0] sweep_step_ftw;
+  logic [7:0]  sweep_last_point;
+  logic [15:0] sweep_settle;
+  logic [14:0] sweep_length;
+
   assign busy = (state != IDLE);
-  assign length_cycles = (length == 15'd0) ? 16'd1 : {1'b0, length};
+  assign length_cycles = (sweep_length == 15'd0) ? 16'd1 : {1'b0, sweep_length};
 
   assign reference_clear = (state == ALIGN) && (timer == 16'd0);
   assign window = (state == INTEGRATE);
@@ -79,8 +90,14 @@ module eq_cal_engine
       bank             <= 1'b0;
       points_done      <= '0;
       cal_en           <= '0;
+      cal_tone         <= 1'b0;
+      cal_amp          <= '0;
       cal_ftw <= '0;
       cal_phase_clear  <= 1'b0;
+      sweep_step_ftw   <= '0;
+      sweep_last_point <= '0;
+      sweep_settle     <= '0;
+      sweep_length     <= '0;
     end else if (bist_run || abort) begin
       state           <= IDLE;
       cal_en          <= '0;
@@ -97,7 +114,13 @@ module eq_cal_engine
             bank             <= swept && !bank;
             points_done      <= '0;
             cal_en           <= 4'b0001 << feedline;
+            cal_tone         <= tone;
+            cal_amp          <= amplitude;
             cal_ftw <= start_ftw;
+            sweep_step_ftw   <= step_ftw;
+            sweep_last_point <= last_point;
+            sweep_settle     <= settle;
+            sweep_length     <= length;
           end
         end
         TUNE: begin
@@ -112,12 +135,12 @@ module eq_cal_engine
         ALIGN: begin
           if (timer != 16'd0) begin
             timer <= timer - 16'd1;
-          end else if (settle == 16'd0) begin
+          end else if (sweep_settle == 16'd0) begin
             state <= INTEGRATE;
             timer <= length_cycles - 16'd1;
           end else begin
             state <= SETTLE;
-            timer <= settle - 16'd1;
+            timer <= sweep_settle - 16'd1;
           end
         end
         SETTLE: begin
@@ -146,14 +169,14 @@ module eq_cal_engine
         default: begin
           if (store_grant) begin
             points_done <= {1'b0, point} + 9'd1;
-            if (point == last_point) begin
+            if (point == sweep_last_point) begin
               state  <= IDLE;
               cal_en <= '0;
             end else begin
               state            <= TUNE;
               timer            <= TUNE_CYCLES - 16'd1;
               point            <= point + 8'd1;
-              cal_ftw <= cal_ftw + step_ftw;
+              cal_ftw <= cal_ftw + sweep_step_ftw;
             end
           end
         end

@@ -201,7 +201,6 @@ module eq_top
   logic             cal_bank;
   logic [8:0]       cal_points_done;
   logic [1:0][17:0] cal_flags;
-  logic             cal_tone;
   logic [31:0]      cal_start_ftw;
   logic [31:0]      cal_step_ftw;
   logic [7:0]       cal_points;
@@ -223,7 +222,6 @@ module eq_top
     .bank           (cal_bank),
     .points_done    (cal_points_done),
     .flags          (cal_flags),
-    .cal_tone       (cal_tone),
     .cal_start_ftw  (cal_start_ftw),
     .cal_step_ftw   (cal_step_ftw),
     .cal_points     (cal_points),
@@ -237,6 +235,8 @@ module eq_top
   logic        pair_valid;
   logic [23:0] pair_data;
   logic [3:0]  cal_en;
+  logic        cal_tone;
+  logic [15:0] cal_amp;
   logic [31:0] cal_ftw;
   logic        cal_phase_clear;
   logic        reference_clear;
@@ -248,8 +248,8 @@ module eq_top
   logic [31:0] sum_i;
   logic [31:0] sum_q;
 
-  // A start comes with the control write that sets the feedline, and the
-  // register takes it at the same edge, so the engine reads the write itself.
+  // A start comes with the control write that sets feedline and tone, and the
+  // registers take them at the same edge, so the engine reads the write itself.
   eq_cal_engine u_cal_engine (
     .clk             (clk_core),
     .rst_n           (core_reset_n),
@@ -257,17 +257,21 @@ module eq_top
     .start           (cal_start),
     .abort           (cal_abort),
     .feedline        (register_write_data[1:0]),
+    .tone            (register_write_data[2]),
     .start_ftw       (cal_start_ftw),
     .step_ftw        (cal_step_ftw),
     .last_point      (cal_points),
     .settle          (cal_settle),
     .length          (cal_length),
+    .amplitude       (cal_amplitude),
     .pair_valid      (pair_valid),
     .busy            (cal_busy),
     .bank            (cal_bank),
     .points_done     (cal_points_done),
     .flags           (cal_flags),
     .cal_en          (cal_en),
+    .cal_tone        (cal_tone),
+    .cal_amp         (cal_amp),
     .cal_ftw         (cal_ftw),
     .cal_phase_clear (cal_phase_clear),
     .reference_clear (reference_clear),
@@ -446,7 +450,7 @@ module eq_top
     .cal_en          (cal_en[0]),
     .cal_tone        (cal_tone),
     .cal_ftw         (cal_ftw),
-    .cal_amp         (cal_amplitude),
+    .cal_amp         (cal_amp),
     .cal_phase_clear (cal_phase_clear),
     .sram_hold       (sram_hold),
     .bist_run        (bist_run),
@@ -487,7 +491,7 @@ module eq_top
     .cal_en          (cal_en[1]),
     .cal_tone        (cal_tone),
     .cal_ftw         (cal_ftw),
-    .cal_amp         (cal_amplitude),
+    .cal_amp         (cal_amp),
     .cal_phase_clear (cal_phase_clear),
     .sram_hold       (sram_hold),
     .bist_run        (bist_run),
@@ -528,7 +532,7 @@ module eq_top
     .cal_en          (cal_en[2]),
     .cal_tone        (cal_tone),
     .cal_ftw         (cal_ftw),
-    .cal_amp         (cal_amplitude),
+    .cal_amp         (cal_amp),
     .cal_phase_clear (cal_phase_clear),
     .sram_hold       (sram_hold),
     .bist_run        (bist_run),
@@ -569,7 +573,7 @@ module eq_top
     .cal_en          (cal_en[3]),
     .cal_tone        (cal_tone),
     .cal_ftw         (cal_ftw),
-    .cal_amp         (cal_amplitude),
+    .cal_amp         (cal_amp),
     .cal_phase_clear (cal_phase_clear),
     .sram_hold       (sram_hold),
     .bist_run        (bist_run),

@@ -13,7 +13,6 @@ module eq_top_registers
   input  logic             bank,
   input  logic [8:0]       points_done,
   input  logic [1:0][17:0] flags,         // per bank {any, first point, count}
-  output logic             cal_tone,
   output logic [31:0]      cal_start_ftw,
   output logic [31:0]      cal_step_ftw,
   output logic [7:0]       cal_points,
@@ -26,12 +25,11 @@ module eq_top_registers
 
   logic [3:0][15:0] underrun_count;
   logic [1:0]       cal_feedline;
-  logic             settings_write;
+  logic             cal_tone;
 
-  // Settings are frozen while a sweep runs; only abort acts then.
-  assign settings_write = write && !busy;
-
-  assign cal_start = settings_write && (address == ADDR_CAL_CONTROL[4:0]) && write_data[8] && !write_data[9];
+  // The settings take writes at any time, and the engine keeps its own copy
+  // through a sweep. A start while the engine is busy is ignored.
+  assign cal_start = write && !busy && (address == ADDR_CAL_CONTROL[4:0]) && write_data[8] && !write_data[9];
   assign cal_abort = write && (address == ADDR_CAL_CONTROL[4:0]) && write_data[9];
 
   // UNDERRUN COUNTERS
@@ -59,7 +57,7 @@ module eq_top_registers
       cal_settle    <= '0;
       cal_length    <= '0;
       cal_amplitude <= '0;
-    end else if (settings_write) begin
+    end else if (write) begin
       case (address)
         ADDR_CAL_CONTROL[4:0]: begin
           cal_feedline <= write_data[1:0];

@@ -159,6 +159,9 @@ module eq_feedline #(
   assign fetch_addr = frame_start ? {env_data_q[70:64], 1'b0} : {env_data_q[77:71], 1'b1};
 
   // CONFIGURATION
+  // A store access reaches the macro through the port registers one edge after it issues, when
+  // the macro's enables are masked by sram_hold_q. The issue therefore looks at sram_hold before
+  // that register, so that an access is either made or waits until the hold falls.
   logic                                  store_valid;
   logic                                  store_write;
   logic [7:0]                            store_addr;
@@ -185,6 +188,7 @@ module eq_feedline #(
     .cfg_rvalid   (cfg_rvalid),
     .cfg_rdata    (cfg_rdata),
     .hold         (sram_hold_q || bist_run_q),
+    .store_hold   (sram_hold || bist_run_q),
     .frame_start  (frame_start),
     .store_valid  (store_valid),
     .store_write  (store_write),

@@ -13,6 +13,7 @@ module eq_feedline_config #(
   output logic        cfg_rvalid,
   output logic [31:0] cfg_rdata,
   input  logic        hold,           // registered sram_hold or bist_run
+  input  logic        store_hold,     // the hold that the macro sees one edge after an issue
   input  logic        frame_start,
   output logic        store_valid,
   output logic        store_write,
@@ -121,11 +122,11 @@ module eq_feedline_config #(
   logic commit_busy;
   logic stall;
 
-  assign stall = (select_store && (hold || !store_accept))
+  assign stall = (select_store && (store_hold || !store_accept))
                  || (head_write && (select_shadow || select_enable) && commit_busy);
   assign issue = head_valid && !stall;
 
-  assign store_valid = head_valid && select_store && !hold;
+  assign store_valid = head_valid && select_store && !store_hold;
   assign store_write = head_write;
   assign store_addr = head_addr[7:0];
   assign store_wdata = head_wdata;

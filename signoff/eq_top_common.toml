@@ -121,8 +121,8 @@ reason = "the SRAM mask is held while start rises and is taken on the synchroniz
 [[crossing]]
 scheme = "qualified"
 from = ["u_cal_bank0.u_collar.fail", "u_cal_bank0.u_collar.fail_addr", "u_cal_bank0.u_collar.fail_port", "u_cal_bank1.u_collar.fail", "u_cal_bank1.u_collar.fail_addr", "u_cal_bank1.u_collar.fail_port", "u_feedline*.bist_fail", "u_feedline*.bist_fail_addr", "u_feedline*.bist_fail_port", "u_test_ctrl.u_mbist.aborted"]
-to = ["u_test_ctrl.u_tap.dr_shift"]
-reason = "MBIST results hold still while done is set and the TAP captures them only after the synchronized done"
+to = ["u_test_ctrl.u_tap.status"]
+reason = "the TAP copies the MBIST results when the synchronized done rises, a tck period or more after done is set, while they hold still. A core reset clears done and the results together, and the copy is shown only once done has been seen high at the next two tck edges, so a copy taken while a reset clears the results is never captured"
 
 [[crossing]]
 scheme = "other"

@@ -8,8 +8,8 @@ module eq_tap (
   output logic        mbist_start,
   output logic [9:0]  mbist_mask,
   input  logic        mbist_done,      // clk_core domain
-  input  logic        mbist_aborted,   // clk_core domain, steady while done
-  input  logic [9:0]  fail,            // clk_core domain, steady while done
+  input  logic        mbist_aborted,   // clk_core domain, steady while done until a core reset
+  input  logic [9:0]  fail,            // clk_core domain, steady while done until a core reset
   input  logic [9:0]  fail_port,
   input  logic [79:0] fail_addr
 );
@@ -105,6 +105,7 @@ module eq_tap (
   // DONE SYNCHRONIZER
   logic done_sync;
   logic done_seen;
+  logic done_held;
   logic done_rise;
 
   eq_sync u_done_sync (
@@ -117,28 +118,41 @@ module eq_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       done_seen <= 1'b0;
+      done_held <= 1'b0;
     end else begin
       done_seen <= done_sync;
+      done_held <= done_seen;
     end
   end
 
   assign done_rise = done_sync && !done_seen;
 
   // STATUS
-  // Aborted and the collar results are core signals that are sampled only
-  // while the synchronized done is high, when they no longer change.
+  // A core reset clears done and the results at once, and the synchronized
+  // done falls up to two edges later. The status is therefore copied here when
+  // the synchronized done rises, and cleared when it falls. A capture shows
+  // the copy only after done has been seen high at the next two edges, so that
+  // a copy taken while a reset clears the results is never shown.
   logic [STATUS_BITS-1:0] status;
+  logic                   status_valid;
 
-  always_comb begin
-    status    = '0;
-    status[0] = done_sync;
-    status[1] = done_sync && mbist_aborted;
-    for (int k = 0; k < 10; k++) begin
-      status[2 + 10 * k] = done_sync && fail[k];
-      status[3 + 10 * k] = done_sync && fail_port[k];
-      status[4 + 10 * k +: 8] = done_sync ? fail_addr[8 * k +: 8] : 8'h00;
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status <= '0;
+    end else if (!done_sync) begin
+      status <= '0;
+    end else if (done_rise) begin
+      status[0] <= 1'b1;
+      status[1] <= mbist_aborted;
+      for (int k = 0; k < 10; k++) begin
+        status[2 + 10 * k] <= fail[k];
+        status[3 + 10 * k] <= fail_port[k];
+        status[4 + 10 * k +: 8] <= fail_addr[8 * k +: 8];
+      end
     end
   end
+
+  assign status_valid = done_sync && done_seen && done_held;
 
   // DATA REGISTER SHIFT STAGE
   // All data registers share one shift stage. tdi enters at the top bit of the
@@ -160,7 +174,7 @@ module eq_tap (
         dr_shifted[CTRL_BITS-1]   = tdi;
       end
       MBIST_STATUS: begin
-        dr_capture = status;
+        dr_capture = status_valid ? status : '0;
       end
       default: begin
         dr_shifted[0] = tdi;

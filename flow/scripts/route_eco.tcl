@@ -63,23 +63,43 @@ repair_design -cap_margin 5 -slew_margin 5 -verbose
 source $::env(FLOW_SCRIPTS)/route_port_buffers.tcl
 utl::info FLW 165 "[buffer_bare_inputs $block eco_port_buffer] input ports buffered again."
 detailed_placement
-set after [net_pins $block]
 
+# ROUTE AGAIN
 # Every net whose pins changed or moved is routed again.
-set changed 0
-dict for { name pins } $after {
-  if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
+proc route_changed { block before } {
+  set changed 0
+  dict for { name pins } [net_pins $block] {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
     }
-    incr changed
   }
+  utl::info FLW 130 "Repair on extracted wires: $changed nets to route again."
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 }
-utl::info FLW 130 "Repair on extracted wires: $changed nets to route again."
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+route_changed $block $before
+
+# SECOND ROUND
+# The first round repairs on wires that it then changes, and a new top's read
+# data still missed setup by 0.041 ns once routed again, where one more sizing
+# step on the new wires gained 0.15 ns. So where setup misses on the wires
+# extracted again, a second round repairs setup alone.
+read_corner_parasitics $::env(RESULTS_DIR)/5_eco_second.spef
+report_mode_slack
+set worst_setup [tcl::mathfunc::min {*}[lmap scene [get_scenes] { worst_slack -scene [get_name $scene] -max }]]
+if { $worst_setup < 0 } {
+  set before [net_pins $block]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -skip_remap -verbose
+  utl::info FLW 166 "[buffer_bare_inputs $block eco_port_buffer] input ports buffered again."
+  detailed_placement
+  route_changed $block $before
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)

@@ -18,6 +18,7 @@ module eq_feedline_ports_tb;
   logic [31:0] cfg_rdata;
   logic        sram_hold = 1'b0;
   logic        bist_run = 1'b0;
+  logic [1:0]  bist_mask = 2'b00;
   logic [1:0]  bist_fail;
   logic [1:0]  bist_fail_port;
   logic [15:0] bist_fail_addr;
@@ -45,7 +46,7 @@ module eq_feedline_ports_tb;
     .cal_phase_clear (1'b0),
     .sram_hold       (sram_hold),
     .bist_run        (bist_run),
-    .bist_mask       (2'b00),
+    .bist_mask       (bist_mask),
     .bist_en         (1'b0),
     .bist_port       (1'b0),
     .bist_wen        (1'b0),
@@ -220,6 +221,76 @@ module eq_feedline_ports_tb;
     end
   endtask
 
+  // REQUESTS AT THE SRAM HOLD
+  // sram_hold and bist_run rise together, so that edge w is the first edge to
+  // sample them, and a request is accepted at edge w - lead. bist_mask leaves
+  // the coefficient store out of the test, so it keeps its content through
+  // the window. Every cfg_rvalid up to 24 edges after the window is counted.
+  localparam int HOLD_CYCLES = 12;
+
+  task automatic request_at_hold(bit write, logic [9:0] address, logic [31:0] data, int lead, output int answers,
+                                 output logic [31:0] answer);
+    answers = 0;
+    answer = '0;
+    bist_mask = 2'b10;
+    step(2);
+    if (cfg_ready !== 1'b1)
+      fail($sformatf("cfg_ready low ahead of a request at edge w - %0d", lead));
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    if (lead == 0) begin
+      sram_hold = 1'b1;
+      bist_run = 1'b1;
+    end
+    step();
+    cfg_req = 1'b0;
+    for (int k = 0; k < lead + HOLD_CYCLES + 24; k++) begin
+      if (cfg_rvalid === 1'b1) begin
+        answers++;
+        answer = cfg_rdata;
+      end
+      if (k == lead + 1 && cfg_ready !== 1'b0)
+        fail($sformatf("cfg_ready high at edge w + 1 after a request at edge w - %0d", lead));
+      if (k == lead - 1) begin
+        sram_hold = 1'b1;
+        bist_run = 1'b1;
+      end
+      if (k == lead + HOLD_CYCLES - 1) begin
+        sram_hold = 1'b0;
+        bist_run = 1'b0;
+      end
+      step();
+    end
+    bist_mask = 2'b00;
+  endtask
+
+  // A read must answer the stored word once, and a write must be made.
+  task automatic hold_requests();
+    int answers;
+    logic [31:0] answer;
+    for (int lead = 4; lead >= 0; lead--) begin
+      string when;
+      when = {lead == 0 ? "at edge w" : $sformatf("at edge w - %0d", lead), " (w first samples sram_hold)"};
+      write(10'h0A9, 32'hCD04_5803);
+      write(10'h0DC, 32'h250C_689B);
+      read(10'h0A9, 32'hCD04_5803, "coefficient read ahead of the hold");
+
+      request_at_hold(1'b0, 10'h0DC, '0, lead, answers, answer);
+      if (answers != 1)
+        fail($sformatf("coefficient read taken with cfg_ready high %s: %0d answers, expected 1", when, answers));
+      else if (answer !== 32'h250C_689B)
+        fail($sformatf("coefficient read taken with cfg_ready high %s: read %08h, expected the stored 250c689b", when,
+                       answer));
+
+      request_at_hold(1'b1, 10'h0A9, 32'hB584_7EC8, lead, answers, answer);
+      if (answers != 0)
+        fail($sformatf("coefficient write taken with cfg_ready high %s: %0d answers", when, answers));
+      read(10'h0A9, 32'hB584_7EC8, $sformatf("coefficient write taken with cfg_ready high %s", when));
+    end
+  endtask
+
   // RUN
   task automatic run_ports();
     longint started;
@@ -349,6 +420,9 @@ module eq_feedline_ports_tb;
     reset_low(16, "reset in offset binary");
     reset_release("reset in offset binary");
     read(10'h132, 32'h0, "dac_format after a reset");
+
+    // requests accepted next to the SRAM hold
+    hold_requests();
   endtask
 
   // FINISH

@@ -2341,6 +2341,9 @@ module eq_tb;
     start_rounds();
     traffic_setup();
 
+    // sweep fields and settings written at any time
+    control_write_test();
+
     // DC points against the reference model
     cal_file[0] = '1;
     $readmemh("tests/cases/cal.hex", cal_file);
@@ -2480,6 +2483,70 @@ module eq_tb;
     end
 
     jitter_sweep_test();
+  endtask
+
+  // FIELDS OF THE STARTING WRITE
+  // cal_control holds feedline 0, tone 1 when a single write of feedline 2,
+  // tone 0 and start begins the sweep. Feedline 2 plays a DC level on tone 1
+  // (FTW 0) and point 0 of the sweep has FTW 0 too, so for the whole of point
+  // 0 dac2_data must carry the calibration amplitude plus tone 1's level.
+  // Feedline 0 plays zero beats and must stay quiet.
+  localparam logic [47:0] CONTROL_WRITES [8] = '{
+    {16'h10, 32'h0000_0004},
+    {16'h12, 32'h0000_0000},
+    {16'h13, 32'h0100_0000},
+    {16'h14, 32'h0000_0001},
+    {16'h15, 32'd16},
+    {16'h16, 32'd40},
+    {16'h17, 32'd20000},
+    {16'h10, 32'h0000_0102}
+  };
+
+  task automatic control_write_test();
+    localparam int LEVEL = 6000;
+    localparam int ROUNDS = 100;
+    logic [31:0] driven;
+    longint started;
+    int run_length;
+    int longest;
+    int quiet_errors;
+    int bank;
+    write(2, 32'h101, 32'h0);
+    drain();
+
+    // one write between rounds, so that no underrun frame starts
+    filler_on = 1'b0;
+    for (int k = 0; k < ROUNDS; k++) begin
+      for (int f = 0; f < LINES; f++)
+        push_beat(f, f == 2 ? beat_data(0, 0, LEVEL, 0, 0, 0, 1'b0, 1'b1) : '0, k == 0);
+      if (k >= 12 && k < 12 + $size(CONTROL_WRITES))
+        write(TARGET_TOP, CONTROL_WRITES[k - 12][47:32], CONTROL_WRITES[k - 12][31:0]);
+    end
+    drain();
+    started = last_config_edge;
+    start_rounds();
+    cal_wait(2, 2000, bank);
+    expect_read(TARGET_TOP, 32'h10, 32'h0000_0002, 32'h107, "cal_control after a sweep started with its fields");
+
+    driven = dc_word(20000, gained(LEVEL, UNITY));
+    longest = 0;
+    run_length = 0;
+    quiet_errors = 0;
+    for (longint e = started; e <= edge_index; e++) begin
+      run_length = dac_log[2][e % LOG_LENGTH] == driven ? run_length + 1 : 0;
+      if (run_length > longest)
+        longest = run_length;
+      if (dac_log[0][e % LOG_LENGTH] != 0) begin
+        quiet_errors++;
+        if (quiet_errors <= 4)
+          fail($sformatf("sweep started on feedline 2 by one write of cal_control: feedline 0 DAC %08h at edge %0d, where it plays zero beats",
+                         dac_log[0][e % LOG_LENGTH], e));
+      end
+    end
+    if (longest < 40)
+      fail($sformatf("sweep started on feedline 2, tone 0 by one write of cal_control: feedline 2 DAC held %08h (tone 0 at the calibration amplitude over tone 1) for %0d edges, expected the 40 of point 0",
+                     driven, longest));
+    traffic_setup();
   endtask
 
   // STEPPED SWEEP

@@ -2343,6 +2343,7 @@ module eq_tb;
 
     // sweep fields and settings written at any time
     control_write_test();
+    busy_settings_test();
 
     // DC points against the reference model
     cal_file[0] = '1;
@@ -2547,6 +2548,84 @@ module eq_tb;
       fail($sformatf("sweep started on feedline 2, tone 0 by one write of cal_control: feedline 2 DAC held %08h (tone 0 at the calibration amplitude over tone 1) for %0d edges, expected the 40 of point 0",
                      driven, longest));
     traffic_setup();
+  endtask
+
+  // SETTINGS WRITTEN DURING A SWEEP
+  // Every calibration setting is written, and a start too, while a sweep on
+  // feedline 0 runs. The running sweep must keep its own settings, so its
+  // sums equal those of the same sweep run undisturbed. Each register must
+  // then read what was written, and the next start must sweep feedline 3,
+  // tone 1 with the new settings, as a sweep set up afresh does. The new
+  // values are listed in the order of SETTINGS.
+  localparam logic [31:0] LATE_SETTINGS [7] = '{32'h98B7_1F0C, 32'h0230_0000, 32'd3, 32'd24, 32'd48, 32'd9000, 32'h7};
+
+  task automatic sweep_sums(int bank, int points, ref logic [63:0] sums [$]);
+    logic [31:0] sum_i;
+    logic [31:0] sum_q;
+    sums.delete();
+    for (int p = 0; p < points; p++) begin
+      cal_point(bank, p, sum_i, sum_q);
+      sums.push_back({sum_q, sum_i});
+    end
+  endtask
+
+  task automatic compare_sums(logic [63:0] sums [$], logic [63:0] reference [$], string what);
+    if (sums.size() != reference.size())
+      fail($sformatf("%s: %0d points, expected %0d", what, sums.size(), reference.size()));
+    foreach (sums[p])
+      if (p < reference.size() && sums[p] != reference[p])
+        fail($sformatf("%s: point %0d gives %016h, expected %016h", what, p, sums[p], reference[p]));
+  endtask
+
+  task automatic busy_settings_test();
+    localparam int POINTS = 8;
+    localparam logic [31:0] START_FTW = 32'h705A_ACB5;
+    logic [63:0] reference [$];
+    logic [63:0] sums [$];
+    logic [31:0] value;
+    int status;
+    int bank;
+    adc_mode = 2;
+    adc_line = 0;
+    cal_sweep(0, 0, START_FTW, 32'h0100_0000, POINTS, 32, 96, 14000, bank);
+    sweep_sums(bank, POINTS, reference);
+
+    // the same sweep, with every setting written while it runs
+    cal_setup(0, 0, START_FTW, 32'h0100_0000, POINTS, 32, 96, 14000);
+    cal_start(0, 0);
+    drain();
+    read(TARGET_TOP, 32'h11, value, status);
+    if (!value[0])
+      fail("settings written during a sweep: cal_status not busy after the start");
+    foreach (LATE_SETTINGS[k])
+      write(TARGET_TOP, SETTINGS[k][79:64], LATE_SETTINGS[k]);
+    write(TARGET_TOP, 32'h10, 32'h0000_0107);
+    read(TARGET_TOP, 32'h11, value, status);
+    if (!value[0])
+      fail("settings written during a sweep: the sweep ended before the writes");
+    cal_wait(POINTS, POINTS * 400 + 2000, bank);
+    sweep_sums(bank, POINTS, sums);
+    compare_sums(sums, reference, "sweep whose settings were written while it ran, against the same sweep undisturbed");
+
+    // RW registers read what was written while busy, and the start written then was ignored
+    foreach (LATE_SETTINGS[k])
+      expect_read(TARGET_TOP, SETTINGS[k][79:64], LATE_SETTINGS[k], SETTINGS[k][63:32],
+                  $sformatf("top register %02h written while a sweep ran", SETTINGS[k][79:64]));
+    read(TARGET_TOP, 32'h11, value, status);
+    if (value[0] || value[1] != 1'(bank) || int'(value[24:16]) != POINTS)
+      fail($sformatf("start written while a sweep ran was not ignored: cal_status %08h", value));
+
+    // the next start takes the new feedline, tone, FTWs and sizes
+    adc_line = 3;
+    cal_start(3, 1);
+    drain();
+    cal_wait(4, 4 * 400 + 2000, bank);
+    sweep_sums(bank, 4, sums);
+    cal_sweep(3, 1, 32'h98B7_1F0C, 32'h0230_0000, 4, 24, 48, 9000, bank);
+    sweep_sums(bank, 4, reference);
+    compare_sums(sums, reference, "sweep started after settings were written during a sweep, against the same sweep set up afresh");
+    if (reference[0] == 0)
+      fail("sweep of feedline 3 looped back to the ADC gave zero sums");
   endtask
 
   // STEPPED SWEEP

@@ -3397,9 +3397,60 @@ module eq_tb;
     traffic_setup();
   endtask
 
+  // STATUS CAPTURE AGAINST A CORE RESET
+  // rst_core_n falls so that the internal core reset, 4 clk_core edges later,
+  // comes lead_ns or up to one clk_core period more ahead of the tck edge at
+  // which Capture-DR captures MBIST_STATUS. The capture must give the status
+  // from before the reset, whole, or all zeros, and a later read all zeros.
+  localparam int CAPTURE_LEADS_NS [5] = '{5, 25, 45, 65, 85};
+
+  realtime internal_reset_at = 0;
+  bit      capture_reset_armed = 1'b0;
+
+  // rst_core_n falls between clk_core edges, 3.5 periods ahead of the internal reset
+  initial begin
+    forever begin
+      @(tick);
+      if (capture_reset_armed && $realtime + 4.5 * period_ns > internal_reset_at) begin
+        capture_reset_armed = 1'b0;
+        internal_reset_at = $realtime + 3.5 * period_ns;
+        core_reset_begin(1'b1);
+        cycles(16);
+        core_reset_end();
+      end
+    end
+  end
+
+  task automatic status_capture_reset(logic [127:0] previous, int lead_ns, string what);
+    logic [127:0] captured;
+    realtime capture_at;
+    tap_instruction(4'b0101);
+
+    // Select-DR, Capture-DR, and the capture at the third tck edge
+    @(posedge tck);
+    capture_at = $realtime + 150.0;
+    internal_reset_at = capture_at - lead_ns;
+    capture_reset_armed = 1'b1;
+    tap_shift(1'b0, 102, '0, captured);
+    wait (!core_in_reset);
+    start_rounds();
+    if (capture_reset_armed) begin
+      capture_reset_armed = 1'b0;
+      fail($sformatf("%s: no core reset placed ahead of the status capture", what));
+    end else if (captured[101:0] != previous[101:0] && captured[101:0] != '0) begin
+      fail($sformatf("%s: MBIST_STATUS captured %.1f ns after the internal core reset reads done %0d, aborted %0d, SRAMs %025h; expected done %0d, aborted %0d, SRAMs %025h as before the reset, or all zeros",
+                     what, capture_at - internal_reset_at, captured[0], captured[1], captured[101:2], previous[0],
+                     previous[1], previous[101:2]));
+    end
+    mbist_status(captured);
+    if (captured[101:0] != '0)
+      fail($sformatf("%s: MBIST_STATUS reads %026h after the core reset, expected all zeros", what, captured[101:0]));
+  endtask
+
   // A core reset at points through a run (lead, port A, port B, trail and the
   // tail before done), and a start written while the core is held in reset,
-  // each end with done and aborted set. The next run through the TAP passes.
+  // each end with done and aborted set. The status is then captured against
+  // another core reset, and the next run through the TAP passes.
   task automatic mbist_reset_cases(longint window_end);
     logic [127:0] status;
     longint offsets [5];
@@ -3415,6 +3466,8 @@ module eq_tb;
       mbist_status(status);
       mbist_check(status, 1'b1, $sformatf("second status read after a core reset %0d cycles into a run",
                                           offsets[k]));
+      status_capture_reset(status, CAPTURE_LEADS_NS[k], $sformatf("aborted run, core reset %0d cycles into it",
+                                                                  offsets[k]));
       mbist_start(10'h3FF);
       mbist_wait(status);
       mbist_check(status, 1'b0, $sformatf("run after a core reset %0d cycles into a run", offsets[k]));
@@ -3550,7 +3603,13 @@ module eq_tb;
     mbist_start(mask);
     mbist_wait(status);
     mbist_check(status, 1'b0, "MBIST with the faulty SRAMs masked");
+
+    // the failures are captured whole or not at all against a core reset
+    mbist_start(10'h3FF);
+    mbist_wait(status);
+    mbist_results(status, 1'b0, expected, "MBIST with faulty SRAMs ahead of a status capture");
     mbist_window = 1'b0;
+    status_capture_reset(status, CAPTURE_LEADS_NS[0], "run with faulty SRAMs");
   endtask
 
   localparam logic [3:0] bypass_codes [4] = '{4'b0000, 4'b0010, 4'b1111, 4'b0111};

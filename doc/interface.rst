@@ -86,7 +86,9 @@ are undefined until ``rst_core_n`` has been low for 4 ``clk_core`` edges. A
 host must ignore ``rsp_tvalid`` and ``up_tready`` until then.
 
 In ``test_mode`` the reset synchronizers are bypassed and ``rst_core_n``,
-``rst_rx_n`` act directly.
+``rst_rx_n`` act directly, and the edges at which the ports close and open
+around a reset are free. The rule that no port accepts a transfer while the
+logic behind it is in reset stands.
 
 Upstream stream (``up_``, west edge)
 ------------------------------------
@@ -192,15 +194,19 @@ configuration packet whenever the queue has room, so envelope beats behind a
 waiting configuration packet keep flowing only once it has been queued.
 Each accepted configuration packet takes one stream cycle, so each feedline's
 next frame starts one cycle later than it would on envelope-only traffic.
-Writes are posted and give no response. A read leaves the queue only when
+Writes are posted and give no response, except that a write to a target or
+address that does not exist is answered with status 1 and data 0 and changes
+nothing. A write to a read-only register is ignored and gets no response. A
+read leaves the queue only when
 the response FIFO has room for its response, and packets leave the queue in
 order. No configuration access waits on the calibration engine.
 
 Response stream (``rsp_``, west edge)
 -------------------------------------
 
-Each read, and each invalid packet, gives one response of two beats in the
-order in which the packets were accepted.
+Each read, each write to a target or address that does not exist and each
+packet with an invalid opcode gives one response of two beats, in the order
+in which the packets were accepted.
 
 .. list-table::
    :header-rows: 1
@@ -215,9 +221,11 @@ order in which the packets were accepted.
      - read data (0 on an error)
      - 1
 
-Status: 0 = done, 1 = no such target or address, 2 = invalid opcode.
-A write to an address that does not exist, or to a read-only register, is
-ignored. The response FIFO holds 8 beats. While ``rsp_tready`` is low,
+Status: 0 = done, 1 = no such target or address, 2 = invalid opcode. An
+invalid opcode gives status 2 whatever its target. Bits that a register's
+row does not list read 0 (``iir_enable`` from bit ``IIR_SECTIONS`` up,
+``cal_control`` except bits 2:0 and 8). A read of ``iir_commit`` answers
+status 0 with data 0. The response FIFO holds 8 beats. While ``rsp_tready`` is low,
 responses wait, and reads behind them stay in the configuration queue; once
 the queue is full ``up_tready`` falls for configuration packets only.
 
@@ -319,12 +327,18 @@ Top registers (target 4)
      - ``underrun0`` to ``underrun3``
      - RW
      - underrun frames of feedline 0 to 3, 16 bits, saturating. Any write
-       clears.
+       clears. A read counts the underrun frames that started before the
+       edge at which it leaves the configuration queue. A clearing write
+       drops an underrun frame that starts at the same edge. An underrun
+       frame already due can still start, and is counted, in the first
+       cycle in which the stream is refused for MBIST.
    * - 0x10
      - ``cal_control``
      - RW
      - bits 1:0 feedline, bit 2 tone, bit 8 start (writing 1 starts a
-       sweep, reads 1 while busy), bit 9 abort (write 1)
+       sweep, reads 1 while busy), bit 9 abort (write 1). A start written
+       while a sweep runs is ignored. An MBIST run ends a running sweep as
+       an abort does.
    * - 0x11
      - ``cal_status``
      - RO
@@ -350,7 +364,7 @@ Top registers (target 4)
      - ``cal_length``
      - RW
      - integration length in sample pairs (bits 14:0, 1 to 32767; 0 is
-       taken as 1)
+       taken as 1 and reads back as 0)
    * - 0x17
      - ``cal_amplitude``
      - RW
@@ -360,6 +374,11 @@ Top registers (target 4)
      - RO
      - bank 0 and bank 1: bits 8:0 number of flagged points, bits 23:16
        first flagged point, bit 31 any point flagged
+
+The calibration registers can be written at any time. A running sweep
+keeps the settings that it took at its start, and a write acts from the next
+start. After a sweep ends or is aborted, the swept tone's phase is undefined
+until its next phase sync.
 
 Calibration banks (targets 5 and 6): address {point[7:0], half}, half 0 =
 I sum, half 1 = Q sum, read only. A read of the bank being filled returns at
@@ -373,7 +392,8 @@ Feedline partition ports (``eq_feedline``)
 
 All on the north edge except ``dac_data`` on the south edge. Every input
 except ``scan_en``, ``test_mode`` and ``rst_core_n`` is registered inside the
-partition, and every output leaves from a register.
+partition, and ``sram_hold`` acts unregistered as well (below). Every output
+leaves from a register.
 
 .. list-table::
    :header-rows: 1
@@ -530,6 +550,11 @@ are therefore 1 for the first cycle and fall at the second edge. In the top
 this does not arise, because the MBIST controller drives ``bist_run`` from a
 register that the same reset clears.
 
+The macro sees the registered hold one edge after a coefficient store access
+is issued, so the partition issues the access only while the unregistered
+``sram_hold`` is low. A request taken while ``cfg_ready`` is high is
+therefore made before the hold or waits until it ends.
+
 ``cfg_ready`` falls at the edge that accepts a read and stays low until the
 edge at which that read's ``cfg_rvalid`` rises. Both rise at that edge unless
 another hold keeps ``cfg_ready`` low: both entries of the partition's request
@@ -591,7 +616,7 @@ toward minus infinity (a DC offset of at most a few LSB).
 Latency: an envelope beat accepted at edge ``t`` on a tone with ``D = 0``
 first affects ``dacN_data`` at edge ``t + L``, with ``L = 21 + 4 S`` for
 ``S = IIR_SECTIONS`` of 1 or 2 and ``L = 32`` for ``S = 3``. With the default
-``S = 2``, ``L = 29``. ``L`` does not depend on arrival phase, profile, tone
+``S = 1``, ``L = 25``. ``L`` does not depend on arrival phase, profile, tone
 enables, configuration traffic or which IIR sections are enabled. A delay
 ``D`` adds ``D`` frames of that feedline.
 
@@ -632,7 +657,10 @@ its delay line, 8 and 9 the calibration banks 0 and 1.
 MBIST_STATUS, bit 0 shifted out first: bit 0 done, bit 1 aborted, then for
 SRAM k: bit ``2 + 10k`` failed, bit ``3 + 10k`` port of the first failure
 (0 = A), bits ``11 + 10k`` to ``4 + 10k`` first failing address. Status is
-valid when done is 1, and every bit reads 0 while done is 0. Each run clears
+valid when done is 1, and every bit reads 0 while done is 0. The TAP copies
+the status when it sees done rise, shows the copy from the second ``tck``
+edge after that, and clears it when it sees done fall, so a capture gives
+the whole status or all zeros, also across a core reset. Each run clears
 every SRAM's bits at its start, and only a failure sets them, so a passing or
 disabled SRAM reads 0 in all ten of its bits.
 
@@ -643,7 +671,9 @@ keep.
 
 MBIST run: the tester shifts start = 1 into MBIST_CTRL. The start bit crosses
 to ``clk_core`` through a synchronizer. The core side starts a run on a rise
-of start that it sees after its own reset. The run takes March C-
+of start that it sees after its own reset. Start must be written at least
+5 ``clk_core`` cycles after ``rst_core_n`` rises; a start written earlier is
+answered with an abort. The run takes March C-
 (up/down w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up/down r0) over
 port A and then port B of every enabled SRAM, all in parallel, and then
 sets done. Start clears itself in the TCK domain when the synchronized done
@@ -656,8 +686,10 @@ rise to one cycle after its last fall, ``up_tready`` is low, the calibration
 engine is stopped, the DAC outputs hold the quiet word of their format (see
 "DAC outputs") and no functional SRAM access is made. At the end of a run
 the tone enable rings are cleared, so no SRAM content of the test is
-played. The coefficient store must be loaded again
-afterwards.
+played. Frames in flight when the MBIST window opens are not played. After
+the window each tone plays a zero envelope until its first frame after the
+run reaches the DAC, and the run does not clear the IIR sections. The
+coefficient store must be loaded again afterwards.
 
 Requests that meet
 ------------------
@@ -670,6 +702,13 @@ Requests that meet
    * - Configuration write and datapath read of one coefficient word in one
        cycle
      - The read returns the old word; the write is made one cycle later.
+   * - Coefficient write and the frames that read the word
+     - A frame that starts at edge ``t`` reads tone 0's word at edge
+       ``t + 5`` and tone 1's at ``t + 6``. A write that leaves the
+       configuration queue at edge ``w`` is made at ``w + 3``, one cycle
+       later if it meets that read, and later while the feedline still
+       holds earlier requests, so a write can reach a frame that started
+       one cycle before the write was accepted.
    * - Delay-line write and read of one word
      - Never in one cycle: the read of a frame comes one cycle after its
        write, so ``D = 0`` returns the new sample.

@@ -67,16 +67,23 @@ module xprop_tb;
 
   // Inputs change and outputs are taken at the falling edge of clk_core, so
   // a transfer takes place at the rising edge that follows.
+  // A packet that waits 200 cycles is dropped, so that a design whose
+  // responses never drain still reaches the results.
   task automatic send(input logic [3:0] user, input logic [79:0] data);
+    int waited;
+    waited = 0;
     @(negedge clk_core);
     up_tuser = user;
     up_tdata = data;
     up_tvalid = 1'b1;
     #0.1;
-    while (up_tready !== 1'b1) begin
+    while (up_tready !== 1'b1 && waited < 200) begin
       @(negedge clk_core);
       #0.1;
+      waited++;
     end
+    if (up_tready !== 1'b1)
+      check(1'b0, $sformatf("packet with up_tuser %b taken within 200 cycles", user));
     @(negedge clk_core);
     up_tvalid = 1'b0;
     up_tuser = '0;

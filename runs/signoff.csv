@@ -2,18 +2,18 @@ name,figure,value
 eq_feedline,bench_latency_cycles,25
 eq_feedline,bench_latency_spread_cycles,0
 eq_feedline,bench_tone_update_interval_cycles,4
-eq_feedline,cell_area_um2,477360
+eq_feedline,cell_area_um2,475776
 eq_feedline,core_area_um2,1.15569e+06
 eq_feedline,die_area_um2,1.16993e+06
 eq_feedline,excepted_endpoints,0
 eq_feedline,exceptions,8
-eq_feedline,hold_slack_ns,0.085569
+eq_feedline,hold_slack_ns,0.092298
 eq_feedline,period_ns,7.142
-eq_feedline,power_mw,36.5417
-eq_feedline,setup_slack_ns,0.05311
-eq_feedline,synth_cells,33619
-eq_feedline,timed_endpoints,29280
-eq_feedline,wire_length_um,1.55504e+06
+eq_feedline,power_mw,36.1001
+eq_feedline,setup_slack_ns,0.098076
+eq_feedline,synth_cells,33391
+eq_feedline,timed_endpoints,29292
+eq_feedline,wire_length_um,1.52827e+06
 eq_feedline_eco,bench_latency_cycles,25
 eq_feedline_eco,bench_latency_spread_cycles,0
 eq_feedline_eco,bench_tone_update_interval_cycles,4

@@ -32,20 +32,20 @@ eq_feedline_eco,wire_length_um,1.56765e+06
 eq_top,bench_latency_cycles,25
 eq_top,bench_latency_spread_cycles,0
 eq_top,bench_tone_update_interval_cycles,4
-eq_top,cell_area_um2,359106
+eq_top,cell_area_um2,373534
 eq_top,core_area_um2,5.94107e+06
 eq_top,die_area_um2,5.94107e+06
-eq_top,excepted_endpoints,12520
+eq_top,excepted_endpoints,13696
 eq_top,exceptions,40
-eq_top,hold_slack_ns,0.074405
+eq_top,hold_slack_ns,0.088877
 eq_top,latency_spread_over_runs_cycles,0
 eq_top,max_delays_ns,7.142
 eq_top,period_ns,7.142
-eq_top,power_mw,176.569
-eq_top,setup_slack_ns,0.111696
-eq_top,synth_cells,15410
-eq_top,timed_endpoints,38260
-eq_top,wire_length_um,2.05664e+06
+eq_top,power_mw,175.407
+eq_top,setup_slack_ns,0.127932
+eq_top,synth_cells,16051
+eq_top,timed_endpoints,40144
+eq_top,wire_length_um,2.05503e+06
 eq_top_eco,bench_latency_cycles,25
 eq_top_eco,bench_latency_spread_cycles,0
 eq_top_eco,bench_tone_update_interval_cycles,4

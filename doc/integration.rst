@@ -9,27 +9,19 @@ places it. Ports, registers and behaviour are in the interface document
 (Cambrian-EQ interface), and the design is in the specification
 (Cambrian-EQ specification).
 
-Every layout figure below comes from the final layout of the release 1.3
-sign-off, a clean rebuild of commit 4d59993 (record "Release 1.3: whole
-sign-off"). Its top DEF has sha256 ``0d65b7a7``, and its partition is that
-of release 1.2 (``cad9f349``). ``make handoff`` ran in the
-same checkout after the sign-off, kept every layout stage by its stamp and
-wrote its views from those layouts, so the partition's timing views in the
-hand-off are the files that the top's sign-off read. Currents and IR drop
-come from the IR-drop run of that sign-off. The tables under "Layout
-tables" are generated and name their own sources. Release 1.4 changes both
-levels by an ECO on these layouts (section "DAC format"), and the figures
-here are those of release 1.3. Its hand-off views come from ``make
-eco-handoff`` in ``build/eco/handoff/``, with the same files, names and
-checks (210 pass). Its pins, outlines, clock trees (with one new flop on
-a partition leaf) and power grids are those of release 1.3, and so are the
-places of the release cells that it keeps: in each partition the complex
-gain's product logic is the ECO's own (3,834 cells added, 3,883 removed),
-and at the top 24 decoder cells are replaced. Its slack, IR drop and
-currents differ from the figures here by at most 0.033 ns (the partition's
-typical-corner setup, which gains), 0.002 points and 0.1 points of the
-limit, and its power by 0.3 mW of 176.6 mW (record of the release 1.4 ECO,
-section "Results").
+Every layout figure below comes from the final layout of release 1.5, as
+built and judged by the record run of its sign-off (record "Release 1.5:
+layout and sign-off"). Its top DEF has sha256 ``7d1d3e96``, and its
+partition ``eae07cfa``. ``make handoff`` ran in the same checkout after the
+sign-off, kept every layout stage by its stamp and wrote its views from
+those layouts, so the partition's timing views in the hand-off are the
+files that the top's sign-off read. Currents and IR drop come from the
+IR-drop run of that sign-off. The tables under "Layout tables" are
+generated and name their own sources. Release 1.5 is a new layout on
+release 1.3's outline, floorplan and power grid, so every pin keeps its
+edge, but the pin placer set the positions along each edge afresh: they
+moved by up to 152 um on the top's edges against releases 1.3 and 1.4
+(table "Pin map").
 
 Hand-off views
 --------------
@@ -236,8 +228,7 @@ In offset binary the sign bit of each sample (bits 15 and 31 of
 midscale on both samples, also through an MBIST run. The register keeps its
 value through the run, so MBIST needs no action at the serializer.
 
-The block's pins are those of release 1.3, and no pin or strap sets the
-format. A core reset clears ``dac_format``, so during every core reset and
+No pin or strap sets the format. A core reset clears ``dac_format``, so during every core reset and
 from then on until the host writes the register, ``dacN_data`` carries two's
 complement words, zeros (0x0000_0000) while no tone plays. A serializer set to offset binary reads that
 word as negative full scale on both samples. The chip must therefore hold
@@ -324,16 +315,16 @@ carry no taps. The table "Supply taps" gives each tap's position and
 current.
 
 At the workload (four feedlines with two full-scale tones each and a
-calibration sweep) the block draws 176.6 mW at the typical corner in the
-release 1.3 sign-off, 30.4 mW in the top's own cells and 36.54 mW in each
-partition, about 147 mA per net. The requirement's 1.25 times the peak load
-is about 184 mA per net, which the chip grid must deliver to the taps. The
-table "Supply taps" gives each tap's share in the release 1.3 sign-off.
+calibration sweep) the block draws 175.4 mW at the typical corner in the
+release 1.5 sign-off, 31.0 mW in the top's own cells and 36.10 mW in each
+partition, about 146 mA per net. The requirement's 1.25 times the peak load
+is about 183 mA per net, which the chip grid must deliver to the taps. The
+table "Supply taps" gives each tap's share in the release 1.5 sign-off.
 
 The block's IR-drop budget is 1.6% at the workload's power, 0.5% in each
 partition and 1.1% in the top, counted from ideal supplies at the taps. The
-release 1.3 sign-off measured 0.750% (VDD) and 0.749% (VSS) at the top and
-0.047% in the partition's own sign-off. The chip grid's own drop up to the taps is outside this
+release 1.5 sign-off measured 0.741% (VDD) and 0.740% (VSS) at the top and
+0.063% in the partition's own sign-off. The chip grid's own drop up to the taps is outside this
 budget.
 
 Keep-out and routing layers
@@ -382,8 +373,8 @@ Known limits of the views
 - The slow and fast parasitics are the one extraction with its capacitance
   scaled by 1.12 and 0.88. Resistance is not scaled, so they are estimates.
 - The netlists leave out the physical-only cells (antenna diodes, fill and
-  decap). The parasitics still name them, 1,288 at the top and 159 in the
-  partition, and OpenSTA warns and skips them.
+  decap). The parasitics still name the antenna diodes, 1,280 at the top and
+  176 in the partition, and OpenSTA warns and skips them.
 - The written constraints name the register clock pin nearest the mean
   clock arrival at the slow corner, so they read only with the hand-off's
   netlist.
@@ -392,14 +383,14 @@ Known limits of the views
 - The power, the tap currents and the IR drop rest on typical data alone:
   the typical libraries, with the kit's typical SRAM models, at 1.20 V and
   25 C. No slow or fast power analysis was run, and the analysis is static.
-- The block's clock tree balances each partition's registers a little
-  after the top's (medians 0.02 to 0.08 ns later at the slow corner), since
-  the partition's registers spread further below their median than above
-  it. Flat timing across both levels, with the partitions' own parasitics,
-  passes in every mode and corner (setup +0.051 ns at the slow corner, hold
-  +0.079 ns at the fast corner), and the skew between connected
-  ``clk_core`` registers is 0.324 ns at the slow corner against the budget
-  of 0.357 ns.
+- The block's clock tree balances each partition's registers against the
+  top's own by the partition's mean insertion delay. Flat timing across both
+  levels, with the partitions' own parasitics, passes in every mode and
+  corner (setup +0.098 ns at the slow corner, hold +0.043 ns at the fast
+  corner). The skew between connected ``clk_core`` registers is 0.387 ns at
+  the slow corner, over the budget of 0.357 ns, between a partition's
+  read-valid register and the response FIFO. Release 1.5 is not signed off
+  for this reason among others (README, section "Release 1.5").
 
 Sign-off checks
 ---------------

@@ -1,6 +1,74 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of both levels from the sources, which hold
+release 1.4's DAC format register and four repairs of the RTL. It is not an
+ECO: the repairs add 191 registers at the top, which need scan chains and
+clock tree leaves, and change the partition's store request logic. The
+outline, pin edges, floorplan, power grid and flow settings are those of
+release 1.3, and the layout's ECO stage gained one step (below). The record of the
+layout and its sign-off is ``runs/release_1_5_signoff.rst``.
+
+Changes since release 1.4:
+
+- A write of ``cal_control`` that sets feedline, tone and start sweeps that
+  feedline and tone. Release 1.4 swept the new tone of the previous
+  feedline, because the engine took the feedline from the register at the
+  edge at which the write loaded it.
+- Every calibration register takes a write at any time. The engine copies
+  its settings at the start of a sweep (88 flops), so a running sweep keeps
+  them and a write acts from the next start. Release 1.4 dropped such
+  writes while a sweep ran. A start written during a sweep is still
+  ignored.
+- The partition issues a coefficient store request only while the
+  unregistered ``sram_hold`` is low, since the macro sees the registered
+  hold one edge later. A request taken one edge before the hold was
+  answered with stale data, or dropped as a write, in release 1.4. The top
+  never sends a request at that moment, so this showed only at the
+  partition's ports.
+- The TAP copies the MBIST status when it sees done rise (102 flops), shows
+  the copy from the second ``tck`` edge after that, and clears it when done
+  falls. A capture less than two ``tck`` periods after a core reset read
+  "done, every SRAM passed" in release 1.4. Done now reaches a status
+  capture up to 5 ``tck`` cycles after the controller sets it (3 before).
+- The testbench checks each repair, and each check failed on release 1.4's
+  RTL (the top's ``test=calibration``, ``test=mbist`` and both
+  ``test=mbist_faults`` runs, and the port bench's ``test=ports``).
+- The TopMetal2 spacing check measures every line against the parts wider
+  than 5 um, as the kit's TM2.bR asks. Releases 1.3 and 1.4 pass it as they
+  were drawn, so the grid is unchanged.
+- The layout's ECO stage repairs setup a second time on the wires extracted
+  again where its first round leaves a miss. The top's read data from
+  partition 3 into the response FIFO missed by 0.020 ns without it.
+
+The top's pins keep their edges, but the pin placer set their positions
+along each edge afresh, so they moved by up to 152 um against releases 1.3
+and 1.4 (Integration notes, table "Pin map").
+
+Known limits of this release:
+
+- Release 1.5 is not signed off. In the record run of commit da0119b the
+  partition passes, and the top fails the gate-level bench from one of its
+  three random starts: feedline 1's DAC word is not zero for 26 edges after
+  the first reset. Release 1.4's netlists fail the same way from about 2%
+  of random starts, so the fault is older than this release, and its cause
+  is not yet found. The flat ``clk_core`` skew between a partition's
+  read-valid register and the response FIFO is 0.387 ns at the slow corner,
+  over the 0.357 ns budget. Both stand in ``signoff/pending``.
+- The TAP's copy of the MBIST status is taken again only when ``tck`` sees
+  done fall. With ``tck`` below about 7 MHz, a core reset and the abort that
+  answers it can both fall between two ``tck`` edges, and the status then
+  keeps the run's result without the abort. This was found by reasoning and
+  was not simulated.
+- The top's global route leaves 1,569 tracks of overflow into detailed
+  routing (702 in release 1.3), every edge with free tracks, and detailed
+  routing ends with no violation.
+- The partition's port bench is an extra bench, which the release bars do
+  not count, so two partition control mutants count as survivors there.
+
 Release 1.4
 -----------
 

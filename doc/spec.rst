@@ -263,6 +263,10 @@ port, clears the tone's phase and its own reference NCO, waits the settle
 time and then correlates the ADC samples against the reference. The I and Q
 sums of point ``k`` go to address ``k`` of the active bank. Sweeps alternate
 between the two banks, so the host reads one bank while the other fills.
+A sweep runs on the feedline and tone of the control write that starts it,
+and the engine copies the step FTW, point count, settle time, length and
+amplitude at the start, so that the host can write every calibration
+register while a sweep runs.
 
 The receive FIFO has 16 entries of one sample pair with 5-bit Gray-coded
 pointers (CS-860 Gray Code Report, section 2.2: adjacent codes differ in one
@@ -580,8 +584,8 @@ A bit-exact reference model of the feedline datapath and the correlator
 (model/) writes the expected DAC words of each test scenario into
 tests/cases/. The self-checking top-level testbench (tb/) drives the
 scenarios, compares every DAC word, and covers configuration, calibration,
-resets, back-pressure, MBIST through the TAP, the DAC format of release 1.4
-and the review cases. Its workload run (four feedlines, two full-scale tones
+resets, back-pressure, MBIST through the TAP, the DAC format of release 1.4,
+the four repairs of release 1.5 and the review cases. Its workload run (four feedlines, two full-scale tones
 each, a calibration sweep running) gives the activity for power and prints
 the tone update interval, the latency and the latency spread. The partition
 is tested where it stands in the top (``dut.u_feedline0``), and a bench of

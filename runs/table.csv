@@ -63,3 +63,7 @@ feedline-release-1-4-choices-record,eq_feedline,final,0.054,0.000,0.088,,0,47703
 top-release-1-4-choices-record,eq_top,final,0.112,0.000,0.074,,0,359643,release_1_4_signoff.rst
 feedline-release-1-4-choices-release-bars,eq_feedline,final,0.054,0.000,0.088,,0,477033,release_1_4_signoff.rst
 top-release-1-4-choices-release-bars,eq_top,final,0.112,0.000,0.074,,0,359643,release_1_4_signoff.rst
+top-release-1-5-one-eco-round,eq_top,final,-0.020,-0.020,0.089,,0,,release_1_5_signoff.rst
+feedline-release-1-5-record,eq_feedline,final,0.098,0.000,0.092,,0,475776,release_1_5_signoff.rst
+top-release-1-5-record,eq_top,final,0.128,0.000,0.089,1569,0,373534,release_1_5_signoff.rst
+feedline-release-1-5-release-bars,eq_feedline,final,0.098,0.000,0.092,,0,475776,release_1_5_signoff.rst

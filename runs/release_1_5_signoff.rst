@@ -1,0 +1,193 @@
+Release 1.5: layout and sign-off
+================================
+
+Release 1.5 is laid out afresh from the sources, which hold release 1.4's
+DAC format register and four repairs of the RTL (release notes, "Release
+1.5"). The repairs add registers at the top (the calibration engine's copy
+of its settings and the TAP's copy of the MBIST status) and change the
+partition's store request logic, so the layout is a new run of the flow at
+both levels rather than a third ECO. Both levels take about 5 minutes from
+the RTL to their final GDS.
+
+TopMetal2 spacing on releases 1.3 and 1.4
+-----------------------------------------
+
+The check now measures every TopMetal2 line against the parts wider than
+5 um, edge to edge along their common run, and fails a gap under 5 um over
+more than 50 um (commit 624881b). Before, it measured only the wide parts
+against each other, so a narrow line beside a wide strap passed. Its new bad
+case, a 4 um line 2 um from a 10 um strap over 400 um, fails with ``1 gaps
+under 5 um``, and the old wide-to-wide case still fails.
+
+We rebuilt releases 1.3 and 1.4 at commit fefdc1e (``make layout
+eco-layout`` in a clean checkout, 11 min 46 s) and ran the new check on the
+top's final DEF and merged GDS of each. The DEFs were the signed-off ones
+byte for byte (release 1.3 cad9f349... and 0d65b7a7..., release 1.4
+1a9808a0... and c5191058...). The partitions draw no TopMetal2.
+
+.. code-block:: text
+
+   release 1.3 top DEF   pass: 53 TopMetal2 lines, 50 of them wider than 5 um, 0 gaps under 5 um over more than 50 um
+   release 1.3 top GDS   pass: 53 TopMetal2 lines, 50 of them wider than 5 um, 0 gaps under 5 um over more than 50 um
+   release 1.4 top DEF   pass: 53 TopMetal2 lines, 50 of them wider than 5 um, 0 gaps under 5 um over more than 50 um
+   release 1.4 top GDS   pass: 53 TopMetal2 lines, 50 of them wider than 5 um, 0 gaps under 5 um over more than 50 um
+
+The narrow lines are the DAC strip's two 4 um straps and a 4 um remnant of
+the first full strap's row at y = 39.3 to 43.3 um. A probe with the spacing
+raised to 7 um (not committed) found the nearest narrow-to-wide gaps, 5.6 um
+and 6.4 um, both over the rule, so the grid needs no change and release 1.5
+keeps it.
+
+First layout of the new sources
+-------------------------------
+
+The first layout of the sources with release 1.4's change folded in, before
+the repairs, met timing at the partition (+0.128 ns at the slow corner in the
+flow's final report) and missed it at the top by 0.805 ns. The worst paths
+ran from a partition's ``cfg_ready`` pin, which drove 915 um of wire before
+its first repeater (348 um in release 1.3), into the calibration engine and
+the configuration decoder. A scan input path missed too. That layout was
+not pursued, since the repairs change both levels.
+
+With the repairs, the partition met at +0.103 ns and the top missed by
+0.041 ns in the flow's report (-0.020 ns at sign-off, one endpoint), on the
+read data of partition 3 into the response FIFO, a 2.7 mm route through
+``buf_1`` and ``buf_2`` repeaters and an ``a21o_1`` that drove 0.115 pF:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.019931 ns (at least 0), u_feedline3/cfg_rdata[18] to u_response_fifo.entries[134]$_DFFE_PP0P_/D; 1 of 6945 endpoints miss
+
+The repair on extracted wires had repaired on the global routes' wires and
+then changed them. A second round of setup repair on the wires extracted
+again, tried on the routed database, sized 7 cells up and took the top to
++0.108 ns. The ECO stage now runs that round wherever setup still misses
+after its first routing (commit dd6acbb), and the partition, which meets,
+is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, slow corner
+     - One repair round
+     - Two rounds
+   * - setup WNS, flow's final report (ns)
+     - -0.041
+     - +0.111
+   * - setup WNS, sign-off (ns)
+     - -0.020
+     - +0.128
+   * - hold WNS, sign-off (ns)
+     - +0.089
+     - +0.089
+
+Checks before the record run
+----------------------------
+
+On the working layout (the same DEFs as the record run's), ``--only`` runs
+of the sign-off command, each with its own ``--out``, passed timing, clocks,
+electrical, crossings and structure at the top, and placement, grid,
+routing, antenna, IR, equivalence and the ``rtl`` check at both levels, and
+DRC and LVS at the partition. The top's LVS failed there only because the
+partition had not yet passed a whole run of its own, and its DRC was
+stopped after 85 minutes. Coverage and mutants passed at both levels (top
+28 of 30 with survivors 3 and 23, partition 29 of 30 with survivor 22, the
+three equivalent mutants of the specification), and so did the bench with
+the four new tests.
+
+Record run
+----------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+da0119b, with an empty ``build/`` and the lock beside it, ran from 10:04 to
+11:56 (111 min 44 s with the layouts), with a run of continuous
+integration beside it from 10:17 to 10:42. Its final DEFs are partition
+eae07cfa... and top 7d1d3e96..., the working layout's byte for byte.
+
+.. code-block:: text
+
+   signoff-feedline           pass  SIGNOFF PASS eq_feedline: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff-antenna            pass  antenna eq_top: 0 violations, worst metal ratio 197.8 (Metal4), 0 within the margin, deck 33.7 min
+   signoff-top                FAIL  SIGNOFF FAIL eq_top (not signed off): 29 passed; failed: gatesim; not applicable: frozen, rebuilt, faults, record
+   signoff-flat-timing        pass  flat timing: 12 passed, 0 failed
+   signoff-scan               pass  scan: 32 passed, 0 failed
+   signoff-floorplan          pass  0 failed
+   signoff-xprop              pass  xprop: 23 passed, 0 failed
+   signoff-mbist              pass  mbist: 35 passed, 0 failed
+   signoff-layout             FAIL  layout: 57 passed, 2 failed
+   report-skew-pairs          pass  skew pairs: worst 0.387 ns, as the timer reads
+   signoff-current-density    pass  current density: 28 passed, 0 failed
+   signoff-topmetal2          pass  topmetal2 spacing: 3 passed, 0 failed
+
+The run wrote both levels' figures to ``runs/signoff.csv`` (commits b49a528
+and d3599be). Partition: setup +0.098 ns, hold +0.092 ns, IR drop 0.063%,
+36.10 mW. Top: setup +0.128 ns, hold +0.089 ns, IR drop 0.741%, 175.4 mW.
+
+Gate-level bench from a random start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   fail synth/test=workload: fails from seed2: BENCH FAIL, after: ERROR edge 30: feedline 1 DAC 4e3f5af6 where it must be zero
+
+Every run of the top's synthesized netlist fails from the second random
+start in the same way, and the final netlist passes from all four starts.
+We ran the two bench builds of the run, and those of release 1.4 at commit
+fefdc1e (``--only gatesim`` on its ECO configuration, which passed 24 of
+24), for the workload run from seeds 1 to 130:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Failing seeds of 1 to 130
+   * - release 1.5, synthesized
+     - 2
+   * - release 1.5, final
+     - 25, 62, 130
+   * - release 1.4, synthesized
+     - 115
+   * - release 1.4, final
+     - 41, 94
+
+Each failure is a feedline's DAC word that is not zero for 19 to 26 edges
+right after the first reset. So the fault is older than release 1.5, and
+the sign-off's three seeds met it only now. Its cause is not found. A core
+reset clears the datapath's control registers, and the simulation starts
+the SRAM contents and the registers without reset from random values, so
+we suspect the first frames after reset reading such state. No RTL change
+was made for it in this release, and it stands in ``signoff/pending``.
+
+Flat clock skew
+~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   FAIL: func/slow clk_core: skew 0.387 ns (at most 0.357) from u_feedline2/u_config.cfg_rvalid$_DFF_PN0_/CLK to u_response_fifo.entries[36]$_DFFE_PP0P_/CLK
+
+The top's tree balances its registers against the partitions' mean
+insertion delay, and the response FIFO's registers sit early against a
+partition's read-valid register. The sign-off command's own skew at the
+top, which leaves out the partitions' registers, is 0.160 ns. A repair
+needs a new layout of the top and a new sign-off, which this session did
+not reach, so it stands in ``signoff/pending``.
+
+Partition at the release bars
+-----------------------------
+
+``make layout`` and ``make signoff-feedline SIGNOFF_FLAGS=--release`` in a
+clean checkout of commit b49a528, which holds the partition's recorded
+figures (11:29 to 11:45, the sign-off 11 min 19 s), gave the same DEFs and
+``SIGNOFF PASS eq_feedline: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, with the record check 17 of 17 and control mutants 18 of
+20 (the port bench is not counted at those bars). The top was not run at
+the release bars, since it fails the gate-level bench without them.
+
+After the sign-off
+------------------
+
+In the record checkout, moved to commit d3599be, ``make
+check-signoff-cases`` passed (22.8 s), every own check failing on its bad
+input, the new narrow TopMetal2 line included. ``make handoff`` passed 210
+of 210 and ``make integration-tables`` wrote the generated tables from the
+record run's layout and IR drop.

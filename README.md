@@ -21,12 +21,89 @@ is the shaded square at the north-east corner.
 
 ## Releases
 
-Two releases stand in this repository. Release 1.3 is the frozen base:
-`make` rebuilds its final DEFs byte for byte (partition sha256
-cad9f349..., top 0d65b7a7...) from the release 1.3 sources, which no later
-commit changes. Release 1.4 adds the DAC format register of each feedline
-as an ECO on those databases. `make signoff` rebuilds both, then judges
-both side by side.
+Three releases stand in this repository. Release 1.5 is the design as it
+stands: `make` lays out both levels from the sources and `make signoff`
+judges them. Its sources hold release 1.4's DAC format register and four
+repairs of the RTL, and it is a new layout rather than a third ECO, because
+the repairs add registers at the top and change the partition.
+
+Releases 1.3 and 1.4 are built and judged at commit fefdc1e, where the
+sources are release 1.3's and `make signoff` rebuilds release 1.3 and the
+release 1.4 ECO on its databases (partition sha256 cad9f349..., top
+0d65b7a7...; ECO 1a9808a0... and c5191058...). The ECO's scripts and
+patches (`eco/`), its make steps (`eco/release_1_4.mk`, at that commit
+`mk/eco.mk`), its sign-off configurations (`signoff/eq_feedline_eco.toml`,
+`signoff/eq_top_eco.toml`) and its tool steps (`tools/`) stay in the tree,
+outside the build and CI, and run at that commit.
+
+## Release 1.5
+
+Release 1.5 mends four faults of the RTL, each with a test of the
+testbench that failed on release 1.4's RTL and passes now:
+
+| Fault | Repair | Test |
+|---|---|---|
+| A write of `cal_control` with feedline, tone and start swept the previous feedline with the new tone | The engine takes feedline and tone from the write that starts the sweep | `test=calibration`, one write of feedline 2, tone 0 and start |
+| Writes of the calibration registers during a sweep were lost | The registers take every write, and the engine keeps its own copy of the settings from the start (88 flops) | `test=calibration`, every setting written while a sweep runs |
+| At the partition's ports, a coefficient request taken one edge before the SRAM hold was answered with stale data or dropped | The store request issues against the hold that the macro will see | port bench, `test=ports`, requests from 4 edges before the hold to the hold |
+| MBIST_STATUS read "done, every SRAM passed" if a core reset came less than two `tck` periods before the capture | The TAP copies the status when it sees done rise and clears it when done falls (102 flops) | `test=mbist` and both `test=mbist_faults` runs, a capture against a core reset at five placements |
+
+The TopMetal2 spacing check now measures every line against the parts
+wider than 5 um, as the rule asks. Releases 1.3, 1.4 and 1.5 pass it, so
+the grid is unchanged. The layout's ECO stage gained a second round of
+setup repair on the re-extracted wires (`runs/release_1_5_signoff.rst`).
+
+Release 1.5 is not signed off. Its record run, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit da0119b with an
+empty `build/` and the specification's lock beside it (10:04 to 11:56,
+layouts included), gave SIGNOFF PASS for the partition and SIGNOFF FAIL
+for the top on one check, the gate-level bench from one of its three random
+starts. That fault is older than release 1.5: the same bench fails the same
+way on release 1.4's netlists from about 2% of random starts. Of the own
+checks, the flat `clk_core` skew misses its budget by 0.030 ns, and every
+other own check passes. At the release bars the partition passes on the
+same layout (commit b49a528, `make signoff-feedline
+SIGNOFF_FLAGS=--release`, 11 min). The top was not run at the release bars,
+since it already fails without them. Both misses stand in
+`signoff/pending` and are the next work (section "Status").
+
+### Targets and results of release 1.5
+
+The figures come from the record run of commit da0119b
+(`runs/release_1_5_signoff.rst`), whose final DEFs are partition
+eae07cfa... and top 7d1d3e96...; the same DEFs came out of the checkout of
+the partition's run at the release bars.
+
+| Item | Target | Measured | Run |
+|---|---|---|---|
+| Tone update interval | at most 4 cycles | 4 cycles | bench, workload run |
+| Latency, beat to DAC | at most 32 cycles | 25 cycles, spread 0 | bench |
+| Testbench | every run passes | top 17 of 17 items, partition 15 of 15, port bench passes | bench, coverage |
+| Testbench on netlists | every run from 4 starts | partition 24 of 24; top 12 of 24, the synthesized netlist fails every run from seed 2 (pending) | gatesim |
+| Coverage, lines and branches | 90% | top 99.8% and 99.3%, partition 100% and 100% | coverage |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 20, partition 29 and 20 (18 at the release bars) | mutants |
+| Partition setup, slow / typical / fast | 0 or better | +0.098 / +1.176 / +1.487 ns | partition slack |
+| Partition hold, slow / typical / fast | 0 or better | +0.256 / +0.149 / +0.092 ns | partition slack |
+| Top setup, slow / typical / fast | 0 or better | +0.128 / +0.675 / +0.833 ns | top slack |
+| Top setup, shift and capture, slow | 0 or better | +1.517 ns | top slack |
+| Top hold, slow / typical / fast | 0 or better | +0.270 / +0.164 / +0.089 ns | top slack |
+| Flat timing across the hierarchy | 0 or better | setup +0.098 ns (slow), hold +0.043 ns (fast), 12 of 12 | own flat timing |
+| `clk_core` skew, slow | at most 0.357 ns | 0.387 ns, a partition's read-valid register to the response FIFO (pending) | own layout |
+| Static IR drop, partition / top | 0.5% / 1.1% | 0.063% / 0.741% | ir |
+| Current density, 1.25 times the workload | 70% of the DC limit | 28 of 28 items | own current density |
+| Antennas, merged GDS | ratio at most 220 | 0 violations, worst 197.8 (top, Metal4), 195.7 (partition) | own antenna |
+| Power at the workload, typical | | 36.10 mW per partition, 175.4 mW in all | power |
+| Scan chains | 28, within 3% | 28 of 426 to 427 flops (partition alone 6 of 382 to 383) | own scan |
+| Four-state reset on the final netlist | no unknown control output | 23 of 23 items | own xprop |
+| MBIST on the final netlist | pass, and fail with the first failing address | 35 of 35 items | own mbist |
+| Hold buffers and delay cells | under 8% of cell area | partition 0.41%, top 2.65% | own layout |
+| TopMetal2 spacing | 5 um between lines where one is over 5 um wide, side by side for over 50 um | 0 gaps | own topmetal2 |
+| Cells | synthesis at most 1.5 x the limit files' 38,000 and 28,000 | partition 32,889 logic cells (33,391 synthesized), 37,405 placed; top 15,283 (16,051), 23,923 placed | size |
+| Top global route into detailed routing | no overflow | 1,569 tracks over the adjusted capacity on 1,376 edges (release 1.3: 702), every such edge with free tracks; detailed routing ends with no violation after 8 passes | layout, global route |
+| DRC, LVS | clean | clean at both levels | drc, lvs |
+| Own checks on their bad inputs | each fails | every case, the narrow TopMetal2 line included (22.8 s) | `make check-signoff-cases` |
+| Sign-off verdict | SIGNOFF PASS at the release bars | partition SIGNOFF PASS (record run, 29 checks; release bars, 30); top SIGNOFF FAIL on gatesim | sign-off command |
+| Hand-off views | every check of the manifest | 210 of 210 | `make handoff` |
 
 ## Release 1.4
 
@@ -34,10 +111,10 @@ Release 1.4 adds `dac_format` (0x132 of each feedline): with bit 0 set,
 the sign bit of both samples of every DAC word is inverted, so that a quiet
 feedline sits at midscale in offset binary. The partition gains the
 register, its decode, bit 0 of the read mux and the two DAC sign-bit
-inputs, and the top's configuration decoder learns that 0x132 exists. The
-RTL, bench and model changes are patches in `eco/patches/`, applied to a
-copy in `build/eco/src`; the layouts are a script on the release 1.3
-databases (`eco/`, `mk/eco.mk`). Release 1.3 holds no spare cells, so the
+inputs, and the top's configuration decoder learns that 0x132 exists. At
+commit fefdc1e the RTL, bench and model changes are patches in
+`eco/patches/`, applied to a copy in `build/eco/src`, and the layouts are a
+script on the release 1.3 databases (`eco/`, `mk/eco.mk`). Release 1.3 holds no spare cells, so the
 ECO places new cells on the base layers with every other cell locked. The
 record of the ECO is `runs/release_1_4_eco.rst`.
 
@@ -68,7 +145,11 @@ record run's figures to `runs/signoff.csv`, which no stage reads. The
 record run before it, `make signoff SIGNOFF_FLAGS=--record` from a clean
 checkout of 1352adf, passed the same way. The four final DEFs were the same
 bytes in both runs (release 1.3 cad9f349... and 0d65b7a7..., release 1.4
-1a9808a0... and c5191058...).
+1a9808a0... and c5191058...). Run from seeds 1 to 130 in release 1.5's work, release
+1.4's top netlists fail the gate-level bench from three random starts (41,
+94 and 115), where the sign-off's three seeds pass (`runs/release_1_5_signoff.rst`,
+section "Gate-level bench from a random start"). Release 1.3's netlists
+were not run so.
 
 ### Targets and results of release 1.4
 
@@ -108,6 +189,7 @@ same figures but for the partition's control mutants.
 | Mutants, all and control | 26 of 30 and 14 of 20 | top 28 and 20, partition 29 and 18 at the release bars (20 in the record run, with the port bench) | mutants |
 | Equivalence with the reference | proved | partition 2,293 of 2,293 registers (590 s; 147 s at the release bars), top 2,824 of 2,824 | equiv |
 | Partition final netlist against the patched RTL | proved | proved, with the clock gate copies joined | own proof |
+| TopMetal2 spacing | 5 um between lines where one is over 5 um wide, side by side for over 50 um | 0 gaps, as release 1.3 (the check of commit 624881b on the ECO's DEFs rebuilt at fefdc1e) | own topmetal2 |
 | DRC, LVS | clean | clean at both levels | drc, lvs |
 | Sign-off verdict | SIGNOFF PASS at the release bars | SIGNOFF PASS at both levels, nothing pending, in the record run and at the release bars (partition 31 and top 32 checks at the release bars) | sign-off command, release-bar run of 16c1dee |
 | Hand-off views | every check of the manifest | 210 of 210 (`make eco-handoff`) | own hand-off |
@@ -120,10 +202,11 @@ sign-off command's release bars (`SIGNOFF_FLAGS=--release`), gives SIGNOFF
 PASS on both levels, and every own check passes, the antenna check on the
 merged GDS of both levels included. The release notes are in
 `doc/release_notes.rst`. Later commits leave its sources, constraints and
-flow as they are; the runs of release 1.4 (record runs of ae666d0 and
-1352adf, runs at the release bars of 56cf38e and 16c1dee) rebuilt its
-final DEFs byte for byte and passed both levels again with the same
-figures, the runs at the release bars at those bars.
+flow as they are up to commit fefdc1e; the runs of release 1.4 (record runs
+of ae666d0 and 1352adf, runs at the release bars of 56cf38e and 16c1dee)
+rebuilt its final DEFs byte for byte and passed both levels again with the
+same figures, the runs at the release bars at those bars. From commit
+b9d4450 on, the sources are those of the next releases.
 
 ### Targets and results of release 1.3
 
@@ -161,7 +244,7 @@ layout at commit 8018ebd. The figures of release 1.2 are in
 | Four-state reset on the final netlist | no unknown control output | 19 of 19 items | own xprop |
 | MBIST on the final netlist | pass, and fail with the first failing address | 35 of 35 items | own mbist |
 | Hold buffers and delay cells | under 8% of cell area | partition 0.41%, top 2.98% | own layout |
-| TopMetal2 spacing | 5 um between lines where one is over 5 um wide, side by side for over 50 um | 3 of 3 items | own topmetal2 |
+| TopMetal2 spacing | 5 um between lines where one is over 5 um wide, side by side for over 50 um | 0 gaps, nearest narrow line 5.6 um from a wide one (the check of commit 624881b on the DEFs rebuilt at fefdc1e, `runs/release_1_5_signoff.rst`) | own topmetal2 |
 | Partition outline | 1,169,926 um2 | 967.20 x 1,209.60 um (1,169,925 um2) | partition goals |
 | Top outline | 5,941,072 um2 | 3,929.28 x 1,512.00 um (5,941,071 um2) | top goals |
 | Top utilization | | 45.6% of the logic region, under 54% because the strip is held at its 280 um least | floorplan stage |
@@ -180,9 +263,9 @@ limit files' `cells` bound the synthesized logic cells of each level
 
 ## Status
 
-The RTL is frozen at commit aacb3db. Later RTL changes need a reason from a
-report, a review or a failing test; none was made for release 1.3. Release
-1.4's change is the patch `eco/patches/10_rtl.patch`, applied to a copy.
+Release 1.5's RTL is that of release 1.4 with four repairs, each made for a
+failing test. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 Closed:
 
@@ -192,81 +275,62 @@ Closed:
 - Bit-exact reference model (`model/`) with its tests and the vectors it
   writes (`tests/cases/`).
 - The RTL of both levels and a self-checking testbench whose twelve runs pass
-  at both levels, on the RTL and on the synthesized and final netlists.
-- The sign-off command's verdict SIGNOFF PASS at both levels, at the release
-  bars, in one run from a clean checkout with the lock beside it.
-- Every own check of `make signoff` on the release 1.3 layouts: flat timing
-  across the hierarchy in every mode and corner, `clk_core` skew, scan
-  shift, four-state reset, MBIST on the final netlist, floorplan, TopMetal2
-  spacing, hold-buffer area, the keep-out, the top's current density and
-  the antennas of the merged GDS. Each was seen to fail on its bad input
-  (`make check-signoff-cases`, in the release checkout after its sign-off).
+  at both levels, on the RTL and on the synthesized and final netlists, with
+  the partition's port bench beside them.
+- The four repairs of release 1.5: each test failed on release 1.4's RTL
+  and passes on release 1.5's.
+- The TopMetal2 spacing check against the rule as the kit states it, with
+  its new bad case, on the final layouts of releases 1.3, 1.4 and 1.5.
+- Release 1.5's layout of both levels from the sources, with the partition
+  signed off (SIGNOFF PASS in the record run and at the release bars) and
+  every own check of `make signoff` but the flat skew passing on the final
+  layouts. Each own check was seen to fail on its bad input (`make
+  check-signoff-cases`, in the record checkout after its sign-off).
 - Memories that read back wrong data: the testbench's SRAM models hold a bit
   stuck on a chosen port and address, and two runs at each level check the
   MBIST result of every kind of SRAM on both ports, with two faults in one
-  SRAM. The six collar mutants that survived release 1.2 are caught
-  (specification, section "Mutant survivors").
+  SRAM (specification, section "Mutant survivors").
 - The partition's outputs through a reset and `cfg_ready` after a read, as
   the interface states them, checked by a bench of the partition alone.
 - Antennas across the partition boundary: the kit's deck in a form that
-  credits only diodes, on the merged GDS of each level (`runs/antenna_release_1_2.rst`
-  for release 1.2, and the release 1.3 record).
-- The read data and broadcasts between the partitions' pins and the strip:
-  repeaters sized for their wires, worst slack of the class +0.303 ns
-  (+0.058 ns in release 1.2) and the top's setup slack +0.112 ns (+0.032 ns)
-  (record of the top's closure runs, section "Global-route overflow and the
-  strip's read data").
-- The hand-off views of release 1.3 (`make handoff`, 210 checks of the views pass), with a
-  manifest, and the generated tables of the integration notes.
-- Release 1.4 as an ECO: the patched sources, the record of release 1.3's
-  choices (each level's release netlist rebuilt byte for byte first) and
-  the reference built with it, the cone search with its netlist comparison
-  and the product cones taken from the reference, the layout ECO and repair
-  at both levels, the frozen comparison with release 1.3 and the ECO's
-  goals, every own check of `make signoff` on the ECO's layouts, and the
-  hand-off views (record of the ECO and the release 1.4 sign-off record).
-  The testbench checks the register, its effect cycle and the quiet level
-  in both formats on the RTL and on both netlists. The sign-off command's
-  verdict on release 1.4: SIGNOFF PASS at both levels in the record run of
-  commit 1352adf and at the release bars at commit 16c1dee, with nothing
-  pending (`signoff/pending` is empty).
-- Each own check added for release 1.4 was seen to fail on its bad input,
-  the choices step at low effort and the count of followed operators on a
-  log without it among them (`make check-signoff-cases`, in the record
-  checkout after its sign-off, 29.6 s).
-- CI (`.ci/run`): 17 of 17 steps pass at commit 1352adf in 25 minutes with
-  an empty HOME, beside the record run's sign-off (at fb9143c in 11
-  minutes alone); the later commits change `runs/signoff.csv` and
-  documents only. Earlier: 15 of 15 at commit 4d59993.
+  credits only diodes, on the merged GDS of each level.
+- Releases 1.3 and 1.4, signed off at commits 4d59993, 1352adf and 16c1dee
+  (sections "Release 1.3" and "Release 1.4"), rebuilt byte for byte at
+  commit fefdc1e in this work.
+- {{CI_CLOSED}}
 
 Open:
 
-- The top's global route starts detailed routing with 702 tracks over the
-  adjusted capacity (`runs/eq_top_congestion.png`; 2,156 in release 1.2),
-  every such edge with free tracks, tightest at 105% beside bank 1, 0.1% of
-  the die above 100%. The third attempt found the cause of most of it in the
-  strip's supply via stacks; what remains is horizontal, beside the
-  feeders, where each four-cut stack still takes about two tracks a layer,
-  under the stream input and the response FIFO. Detailed routing ends with
-  no violation after 7 passes (9 in release 1.2).
+- Release 1.5 is not signed off: the top's gate-level bench fails from one
+  random start of three (`eq_top:gatesim` in `signoff/pending`, older than
+  release 1.5 and not yet explained), and the flat `clk_core` skew is
+  0.387 ns against 0.357 ns (`skew`). The top was not run at the release
+  bars.
+- The top's global route starts detailed routing with 1,569 tracks over the
+  adjusted capacity (`runs/eq_top_congestion.png`; 702 in release 1.3), every
+  such edge with free tracks, and detailed routing ends with no violation.
 - The partition's port bench is an extra bench, which the release bars do
-  not count: there partition mutants 93 and 98 count as survivors. Three
-  mutants are equivalent (top 3 and 23, partition 22), with the reasons in
-  the specification's verification section.
-- Each partition's `cfg_rdata` pins switch in 1.42 ns with no load at the
-  slow corner, which is the partition's own wire to its pins; the top
-  cannot change it, and the partition's layout is that of release 1.2.
-- Two layout scripts ask the timing repair for `-skip_remap`, an option of
-  the layout tool that OpenROAD's repair lacks: release 1.3's routed-stage
-  repair (frozen with the release) and the ECO's repair on the extracted
-  wires. OpenROAD's own help for that command lists no such option; the
-  scripts were run only on the layout tool.
-- Release 1.4's partition ECO is large for an ECO: 3,834 cells added and
-  3,883 removed, nearly all in the complex gain's product cones, because
-  synthesis of the patched RTL builds those products otherwise than
-  release 1.3 even with its record, and the sign-off command did not
-  decide two unlike multipliers equal in 2,106 s. The release's other cells
-  stay where they stood and its clock tree is kept.
+  not count, and the repair of the store request at the hold is tested
+  there, at the partition's ports. Three mutants are equivalent (top 3 and
+  23, partition 22), with the reasons in the specification's verification
+  section.
+- Each partition's `cfg_rdata` and `cfg_rvalid` pins switch in up to 0.88 ns
+  at the slow corner in the top's layout (`make partition-nets`), which is
+  the partition's own wire to its pins. The read data's worst slack across
+  the strip is +0.254 ns.
+- The repair on extracted wires (`flow/scripts/route_eco.tcl`) asks the
+  timing repair for `-skip_remap`, an option of the layout tool that
+  OpenROAD's repair lacks, and so does release 1.4's ECO repair at commit
+  fefdc1e. The script was run only on the layout tool.
+- The TAP's copy of the MBIST status is taken again only when `tck` sees
+  done fall. Found by reasoning and not simulated: with `tck` below about 7 MHz, a core reset
+  within two `tck` periods of done rising, while start is still set, can
+  end and be answered with an abort between two `tck` edges. The
+  synchronized done then never falls, the copy is not taken again, and the
+  status keeps the run's result without the abort until the next run. A
+  copy taken at the edge of such a reset could then be shown with cleared
+  results. At the interface's 20 MHz the shortest core reset, 16 cycles,
+  spans more than two `tck` periods, and the tests cover that case.
 
 ## Tools
 
@@ -284,12 +348,7 @@ line per step and a final count.
 | Command | Result |
 |---|---|
 | `make layout` | both levels from the RTL to their final GDS, the pictures and the congestion map |
-| `make signoff` | the layouts of release 1.3 and the ECO of release 1.4, then for each release side by side the sign-off command on the partition and the top with the antenna check beside it and the project's own checks, and the ECO's proof of the partition |
-| `make eco-layout` | release 1.4: the patched sources in `build/eco/src`, their synthesis, and the ECO of both levels on the release 1.3 databases |
-| `make eco-choices-feedline eco-choices-top` | release 1.3's synthesis run again, checked byte for byte against its netlists, with the record of its choices that the ECO's reference follows |
-| `make eco-cones-feedline eco-cones-layout-feedline` | the product cones of the ECO's reference against release 1.3's netlist and against the ECO'd layout, gate for gate |
-| `make eco-equivalence-feedline` | the ECO'd partition's final netlist against the patched RTL |
-| `make eco-handoff` | the hand-off views of release 1.4 in `build/eco/handoff/` |
+| `make signoff` | the layouts, then the sign-off command on the partition and the top with the antenna check beside it, and the project's own checks |
 | `make check-signoff-cases` | every own check of `make signoff` on its bad input |
 | `make report-skew-pairs` | every connected `clk_core` pair at the slow corner, by class, from the sign-off's parasitics |
 | `make signoff-antenna` | the kit's antenna deck, in the form that credits only diodes, on the merged GDS of both levels |
@@ -305,3 +364,7 @@ line per step and a final count.
 
 Every stage is redone when the content of its inputs changes. `build/` holds
 all results and can be removed at any time.
+
+At commit fefdc1e, `make signoff` rebuilds and judges releases 1.3 and 1.4
+side by side, and `make eco-layout`, `make eco-handoff` and the ECO's other
+steps build release 1.4 on release 1.3's databases.

@@ -53,9 +53,11 @@ Known limits of this release:
 - Release 1.5 is not signed off. In the record run of commit da0119b the
   partition passes, and the top fails the gate-level bench from one of its
   three random starts: feedline 1's DAC word is not zero for 26 edges after
-  the first reset. Release 1.4's netlists fail the same way from about 2%
-  of random starts, so the fault is older than this release, and its cause
-  is not yet found. The flat ``clk_core`` skew between a partition's
+  the first reset. In that start the internal core reset is 0 from time
+  zero and never falls, so the simulation never resets the IIR loop
+  registers behind their closed clock gate, which an asynchronous reset
+  clears at its level in silicon. Release 1.4's netlists fail the same way
+  from about 2% of random starts. The flat ``clk_core`` skew between a partition's
   read-valid register and the response FIFO is 0.387 ns at the slow corner,
   over the 0.357 ns budget. Both stand in ``signoff/pending``.
 - The TAP's copy of the MBIST status is taken again only when ``tck`` sees

@@ -152,11 +152,29 @@ fefdc1e (``--only gatesim`` on its ECO configuration, which passed 24 of
 
 Each failure is a feedline's DAC word that is not zero for 19 to 26 edges
 right after the first reset. So the fault is older than release 1.5, and
-the sign-off's three seeds met it only now. Its cause is not found. A core
-reset clears the datapath's control registers, and the simulation starts
-the SRAM contents and the registers without reset from random values, so
-we suspect the first frames after reset reading such state. No RTL change
-was made for it in this release, and it stands in ``signoff/pending``.
+the sign-off's three seeds met it only now.
+
+A rebuild of the failing bench with a trace of feedline 1 (not committed)
+shows the cause. In that start the partition's internal reset net is 0 from
+time zero and rises at 203.5 ns, so it never falls. IIR section 0's
+``stage_enable`` starts at 0, its clock gate stays closed through the
+reset, and its loop registers see no clock edge. The simulator applies an
+asynchronous reset only on a falling edge of the reset or on a clock edge,
+so ``y_loop_lane0`` and ``y_loop_lane1`` keep their random start values
+0x5af6 and 0x4e3f until the gate first opens at 1,710 ns, and the section's
+output, ``y_loop | bypass``, puts them into the DAC word. In the other three
+partitions of the same start the gate was open at the first edge and the
+loop registers were cleared there. In silicon the reset acts at its level,
+and the own four-state check, whose reset net starts unknown, sees every
+output known after reset (23 of 23). The row stands in ``signoff/pending``
+as one of the tool.
+
+.. code-block:: text
+
+   u_feedline1 ... u_section.stage_enable  00000 from 0 ps, 00001 at 1,703,367 ps
+   u_feedline1 ... u_section.filter_clk    first rise at 1,710,509 ps
+   u_feedline1 ... u_section.y_loop_lane0  0101101011110110 (0x5af6) from 0 ps, 0 at 1,710,509 ps
+   u_feedline3 ... u_section.rst_n         0 from 0 ps, 1 at 203,547 ps
 
 Flat clock skew
 ~~~~~~~~~~~~~~~

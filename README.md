@@ -58,8 +58,13 @@ SIGNOFF_FLAGS=--record` from a clean checkout of commit da0119b with an
 empty `build/` and the specification's lock beside it (10:04 to 11:56,
 layouts included), gave SIGNOFF PASS for the partition and SIGNOFF FAIL
 for the top on one check, the gate-level bench from one of its three random
-starts. That fault is older than release 1.5: the same bench fails the same
-way on release 1.4's netlists from about 2% of random starts. Of the own
+starts. A traced rerun shows that this start holds the internal core reset
+at 0 from time zero, so the reset never falls, and registers behind a clock
+gate that is closed during reset never get their asynchronous reset in the
+simulation, while in silicon that reset acts at its level. Release 1.4's
+netlists fail the same way from about 2% of random starts. The row stands
+as one of the tool, with the own four-state reset check on the final
+netlist (23 of 23) in its place. Of the own
 checks, the flat `clk_core` skew misses its budget by 0.030 ns, and every
 other own check passes. At the release bars the partition passes on the
 same layout (commit b49a528, `make signoff-feedline
@@ -79,7 +84,7 @@ the partition's run at the release bars.
 | Tone update interval | at most 4 cycles | 4 cycles | bench, workload run |
 | Latency, beat to DAC | at most 32 cycles | 25 cycles, spread 0 | bench |
 | Testbench | every run passes | top 17 of 17 items, partition 15 of 15, port bench passes | bench, coverage |
-| Testbench on netlists | every run from 4 starts | partition 24 of 24; top 12 of 24, the synthesized netlist fails every run from seed 2 (pending) | gatesim |
+| Testbench on netlists | every run from 4 starts | partition 24 of 24; top 12 of 24, the synthesized netlist fails every run from seed 2, where the simulation never applies an asynchronous reset that is low from time zero (pending, `tool:`) | gatesim |
 | Coverage, lines and branches | 90% | top 99.8% and 99.3%, partition 100% and 100% | coverage |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 20, partition 29 and 20 (18 at the release bars) | mutants |
 | Partition setup, slow / typical / fast | 0 or better | +0.098 / +1.176 / +1.487 ns | partition slack |
@@ -301,11 +306,13 @@ Closed:
 
 Open:
 
-- Release 1.5 is not signed off: the top's gate-level bench fails from one
-  random start of three (`eq_top:gatesim` in `signoff/pending`, older than
-  release 1.5 and not yet explained), and the flat `clk_core` skew is
-  0.387 ns against 0.357 ns (`skew`). The top was not run at the release
-  bars.
+- Release 1.5 is not signed off. The top's gate-level bench fails from one
+  random start of three (`eq_top:gatesim` in `signoff/pending`, a row of
+  the tool: in that start the simulation never applies an asynchronous
+  reset that is low from time zero to registers whose clock gate is closed,
+  and release 1.4's netlists fail so too from other starts). The flat
+  `clk_core` skew is 0.387 ns against 0.357 ns (`skew`), which needs a new
+  top layout. The top was not run at the release bars.
 - The top's global route starts detailed routing with 1,569 tracks over the
   adjusted capacity (`runs/eq_top_congestion.png`; 702 in release 1.3), every
   such edge with free tracks, and detailed routing ends with no violation.

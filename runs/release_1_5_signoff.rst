@@ -184,11 +184,25 @@ Flat clock skew
    FAIL: func/slow clk_core: skew 0.387 ns (at most 0.357) from u_feedline2/u_config.cfg_rvalid$_DFF_PN0_/CLK to u_response_fifo.entries[36]$_DFFE_PP0P_/CLK
 
 The top's tree balances its registers against the partitions' mean
-insertion delay, and the response FIFO's registers sit early against a
-partition's read-valid register. The sign-off command's own skew at the
-top, which leaves out the partitions' registers, is 0.160 ns. A repair
-needs a new layout of the top and a new sign-off, which this session did
-not reach, so it stands in ``signoff/pending``.
+insertion delay. ``make report-skew-pairs`` in the record run puts every
+pair over 0.30 ns (1,241) between a partition's configuration registers
+(``cfg_rvalid``, ``cfg_rdata``, ``cfg_ready``) and the top's response FIFO,
+configuration decoder and calibration engine; the partition to partition,
+top to partition and top to top classes stay at 0.284, 0.262 and 0.253 ns.
+The response FIFO's leaves come early against the partitions' late
+configuration registers:
+
+.. code-block:: text
+
+   partition to top           0.387      1241  u_feedline2/u_config.cfg_rvalid$_DFF_PN0_/CLK into u_response_fifo.entries[36]$_DFFE_PP0P_/CLK
+   late arrival, top: 2.518 to 2.687 ns, median 2.601 ns, 2374 sinks
+   late arrival, u_feedline2: 2.442 to 2.829 ns, median 2.683 ns, 2521 sinks
+
+The sign-off command's own skew at the top, which leaves out the
+partitions' registers, is 0.160 ns. A repair, such as later leaves for the
+response FIFO in the top's tree step, needs a new layout of the top and a
+new sign-off, which this session did not reach, so it stands in
+``signoff/pending``.
 
 Partition at the release bars
 -----------------------------

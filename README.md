@@ -72,6 +72,13 @@ SIGNOFF_FLAGS=--release`, 11 min). The top was not run at the release bars,
 since it already fails without them. Both misses stand in
 `signoff/pending` and are the next work (section "Status").
 
+The commits after da0119b change documents, `runs/signoff.csv`,
+`signoff/pending`, the tools' notes and the four-state bench, which now
+drops a packet that waits 200 cycles for `up_tready`. With that bench the
+four-state check passed 23 of 23 on the record run's final netlists, and
+`make check-signoff-cases` passed, in the record checkout at commit
+d3599be.
+
 ### Targets and results of release 1.5
 
 The figures come from the record run of commit da0119b

@@ -336,9 +336,11 @@ Top registers (target 4)
      - ``cal_control``
      - RW
      - bits 1:0 feedline, bit 2 tone, bit 8 start (writing 1 starts a
-       sweep, reads 1 while busy), bit 9 abort (write 1). A start written
-       while a sweep runs is ignored. An MBIST run ends a running sweep as
-       an abort does.
+       sweep, reads 1 while busy), bit 9 abort (write 1). The calibration
+       registers can be written at any time. A running sweep keeps the
+       settings that it took at its start, and a write acts from the next
+       start. A start written while a sweep runs is ignored. An MBIST run
+       ends a running sweep as an abort does.
    * - 0x11
      - ``cal_status``
      - RO
@@ -375,10 +377,8 @@ Top registers (target 4)
      - bank 0 and bank 1: bits 8:0 number of flagged points, bits 23:16
        first flagged point, bit 31 any point flagged
 
-The calibration registers can be written at any time. A running sweep
-keeps the settings that it took at its start, and a write acts from the next
-start. After a sweep ends or is aborted, the swept tone's phase is undefined
-until its next phase sync.
+After a sweep ends or is aborted, the swept tone's phase is undefined until
+its next phase sync.
 
 Calibration banks (targets 5 and 6): address {point[7:0], half}, half 0 =
 I sum, half 1 = Q sum, read only. A read of the bank being filled returns at

@@ -309,7 +309,11 @@ Closed:
 - Releases 1.3 and 1.4, signed off at commits 4d59993, 1352adf and 16c1dee
   (sections "Release 1.3" and "Release 1.4"), rebuilt byte for byte at
   commit fefdc1e in this work.
-- {{CI_CLOSED}}
+- CI (`.ci/run`): 15 of 15 steps pass at commit d3599be in 11 minutes with
+  an empty HOME; the later commits change documents and `signoff/pending`.
+  An earlier run at commit 2a9cc83 failed the simulation checks' bad cases,
+  where the four-state bench waited without end for `up_tready`; the bench
+  now drops such a packet (commit acb3392).
 
 Open:
 

@@ -199,9 +199,12 @@ configuration registers:
    late arrival, u_feedline2: 2.442 to 2.829 ns, median 2.683 ns, 2521 sinks
 
 The sign-off command's own skew at the top, which leaves out the
-partitions' registers, is 0.160 ns. A repair, such as later leaves for the
-response FIFO in the top's tree step, needs a new layout of the top and a
-new sign-off, which this session did not reach, so it stands in
+partitions' registers, is 0.160 ns. Later leaves for the response FIFO,
+decoder and engine registers that the partitions feed, by about 0.05 ns,
+would bring the class under the budget, and the top to top pairs that end
+there (0.253 ns at worst) would rise by as much. This is reasoning from the
+report and was not tried. Any such repair needs a new layout of the top and
+a new sign-off, which this session did not reach, so the miss stands in
 ``signoff/pending``.
 
 Partition at the release bars

@@ -288,7 +288,8 @@ Closed:
   writes (`tests/cases/`).
 - The RTL of both levels and a self-checking testbench whose twelve runs pass
   at both levels, on the RTL and on the synthesized and final netlists, with
-  the partition's port bench beside them.
+  the partition's port bench beside them, except the top's synthesized
+  netlist from one random start (open).
 - The four repairs of release 1.5: each test failed on release 1.4's RTL
   and passes on release 1.5's.
 - The TopMetal2 spacing check against the rule as the kit states it, with

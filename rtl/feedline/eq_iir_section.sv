@@ -71,13 +71,15 @@ module eq_iir_section (
   // Every register below loads zero when the enable of the pair it would hold is low. The filter
   // registers are then all zero one cycle after the last enabled pair has left, and the bypass
   // registers one cycle after the last disabled pair, so closing the gates changes no value. The
-  // same rule clears the state on a commit that disables the section.
+  // same rule clears the state on a commit that disables the section. Both gates are open while
+  // rst_n is low, so every register behind them also sees clock edges during reset: a simulation
+  // that starts with rst_n already low, and so never sees it fall, then resets them too.
   logic filter_clock_enable;
   logic bypass_clock_enable;
   logic filter_clk;
   logic bypass_clk;
 
-  assign filter_clock_enable = |stage_enable;
+  assign filter_clock_enable = |stage_enable || !rst_n;
   assign bypass_clock_enable = ~&stage_enable;
 
   eq_clock_gate u_filter_gate (

@@ -35,7 +35,9 @@ module eq_tone #(
   // CLOCK GATE
   // The gate opens before an enabled word reaches the mixer, so the phase and sine registers
   // are refilled, and closes KEEP_CYCLES after the mixer input went to zero, once zeros have
-  // passed through every gated register. A closed gate therefore changes no value.
+  // passed through every gated register. A closed gate therefore changes no value. The gate is
+  // open while rst_n is low, so the registers behind it also see clock edges during reset: a
+  // simulation that starts with rst_n already low, and so never sees it fall, then resets them too.
   logic       live;
   logic [3:0] keep_count;
 
@@ -53,7 +55,7 @@ module eq_tone #(
 
   eq_clock_gate u_gate (
     .clk     (clk),
-    .enable  (keep_count != 4'd0),
+    .enable  (keep_count != 4'd0 || !rst_n),
     .scan_en (scan_en),
     .gclk    (tone_clk)
   );

@@ -13,9 +13,9 @@ RTL := $(REPOSITORY)/rtl/feedline/eq_sine_table.sv \
 
 UNITS := eq_sincos eq_mixer eq_complex_gain eq_iir_section
 
-.PHONY: all lint gates_open stream_pacing $(UNITS)
+.PHONY: all lint gates_open dirty_start stream_pacing $(UNITS)
 
-all: lint $(UNITS) gates_open stream_pacing
+all: lint $(UNITS) gates_open dirty_start stream_pacing
 
 lint:
 	for unit in $(UNITS); do \
@@ -31,6 +31,11 @@ $(UNITS):
 
 gates_open: eq_iir_section
 	$(BUILD)/eq_iir_section/eq_iir_section_tb +gates_open
+
+# Loop registers that hold a value at time zero, under a reset that is low
+# from time zero and so never falls: the reset has to clear them.
+dirty_start: eq_iir_section
+	$(BUILD)/eq_iir_section/eq_iir_section_tb +dirty_start
 
 # Frame pacing and underrun frames of the top's stream input, against a cycle
 # model of the interface's rules.

@@ -37,6 +37,21 @@ module eq_iir_section_tb;
   initial clk = 1'b0;
   always #5 clk = ~clk;
 
+  // DIRTY START
+  // With +dirty_start the loop registers hold a value at time zero, as a random start of a
+  // gate-level simulation gives them, while rst_n is low from time zero and so never falls. The
+  // reset has to clear them all the same, and every output is checked against a filter that
+  // starts from zero.
+  initial begin
+    if ($test$plusargs("dirty_start")) begin
+      force dut.y_loop_lane0 = 16'sh5af6;
+      force dut.y_loop_lane1 = 16'sh4e3f;
+      #1;
+      release dut.y_loop_lane0;
+      release dut.y_loop_lane1;
+    end
+  end
+
   // REFERENCE
   // State arrays are indexed by sample number. A disabled sample stores zeros, which is how the
   // state is cleared by a commit that disables the section.

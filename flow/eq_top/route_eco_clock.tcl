@@ -17,6 +17,7 @@
 # is read between its first input and the pin, so the extracted wires ahead
 # of it are not needed again.
 source $::env(TOP_PLAN)
+source $::env(LAYOUT_COMPAT_TCL)
 
 proc top_plan::eco_pin_arrival { pin } {
   with_output_to_variable text { report_arrival -scene slow -digits 4 [get_pins $pin] }
@@ -57,4 +58,98 @@ foreach partition [top_plan::instances_of $eco_block $top_plan::partition_master
   }
   utl::info FLW 164 [format "%s: %d buffers ahead of the clock pin, %.3f ns of the %.3f ns gap." \
     $name $count $chain $gap]
+}
+
+# REGISTERS THAT TAKE THE PARTITIONS' OUTPUTS
+# Whole stages can leave a partition up to 0.08 ns after the top's mean (two
+# stages of 0.1 ns on a gap of 0.11 ns), and the top's registers that take
+# the partitions' configuration outputs (response FIFO, decoder, calibration
+# engine) lie at the early end of the top's spread. Left so, those pairs
+# reach about 0.39 ns of flat skew at the slow corner, against a budget of
+# 0.357 ns, while every other class stays under 0.29 ns. So each clk_core
+# register of the top that takes a partition output, drives no partition
+# input, and sees the clock before the latest of those partitions' registers
+# on average, gets one stage of about 0.1 ns ahead of its clock pin, shared
+# with the others of its leaf. On the arrivals of a layout without it, this
+# takes the class to 0.31 ns and the top's own pairs to at most 0.3 ns. A
+# register that also drives a partition input keeps its leaf, since the
+# top-to-partition pairs would rise by the same stage. The repair that
+# follows mends the hold paths that the later clock shortens.
+
+# The mean of the early and late arrival of clk_core, or nothing for a
+# register of another clock.
+proc top_plan::eco_arrival_of { pin } {
+  with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+  if { ![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    return ""
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+set eco_partitions [top_plan::instances_of $eco_block $top_plan::partition_master]
+set eco_drives_partition [dict create]
+foreach partition $eco_partitions {
+  set inputs [get_pins [$partition getName]/* -filter "direction == input && name != clk_core"]
+  foreach start [all_fanin -to $inputs -startpoints_only -flat] {
+    dict set eco_drives_partition [get_full_name $start] 1
+  }
+}
+set eco_aim [dict create]
+set eco_clock_pin [dict create]
+foreach partition $eco_partitions {
+  set name [$partition getName]
+  set mean [expr { [top_plan::eco_pin_arrival $name/clk_core] + $eco_insertion }]
+  foreach endpoint [all_fanout -from [get_pins $name/* -filter "direction == output"] -endpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $endpoint]
+    if { $cell eq "" || ![string match "sg13g2_*dfrbp*" [get_property $cell ref_name]] } {
+      continue
+    }
+    set pin [get_pins -of_objects $cell -filter "name == CLK"]
+    set key [get_full_name $pin]
+    if { [dict exists $eco_drives_partition $key] } {
+      continue
+    }
+    if { ![dict exists $eco_aim $key] || [dict get $eco_aim $key] < $mean } {
+      dict set eco_aim $key $mean
+      dict set eco_clock_pin $key $pin
+    }
+  }
+}
+set eco_leaves [dict create]
+dict for { key aim } $eco_aim {
+  set pin [dict get $eco_clock_pin $key]
+  set arrival [top_plan::eco_arrival_of $pin]
+  if { $arrival ne "" && $arrival < $aim } {
+    dict lappend eco_leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set eco_late 0
+set eco_stages {}
+dict for { leaf pins } $eco_leaves {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+    -location [list [top_plan::um [expr { round($x / $count) }]] [top_plan::um [expr { round($y / $count) }]]] \
+    -buffer_name clk_core_read_delay -net_name clk_core_read_delay
+  set output [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+  set input [get_pins -of_objects [get_cells -of_objects $output] -filter "name == A"]
+  incr eco_late $count
+  set before [top_plan::eco_arrival_of $input]
+  set after [top_plan::eco_arrival_of [lindex $pins 0]]
+  if { $before eq "" || $after eq "" } {
+    utl::error FLW 167 "No arrival of clk_core at the stage ahead of [get_full_name [lindex $pins 0]]."
+  }
+  lappend eco_stages [expr { $after - $before }]
+}
+if { [llength $eco_stages] } {
+  utl::info FLW 168 [format "%d registers that take partition outputs on %d leaves moved behind a stage of %.3f to %.3f ns." \
+    $eco_late [llength $eco_stages] [tcl::mathfunc::min {*}$eco_stages] [tcl::mathfunc::max {*}$eco_stages]]
+} else {
+  utl::info FLW 168 "No register that takes a partition output sees the clock early."
 }

@@ -87,15 +87,29 @@ route_changed $block $before
 # SECOND ROUND
 # The first round repairs on wires that it then changes, and a new top's read
 # data still missed setup by 0.041 ns once routed again, where one more sizing
-# step on the new wires gained 0.15 ns. So where setup misses on the wires
-# extracted again, a second round repairs setup alone.
+# step on the new wires gained 0.15 ns; another top's shift path came out of
+# the first round's 0.05 ns hold margin at 0.000 ns, and at -0.001 ns in
+# sign-off. So where setup misses, or hold keeps less than 0.02 ns, on the
+# wires extracted again, a second round repairs that alone. A partition's
+# read path from an SRAM into its BIST collar stayed at -0.021 ns there with
+# sizing and buffering alone, where the first gate after the SRAM, a nand4_1
+# of which the kit has no larger size, drove 38 fF at a 0.71 ns slew; so
+# this round may rebuild logic, and the input ports get their buffers back
+# after it.
 read_corner_parasitics $::env(RESULTS_DIR)/5_eco_second.spef
 report_mode_slack
 set worst_setup [tcl::mathfunc::min {*}[lmap scene [get_scenes] { worst_slack -scene [get_name $scene] -max }]]
-if { $worst_setup < 0 } {
+set worst_hold [tcl::mathfunc::min {*}[lmap scene [get_scenes] { worst_slack -scene [get_name $scene] -min }]]
+set second_hold_margin 0.02
+if { $worst_setup < 0 || $worst_hold < $second_hold_margin } {
   set before [net_pins $block]
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_remap -verbose
+  if { $worst_setup < 0 } {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+  }
+  if { $worst_hold < $second_hold_margin } {
+    repair_timing -hold -hold_margin [expr { 2 * $second_hold_margin }] -skip_remap -verbose
+  }
   utl::info FLW 166 "[buffer_bare_inputs $block eco_port_buffer] input ports buffered again."
   detailed_placement
   route_changed $block $before

@@ -150,7 +150,7 @@ do-place-feedline:
 # stage can run again alone. The reports that close each stage read the
 # database and are not inputs of the stamp.
 FEEDLINE_CTS_SETTINGS = flow/eq_feedline/cts.mk flow/scripts/cts_repair.tcl flow/scripts/cts_gate_copies.tcl
-FEEDLINE_ROUTE_SETTINGS = flow/eq_feedline/route.mk flow/scripts/route_layers.tcl flow/scripts/route_cut_resistance.tcl
+FEEDLINE_ROUTE_SETTINGS = flow/eq_feedline/route.mk flow/eq_feedline/route_eco_clock.tcl flow/scripts/route_layers.tcl flow/scripts/route_cut_resistance.tcl
 FEEDLINE_REPORT = $(FEEDLINE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/stage_report.tcl
 
 .PHONY: cts-feedline grt-feedline route-feedline finish-feedline

@@ -13,3 +13,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # ECO
 # The ECO repairs every mode, not only the flow's functional one.
 export TIMING_MODES = shift capture bist
+# Registers on an SRAM's read path that miss setup narrowly get a later clock
+# on the extracted wires, ahead of the repair (route_eco_clock.tcl).
+export ECO_CLOCK_TCL = $(PROJECT_ROOT)/flow/eq_feedline/route_eco_clock.tcl

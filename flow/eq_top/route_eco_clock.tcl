@@ -64,17 +64,22 @@ foreach partition [top_plan::instances_of $eco_block $top_plan::partition_master
 # Whole stages can leave a partition up to 0.08 ns after the top's mean (two
 # stages of 0.1 ns on a gap of 0.11 ns), and the top's registers that take
 # the partitions' configuration outputs (response FIFO, decoder, calibration
-# engine) lie at the early end of the top's spread. Left so, those pairs
-# reach about 0.39 ns of flat skew at the slow corner, against a budget of
-# 0.357 ns, while every other class stays under 0.29 ns. So each clk_core
-# register of the top that takes a partition output, drives no partition
-# input, and sees the clock before the latest of those partitions' registers
-# on average, gets one stage of about 0.1 ns ahead of its clock pin, shared
-# with the others of its leaf. On the arrivals of a layout without it, this
-# takes the class to 0.31 ns and the top's own pairs to at most 0.3 ns. A
-# register that also drives a partition input keeps its leaf, since the
-# top-to-partition pairs would rise by the same stage. The repair that
-# follows mends the hold paths that the later clock shortens.
+# engine) can lie at the early end of the top's spread. Such pairs reached
+# 0.387 ns of flat skew at the slow corner, against a budget of 0.357 ns.
+# In flat timing a pair's skew is about the difference of the two registers'
+# mean arrivals plus 0.2 ns between the levels and 0.15 ns within the top
+# (the derates on the parts of the tree that the two do not share). So each
+# clk_core register of the top that takes a partition output, drives no
+# partition input, and sees the clock more than 0.1 ns before those
+# partitions' registers on average, gets one buf_2 stage ahead of its clock
+# pin, shared with the others of its leaf, where the stage (0.13 to 0.17 ns
+# at the slow corner) leaves it at most 0.18 ns after any top register that
+# it drives. A register that drives a partition input keeps its leaf, since
+# the top-to-partition pairs would rise by the stage. The repair that follows
+# mends the hold paths that the later clock shortens.
+set eco_read_lead 0.1
+set eco_read_stage 0.15
+set eco_read_room 0.18
 
 # The mean of the early and late arrival of clk_core, or nothing for a
 # register of another clock.
@@ -115,14 +120,40 @@ foreach partition $eco_partitions {
     }
   }
 }
+# How much later than the latest top register that it drives a register
+# sees the clock, or -1 for one that drives none.
+proc top_plan::eco_lead_over_loads { pin arrival } {
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  set lead -1.0
+  foreach endpoint [all_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat] {
+    set load [get_cells -quiet -of_objects $endpoint]
+    if { $load eq "" || [get_full_name $load] eq $name || ![string match "sg13g2_*dfrbp*" [get_property $load ref_name]] } {
+      continue
+    }
+    set other [top_plan::eco_arrival_of [get_pins -of_objects $load -filter "name == CLK"]]
+    if { $other ne "" && $arrival - $other > $lead } {
+      set lead [expr { $arrival - $other }]
+    }
+  }
+  return $lead
+}
+
 set eco_leaves [dict create]
+set eco_kept 0
 dict for { key aim } $eco_aim {
   set pin [dict get $eco_clock_pin $key]
   set arrival [top_plan::eco_arrival_of $pin]
-  if { $arrival ne "" && $arrival < $aim } {
-    dict lappend eco_leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  if { $arrival eq "" || $arrival >= $aim - $eco_read_lead } {
+    continue
   }
+  if { [top_plan::eco_lead_over_loads $pin $arrival] + $eco_read_stage > $eco_read_room } {
+    incr eco_kept
+    continue
+  }
+  dict lappend eco_leaves [get_full_name [get_nets -of_objects $pin]] $pin
 }
+utl::info FLW 169 "$eco_kept early registers that take partition outputs keep their leaves for the registers they drive."
 set eco_late 0
 set eco_stages {}
 dict for { leaf pins } $eco_leaves {

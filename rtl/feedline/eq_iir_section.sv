@@ -71,30 +71,19 @@ module eq_iir_section (
   // Every register below loads zero when the enable of the pair it would hold is low. The filter
   // registers are then all zero one cycle after the last enabled pair has left, and the bypass
   // registers one cycle after the last disabled pair, so closing the gates changes no value. The
-  // same rule clears the state on a commit that disables the section. Both gates are open from the
-  // first clock edge in reset until the first edge after it, so every register behind them also
-  // sees clock edges during a reset of two cycles or more: a simulation that starts with rst_n
-  // already low, and so never sees it fall, then resets them too. The filter gate takes this from
-  // a register of its own, so that its enable check stays inside the partition's clock tree.
+  // same rule clears the state on a commit that disables the section. Both gates are also open
+  // around a reset (eq_clock_gate).
   logic filter_clock_enable;
   logic bypass_clock_enable;
   logic filter_clk;
   logic bypass_clk;
-  logic in_reset;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_reset <= 1'b1;
-    end else begin
-      in_reset <= 1'b0;
-    end
-  end
-
-  assign filter_clock_enable = |stage_enable || in_reset;
+  assign filter_clock_enable = |stage_enable;
   assign bypass_clock_enable = ~&stage_enable;
 
   eq_clock_gate u_filter_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (filter_clock_enable),
     .scan_en (scan_en),
     .gclk    (filter_clk)
@@ -102,6 +91,7 @@ module eq_iir_section (
 
   eq_clock_gate u_bypass_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (bypass_clock_enable),
     .scan_en (scan_en),
     .gclk    (bypass_clk)

@@ -36,23 +36,11 @@ module eq_tone #(
   // The gate opens before an enabled word reaches the mixer, so the phase and sine registers
   // are refilled, and closes KEEP_CYCLES after the mixer input went to zero, once zeros have
   // passed through every gated register. A closed gate therefore changes no value. The gate is
-  // also open from the first clock edge in reset until the first edge after it, so the registers
-  // behind it see clock edges during a reset of two cycles or more: a simulation that starts with
-  // rst_n already low, and so never sees it fall, then resets them too. The enable comes from a
-  // register of its own, so that its check stays inside the partition's clock tree.
+  // also open around a reset (eq_clock_gate).
   logic       live;
   logic [3:0] keep_count;
-  logic       in_reset;
 
   assign live = cal_select || (envelope_i != 16'sd0) || (envelope_q != 16'sd0);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_reset <= 1'b1;
-    end else begin
-      in_reset <= 1'b0;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -66,7 +54,8 @@ module eq_tone #(
 
   eq_clock_gate u_gate (
     .clk     (clk),
-    .enable  (keep_count != 4'd0 || in_reset),
+    .rst_n   (rst_n),
+    .enable  (keep_count != 4'd0),
     .scan_en (scan_en),
     .gclk    (tone_clk)
   );

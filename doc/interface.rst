@@ -83,7 +83,12 @@ for 3 ``clk_rx`` edges after.
 
 At power-up the registers hold any value, and the ports of the core domain
 are undefined until ``rst_core_n`` has been low for 4 ``clk_core`` edges. A
-host must ignore ``rsp_tvalid`` and ``up_tready`` until then.
+host must ignore ``rsp_tvalid`` and ``up_tready`` until then. In a
+two-state gate-level simulation whose internal core reset is low from time
+zero, and so never falls, the registers behind the partitions' clock gates
+take the reset at the second ``clk_core`` edge of it, since the gates open
+from the first: hold ``rst_core_n`` low for 6 ``clk_core`` edges there
+before the DAC ports are read.
 
 In ``test_mode`` the reset synchronizers are bypassed and ``rst_core_n``,
 ``rst_rx_n`` act directly, and the edges at which the ports close and open

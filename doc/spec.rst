@@ -297,7 +297,13 @@ latch (``sg13g2_dllrq_1``, reset tied high) sits at every change between
 ``clk_rx`` and ``clk_core`` and at every crossing between a partition and
 the top. The ``tck`` flops stay off the chains so that the TAP
 keeps its state while the chains shift. Clock gates are ``sg13g2_slgcp_1``
-with ``SCE`` on ``scan_en``.
+with ``SCE`` on ``scan_en``. Each gate is also open from the first
+``clk_core`` edge in reset until the first edge after it, through a
+register of its own, so that the registers behind it see clock edges during
+a reset of two cycles or more. Their reset is asynchronous and acts at its
+level in the silicon; in a two-state simulation that starts with the reset
+already low, the reset never falls, and a register behind a closed gate
+would keep its start value.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -523,6 +529,12 @@ ahead of the tree once for every four of its registers, so that every copy
 drives one leaf, and one buffer ahead of each copy's clock pin shares the
 gate's own delay between its enable check and its registers. Hold into the
 SRAM inputs is fixed with delay cells, counted in the 8% hold-buffer budget.
+On the extracted wires, a register that an SRAM output reaches and that
+misses setup by at most 0.4 ns ahead of the ECO's repair, while the paths
+that it starts keep 0.3 ns, gets one ``buf_2`` stage (about 0.1 ns) ahead
+of its clock pin. The BIST collar's compare of a read word starts with a
+``nand4_1``, the kit's only size, and where that gate drove a long wire
+neither sizing nor buffering closed the path.
 
 The top's tree is bounded to 0.15 ns in the same way. Each partition's clock
 pin gets delay buffers of its own until the partition's registers stand at
@@ -536,6 +548,11 @@ A partition is rather left late than early: its registers spread 0.24 ns
 below their median and 0.17 ns above it at the slow corner, the top's
 0.15 ns in all, so the worst pair across the boundary is a top register into
 an early partition register.
+
+The ECO repairs on the extracted wires, routes the nets that it changed,
+extracts again and, where setup misses or hold keeps less than 0.02 ns,
+repairs once more: setup with logic rebuilt where that gains, hold to
+0.04 ns. The input ports get their buffers back after each round.
 
 The ECO's extraction, the final report's (which gives each level's final
 SPEF, and so the partition's views and the hand-off's parasitics) and the

@@ -2,18 +2,18 @@ name,figure,value
 eq_feedline,bench_latency_cycles,25
 eq_feedline,bench_latency_spread_cycles,0
 eq_feedline,bench_tone_update_interval_cycles,4
-eq_feedline,cell_area_um2,475776
+eq_feedline,cell_area_um2,474418
 eq_feedline,core_area_um2,1.15569e+06
 eq_feedline,die_area_um2,1.16993e+06
 eq_feedline,excepted_endpoints,0
 eq_feedline,exceptions,8
-eq_feedline,hold_slack_ns,0.092298
+eq_feedline,hold_slack_ns,0.085996
 eq_feedline,period_ns,7.142
-eq_feedline,power_mw,36.1001
-eq_feedline,setup_slack_ns,0.098076
-eq_feedline,synth_cells,33391
-eq_feedline,timed_endpoints,29292
-eq_feedline,wire_length_um,1.52827e+06
+eq_feedline,power_mw,36.689
+eq_feedline,setup_slack_ns,0.041494
+eq_feedline,synth_cells,33427
+eq_feedline,timed_endpoints,29324
+eq_feedline,wire_length_um,1.56265e+06
 eq_feedline_eco,bench_latency_cycles,25
 eq_feedline_eco,bench_latency_spread_cycles,0
 eq_feedline_eco,bench_tone_update_interval_cycles,4
@@ -32,20 +32,20 @@ eq_feedline_eco,wire_length_um,1.56765e+06
 eq_top,bench_latency_cycles,25
 eq_top,bench_latency_spread_cycles,0
 eq_top,bench_tone_update_interval_cycles,4
-eq_top,cell_area_um2,373534
+eq_top,cell_area_um2,374813
 eq_top,core_area_um2,5.94107e+06
 eq_top,die_area_um2,5.94107e+06
 eq_top,excepted_endpoints,13696
 eq_top,exceptions,40
-eq_top,hold_slack_ns,0.088877
+eq_top,hold_slack_ns,0.092995
 eq_top,latency_spread_over_runs_cycles,0
 eq_top,max_delays_ns,7.142
 eq_top,period_ns,7.142
-eq_top,power_mw,175.407
-eq_top,setup_slack_ns,0.127932
-eq_top,synth_cells,16051
+eq_top,power_mw,177.937
+eq_top,setup_slack_ns,0.073568
+eq_top,synth_cells,16037
 eq_top,timed_endpoints,40144
-eq_top,wire_length_um,2.05503e+06
+eq_top,wire_length_um,2.07356e+06
 eq_top_eco,bench_latency_cycles,25
 eq_top_eco,bench_latency_spread_cycles,0
 eq_top_eco,bench_tone_update_interval_cycles,4

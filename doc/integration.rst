@@ -10,9 +10,9 @@ places it. Ports, registers and behaviour are in the interface document
 (Cambrian-EQ specification).
 
 Every layout figure below comes from the final layout of release 1.5, as
-built and judged by the record run of its sign-off (record "Release 1.5:
-layout and sign-off"). Its top DEF has sha256 ``7d1d3e96``, and its
-partition ``eae07cfa``. ``make handoff`` ran in the same checkout after the
+built and judged by the second record run of its sign-off (record
+"Release 1.5: layout and sign-off"). Its top DEF has sha256 ``4d25e4ca``,
+and its partition ``07ad0640``. ``make handoff`` ran in the same checkout after the
 sign-off, kept every layout stage by its stamp and wrote its views from
 those layouts, so the partition's timing views in the hand-off are the
 files that the top's sign-off read. Currents and IR drop come from the
@@ -20,7 +20,7 @@ IR-drop run of that sign-off. The tables under "Layout tables" are
 generated and name their own sources. Release 1.5 is a new layout on
 release 1.3's outline, floorplan and power grid, so every pin keeps its
 edge, but the pin placer set the positions along each edge afresh: they
-moved by up to 152 um on the top's edges against releases 1.3 and 1.4
+moved by up to 123 um on the top's edges against releases 1.3 and 1.4
 (table "Pin map").
 
 Hand-off views
@@ -315,16 +315,16 @@ carry no taps. The table "Supply taps" gives each tap's position and
 current.
 
 At the workload (four feedlines with two full-scale tones each and a
-calibration sweep) the block draws 175.4 mW at the typical corner in the
-release 1.5 sign-off, 31.0 mW in the top's own cells and 36.10 mW in each
-partition, about 146 mA per net. The requirement's 1.25 times the peak load
-is about 183 mA per net, which the chip grid must deliver to the taps. The
+calibration sweep) the block draws 177.9 mW at the typical corner in the
+release 1.5 sign-off, 31.2 mW in the top's own cells and 36.69 mW in each
+partition, about 148 mA per net. The requirement's 1.25 times the peak load
+is about 185 mA per net, which the chip grid must deliver to the taps. The
 table "Supply taps" gives each tap's share in the release 1.5 sign-off.
 
 The block's IR-drop budget is 1.6% at the workload's power, 0.5% in each
 partition and 1.1% in the top, counted from ideal supplies at the taps. The
-release 1.5 sign-off measured 0.741% (VDD) and 0.740% (VSS) at the top and
-0.063% in the partition's own sign-off. The chip grid's own drop up to the taps is outside this
+release 1.5 sign-off measured 0.753% (VDD) and 0.752% (VSS) at the top and
+0.049% in the partition's own sign-off. The chip grid's own drop up to the taps is outside this
 budget.
 
 Keep-out and routing layers
@@ -373,8 +373,8 @@ Known limits of the views
 - The slow and fast parasitics are the one extraction with its capacitance
   scaled by 1.12 and 0.88. Resistance is not scaled, so they are estimates.
 - The netlists leave out the physical-only cells (antenna diodes, fill and
-  decap). The parasitics still name the antenna diodes, 1,280 at the top and
-  176 in the partition, and OpenSTA warns and skips them.
+  decap). The parasitics still name the antenna diodes, 1,299 at the top and
+  155 in the partition, and OpenSTA warns and skips them.
 - The written constraints name the register clock pin nearest the mean
   clock arrival at the slow corner, so they read only with the hand-off's
   netlist.
@@ -386,11 +386,17 @@ Known limits of the views
 - The block's clock tree balances each partition's registers against the
   top's own by the partition's mean insertion delay. Flat timing across both
   levels, with the partitions' own parasitics, passes in every mode and
-  corner (setup +0.098 ns at the slow corner, hold +0.043 ns at the fast
-  corner). The skew between connected ``clk_core`` registers is 0.387 ns at
-  the slow corner, over the budget of 0.357 ns, between a partition's
-  read-valid register and the response FIFO. Release 1.5 is not signed off
-  for this reason among others (README, section "Release 1.5").
+  corner (setup +0.031 ns at the slow corner, hold +0.027 ns at the fast
+  corner). The skew between connected ``clk_core`` registers is 0.351 ns at
+  the slow corner, within the budget of 0.357 ns, between a tone's
+  ``keep_count`` register and the copies of its clock gate inside a
+  partition.
+- In a two-state gate-level simulation whose internal core reset is low from
+  time zero, the registers behind the partitions' clock gates take the
+  reset at its second ``clk_core`` edge (Cambrian-EQ interface, "Clocks and
+  resets").
+  Hold ``rst_core_n`` low for 6 ``clk_core`` edges before reading the DAC
+  ports there.
 
 Sign-off checks
 ---------------

@@ -9,7 +9,7 @@ release 1.4's DAC format register and four repairs of the RTL. It is not an
 ECO: the repairs add 191 registers at the top, which need scan chains and
 clock tree leaves, and change the partition's store request logic. The
 outline, pin edges, floorplan, power grid and flow settings are those of
-release 1.3, and the layout's ECO stage gained one step (below). The record of the
+release 1.3, and the layout's ECO stage gained steps (below). The record of the
 layout and its sign-off is ``runs/release_1_5_signoff.rst``.
 
 Changes since release 1.4:
@@ -40,32 +40,42 @@ Changes since release 1.4:
 - The TopMetal2 spacing check measures every line against the parts wider
   than 5 um, as the kit's TM2.bR asks. Releases 1.3 and 1.4 pass it as they
   were drawn, so the grid is unchanged.
-- The layout's ECO stage repairs setup a second time on the wires extracted
-  again where its first round leaves a miss. The top's read data from
-  partition 3 into the response FIFO missed by 0.020 ns without it.
+- Each clock gate of the partition (the IIR sections' and the tones') is
+  also open from the first ``clk_core`` edge in reset until the first edge
+  after it, through a register of its own in ``eq_clock_gate``. The
+  registers behind a gate then see clock edges during a reset of two cycles
+  or more. In a two-state gate-level simulation whose reset is low from
+  time zero and never falls, release 1.4's IIR loop registers kept their
+  start values behind the closed gate, and the top's synthesized netlist
+  put them on feedline 1's DAC word for 26 edges after reset from one random
+  start in about fifty. In the silicon that reset acts at its level. The
+  unit run ``dirty_start`` (``make -C tests/unit``) starts the loop
+  registers with those values under such a reset: it failed on release
+  1.4's RTL and passes now. The tone gate's share of the change has no test
+  of its own.
+- The layout's ECO stage repairs a second time on the wires extracted
+  again where its first round leaves a setup miss (the top's read data from
+  partition 3 into the response FIFO missed by 0.020 ns without it) or less
+  than 0.02 ns of hold; that round may rebuild logic for setup. Ahead of the
+  partition's repair, a register on an SRAM's read path that misses setup
+  narrowly gets one buffer stage ahead of its clock pin.
 
 The top's pins keep their edges, but the pin placer set their positions
-along each edge afresh, so they moved by up to 152 um against releases 1.3
+along each edge afresh, so they moved by up to 123 um against releases 1.3
 and 1.4 (Integration notes, table "Pin map").
 
 Known limits of this release:
 
-- Release 1.5 is not signed off. In the record run of commit da0119b the
-  partition passes, and the top fails the gate-level bench from one of its
-  three random starts: feedline 1's DAC word is not zero for 26 edges after
-  the first reset. In that start the internal core reset is 0 from time
-  zero and never falls, so the simulation never resets the IIR loop
-  registers behind their closed clock gate, which an asynchronous reset
-  clears at its level in silicon. Release 1.4's netlists fail the same way
-  from about 2% of random starts. The flat ``clk_core`` skew between a partition's
-  read-valid register and the response FIFO is 0.387 ns at the slow corner,
-  over the 0.357 ns budget. Both stand in ``signoff/pending``.
+- The flat ``clk_core`` skew is 0.351 ns at the slow corner against a
+  budget of 0.357 ns, on pairs inside each partition (a tone's
+  ``keep_count`` into the copies of its clock gate).
+- The tone gate's share of the reset term has no test of its own.
 - The TAP's copy of the MBIST status is taken again only when ``tck`` sees
   done fall. With ``tck`` below about 7 MHz, a core reset and the abort that
   answers it can both fall between two ``tck`` edges, and the status then
   keeps the run's result without the abort. This was found by reasoning and
   was not simulated.
-- The top's global route leaves 1,569 tracks of overflow into detailed
+- The top's global route leaves 1,363 tracks of overflow into detailed
   routing (702 in release 1.3), every edge with free tracks, and detailed
   routing ends with no violation.
 - The partition's port bench is an extra bench, which the release bars do

@@ -67,3 +67,9 @@ top-release-1-5-one-eco-round,eq_top,final,-0.020,-0.020,0.089,,0,,release_1_5_s
 feedline-release-1-5-record,eq_feedline,final,0.098,0.000,0.092,,0,475776,release_1_5_signoff.rst
 top-release-1-5-record,eq_top,final,0.128,0.000,0.089,1569,0,373534,release_1_5_signoff.rst
 feedline-release-1-5-release-bars,eq_feedline,final,0.098,0.000,0.092,,0,475776,release_1_5_signoff.rst
+feedline-release-1-5-gates-afee6f0,eq_feedline,final,-0.015,-0.015,0.098,,,,release_1_5_signoff.rst
+top-release-1-5-gates-afee6f0,eq_top,final,0.106,0.000,-0.001,,,,release_1_5_signoff.rst
+feedline-release-1-5-gates-edbf796,eq_feedline,final,0.049,0.000,0.097,,,,release_1_5_signoff.rst
+top-release-1-5-gates-edbf796,eq_top,final,0.094,0.000,0.092,,,,release_1_5_signoff.rst
+feedline-release-1-5-gates-dd06c26,eq_feedline,final,0.050,0.000,0.087,,,,release_1_5_signoff.rst
+top-release-1-5-gates-dd06c26,eq_top,final,0.190,0.000,0.090,,,,release_1_5_signoff.rst

@@ -19,8 +19,8 @@ against each other, so a narrow line beside a wide strap passed. Its new bad
 case, a 4 um line 2 um from a 10 um strap over 400 um, fails with ``1 gaps
 under 5 um``, and the old wide-to-wide case still fails.
 
-We rebuilt releases 1.3 and 1.4 at commit fefdc1e (``make layout
-eco-layout`` in a clean checkout, 11 min 46 s) and ran the new check on the
+Releases 1.3 and 1.4 were rebuilt at commit fefdc1e (``make layout
+eco-layout`` in a clean checkout, 11 min 46 s), and the new check ran on the
 top's final DEF and merged GDS of each. The DEFs were the signed-off ones
 byte for byte (release 1.3 cad9f349... and 0d65b7a7..., release 1.4
 1a9808a0... and c5191058...). The partitions draw no TopMetal2.
@@ -95,8 +95,8 @@ stopped after 85 minutes. Coverage and mutants passed at both levels (top
 three equivalent mutants of the specification), and so did the bench with
 the four new tests.
 
-Record run
-----------
+First record run
+----------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
 da0119b, with an empty ``build/`` and the lock beside it, ran from 10:04 to
@@ -226,3 +226,143 @@ check-signoff-cases`` passed (22.8 s), every own check failing on its bad
 input, the new narrow TopMetal2 line included. ``make handoff`` passed 210
 of 210 and ``make integration-tables`` wrote the generated tables from the
 record run's layout and IR drop.
+
+Second layout: clock gates open around a reset
+----------------------------------------------
+
+The first record run left two misses: the top's gate-level bench from one
+random start, and the flat skew. The gate-level failure is the design's to
+mend, since any two-state simulation from a random start meets it: each
+clock gate of the partition now opens around a reset, so that the
+registers behind it take their reset at a clock edge (commits afee6f0,
+dd06c26, 3adf0ef). The partition was therefore laid out again, and so the
+top. Each layout below is ``make layout`` in the working tree, judged with
+``signoff run ... --only parasitics,slack,clocks,electrical,gatesim`` at
+both levels and ``make report-skew-pairs``, and the last also with ``make
+signoff-flat-timing signoff-layout``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Partition setup / hold (ns)
+     - Top setup / hold (ns)
+     - Top gatesim
+     - Flat ``clk_core`` skew (ns)
+   * - afee6f0, c24be20
+     - gates open while ``rst_n`` is low; at the top's ECO, a stage ahead of
+       every early register that takes a partition output
+     - -0.015 / +0.098
+     - +0.106 / -0.001, and the partition view's minimum period missed by
+       0.023
+     - 24 of 24
+     - not measured
+   * - edbf796 (with b48d860, 34ce33b)
+     - second ECO round also for hold and with logic rebuilt; a stage
+       ahead of a narrowly missed SRAM read register in the partition; the
+       top's stages only where the loads allow
+     - +0.049 / +0.097
+     - +0.094 / +0.092
+     - 24 of 24
+     - 0.365, the top's core reset register into the partitions' gate
+       copies
+   * - dd06c26
+     - the gates' reset term from a register in each unit
+     - +0.050 / +0.087
+     - +0.190 / +0.090
+     - 24 of 24
+     - 0.532; 342 top registers moved behind stages, the top's own spread
+       0.41 ns
+   * - 3adf0ef, e3c6981
+     - that register inside ``eq_clock_gate``; no stages at the top
+     - +0.041 / +0.086
+     - +0.074 / +0.093
+     - 24 of 24
+     - 0.351, a tone's ``keep_count`` into its gate copies; flat timing 12
+       of 12, ``signoff-layout`` 59 of 59
+
+On the first of these layouts the partition's ECO stopped at -0.021 ns on
+the delay SRAM's read path into its BIST collar, where a ``nand4_1`` (the
+kit's only size) drove 38 fF at a 0.71 ns slew; neither a lower price of
+area in the repair nor rebuilt logic gained more, and one buffer stage
+ahead of the collar register's clock pin did. The top's ECO left a shift
+path at 0.000 ns of hold, -0.001 ns in sign-off, which the second round now
+repairs.
+
+The stages ahead of the top's read registers were meant for the first
+record run's skew class (a partition's ``cfg_rvalid`` into the response
+FIFO, 0.387 ns). Inserted on the routed top, they moved the cells around
+them (6,490 um in all on the first layout) and the ECO routed some 23,500
+nets again, clock leaves among them; where 342 registers were moved, the
+top's registers spread over 0.41 ns. Without them the class came to 0.327
+ns on the last layout, and the stages were taken out (commit e3c6981).
+With the gates' enable driven by ``rst_n`` itself, the top's core reset
+register paired with the gate copies, which sit early in each partition's
+tree (0.365 ns); from a register in the gate that pair stays inside the
+partition.
+
+Second record run
+-----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+7434808, with an empty ``build/`` and the lock beside it, ran from 14:28 to
+16:08 (99 min 58 s with the layouts). Its final DEFs are partition
+07ad0640... and top 4d25e4ca..., the same bytes as the working layout of
+3adf0ef judged above, and the same as a ``make layout`` in that checkout
+just before it (4 min 20 s).
+
+.. code-block:: text
+
+   signoff-feedline           pass  SIGNOFF PASS eq_feedline: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff-antenna            pass  antenna eq_top: 0 violations, worst metal ratio 197.0 (Metal4), 0 within the margin, deck 30.3 min
+   signoff-top                pass  SIGNOFF PASS eq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   signoff-flat-timing        pass  flat timing: 12 passed, 0 failed
+   signoff-scan               pass  scan: 32 passed, 0 failed
+   signoff-floorplan          pass  0 failed
+   signoff-xprop              pass  xprop: 23 passed, 0 failed
+   signoff-mbist              pass  mbist: 35 passed, 0 failed
+   signoff-layout             pass  layout: 59 passed, 0 failed
+   report-skew-pairs          pass  skew pairs: worst 0.351 ns, as the timer reads
+   signoff-current-density    pass  current density: 28 passed, 0 failed
+   signoff-topmetal2          pass  topmetal2 spacing: 3 passed, 0 failed
+
+The run wrote both levels' figures to ``runs/signoff.csv`` (commit
+6bcfa8a). Partition: setup +0.041 ns, hold +0.086 ns, IR drop 0.049%,
+36.69 mW, 37,308 placed cells. Top: setup +0.074 ns, hold +0.093 ns, IR
+drop 0.753%, 177.9 mW for the block, 23,928 placed cells; flat timing setup
++0.031 ns at the slow corner and hold +0.027 ns at the fast one. The top's
+global route left 1,363 tracks over the adjusted capacity on 1,235 edges,
+each with free tracks, and detailed routing ended with no violation after
+8 passes.
+
+Before it, ``signoff run ... --only bench,size,placement,routing,power,slack,exceptions
+--record`` on the same layout, run twice at each level (with an ``--out``
+of its own, then in the usual folders), gave the top 31.2 mW both times,
+against 177.9 mW in the whole run: in those runs the top's power left the
+four partitions out. Those figures were not committed, and the whole run
+above replaced them.
+
+Run at the release bars
+-----------------------
+
+In the record checkout, moved to commit 6bcfa8a, which adds only the
+record run's figures to ``runs/signoff.csv`` and its pictures, ``make
+signoff-feedline signoff-top SIGNOFF_FLAGS=--release`` ran from 16:19 to
+16:37 on the same layouts (no stage was redone):
+
+.. code-block:: text
+
+   SIGNOFF PASS eq_feedline: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS eq_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check passed 17 of 17 figures at the partition and 19 of 19 at
+the top. At these bars the partition's control mutants count the design's
+own bench alone: 18 of 20 (survivors 93 and 98, which the port bench
+catches), against a bar of 14. The kit's extra DRC rules are not run at
+these bars for a layout of over 10,000 cells; they ran in the record run.
+Neither run checked metal density (a note of the command at both levels).
+``make handoff`` then passed 210 of 210 checks and ``make
+integration-tables`` wrote the generated tables from this layout. ``make
+check-signoff-cases`` passed at commit 6bcfa8a in the working tree (19.5
+s).

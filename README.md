@@ -48,73 +48,75 @@ testbench that failed on release 1.4's RTL and passes now:
 | At the partition's ports, a coefficient request taken one edge before the SRAM hold was answered with stale data or dropped | The store request issues against the hold that the macro will see | port bench, `test=ports`, requests from 4 edges before the hold to the hold |
 | MBIST_STATUS read "done, every SRAM passed" if a core reset came less than two `tck` periods before the capture | The TAP copies the status when it sees done rise and clears it when done falls (102 flops) | `test=mbist` and both `test=mbist_faults` runs, a capture against a core reset at five placements |
 
+It also opens each of the partition's clock gates around a reset, from the
+first `clk_core` edge in reset until the first edge after it, through a
+register inside the gate (`eq_clock_gate`). A two-state gate-level
+simulation whose reset is low from time zero never sees it fall, and
+release 1.4's IIR loop registers then kept their start values behind their
+closed gate and reached feedline 1's DAC word (the top's synthesized
+netlist, from about one random start in fifty), where the silicon's
+asynchronous reset acts at its level. The unit run `dirty_start` (`make -C
+tests/unit`, also in CI) starts those registers so: it failed on release
+1.4's RTL and passes now.
+
 The TopMetal2 spacing check now measures every line against the parts
 wider than 5 um, as the rule asks. Releases 1.3, 1.4 and 1.5 pass it, so
-the grid is unchanged. The layout's ECO stage gained a second round of
-setup repair on the re-extracted wires (`runs/release_1_5_signoff.rst`).
+the grid is unchanged. The layout's ECO stage repairs a second time on the
+re-extracted wires where setup misses or hold keeps less than 0.02 ns, and
+in the partition one buffer stage goes ahead of the clock pin of an SRAM
+read register that misses setup narrowly (`runs/release_1_5_signoff.rst`).
 
-Release 1.5 is not signed off. Its record run, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit da0119b with an
-empty `build/` and the specification's lock beside it (10:04 to 11:56,
-layouts included), gave SIGNOFF PASS for the partition and SIGNOFF FAIL
-for the top on one check, the gate-level bench from one of its three random
-starts. A traced rerun shows that this start holds the internal core reset
-at 0 from time zero, so the reset never falls, and registers behind a clock
-gate that is closed during reset never get their asynchronous reset in the
-simulation, while in silicon that reset acts at its level. Release 1.4's
-netlists fail the same way from about 2% of random starts. The row stands
-as one of the tool, with the own four-state reset check on the final
-netlist (23 of 23) in its place. Of the own
-checks, the flat `clk_core` skew misses its budget by 0.030 ns, and every
-other own check passes. At the release bars the partition passes on the
-same layout (commit b49a528, `make signoff-feedline
-SIGNOFF_FLAGS=--release`, 11 min). The top was not run at the release bars,
-since it already fails without them. Both misses stand in
-`signoff/pending` and are the next work (section "Status").
-
-The commits after da0119b change documents, `runs/signoff.csv`,
-`signoff/pending`, the tools' notes and the four-state bench, which now
-drops a packet that waits 200 cycles for `up_tready`. With that bench the
-four-state check passed 23 of 23 on the record run's final netlists, and
-`make check-signoff-cases` passed, in the record checkout at commit
-d3599be.
+Release 1.5 is signed off. `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit 7434808 with an empty `build/` and the
+specification's lock beside it (14:28 to 16:08, 99 min 58 s with the
+layouts) gave SIGNOFF PASS for the partition (29 checks) and the top (30),
+with nothing in `signoff/pending`, and every own check of `make signoff`
+passed. In the same checkout, moved to commit 6bcfa8a, which adds only that
+run's figures to `runs/signoff.csv` and its pictures, `make signoff-feedline
+signoff-top SIGNOFF_FLAGS=--release` (16:19 to 16:37) gave SIGNOFF PASS at
+the release bars at both levels (30 and 31 checks, the record check 17 of
+17 and 19 of 19), and `make handoff` then passed 210 of 210 checks. The
+first record run of release 1.5 (commit da0119b, top failing its gate-level
+bench, flat skew 0.387 ns) and the three layouts judged between the two
+runs are in the run record.
 
 ### Targets and results of release 1.5
 
-The figures come from the record run of commit da0119b
-(`runs/release_1_5_signoff.rst`), whose final DEFs are partition
-eae07cfa... and top 7d1d3e96...; the same DEFs came out of the checkout of
-the partition's run at the release bars.
+The figures come from the record run of commit 7434808
+(`runs/release_1_5_signoff.rst`, section "Second record run"), whose final
+DEFs are partition 07ad0640... and top 4d25e4ca....
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Tone update interval | at most 4 cycles | 4 cycles | bench, workload run |
 | Latency, beat to DAC | at most 32 cycles | 25 cycles, spread 0 | bench |
 | Testbench | every run passes | top 17 of 17 items, partition 15 of 15, port bench passes | bench, coverage |
-| Testbench on netlists | every run from 4 starts | partition 24 of 24; top 12 of 24, the synthesized netlist fails every run from seed 2, where the simulation never applies an asynchronous reset that is low from time zero (pending, `tool:`) | gatesim |
+| Testbench on netlists | every run from 4 starts | 24 of 24 items at both levels | gatesim |
+| Reset under a start that never sees it fall | the IIR section's outputs as from zero | 200,000 of 200,000 pairs (`dirty_start`) | `make -C tests/unit` |
 | Coverage, lines and branches | 90% | top 99.8% and 99.3%, partition 100% and 100% | coverage |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 20, partition 29 and 20 (18 at the release bars) | mutants |
-| Partition setup, slow / typical / fast | 0 or better | +0.098 / +1.176 / +1.487 ns | partition slack |
-| Partition hold, slow / typical / fast | 0 or better | +0.256 / +0.149 / +0.092 ns | partition slack |
-| Top setup, slow / typical / fast | 0 or better | +0.128 / +0.675 / +0.833 ns | top slack |
-| Top setup, shift and capture, slow | 0 or better | +1.517 ns | top slack |
-| Top hold, slow / typical / fast | 0 or better | +0.270 / +0.164 / +0.089 ns | top slack |
-| Flat timing across the hierarchy | 0 or better | setup +0.098 ns (slow), hold +0.043 ns (fast), 12 of 12 | own flat timing |
-| `clk_core` skew, slow | at most 0.357 ns | 0.387 ns, a partition's read-valid register to the response FIFO (pending) | own layout |
-| Static IR drop, partition / top | 0.5% / 1.1% | 0.063% / 0.741% | ir |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 20, partition 29 and 20 (18 by the design's own bench, which the release bars count) | mutants |
+| Partition setup, slow / typical / fast | 0 or better | +0.041 / +1.149 / +1.469 ns | partition slack |
+| Partition hold, slow / typical / fast | 0 or better | +0.252 / +0.150 / +0.086 ns | partition slack |
+| Top setup, slow / typical / fast | 0 or better | +0.074 / +0.672 / +0.829 ns | top slack |
+| Top setup, shift and capture, slow | 0 or better | +1.071 ns | top slack |
+| Top hold, slow / typical / fast | 0 or better | +0.249 / +0.152 / +0.093 ns | top slack |
+| Flat timing across the hierarchy | 0 or better | setup +0.031 ns (slow), hold +0.027 ns (fast), 12 of 12 | own flat timing |
+| `clk_core` skew, slow / typical / fast | at most 0.357 ns | 0.351 / 0.220 / 0.185 ns; the worst pair is a tone's `keep_count` into its clock gate copies, inside a partition | own layout, skew report |
+| `clk_rx` and `tck` skew, slow | 0.357 and 2.5 ns | 0.077 and 0.048 ns | own layout |
+| Static IR drop, partition / top | 0.5% / 1.1% | 0.049% / 0.753% | ir |
 | Current density, 1.25 times the workload | 70% of the DC limit | 28 of 28 items | own current density |
-| Antennas, merged GDS | ratio at most 220 | 0 violations, worst 197.8 (top, Metal4), 195.7 (partition) | own antenna |
-| Power at the workload, typical | | 36.10 mW per partition, 175.4 mW in all | power |
-| Scan chains | 28, within 3% | 28 of 426 to 427 flops (partition alone 6 of 382 to 383) | own scan |
+| Antennas, merged GDS | ratio at most 220 | 0 violations, worst 197.0 (Metal4) at both levels | own antenna |
+| Power at the workload, typical | | 36.69 mW per partition, 177.9 mW in all | power |
+| Scan chains | 28, within 3% | 28 of 427 to 428 flops (partition alone 6 of 382 to 383) | own scan |
 | Four-state reset on the final netlist | no unknown control output | 23 of 23 items | own xprop |
 | MBIST on the final netlist | pass, and fail with the first failing address | 35 of 35 items | own mbist |
-| Hold buffers and delay cells | under 8% of cell area | partition 0.41%, top 2.65% | own layout |
+| Hold buffers and delay cells | under 8% of cell area | partition 0.39%, top 3.03% | own layout |
 | TopMetal2 spacing | 5 um between lines where one is over 5 um wide, side by side for over 50 um | 0 gaps | own topmetal2 |
-| Cells | synthesis at most 1.5 x the limit files' 38,000 and 28,000 | partition 32,889 logic cells (33,391 synthesized), 37,405 placed; top 15,283 (16,051), 23,923 placed | size |
-| Top global route into detailed routing | no overflow | 1,569 tracks over the adjusted capacity on 1,376 edges (release 1.3: 702), every such edge with free tracks; detailed routing ends with no violation after 8 passes | layout, global route |
+| Cells | synthesis at most 1.5 x the limit files' 38,000 and 28,000 | partition 32,821 logic cells (33,427 synthesized), 37,308 placed; top 15,312 (16,037), 23,928 placed | size |
+| Top global route into detailed routing | no overflow | 1,363 tracks over the adjusted capacity on 1,235 edges (release 1.3: 702), every such edge with free tracks; detailed routing ends with no violation after 8 passes | layout, global route |
 | DRC, LVS | clean | clean at both levels | drc, lvs |
-| Own checks on their bad inputs | each fails | every case, the narrow TopMetal2 line included (22.8 s) | `make check-signoff-cases` |
-| Sign-off verdict | SIGNOFF PASS at the release bars | partition SIGNOFF PASS (record run, 29 checks; release bars, 30); top SIGNOFF FAIL on gatesim | sign-off command |
+| Own checks on their bad inputs | each fails | every case (19.5 s, at commit 6bcfa8a) | `make check-signoff-cases` |
+| Sign-off verdict | SIGNOFF PASS at the release bars | SIGNOFF PASS at both levels in the record run (29 and 30 checks) and at the release bars (30 and 31) | sign-off command |
 | Hand-off views | every check of the manifest | 210 of 210 | `make handoff` |
 
 ## Release 1.4
@@ -276,8 +278,9 @@ limit files' `cells` bound the synthesized logic cells of each level
 ## Status
 
 Release 1.5's RTL is that of release 1.4 with four repairs, each made for a
-failing test. Later RTL changes need a reason from a report, a review or a
-failing test.
+failing test, and the clock gates' reset term, made for a failing
+gate-level bench. Later RTL changes need a reason from a report, a review
+or a failing test.
 
 Closed:
 
@@ -286,19 +289,18 @@ Closed:
   that covers it.
 - Bit-exact reference model (`model/`) with its tests and the vectors it
   writes (`tests/cases/`).
-- The RTL of both levels and a self-checking testbench whose twelve runs pass
-  at both levels, on the RTL and on the synthesized and final netlists, with
-  the partition's port bench beside them, except the top's synthesized
-  netlist from one random start (open).
-- The four repairs of release 1.5: each test failed on release 1.4's RTL
-  and passes on release 1.5's.
+- The RTL of both levels and a self-checking testbench whose runs pass at
+  both levels, on the RTL and on the synthesized and final netlists from
+  every start that the sign-off command draws, with the partition's port
+  bench beside them.
+- The four repairs of release 1.5 and the clock gates' reset term: each
+  test failed on release 1.4's RTL and passes on release 1.5's.
 - The TopMetal2 spacing check against the rule as the kit states it, with
   its new bad case, on the final layouts of releases 1.3, 1.4 and 1.5.
-- Release 1.5's layout of both levels from the sources, with the partition
-  signed off (SIGNOFF PASS in the record run and at the release bars) and
-  every own check of `make signoff` but the flat skew passing on the final
-  layouts. Each own check was seen to fail on its bad input (`make
-  check-signoff-cases`, in the record checkout after its sign-off).
+- Release 1.5's layout of both levels from the sources, signed off
+  (section "Release 1.5"), with every own check of `make signoff` passing on
+  the final layouts. Each own check was seen to fail on its bad input
+  (`make check-signoff-cases`).
 - Memories that read back wrong data: the testbench's SRAM models hold a bit
   stuck on a chosen port and address, and two runs at each level check the
   MBIST result of every kind of SRAM on both ports, with two faults in one
@@ -309,23 +311,19 @@ Closed:
   credits only diodes, on the merged GDS of each level.
 - Releases 1.3 and 1.4, signed off at commits 4d59993, 1352adf and 16c1dee
   (sections "Release 1.3" and "Release 1.4"), rebuilt byte for byte at
-  commit fefdc1e in this work.
-- CI (`.ci/run`): 15 of 15 steps pass at commit d3599be in 11 minutes with
-  an empty HOME; the later commits change documents and `signoff/pending`.
-  An earlier run at commit 2a9cc83 failed the simulation checks' bad cases,
-  where the four-state bench waited without end for `up_tready`; the bench
-  now drops such a packet (commit acb3392).
+  commit fefdc1e.
+- CI (`.ci/run`): 16 of 16 steps pass at commit fc454ae in 15 minutes with
+  an empty HOME, the unit benches among them; the later commits change
+  documents and the run records.
 
 Open:
 
-- Release 1.5 is not signed off. The top's gate-level bench fails from one
-  random start of three (`eq_top:gatesim` in `signoff/pending`, a row of
-  the tool: in that start the simulation never applies an asynchronous
-  reset that is low from time zero to registers whose clock gate is closed,
-  and release 1.4's netlists fail so too from other starts). The flat
-  `clk_core` skew is 0.387 ns against 0.357 ns (`skew`), which needs a new
-  top layout. The top was not run at the release bars.
-- The top's global route starts detailed routing with 1,569 tracks over the
+- The flat `clk_core` skew is 0.351 ns against 0.357 ns, 6 ps inside the
+  budget, on pairs inside each partition (a tone's `keep_count` into the
+  copies of its clock gate). The balance of the partitions against the top
+  moves by whole buffer stages of 0.1 ns at the ECO, and a new layout can
+  take any class over the budget again.
+- The top's global route starts detailed routing with 1,363 tracks over the
   adjusted capacity (`runs/eq_top_congestion.png`; 702 in release 1.3), every
   such edge with free tracks, and detailed routing ends with no violation.
 - The partition's port bench is an extra bench, which the release bars do
@@ -333,14 +331,18 @@ Open:
   there, at the partition's ports. Three mutants are equivalent (top 3 and
   23, partition 22), with the reasons in the specification's verification
   section.
-- Each partition's `cfg_rdata` and `cfg_rvalid` pins switch in up to 0.88 ns
-  at the slow corner in the top's layout (`make partition-nets`), which is
-  the partition's own wire to its pins. The read data's worst slack across
-  the strip is +0.254 ns.
+- Each partition's `cfg_rdata` and `cfg_ready` pins switch in up to 1.61 ns
+  and 0.98 ns at the slow corner in the top's layout (`make partition-nets`
+  on the layout of commit 7434808; 0.88 ns at worst in the first layout of
+  release 1.5), which is the partition's own wire to its pins. The read
+  data's worst slack across the strip is +0.203 ns there, and `cfg_ready`'s
+  +0.013 ns.
+- The tone gate's share of the reset term has no test of its own; the
+  `dirty_start` run covers the IIR section's gate.
 - The repair on extracted wires (`flow/scripts/route_eco.tcl`) asks the
-  timing repair for `-skip_remap`, an option of the layout tool that
-  OpenROAD's repair lacks, and so does release 1.4's ECO repair at commit
-  fefdc1e. The script was run only on the layout tool.
+  timing repair's first round for `-skip_remap`, an option of the layout
+  tool that OpenROAD's repair lacks, and so does release 1.4's ECO repair at
+  commit fefdc1e. The script was run only on the layout tool.
 - The TAP's copy of the MBIST status is taken again only when `tck` sees
   done fall. Found by reasoning and not simulated: with `tck` below about 7 MHz, a core reset
   within two `tck` periods of done rising, while start is still set, can

@@ -312,9 +312,9 @@ Closed:
 - Releases 1.3 and 1.4, signed off at commits 4d59993, 1352adf and 16c1dee
   (sections "Release 1.3" and "Release 1.4"), rebuilt byte for byte at
   commit fefdc1e.
-- CI (`.ci/run`): 16 of 16 steps pass at commit fc454ae in 15 minutes with
-  an empty HOME, the unit benches among them; the later commits change
-  documents and the run records.
+- CI (`.ci/run`): 16 of 16 steps pass at commit f8939ca in 10 minutes with
+  an empty HOME, the unit benches among them (and at fc454ae in 15 minutes,
+  beside the record run); the commit after f8939ca changes this line only.
 
 Open:
 

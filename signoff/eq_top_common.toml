@@ -87,7 +87,7 @@ reason = "test_mode bypasses the reset synchronizers and the tester changes the 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx_fifo.write_gray", "u_rx_fifo.overflow_gray", "u_rx_fifo.read_gray", "u_test_ctrl.u_tap.mbist_start", "u_test_ctrl.u_mbist.done"]
-reason = "Gray-coded FIFO pointers and the overflow count, MBIST start and MBIST done, each into a two-flop synchronizer"
+reason = "Gray-coded FIFO pointers and the overflow count, MBIST start and MBIST done, each into a two-flop synchronizer. Done also enters a second one whose first stage samples at the falling tck edge"
 
 [[crossing]]
 scheme = "reset"
@@ -119,10 +119,9 @@ to = ["u_test_ctrl.u_mbist.bist_mask"]
 reason = "the SRAM mask is held while start rises and is taken on the synchronized start"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "synchroniser"
 from = ["u_cal_bank0.u_collar.fail", "u_cal_bank0.u_collar.fail_addr", "u_cal_bank0.u_collar.fail_port", "u_cal_bank1.u_collar.fail", "u_cal_bank1.u_collar.fail_addr", "u_cal_bank1.u_collar.fail_port", "u_feedline*.bist_fail", "u_feedline*.bist_fail_addr", "u_feedline*.bist_fail_port", "u_test_ctrl.u_mbist.aborted"]
-to = ["u_test_ctrl.u_tap.status"]
-reason = "the TAP copies the MBIST results when the synchronized done rises, a tck period or more after done is set, while they hold still. A core reset clears done and the results together, and the copy is shown only once done has been seen high at the next two tck edges, so a copy taken while a reset clears the results is never captured"
+reason = "the MBIST results, each into a two-flop synchronizer sampled at the same tck edges as done. The controller sets them a cycle or more ahead of done and holds them while done is high, and a core reset clears done with them, so the TAP shows the synchronized results only while done was high when they were sampled and half a tck period later"
 
 [[crossing]]
 scheme = "other"

@@ -103,7 +103,6 @@ module eq_mbist (
           if (wait_count == 4'd2) begin
             wait_count <= '0;
             if (start_sync) begin
-              done    <= 1'b1;
               aborted <= 1'b1;
               state   <= WAIT_LOW;
             end else begin
@@ -112,7 +111,10 @@ module eq_mbist (
           end
         end
 
+        // An abort sets done a cycle after aborted, so that the TAP, which
+        // samples the status at every tck edge, never sees done without it.
         WAIT_LOW: begin
+          done <= 1'b1;
           if (!start_sync) begin
             state <= IDLE;
           end

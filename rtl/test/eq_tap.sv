@@ -8,7 +8,7 @@ module eq_tap (
   output logic        mbist_start,
   output logic [9:0]  mbist_mask,
   input  logic        mbist_done,      // clk_core domain
-  input  logic        mbist_aborted,   // clk_core domain, steady while done until a core reset
+  input  logic        mbist_aborted,   // clk_core domain, set a cycle ahead of done, steady while done
   input  logic [9:0]  fail,            // clk_core domain, steady while done until a core reset
   input  logic [9:0]  fail_port,
   input  logic [79:0] fail_addr
@@ -102,11 +102,15 @@ module eq_tap (
     end
   end
 
-  // DONE SYNCHRONIZER
+  // DONE SYNCHRONIZERS
+  // Done is sampled again at the falling edge after each rising one. A core
+  // reset clears done and the results at nearly the same moment, so a status
+  // sample is shown only if done was still high half a tck period after it.
   logic done_sync;
   logic done_seen;
-  logic done_held;
   logic done_rise;
+  logic done_late_meta;
+  logic done_late;
 
   eq_sync u_done_sync (
     .clk   (tck),
@@ -115,44 +119,52 @@ module eq_tap (
     .q     (done_sync)
   );
 
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      done_late_meta <= 1'b0;
+    end else begin
+      done_late_meta <= mbist_done;
+    end
+  end
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       done_seen <= 1'b0;
-      done_held <= 1'b0;
+      done_late <= 1'b0;
     end else begin
       done_seen <= done_sync;
-      done_held <= done_seen;
+      done_late <= done_late_meta;
     end
   end
 
   assign done_rise = done_sync && !done_seen;
 
   // STATUS
-  // A core reset clears done and the results at once, and the synchronized
-  // done falls up to two edges later. The status is therefore copied here when
-  // the synchronized done rises, and cleared when it falls. A capture shows
-  // the copy only after done has been seen high at the next two edges, so that
-  // a copy taken while a reset clears the results is never shown.
-  logic [STATUS_BITS-1:0] status;
+  // The results have synchronizers of their own, sampled at the same edges as
+  // done, so the status shown is the one present when done was sampled high.
+  logic [STATUS_BITS-1:1] status_core;
+  logic [STATUS_BITS-1:1] status_sync;
   logic                   status_valid;
 
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      status <= '0;
-    end else if (!done_sync) begin
-      status <= '0;
-    end else if (done_rise) begin
-      status[0] <= 1'b1;
-      status[1] <= mbist_aborted;
-      for (int k = 0; k < 10; k++) begin
-        status[2 + 10 * k] <= fail[k];
-        status[3 + 10 * k] <= fail_port[k];
-        status[4 + 10 * k +: 8] <= fail_addr[8 * k +: 8];
-      end
+  always_comb begin
+    status_core[1] = mbist_aborted;
+    for (int k = 0; k < 10; k++) begin
+      status_core[2 + 10 * k] = fail[k];
+      status_core[3 + 10 * k] = fail_port[k];
+      status_core[4 + 10 * k +: 8] = fail_addr[8 * k +: 8];
     end
   end
 
-  assign status_valid = done_sync && done_seen && done_held;
+  eq_sync_bus #(
+    .WIDTH (STATUS_BITS - 1)
+  ) u_status_sync (
+    .clk   (tck),
+    .rst_n (trst_n),
+    .d     (status_core),
+    .q     (status_sync)
+  );
+
+  assign status_valid = done_sync && done_late;
 
   // DATA REGISTER SHIFT STAGE
   // All data registers share one shift stage. tdi enters at the top bit of the
@@ -174,7 +186,7 @@ module eq_tap (
         dr_shifted[CTRL_BITS-1]   = tdi;
       end
       MBIST_STATUS: begin
-        dr_capture = status_valid ? status : '0;
+        dr_capture = status_valid ? {status_sync, 1'b1} : '0;
       end
       default: begin
         dr_shifted[0] = tdi;

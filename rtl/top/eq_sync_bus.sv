@@ -1,4 +1,4 @@
-// Two-flop synchronizer for each bit of a Gray-coded bus.
+// Two-flop synchronizer for each bit of a bus.
 module eq_sync_bus #(
   parameter int WIDTH = 5
 ) (

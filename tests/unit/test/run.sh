@@ -46,7 +46,7 @@ lint_off -rule UNUSEDPARAM -file "*eq_pkg.sv"
 VLT
 for top in eq_test_ctrl eq_sram_coef eq_sram_delay eq_sram_cal; do
   verilator --lint-only -Wall -DFUNCTIONAL --top-module "$top" "$OUT/lint.vlt" \
-    rtl/common/eq_pkg.sv rtl/common/eq_sync.sv rtl/test/*.sv \
+    rtl/common/eq_pkg.sv rtl/common/eq_sync.sv rtl/top/eq_sync_bus.sv rtl/test/*.sv \
     "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_256x16_c2_bm_bist.v" \
     "$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$OUT/lint_$top.log" 2>&1

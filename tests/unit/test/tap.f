@@ -1,5 +1,6 @@
 rtl/common/eq_pkg.sv
 rtl/common/eq_sync.sv
+rtl/top/eq_sync_bus.sv
 rtl/test/eq_sram_collar.sv
 rtl/test/eq_sram_delay.sv
 rtl/test/eq_mbist.sv

@@ -662,10 +662,13 @@ its delay line, 8 and 9 the calibration banks 0 and 1.
 MBIST_STATUS, bit 0 shifted out first: bit 0 done, bit 1 aborted, then for
 SRAM k: bit ``2 + 10k`` failed, bit ``3 + 10k`` port of the first failure
 (0 = A), bits ``11 + 10k`` to ``4 + 10k`` first failing address. Status is
-valid when done is 1, and every bit reads 0 while done is 0. The TAP copies
-the status when it sees done rise, shows the copy from the second ``tck``
-edge after that, and clears it when it sees done fall, so a capture gives
-the whole status or all zeros, also across a core reset. Each run clears
+valid when done is 1, and every bit reads 0 while done is 0. The TAP samples
+the results at every rising ``tck`` edge through two-flop synchronizers
+beside done's own, and shows them while the synchronized done is 1 and done
+was still 1 at the falling edge after the sample. Done therefore reaches a
+status capture at the third rising ``tck`` edge after the controller sets
+it, and a capture gives the whole status or all zeros, also across a core
+reset. Each run clears
 every SRAM's bits at its start, and only a failure sets them, so a passing or
 disabled SRAM reads 0 in all ten of its bits.
 
@@ -677,8 +680,8 @@ keep.
 MBIST run: the tester shifts start = 1 into MBIST_CTRL. The start bit crosses
 to ``clk_core`` through a synchronizer. The core side starts a run on a rise
 of start that it sees after its own reset. Start must be written at least
-5 ``clk_core`` cycles after ``rst_core_n`` rises; a start written earlier is
-answered with an abort. The run takes March C-
+5 ``clk_core`` cycles after ``rst_core_n`` rises; a start written earlier can
+be answered with an abort. The run takes March C-
 (up/down w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up/down r0) over
 port A and then port B of every enabled SRAM, all in parallel, and then
 sets done. Start clears itself in the TCK domain when the synchronized done

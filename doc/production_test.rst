@@ -818,11 +818,11 @@ the edge at which it sets done:
 
 At 140 MHz (7.142 ns) a run takes 36.7 us. Start needs up to 3 more
 ``clk_core`` cycles to reach the controller through its synchronizer, and
-done up to 5 ``tck`` cycles to pass the TAP's synchronizer and status copy
-into a status capture. A tester that does not poll must leave at least
-5,147 ``clk_core`` cycles plus 5 ``tck`` cycles between the
+done up to 3 ``tck`` cycles to pass the TAP's synchronizer into a status
+capture. A tester that does not poll must leave at least 5,147 ``clk_core``
+cycles plus 3 ``tck`` cycles between the
 Update-DR that writes start and the Capture-DR of the status read, which is
-37.0 us at 140 MHz and 20 MHz, plus the margin of its own clock tolerance.
+36.9 us at 140 MHz and 20 MHz, plus the margin of its own clock tolerance.
 An RTL simulation of the controller alone, run for this note, counted 5,144
 cycles from start to done and 5,120 BIST accesses (2,560 writes, 2,560
 reads).
@@ -897,15 +897,15 @@ internal core reset acts 4 edges later, stops the accesses and clears the
 controller and every collar. The macros still get their idle cycle before
 ``BIST_EN`` falls. When the reset ends, the controller waits 3 cycles for
 its start synchronizer, finds start still high (only done or a TAP reset clears it) and
-answers with done and aborted set. The TAP then clears start. The SRAM bits
+answers with aborted set and, one cycle later, done. The TAP then clears start. The SRAM bits
 of an aborted run read 0 and mean nothing, so the tester must write start
 again for a new run.
 
 The same abort is given whenever start is already high when the controller
 first looks after a core reset, for example when start was written while
 ``rst_core_n`` was held low. Start must be written at least 5 ``clk_core``
-cycles after ``rst_core_n`` rises; a start written earlier is answered with
-an abort.
+cycles after ``rst_core_n`` rises; a start written earlier can be answered
+with an abort.
 
 A core reset after a finished run clears done and every result and starts
 nothing, so the status must be read before any core reset.

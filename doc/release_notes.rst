@@ -70,11 +70,6 @@ Known limits of this release:
   budget of 0.357 ns, on pairs inside each partition (a tone's
   ``keep_count`` into the copies of its clock gate).
 - The tone gate's share of the reset term has no test of its own.
-- The TAP's copy of the MBIST status is taken again only when ``tck`` sees
-  done fall. With ``tck`` below about 7 MHz, a core reset and the abort that
-  answers it can both fall between two ``tck`` edges, and the status then
-  keeps the run's result without the abort. This was found by reasoning and
-  was not simulated.
 - The top's global route leaves 1,363 tracks of overflow into detailed
   routing (702 in release 1.3), every edge with free tracks, and detailed
   routing ends with no violation.

@@ -343,15 +343,6 @@ Open:
   timing repair's first round for `-skip_remap`, an option of the layout
   tool that OpenROAD's repair lacks, and so does release 1.4's ECO repair at
   commit fefdc1e. The script was run only on the layout tool.
-- The TAP's copy of the MBIST status is taken again only when `tck` sees
-  done fall. Found by reasoning and not simulated: with `tck` below about 7 MHz, a core reset
-  within two `tck` periods of done rising, while start is still set, can
-  end and be answered with an abort between two `tck` edges. The
-  synchronized done then never falls, the copy is not taken again, and the
-  status keeps the run's result without the abort until the next run. A
-  copy taken at the edge of such a reset could then be shown with cleared
-  results. At the interface's 20 MHz the shortest core reset, 16 cycles,
-  spans more than two `tck` periods, and the tests cover that case.
 
 ## Tools
 

@@ -123,9 +123,12 @@ module eq_tb;
   always @(posedge clk_rx)
     rx_edge_time = $realtime;
 
+  // tck_half_ns changes only with the TAP in Run-Test/Idle (tck_rate)
+  real tck_half_ns = 25.0;
+
   initial begin
     tck = 1'b0;
-    forever #25 tck = ~tck;
+    forever #(tck_half_ns) tck = ~tck;
   end
 
   // TEST-MODE PINS
@@ -1197,9 +1200,12 @@ module eq_tb;
 
   // TAP
   int tap_state = 0;   // 0 Test-Logic-Reset, 1 Run-Test/Idle, 2 Shift-DR, 3 Shift-IR, 4 other
+  realtime tck_fall_at = 0;      // falling edge of the last step
+  realtime tap_capture_at = 0;   // capture edge of the last scan
 
   task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value);
     @(negedge tck);
+    tck_fall_at = $realtime;
     tms = tms_value;
     tdi = tdi_value;
     @(posedge tck);
@@ -1227,6 +1233,7 @@ module eq_tb;
       tap_step(1'b1, 1'b0, bit_out);
     tap_step(1'b0, 1'b0, bit_out);
     tap_step(1'b0, 1'b0, bit_out);
+    tap_capture_at = $realtime;
     tap_state = instruction ? 3 : 2;
     for (int k = 0; k < length; k++) begin
       tap_step(k == length - 1, data_in[k], bit_out);
@@ -3255,6 +3262,7 @@ module eq_tb;
     mbist_content_test();
     mbist_sweep_start_test();
     mbist_reset_cases(window_end);
+    mbist_run_time_test();
   endtask
 
   // Last edge of the longest refused run since from.
@@ -3489,6 +3497,67 @@ module eq_tb;
     traffic_setup();
     traffic_burst(10);
     cycles(LATENCY + 10);
+  endtask
+
+  // RUN TIME WITHOUT POLLING
+  // A tester that does not poll captures MBIST_STATUS at the first rising tck
+  // edge at or after 5,147 clk_core cycles plus 3 tck cycles from the
+  // Update-DR that writes start, and must find the whole status of a clean
+  // run there. This runs at 20 MHz and at about 3 MHz, where a core reset
+  // during a run must also read as an abort.
+  localparam int START_TO_DONE_CYCLES = 5147;
+  localparam int DONE_TO_CAPTURE_TCKS = 3;
+  localparam real SLOW_TCK_NS = 333.334;
+
+  // The next rising edge may still come at the old rate.
+  task automatic tck_rate(real tck_ns);
+    @(negedge tck);
+    tck_half_ns = tck_ns / 2.0;
+    repeat (2) @(negedge tck);
+  endtask
+
+  task automatic mbist_timed_capture();
+    logic [127:0] status;
+    realtime update_at;
+    realtime bound;
+    real tck_ns;
+    bit unused;
+    tck_ns = 2.0 * tck_half_ns;
+    mbist_begin();
+    mbist_start(10'h3FF);
+    update_at = tck_fall_at;
+    bound = update_at + START_TO_DONE_CYCLES * period_ns + DONE_TO_CAPTURE_TCKS * tck_ns;
+    tap_instruction(4'b0101);
+
+    // Run-Test/Idle until the third edge of the scan is the first at or after the bound
+    while ($realtime + 3.0 * tck_ns < bound - 0.0005)
+      tap_step(1'b0, 1'b0, unused);
+    tap_shift(1'b0, 102, '0, status);
+    note($sformatf("tck %.3f ns: Update-DR of start at %.3f ns, bound %.3f ns, MBIST_STATUS captured at %.3f ns",
+                   tck_ns, update_at, bound, tap_capture_at));
+    if (tap_capture_at < bound - 0.0005 || tap_capture_at >= bound - 0.0005 + tck_ns)
+      fail($sformatf("tck %.3f ns: capture at %.3f ns is not the first rising edge at or after %.3f ns", tck_ns,
+                     tap_capture_at, bound));
+    mbist_check(status, 1'b0, $sformatf("tck %.3f ns, status captured %0d clk_core and %0d tck cycles after start",
+                                        tck_ns, START_TO_DONE_CYCLES, DONE_TO_CAPTURE_TCKS));
+  endtask
+
+  task automatic mbist_run_time_test();
+    logic [127:0] status;
+    mbist_timed_capture();
+    tck_rate(SLOW_TCK_NS);
+
+    // an abort read at the slow rate, then a clean run
+    mbist_begin();
+    mbist_start(10'h3FF);
+    cycles(40);
+    core_reset(16);
+    start_rounds();
+    mbist_wait(status);
+    mbist_check(status, 1'b1, $sformatf("tck %.3f ns, core reset during a run", SLOW_TCK_NS));
+    mbist_timed_capture();
+    tck_rate(50.0);
+    mbist_window = 1'b0;
   endtask
 
   // MBIST WITH FAULTY SRAMS

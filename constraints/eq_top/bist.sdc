@@ -90,7 +90,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
 
-# MBIST done crosses to tck through a synchronizer, and the status words are
-# captured only after the synchronized done, while they hold still.
+# MBIST done and results cross to tck through two-flop synchronizers, and the
+# TAP shows the results only with the synchronized done. The controller sets
+# them a cycle or more ahead of done, which one 140 MHz period keeps in order.
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]

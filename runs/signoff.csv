@@ -32,20 +32,20 @@ eq_feedline_eco,wire_length_um,1.56765e+06
 eq_top,bench_latency_cycles,25
 eq_top,bench_latency_spread_cycles,0
 eq_top,bench_tone_update_interval_cycles,4
-eq_top,cell_area_um2,374813
+eq_top,cell_area_um2,383869
 eq_top,core_area_um2,5.94107e+06
 eq_top,die_area_um2,5.94107e+06
-eq_top,excepted_endpoints,13696
+eq_top,excepted_endpoints,14512
 eq_top,exceptions,40
-eq_top,hold_slack_ns,0.092995
+eq_top,hold_slack_ns,0.090404
 eq_top,latency_spread_over_runs_cycles,0
 eq_top,max_delays_ns,7.142
 eq_top,period_ns,7.142
-eq_top,power_mw,177.937
-eq_top,setup_slack_ns,0.073568
-eq_top,synth_cells,16037
-eq_top,timed_endpoints,40144
-eq_top,wire_length_um,2.07356e+06
+eq_top,power_mw,178.451
+eq_top,setup_slack_ns,0.126988
+eq_top,synth_cells,15892
+eq_top,timed_endpoints,40944
+eq_top,wire_length_um,2.09253e+06
 eq_top_eco,bench_latency_cycles,25
 eq_top_eco,bench_latency_spread_cycles,0
 eq_top_eco,bench_tone_update_interval_cycles,4

@@ -9,19 +9,19 @@ places it. Ports, registers and behaviour are in the interface document
 (Cambrian-EQ interface), and the design is in the specification
 (Cambrian-EQ specification).
 
-Every layout figure below comes from the final layout of release 1.5, as
-built and judged by the second record run of its sign-off (record
-"Release 1.5: layout and sign-off"). Its top DEF has sha256 ``4d25e4ca``,
-and its partition ``07ad0640``. ``make handoff`` ran in the same checkout after the
-sign-off, kept every layout stage by its stamp and wrote its views from
-those layouts, so the partition's timing views in the hand-off are the
-files that the top's sign-off read. Currents and IR drop come from the
-IR-drop run of that sign-off. The tables under "Layout tables" are
-generated and name their own sources. Release 1.5 is a new layout on
+Every layout figure below comes from the final layout of release 1.6, as
+built and judged by the record run of its sign-off (record "Release 1.6:
+layout and sign-off"). Its top DEF has sha256 ``8936a8ae``, and its
+partition ``07ad0640``, which is release 1.5's partition. ``make handoff``
+ran in the same checkout after the sign-off, kept every layout stage by its
+stamp and wrote its views from those layouts, so the partition's timing
+views in the hand-off are the files that the top's sign-off read. Currents
+and IR drop come from the IR-drop run of that sign-off. The tables under
+"Layout tables" are generated and name their own sources. Release 1.6 keeps
 release 1.3's outline, floorplan and power grid, so every pin keeps its
-edge, but the pin placer set the positions along each edge afresh: they
-moved by up to 123 um on the top's edges against releases 1.3 and 1.4
-(table "Pin map").
+edge, but the pin placer set the positions along each edge afresh: 154 of
+the 344 pins moved by up to 80 um against release 1.5, which had moved them
+by up to 123 um against releases 1.3 and 1.4 (table "Pin map").
 
 Hand-off views
 --------------
@@ -315,15 +315,15 @@ carry no taps. The table "Supply taps" gives each tap's position and
 current.
 
 At the workload (four feedlines with two full-scale tones each and a
-calibration sweep) the block draws 177.9 mW at the typical corner in the
-release 1.5 sign-off, 31.2 mW in the top's own cells and 36.69 mW in each
-partition, about 148 mA per net. The requirement's 1.25 times the peak load
-is about 185 mA per net, which the chip grid must deliver to the taps. The
-table "Supply taps" gives each tap's share in the release 1.5 sign-off.
+calibration sweep) the block draws 178.5 mW at the typical corner in the
+release 1.6 sign-off, 31.7 mW in the top's own cells and 36.69 mW in each
+partition, about 149 mA per net. The requirement's 1.25 times the peak load
+is about 186 mA per net, which the chip grid must deliver to the taps. The
+table "Supply taps" gives each tap's share in the release 1.6 sign-off.
 
 The block's IR-drop budget is 1.6% at the workload's power, 0.5% in each
 partition and 1.1% in the top, counted from ideal supplies at the taps. The
-release 1.5 sign-off measured 0.753% (VDD) and 0.752% (VSS) at the top and
+release 1.6 sign-off measured 0.754% (VDD) and 0.753% (VSS) at the top and
 0.049% in the partition's own sign-off. The chip grid's own drop up to the taps is outside this
 budget.
 
@@ -386,7 +386,7 @@ Known limits of the views
 - The block's clock tree balances each partition's registers against the
   top's own by the partition's mean insertion delay. Flat timing across both
   levels, with the partitions' own parasitics, passes in every mode and
-  corner (setup +0.031 ns at the slow corner, hold +0.027 ns at the fast
+  corner (setup +0.031 ns at the slow corner, hold +0.057 ns at the fast
   corner). The skew between connected ``clk_core`` registers is 0.351 ns at
   the slow corner, within the budget of 0.357 ns, between a tone's
   ``keep_count`` register and the copies of its clock gate inside a

@@ -1,6 +1,58 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 changes how the TAP shows the MBIST status. The partition's
+sources and layout are release 1.5's, and the top is a new layout from the
+sources, since the change adds 101 registers in the ``tck`` domain there.
+The record of the layout and its sign-off is ``runs/release_1_6_signoff.rst``.
+
+Changes since release 1.5:
+
+- The TAP samples the MBIST results at every rising ``tck`` edge through
+  two-flop synchronizers beside done's own, and shows them with done while
+  the synchronized done is 1 and done was still 1 at the falling edge after
+  the sample. Done reaches a status capture within 3 ``tck`` cycles of the
+  controller setting it again (5 in release 1.5), and a capture still gives
+  the whole status or all zeros across a core reset.
+- The MBIST controller sets aborted one ``clk_core`` cycle ahead of done
+  when it answers a core reset with an abort.
+- The testbench's ``test=mbist`` captures the status at the first rising
+  ``tck`` edge at or after 5,147 ``clk_core`` cycles plus 3 ``tck`` cycles
+  from the Update-DR of start, at 20 MHz and at 3 MHz, and reads an abort at
+  3 MHz. Both captures read all zeros on release 1.5's RTL.
+- The top's ECO balances the two main branches of the top's clock tree on
+  the extracted wires, and the chains ahead of the partition clock pins aim
+  0.035 ns past their gap, with a ``buf_4`` as the last stage where that
+  comes nearer.
+- A start written less than 5 ``clk_core`` cycles after ``rst_core_n``
+  rises can be answered with an abort, rather than is answered with one, as
+  the interface now says.
+
+The top's pins keep their edges, and 154 of the 344 moved along them by up
+to 80 um against release 1.5 (Integration notes, table "Pin map").
+
+Known limits of this release:
+
+- The flat ``clk_core`` skew is 0.351 ns at the slow corner against a
+  budget of 0.357 ns, on pairs inside each partition (a tone's
+  ``keep_count`` into the copies of its clock gate).
+- The TAP clears start only when it sees done rise. Found by reasoning and
+  not simulated: where start is written during a core reset after a
+  finished run, and done is low for less than a ``tck`` period (about 20
+  ``clk_core`` cycles after the shortest core reset, so with ``tck`` below
+  about 7 MHz), the TAP can miss both edges of done. Start then stays set
+  after the abort, and the controller waits for it to fall, so the next run
+  needs start written to 0 first. Release 1.5 behaves the same.
+- The tone gate's share of the reset term has no test of its own.
+- The top's global route leaves 1,589 tracks of overflow into detailed
+  routing, 12 edges with no free track, and detailed routing ends with no
+  violation.
+- The partition's port bench is an extra bench, which the release bars do
+  not count, so two partition control mutants count as survivors there.
+
 Release 1.5
 -----------
 

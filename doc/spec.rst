@@ -541,13 +541,17 @@ pin gets delay buffers of its own until the partition's registers stand at
 the mean of the top's registers, since the tree reaches the four pins up to
 0.15 ns apart. That balance rests on the placement's wire estimates, which
 count no via, and the extracted layout read the partitions 0.07 to 0.16 ns
-early; so the ECO on the routed layout adds buffers ahead of each pin whose
-partition is early on the extracted wires, until the chain covers the gap
-or falls short of it by less than 0.01 ns (a stage is 0.1 ns).
-A partition is rather left late than early: its registers spread 0.24 ns
-below their median and 0.17 ns above it at the slow corner, the top's
-0.15 ns in all, so the worst pair across the boundary is a top register into
-an early partition register.
+early. The ECO on the routed layout therefore balances the clock again on
+the extracted wires. It first finds the node of the top's tree that splits
+the top's registers into branches of a fifth or more each, and puts
+``buf_8`` stages (0.1 ns each) ahead of every such branch that is earlier
+than the top's mean by more than 0.03 ns, until the chain covers the gap.
+Then it adds stages ahead of each pin whose partition is early. A partition
+is rather left late than early: its registers spread 0.24 ns below their
+median and 0.17 ns above it at the slow corner, so the worst pair across
+the boundary is a top register into an early partition register. Each
+partition's chain therefore aims 0.035 ns past its gap, half that
+difference, and its last stage is a ``buf_4`` where that comes nearer.
 
 The ECO repairs on the extracted wires, routes the nets that it changed,
 extracts again and, where setup misses or hold keeps less than 0.02 ns,
@@ -731,7 +735,7 @@ the final mutant runs.
      - the sine register of one NCO lane is never reset
      - equivalent, see below
    * - top, all
-     - 23
+     - 24
      - the mask is ignored at the BIST enables of feedline 0's delay line
      - equivalent, see below
    * - top, all
@@ -793,7 +797,7 @@ edge of the tone clock. The first such edge after a reset still multiplies the
 old sine by zero, and it loads the sine of the reset phase, which is 0. This
 holds for the built configuration, which has the mixer input register.
 
-Mutant 23 of the top is equivalent. The masked delay line receives the March
+Mutant 24 of the top is equivalent. The masked delay line receives the March
 C- accesses, but its collar still checks nothing, so only the words in the
 SRAM change. They are never played, because the enable rings are held clear
 through the MBIST window and an entry is set only by the frame that writes

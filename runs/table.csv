@@ -73,3 +73,7 @@ feedline-release-1-5-gates-edbf796,eq_feedline,final,0.049,0.000,0.097,,,,releas
 top-release-1-5-gates-edbf796,eq_top,final,0.094,0.000,0.092,,,,release_1_5_signoff.rst
 feedline-release-1-5-gates-dd06c26,eq_feedline,final,0.050,0.000,0.087,,,,release_1_5_signoff.rst
 top-release-1-5-gates-dd06c26,eq_top,final,0.190,0.000,0.090,,,,release_1_5_signoff.rst
+top-release-1-6-first-layout,eq_top,final,0.122,0.000,0.076,1589,0,,release_1_6_signoff.rst
+top-release-1-6-branch-buf2,eq_top,final,0.043,0.000,0.090,1589,0,,release_1_6_signoff.rst
+feedline-release-1-6-record,eq_feedline,final,0.041,0.000,0.086,,0,474418,release_1_6_signoff.rst
+top-release-1-6-record,eq_top,final,0.127,0.000,0.090,1589,0,383869,release_1_6_signoff.rst

@@ -165,3 +165,34 @@ figures are release 1.5's. The run wrote both levels' figures to
 The mutant draw of the top moved with the TAP's RTL: the survivor that
 ignores the mask at the BIST enables of feedline 0's delay line, equivalent
 as before, is now number 24. The partition's draw is unchanged.
+
+Release bars and hand-off
+-------------------------
+
+The same checkout, moved to commit 25b3c5d (the constraints' new comments
+and the record run's figures and pictures), rebuilt the top with ``make
+layout`` to the same DEF, since the constraints' comments change the
+stages' inputs but not the layout. ``make signoff-feedline signoff-top
+SIGNOFF_FLAGS=--release`` then ran from 19:51 to 20:08:
+
+::
+
+   SIGNOFF PASS eq_feedline: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS eq_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check passed 17 of 17 and 19 of 19 items. At the release bars
+the partition's control mutants count 18 of 20 (bar 14), since mutants 93
+and 98 are caught only by the port bench, and the kit's extra DRC rules are
+not run on a release of over 10,000 cells. In the same checkout ``make
+handoff`` passed 210 of 210 checks, ``make integration-tables`` wrote the
+tables from the new layout, and ``make check-signoff-cases`` found every
+own check failing on its bad input (12.6 s).
+
+Not run
+-------
+
+- The abort case at 3 MHz was seen to fail only on a hand-edited RTL, not
+  on a mutant of the sign-off command.
+- The case where the TAP misses both edges of done at a slow ``tck``, which
+  leaves start set (release notes, "Known limits"), was found by reasoning
+  and not simulated.

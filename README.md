@@ -21,11 +21,14 @@ is the shaded square at the north-east corner.
 
 ## Releases
 
-Three releases stand in this repository. Release 1.5 is the design as it
+Four releases stand in this repository. Release 1.6 is the design as it
 stands: `make` lays out both levels from the sources and `make signoff`
-judges them. Its sources hold release 1.4's DAC format register and four
-repairs of the RTL, and it is a new layout rather than a third ECO, because
-the repairs add registers at the top and change the partition.
+judges them. It changes the TAP's MBIST status path and the MBIST
+controller's abort, keeps release 1.5's partition byte for byte and lays
+out the top afresh (section "Release 1.6").
+
+Release 1.5 is built and judged at commit 20d2951, where `make layout`
+gives its final DEFs (partition 07ad0640..., top 4d25e4ca...).
 
 Releases 1.3 and 1.4 are built and judged at commit fefdc1e, where the
 sources are release 1.3's and `make signoff` rebuilds release 1.3 and the
@@ -35,6 +38,76 @@ patches (`eco/`), its make steps (`eco/release_1_4.mk`, at that commit
 `mk/eco.mk`), its sign-off configurations (`signoff/eq_feedline_eco.toml`,
 `signoff/eq_top_eco.toml`) and its tool steps (`tools/`) stay in the tree,
 outside the build and CI, and run at that commit.
+
+## Release 1.6
+
+Release 1.6 mends how the TAP shows the MBIST status, with a test of the
+testbench that failed on release 1.5's RTL and passes now:
+
+| Fault | Repair | Test |
+|---|---|---|
+| Done reached an MBIST_STATUS capture up to 5 `tck` cycles after the controller set it, where the production test allows 3, so a capture at the run time's bound read all zeros | The TAP samples the 101 result bits at every `tck` edge through two-flop synchronizers beside done's own, and shows them while the synchronized done is 1 and done was still 1 at the falling edge after the sample. The controller sets aborted a cycle ahead of done on an abort | `test=mbist`, a capture at the first rising `tck` edge at or after 5,147 `clk_core` cycles plus 3 `tck` cycles from the Update-DR of start, at 20 MHz and 3 MHz, and an abort read at 3 MHz |
+
+The partition's sources are unchanged, and its layout is release 1.5's
+byte for byte (DEF 07ad0640...). The top is laid out afresh from the
+sources, since the change adds 101 registers in the `tck` domain there. Its
+first layout missed the flat `clk_core` skew budget (0.380 ns), so the top's
+ECO now balances the main branches of the top's clock tree on the extracted
+wires, and its chains ahead of the partition clock pins aim 0.035 ns past
+their gap (`runs/release_1_6_signoff.rst`). The top's pins keep their edges,
+and 154 of the 344 moved along them by up to 80 um against release 1.5.
+
+Release 1.6 is signed off. `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit 05e4ca2 with an empty `build/` and the
+specification's lock beside it (18:30 to 19:42, 71 min with the layouts)
+gave SIGNOFF PASS for the partition (29 checks) and the top (30), with
+nothing in `signoff/pending`, and every own check of `make signoff` passed.
+In the same checkout, moved to commit 25b3c5d, which adds the constraints'
+new comments and that run's figures and pictures, `make layout` rebuilt
+the top to the same DEF, and `make signoff-feedline signoff-top
+SIGNOFF_FLAGS=--release` (19:51 to 20:08, with that layout) gave SIGNOFF
+PASS at the release bars at both levels (30 and 31 checks, the record check
+17 of 17 and 19 of 19). `make handoff` then passed 210 of 210 checks.
+
+### Targets and results of release 1.6
+
+The figures come from the record run of commit 05e4ca2
+(`runs/release_1_6_signoff.rst`, section "Record run"), whose final DEFs are
+partition 07ad0640... and top 8936a8ae.... The partition's figures are
+release 1.5's, since its layout is the same.
+
+| Item | Target | Measured | Run |
+|---|---|---|---|
+| Tone update interval | at most 4 cycles | 4 cycles | bench, workload run |
+| Latency, beat to DAC | at most 32 cycles | 25 cycles, spread 0 | bench |
+| MBIST status at the run time's bound | done and the whole status at the first rising `tck` edge at or after 5,147 `clk_core` cycles plus 3 `tck` cycles from start | done 1, every other bit 0, at 20 MHz and 3 MHz | bench, `test=mbist` |
+| Testbench | every run passes | top 17 of 17 items, partition 15 of 15 | bench, coverage |
+| Testbench on netlists | every run from 4 starts | 24 of 24 items at both levels | gatesim |
+| Coverage, lines and branches | 90% | top 99.8% and 99.3%, partition 100% and 100% | coverage |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | top 28 and 20, partition 29 and 20 (18 by the design's own bench, which the release bars count) | mutants |
+| Partition setup, slow / typical / fast | 0 or better | +0.041 / +1.149 / +1.469 ns | partition slack |
+| Partition hold, slow / typical / fast | 0 or better | +0.252 / +0.150 / +0.086 ns | partition slack |
+| Top setup, slow / typical / fast | 0 or better | +0.127 / +0.660 / +0.820 ns | top slack |
+| Top setup, shift and capture, slow | 0 or better | +0.776 ns | top slack |
+| Top hold, slow / typical / fast | 0 or better | +0.262 / +0.160 / +0.090 ns | top slack |
+| Flat timing across the hierarchy | 0 or better | setup +0.031 ns (slow), hold +0.057 ns (fast), 12 of 12 | own flat timing |
+| `clk_core` skew, slow / typical / fast | at most 0.357 ns | 0.351 / 0.233 / 0.173 ns; the worst pair is a tone's `keep_count` into its clock gate copies, inside a partition; partition to top 0.328, top to partition 0.308, top to top 0.289 | own layout, skew report |
+| `clk_rx` and `tck` skew, slow | 0.357 and 2.5 ns | 0.045 and 0.074 ns | own layout |
+| Static IR drop, partition / top | 0.5% / 1.1% | 0.049% / 0.754% | ir |
+| Current density, 1.25 times the workload | 70% of the DC limit | 28 of 28 items | own current density |
+| Antennas, merged GDS | ratio at most 220 | 0 violations, worst 197.0 (partition) and 197.9 (top), Metal4 | own antenna |
+| Power at the workload, typical | | 36.69 mW per partition, 178.5 mW in all | power |
+| Scan chains | 28, within 3% | 28 of 427 to 428 flops (partition alone 6 of 382 to 383) | own scan |
+| Four-state reset on the final netlist | no unknown control output | 23 of 23 items | own xprop |
+| MBIST on the final netlist | pass, and fail with the first failing address | 35 of 35 items | own mbist |
+| Hold buffers and delay cells | under 8% of cell area | partition 0.39%, top 3.75% | own layout |
+| TopMetal2 spacing | 5 um between lines where one is over 5 um wide, side by side for over 50 um | 0 gaps | own topmetal2 |
+| Cells | synthesis at most 1.5 x the limit files' 38,000 and 28,000 | partition 32,821 logic cells (33,427 synthesized), 37,308 placed; top 15,186 (15,892), 24,425 placed | size |
+| Top global route into detailed routing | no overflow | 1,589 tracks over the adjusted capacity on 1,353 edges, 12 of them with no free track; detailed routing ends with no violation after 8 passes | layout, global route |
+| DRC, LVS | clean | clean at both levels | drc, lvs |
+| Own checks on their bad inputs | each fails | every case (12.6 s, at commit 25b3c5d) | `make check-signoff-cases` |
+| Sign-off verdict | SIGNOFF PASS at the release bars | SIGNOFF PASS at both levels in the record run (29 and 30 checks) and at the release bars (30 and 31) | sign-off command |
+| Hand-off views | every check of the manifest | 210 of 210 | `make handoff` |
 
 ## Release 1.5
 
@@ -277,10 +350,11 @@ limit files' `cells` bound the synthesized logic cells of each level
 
 ## Status
 
-Release 1.5's RTL is that of release 1.4 with four repairs, each made for a
-failing test, and the clock gates' reset term, made for a failing
-gate-level bench. Later RTL changes need a reason from a report, a review
-or a failing test.
+Release 1.6's RTL is that of release 1.5 with the TAP's status path and
+the MBIST controller's abort changed for a failing test. Release 1.5's RTL
+is that of release 1.4 with four repairs, each made for a failing test, and
+the clock gates' reset term, made for a failing gate-level bench. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 Closed:
 
@@ -295,12 +369,17 @@ Closed:
   bench beside them.
 - The four repairs of release 1.5 and the clock gates' reset term: each
   test failed on release 1.4's RTL and passes on release 1.5's.
+- Release 1.6's status path: the capture at the run-time bound failed on
+  release 1.5's RTL at 20 MHz and 3 MHz and passes on release 1.6's, and
+  the captures against a core reset still pass.
 - The TopMetal2 spacing check against the rule as the kit states it, with
-  its new bad case, on the final layouts of releases 1.3, 1.4 and 1.5.
-- Release 1.5's layout of both levels from the sources, signed off
-  (section "Release 1.5"), with every own check of `make signoff` passing on
-  the final layouts. Each own check was seen to fail on its bad input
-  (`make check-signoff-cases`).
+  its new bad case, on the final layouts of releases 1.3 to 1.6.
+- Release 1.6's layout from the sources (release 1.5's partition, a new
+  top), signed off (section "Release 1.6"), with every own check of `make
+  signoff` passing on the final layouts. Each own check was seen to fail on
+  its bad input (`make check-signoff-cases`).
+- Release 1.5, signed off at commits 7434808 and 6bcfa8a (section "Release
+  1.5"), built at commit 20d2951.
 - Memories that read back wrong data: the testbench's SRAM models hold a bit
   stuck on a chosen port and address, and two runs at each level check the
   MBIST result of every kind of SRAM on both ports, with two faults in one
@@ -312,37 +391,46 @@ Closed:
 - Releases 1.3 and 1.4, signed off at commits 4d59993, 1352adf and 16c1dee
   (sections "Release 1.3" and "Release 1.4"), rebuilt byte for byte at
   commit fefdc1e.
-- CI (`.ci/run`): 16 of 16 steps pass at commit f8939ca in 10 minutes with
-  an empty HOME, the unit benches among them (and at fc454ae in 15 minutes,
-  beside the record run); the commit after f8939ca changes this line only.
+- CI (`.ci/run`): 16 of 16 steps pass at commit 05e4ca2 in 11 minutes with
+  an empty HOME, beside the record run, the unit benches among them.
 
 Open:
 
 - The flat `clk_core` skew is 0.351 ns against 0.357 ns, 6 ps inside the
   budget, on pairs inside each partition (a tone's `keep_count` into the
-  copies of its clock gate). The balance of the partitions against the top
-  moves by whole buffer stages of 0.1 ns at the ECO, and a new layout can
-  take any class over the budget again.
-- The top's global route starts detailed routing with 1,363 tracks over the
-  adjusted capacity (`runs/eq_top_congestion.png`; 702 in release 1.3), every
-  such edge with free tracks, and detailed routing ends with no violation.
+  copies of its clock gate), as in release 1.5. The top's tree comes out of
+  the tree step balanced on wire estimates, and only the ECO's balance of
+  its main branches and of the partition pins on the extracted wires brought
+  release 1.6's first layout from 0.380 ns into the budget, so a new layout
+  can take a class over it again.
+- The top's global route starts detailed routing with 1,589 tracks over the
+  adjusted capacity on 1,353 edges (`runs/eq_top_congestion.png`; 1,363 in
+  release 1.5, 702 in release 1.3), 12 of them with no free track, and
+  detailed routing ends with no violation.
 - The partition's port bench is an extra bench, which the release bars do
   not count, and the repair of the store request at the hold is tested
   there, at the partition's ports. Three mutants are equivalent (top 3 and
-  23, partition 22), with the reasons in the specification's verification
+  24, partition 22), with the reasons in the specification's verification
   section.
-- Each partition's `cfg_rdata` and `cfg_ready` pins switch in up to 1.61 ns
-  and 0.98 ns at the slow corner in the top's layout (`make partition-nets`
-  on the layout of commit 7434808; 0.88 ns at worst in the first layout of
-  release 1.5), which is the partition's own wire to its pins. The read
-  data's worst slack across the strip is +0.203 ns there, and `cfg_ready`'s
-  +0.013 ns.
+- Each partition's `cfg_rdata` and `cfg_ready` pins switch in up to 1.60 ns
+  and 0.99 ns at the slow corner in the top's layout (`make partition-nets`
+  on release 1.6's layout, the same as the record run's; 0.88 ns at worst
+  in the first layout of release 1.5), which is the partition's own wire to
+  its pins. The read data's worst slack across the strip is +0.250 ns
+  there, and `cfg_ready`'s +0.282 ns.
 - The tone gate's share of the reset term has no test of its own; the
   `dirty_start` run covers the IIR section's gate.
 - The repair on extracted wires (`flow/scripts/route_eco.tcl`) asks the
   timing repair's first round for `-skip_remap`, an option of the layout
   tool that OpenROAD's repair lacks, and so does release 1.4's ECO repair at
   commit fefdc1e. The script was run only on the layout tool.
+- The TAP clears start only when it sees done rise. Found by reasoning and
+  not simulated: where start is written during a core reset after a
+  finished run, and done is low for less than a `tck` period (about 20
+  `clk_core` cycles after the shortest core reset, so with `tck` below about
+  7 MHz), the TAP can miss both edges of done. Start then stays set after
+  the abort and the controller waits for it to fall, so the next run needs
+  start written to 0 first. Release 1.5 behaves the same.
 
 ## Tools
 

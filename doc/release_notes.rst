@@ -39,13 +39,15 @@ Known limits of this release:
 - The flat ``clk_core`` skew is 0.351 ns at the slow corner against a
   budget of 0.357 ns, on pairs inside each partition (a tone's
   ``keep_count`` into the copies of its clock gate).
-- The TAP clears start only when it sees done rise. Found by reasoning and
-  not simulated: where start is written during a core reset after a
-  finished run, and done is low for less than a ``tck`` period (about 20
-  ``clk_core`` cycles after the shortest core reset, so with ``tck`` below
-  about 7 MHz), the TAP can miss both edges of done. Start then stays set
-  after the abort, and the controller waits for it to fall, so the next run
-  needs start written to 0 first. Release 1.5 behaves the same.
+- The TAP clears start only when it sees done rise. Where start is written
+  during a core reset after a finished run, and done is low for less than a
+  ``tck`` period (about 20 ``clk_core`` cycles after the shortest core
+  reset, so with ``tck`` below about 7 MHz), the TAP can miss both edges of
+  done. Start then stays set after the abort, which MBIST_STATUS shows, and
+  the controller waits for start to fall, so the next run needs start
+  written to 0 first. A probe of the TAP's unit bench at 3 MHz (not
+  committed) showed it with a core reset of 27 ``clk_core`` cycles, and
+  release 1.5 behaves the same.
 - The tone gate's share of the reset term has no test of its own.
 - The top's global route leaves 1,589 tracks of overflow into detailed
   routing, 12 edges with no free track, and detailed routing ends with no
@@ -122,6 +124,12 @@ Known limits of this release:
   budget of 0.357 ns, on pairs inside each partition (a tone's
   ``keep_count`` into the copies of its clock gate).
 - The tone gate's share of the reset term has no test of its own.
+- Where start is written during a short core reset after a finished run
+  and ``tck`` runs below about 7 MHz, the TAP can miss both edges of done:
+  start stays set after the abort, and the status keeps the finished run's
+  result without the abort, since the copy is not taken again. A probe of
+  the TAP's unit bench at 3 MHz (not committed, run for release 1.6) showed
+  it with a core reset of 27 ``clk_core`` cycles.
 - The top's global route leaves 1,363 tracks of overflow into detailed
   routing (702 in release 1.3), every edge with free tracks, and detailed
   routing ends with no violation.

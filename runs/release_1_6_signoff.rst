@@ -193,6 +193,11 @@ Not run
 
 - The abort case at 3 MHz was seen to fail only on a hand-edited RTL, not
   on a mutant of the sign-off command.
-- The case where the TAP misses both edges of done at a slow ``tck``, which
-  leaves start set (release notes, "Known limits"), was found by reasoning
-  and not simulated.
+- The case where the TAP misses both edges of done at a slow ``tck``
+  (release notes, "Known limits") was run only as a probe of the TAP's unit
+  bench, not committed: at 3 MHz, start written during a core reset of 27
+  ``clk_core`` cycles after a finished run stayed set after the abort
+  (MBIST_CTRL read ``7ff``), and MBIST_STATUS read done 1 and aborted 1.
+  With release 1.5's TAP and controller the status read done 1 and aborted
+  0, the finished run's result. It is not in the project's tests, since it
+  fails on both releases and the TAP's behaviour is kept.

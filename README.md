@@ -424,13 +424,15 @@ Open:
   timing repair's first round for `-skip_remap`, an option of the layout
   tool that OpenROAD's repair lacks, and so does release 1.4's ECO repair at
   commit fefdc1e. The script was run only on the layout tool.
-- The TAP clears start only when it sees done rise. Found by reasoning and
-  not simulated: where start is written during a core reset after a
-  finished run, and done is low for less than a `tck` period (about 20
-  `clk_core` cycles after the shortest core reset, so with `tck` below about
-  7 MHz), the TAP can miss both edges of done. Start then stays set after
-  the abort and the controller waits for it to fall, so the next run needs
-  start written to 0 first. Release 1.5 behaves the same.
+- The TAP clears start only when it sees done rise. Where start is written
+  during a core reset after a finished run, and done is low for less than a
+  `tck` period (about 20 `clk_core` cycles after the shortest core reset, so
+  with `tck` below about 7 MHz), the TAP can miss both edges of done. Start
+  then stays set after the abort, which MBIST_STATUS shows, and the
+  controller waits for it to fall, so the next run needs start written to 0
+  first. A probe of the TAP's unit bench at 3 MHz (not committed) showed it
+  with a core reset of 27 `clk_core` cycles. Release 1.5 does the same, and
+  its status then keeps the finished run's result without the abort.
 
 ## Tools
 

@@ -27,9 +27,9 @@ Changes since release 1.5:
   the extracted wires, and the chains ahead of the partition clock pins aim
   0.035 ns past their gap, with a ``buf_4`` as the last stage where that
   comes nearer.
-- A start written less than 5 ``clk_core`` cycles after ``rst_core_n``
-  rises can be answered with an abort, rather than is answered with one, as
-  the interface now says.
+- The interface and the production test note now say that a start written
+  less than 5 ``clk_core`` cycles after ``rst_core_n`` rises can be
+  answered with an abort, since such a start can also run.
 
 The top's pins keep their edges, and 154 of the 344 moved along them by up
 to 80 um against release 1.5 (Integration notes, table "Pin map").

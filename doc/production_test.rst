@@ -905,11 +905,12 @@ The same abort is given whenever start is already high when the controller
 first looks after a core reset, for example when start was written while
 ``rst_core_n`` was held low. Start must be written at least 5 ``clk_core``
 cycles after ``rst_core_n`` rises; a start written earlier can be answered
-with an abort. With ``tck`` below about 7 MHz, a start written during a
-core reset of fewer than about 30 ``clk_core`` cycles after a finished run
-can stay set after its abort, because the TAP can miss done's low pulse
-(release notes, release 1.6, "Known limits"). A test program at such a rate
-must then write start 0 before the next start.
+with an abort. A start written during a core reset after a finished run
+can stay set after its abort where done's low pulse, about 3 ``clk_core``
+cycles longer than the reset, is shorter than a ``tck`` period (below about
+7 MHz for the shortest reset), because the TAP can miss the pulse (release
+notes, release 1.6, "Known limits"). A test program at such a rate must
+then write start 0 before the next start.
 
 A core reset after a finished run clears done and every result and starts
 nothing, so the status must be read before any core reset.

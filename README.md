@@ -391,8 +391,9 @@ Closed:
 - Releases 1.3 and 1.4, signed off at commits 4d59993, 1352adf and 16c1dee
   (sections "Release 1.3" and "Release 1.4"), rebuilt byte for byte at
   commit fefdc1e.
-- CI (`.ci/run`): 16 of 16 steps pass at commit 05e4ca2 in 11 minutes with
-  an empty HOME, beside the record run, the unit benches among them.
+- CI (`.ci/run`): 16 of 16 steps pass at commit bcdbade in 9 minutes with
+  an empty HOME, the unit benches among them (and at 05e4ca2 in 11 minutes,
+  beside the record run); the commits after bcdbade change documents only.
 
 Open:
 
